@@ -1,0 +1,128 @@
+module clock_reset
+  import tqm_pkg::*;
+(
+  input  logic       clk_sym,
+  input  logic       rst_sym_n,
+  input  logic       clk_smp,
+  input  logic       rst_smp_n,
+  input  logic       clk_fab,
+  input  logic       rst_fab_n,
+  input  logic       scan_mode,
+  output logic       clk_half,
+  output logic       clk_qtr,
+  output logic [1:0] sym_phase,
+  output logic       rst_sym,
+  output logic       rst_half,
+  output logic       rst_qtr,
+  output logic       rst_smp,
+  output logic       rst_fab,
+  output logic       core_in_reset
+);
+
+  localparam int RUN_ON_CYCLES = 8;
+  localparam int RELEASE_WIDTH = $clog2(SEQ_CORE_RELEASE + 1);
+  localparam logic [RELEASE_WIDTH-1:0] RELEASE_LAST = RELEASE_WIDTH'(SEQ_CORE_RELEASE);
+  localparam logic [RELEASE_WIDTH-1:0] START_CYCLE = RELEASE_WIDTH'(SEQ_DIVIDER_START - 2);
+  localparam logic [RELEASE_WIDTH-1:0] CORE_CYCLE = RELEASE_WIDTH'(SEQ_CORE_RELEASE - 1);
+
+  logic [RUN_ON_CYCLES-2:0] request_age;
+  logic [RELEASE_WIDTH-1:0] release_count;
+  logic divider_held;
+  logic [1:0] phase_next;
+  logic core_reset_next;
+  logic half_reset;
+  logic qtr_reset;
+
+  // reset synchronizers
+  tqm_reset_sync #(
+    .STAGES (2)
+  ) u_sym_reset (
+    .clk       (clk_sym),
+    .rst_n     (rst_sym_n),
+    .scan_mode (scan_mode),
+    .rst       (rst_sym)
+  );
+
+  tqm_reset_sync #(
+    .STAGES (4)
+  ) u_smp_reset (
+    .clk       (clk_smp),
+    .rst_n     (rst_smp_n),
+    .scan_mode (scan_mode),
+    .rst       (rst_smp)
+  );
+
+  tqm_reset_sync #(
+    .STAGES (4)
+  ) u_fab_reset (
+    .clk       (clk_fab),
+    .rst_n     (rst_fab_n),
+    .scan_mode (scan_mode),
+    .rst       (rst_fab)
+  );
+
+  // sequencer timing
+  // The request itself shifts through request_age and clears release_count,
+  // so both come out of X on the first edges of the power-up reset.
+  always_ff @(posedge clk_sym) begin
+    request_age <= {request_age[RUN_ON_CYCLES-3:0], rst_sym};
+  end
+
+  always_ff @(posedge clk_sym) begin
+    if (rst_sym) begin
+      release_count <= '0;
+    end else if (release_count != RELEASE_LAST) begin
+      release_count <= release_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_sym) begin
+    if (request_age[RUN_ON_CYCLES-2]) begin
+      divider_held <= 1'b1;
+    end else if (!rst_sym && release_count == START_CYCLE) begin
+      divider_held <= 1'b0;
+    end
+  end
+
+  // divider
+  // While held, count 2 steps on to 3 and every other count goes to 1. No
+  // high phase is cut short, and an unknown count settles within two edges.
+  always_comb begin
+    if (divider_held) begin
+      phase_next = {sym_phase[1] & ~sym_phase[0], 1'b1};
+    end else begin
+      phase_next = sym_phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_sym) begin
+    sym_phase <= phase_next;
+  end
+
+  tqm_clock_mux u_half_mux (
+    .clk_func  (~sym_phase[0]),
+    .clk_scan  (clk_sym),
+    .scan_mode (scan_mode),
+    .clk_out   (clk_half)
+  );
+
+  tqm_clock_mux u_qtr_mux (
+    .clk_func  (sym_phase[1]),
+    .clk_scan  (clk_sym),
+    .scan_mode (scan_mode),
+    .clk_out   (clk_qtr)
+  );
+
+  // divided domain resets
+  assign core_reset_next = rst_sym || release_count < CORE_CYCLE;
+
+  always_ff @(posedge clk_sym) begin
+    half_reset <= core_reset_next;
+    qtr_reset <= core_reset_next;
+    core_in_reset <= core_reset_next;
+  end
+
+  assign rst_half = scan_mode ? rst_sym : half_reset;
+  assign rst_qtr = scan_mode ? rst_sym : qtr_reset;
+
+endmodule
