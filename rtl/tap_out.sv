@@ -1,0 +1,50 @@
+module tap_out
+  import tqm_pkg::*;
+(
+  input  logic         clk_qtr,
+  input  logic         rst_qtr,
+  input  logic         clk_sym,
+  input  logic         rst_sym,
+  input  logic [1:0]   sym_phase,
+  input  logic         tap_part_we,
+  input  logic [3:0]   tap_part_index,
+  input  logic [9:0]   tap_part_data,
+  input  logic         param_commit,
+  output logic [119:0] tap_data,
+  output logic         tap_load
+);
+
+  logic [TAPS-1:0][9:0] staging;
+  logic load_edge;
+
+  // staging, written in parts
+  always_ff @(posedge clk_qtr) begin
+    for (int t = 0; t < TAPS; t++) begin
+      if (tap_part_we && tap_part_index == 4'(t)) begin
+        staging[t] <= tap_part_data;
+      end
+    end
+  end
+
+  // sym_phase is 1 in the last symbol cycle of each clk_qtr cycle, so the load
+  // lands on the clk_qtr edge that ends the commit cycle
+  assign load_edge = param_commit && sym_phase == 2'd1;
+
+  always_ff @(posedge clk_sym) begin
+    if (rst_sym) begin
+      tap_data <= '0;
+      tap_load <= 1'b0;
+    end else begin
+      tap_load <= load_edge;
+      if (load_edge) begin
+        tap_data <= staging;
+      end
+    end
+  end
+
+  // the staging register needs no reset
+  logic unused_inputs;
+
+  assign unused_inputs = rst_qtr;
+
+endmodule
