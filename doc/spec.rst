@@ -341,21 +341,22 @@ macros performs four read-modify-writes for it, one per cycle, for lags 4g to
 4g+3 in that order. Per macro the pipeline is:
 
 ====== ======================================================================
-Cycle  Work
+Edge   Work
 ====== ======================================================================
 1      read address and enable registered at the macro pins
-2      read data registered at the macro pins
-3      forwarding and both 32-bit adds, result registered
-4      write address, data and enable registered at the macro pins
-5      the macro writes on this edge
+2      the macro reads
+3      read data registered at the macro pins
+4      both 32-bit adds, result registered at the write pins
+5      the macro writes
 ====== ======================================================================
 
-The next sample of the same bank can read the same word on the edge that
-writes it. A read therefore takes its value from the pipeline for every write
-that the macro cannot yet return, the same-edge write included: at cycle 3 the
-newest of the pending writes to that word replaces the read data. The
-project's macro model returns X for a read of a word that is written on the
-same edge.
+The read-modify-write therefore takes five clk_half edges, and the macro
+writes three edges after it reads. The same word is read again no sooner than
+four operations later, on edge 6 or after, so every read returns the last write
+of its word and no value is forwarded. An assertion in the pipeline checks that
+no read meets a pending write to its word. The project's macro model returns X
+for a read of a word that is written on the same edge, so a pipeline that let
+the two meet would fail the testbench.
 
 Bin counts
 ----------

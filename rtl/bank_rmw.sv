@@ -25,7 +25,6 @@ module bank_rmw (
 
   logic        macro_op;
   logic        macro_bus;
-  logic        macro_forward;
   logic [6:0]  macro_word;
   logic signed [13:0] macro_linear;
   logic signed [15:0] macro_squared;
@@ -33,28 +32,17 @@ module bank_rmw (
 
   logic        data_op;
   logic        data_bus;
-  logic        data_forward;
   logic [6:0]  data_word;
   logic signed [13:0] data_linear;
   logic signed [15:0] data_squared;
   logic [63:0] data;
 
-  logic [63:0] base;
   logic [31:0] sum_linear;
   logic [31:0] sum_squared;
-
-  logic        sum_valid;
-  logic [6:0]  sum_word;
-  logic [63:0] sum_data;
 
   logic        write_enable;
   logic [6:0]  write_word;
   logic [63:0] write_data;
-
-  logic [63:0] landed_data;
-  logic [63:0] forward_data;
-
-  logic        same_edge;
 
   // cycle 1: read address and enable at the macro pins
   always_ff @(posedge clk_half) begin
@@ -72,10 +60,6 @@ module bank_rmw (
     read_squared <= op_squared;
   end
 
-  // the write now at the pins lands on the edge that performs this read,
-  // and the macro returns X for that word
-  assign same_edge = read_op && write_enable && (write_word == read_word);
-
   // cycle 2: the macro reads
   always_ff @(posedge clk_half) begin
     if (rst_half) begin
@@ -85,7 +69,6 @@ module bank_rmw (
       macro_op <= read_op;
       macro_bus <= read_bus;
     end
-    macro_forward <= same_edge;
     macro_word <= read_word;
     macro_linear <= read_linear;
     macro_squared <= read_squared;
@@ -101,45 +84,27 @@ module bank_rmw (
       data_bus <= macro_bus;
     end
     data <= macro_data;
-    data_forward <= macro_forward;
     data_word <= macro_word;
     data_linear <= macro_linear;
     data_squared <= macro_squared;
   end
 
-  // cycle 3: forwarding and both adds
-  assign base = data_forward ? forward_data : data;
-  assign sum_linear = base[31:0] + 32'(data_linear);
-  assign sum_squared = base[63:32] + 32'(data_squared);
+  // cycle 3: both adds, registered at the write pins
+  assign sum_linear = data[31:0] + 32'(data_linear);
+  assign sum_squared = data[63:32] + 32'(data_squared);
 
-  always_ff @(posedge clk_half) begin
-    if (rst_half) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= data_op;
-    end
-    sum_word <= data_word;
-    sum_data <= {sum_squared, sum_linear};
-  end
-
-  // cycle 4: write port at the macro pins
   always_ff @(posedge clk_half) begin
     if (rst_half) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= sum_valid || sweep_write;
+      write_enable <= data_op || sweep_write;
     end
-    write_word <= sweep_write ? sweep_word : sum_word;
-    write_data <= sweep_write ? '0 : sum_data;
+    write_word <= sweep_write ? sweep_word : data_word;
+    write_data <= sweep_write ? '0 : {sum_squared, sum_linear};
   end
 
-  // cycle 5: the macro writes, and its data is kept two more cycles for
-  // the read that met it on the same edge
-  always_ff @(posedge clk_half) begin
-    landed_data <= write_data;
-    forward_data <= landed_data;
-  end
-
+  // cycle 4: the macro writes, one edge before the earliest next read of
+  // the word, so every read returns the last write and nothing is forwarded
   tqm_regfile_128x64 u_regfile (
     .wclk  (clk_half),
     .we    (write_enable),
@@ -154,17 +119,17 @@ module bank_rmw (
   assign bus_valid = data_bus;
   assign bus_data = data;
 
-  // a word is read again no sooner than four operations later, so the
-  // same-edge write is the only one that the macro cannot return
+  // a word is read again no sooner than four operations later, so no read
+  // meets a write to its word that the macro cannot yet return
   hazard_window: assert property (@(posedge clk_half) disable iff (rst_half)
     read_op |-> !(macro_op && macro_word == read_word)
              && !(data_op && data_word == read_word)
-             && !(sum_valid && sum_word == read_word));
+             && !(write_enable && write_word == read_word));
 
   sweep_alone: assert property (@(posedge clk_half) disable iff (rst_half)
-    sweep_write |-> !sum_valid && !op_valid && !bus_read);
+    sweep_write |-> !data_op && !op_valid && !bus_read);
 
   bus_alone: assert property (@(posedge clk_half) disable iff (rst_half)
-    bus_read |-> !op_valid && !read_op && !macro_op && !data_op && !sum_valid);
+    bus_read |-> !op_valid && !read_op && !macro_op && !data_op && !write_enable);
 
 endmodule
