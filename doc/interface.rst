@@ -99,7 +99,9 @@ Address Name         Type Reset      Fields
                                      [31:16] windows completed (wraps)
 0x020   WINDOW       RW   1023       [14:0] W - 1, kept samples per bank per window
 0x024   LINE_DELAY   RW   0          [6:0] Dc, cycles; [25:16] Du, eighths of a UI (a value above 575
-                                     is stored as 575)
+                                     is stored as 575). Dc must be at most 100, since about 24 symbol
+                                     cycles pass between the stamp and the ring read; above that the
+                                     samples read stale words
 0x028   STAMP        RW   0          [9:0] f0, the fine code at which stamp0 changes
 0x02C   MIN_COUNT    RW   1          [16:0] least samples in every lag-0 bin for an update
 0x030   SETTLE       RW   64         [15:0] clk_qtr cycles after a load before the next window
@@ -125,7 +127,7 @@ Address Name         Type Reset      Fields
  ..0xFFC
 ======= ============ ==== ========== ==============================================================
 
-The statistics counters (0x040 to 0x07C) are 32 bits, wrap, and are zeroed by
+The statistics counters (0x040 to 0x078) are 32 bits, wrap, and are zeroed by
 ``rst_sym_n`` and by CLEAR. Writes to read-only registers are ignored and answered
 OKAY.
 
@@ -169,10 +171,10 @@ Reset           What the ports show
                 ``trim_data`` shows 0x80 in each trim from the first clk_qtr edge in reset. Core
                 accesses give ERROR. After release the banks sweep, and a window can open once the
                 ring has filled (128 cycles).
-``rst_smp_n``   No port changes. Samples offered during the reset and two clk_smp cycles before it are
-                not stored; the core counts nothing for them.
+``rst_smp_n``   No port changes. Samples offered from the clk_smp edge on which the synchronized reset
+                takes effect until it ends are not stored, and the core counts nothing for them.
 ``rst_fab_n``   ``ahb_hreadyout`` low, ``ahb_hresp`` low and ``ahb_hrdata`` zero during the reset and until
-                the handshake is idle, about four clk_fab cycles after release. The core keeps running.
+                the handshake is idle, about seven clk_fab cycles after release. The core keeps running.
 =============== ====================================================================================
 
 Scan

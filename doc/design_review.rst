@@ -1,0 +1,214 @@
+=========================
+Ancenis-TQM design review
+=========================
+
+The plan was reviewed against the requirements before design work, for faults
+in ordinary operation, at limits, on errors and mode changes, and against the
+budgets, by working concrete cases through it (DR-1 to DR-15). A second reading
+of the plan and the requirements gave DR-16 to DR-19. The first synthesis gave
+DR-20, a change of the architecture, which was worked through in the same way.
+Every fix stands in the Ancenis-TQM specification or the Ancenis-TQM interface,
+and the table names the section where one applies.
+
+A high finding breaks the function or a locked target. A medium one costs a
+result or a margin that the design needs, and a low one appears only around a
+reset or in a rare sequence. Names in ``literal`` are runs of the top-level
+testbench (``+test=NAME``), and the other entries are the project's own scripts
+and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Samples whose fine code lay within 15 codes of the stamp change were
+       dropped. That is 3% of the traffic (303 MS/s) against a goal of 312.0,
+       which allows 0.16%. At W = 16,384 the 173 ns zero sweep alone used more
+       than that allowance.
+     - high
+     - Two stamps change 512 codes apart, one from the Gray count and one from
+       its falling-edge copy, and the one whose change lies further from f is
+       used, so no sample is dropped. The goal counts samples accepted while a
+       window is open, and the turnaround is budgeted at 2 µs and reported
+       ("Ingest", "Stage 1").
+     - ``workload`` over at least three windows (``accepted_msps``,
+       ``turnaround_ns``)
+   * - DR-2
+     - With alignment in whole cycles only, a TX-to-sampler latency of
+       20 cycles and 30.5 UI put the main cursor at lag 30, the phase label 2
+       off, and half of each profile in the wrong bin.
+     - high
+     - A programmed line delay in cycles and eighths of a UI is subtracted with
+       a borrow before n and e are formed (LINE_DELAY, "Stage 1").
+     - ``line_delay``, with a latency of 40 cycles, 17 UI and a fraction and a
+       skew on phase 2 alone
+   * - DR-3
+     - In a five-cycle read-modify-write the next sample of a bank reads a word
+       on the edge that writes it. Forwarding from the add stage misses that
+       write, and about 3% of the updates were lost.
+     - medium
+     - A read takes the pipeline's value for every write that the macro cannot
+       yet return, the same-edge write included. The macro model returns X for
+       a read of a word written on the same edge. Since DR-20 the macro writes
+       one edge before the next read, so no such write remains, and an
+       assertion holds it ("Read-modify-write").
+     - ``same_word``, with the X-returning macro model
+   * - DR-4
+     - At 85,000 cells for 32 lanes and 78,000 for 16, the sizing rule chooses
+       16 lanes and only 156 MS/s is accumulated, so a goal on accumulated
+       samples could never be met.
+     - medium
+     - The goal counts samples accepted (accumulated or decimated) and holds at
+       any LANES. A count far from 80,000 corrects the planned size, and the
+       working ceiling is 105,000 synthesized cells.
+     - first synthesis count per unit in runs/, ``workload`` at the chosen
+       LANES
+   * - DR-5
+     - The sampler period is exactly 340 UI, so at zero offset every sample
+       falls in one (phase, e) bin. At 1 ppm a full window sweeps the bins
+       5.57 times and their populations differ by 20%. Sums alone then read as
+       gain and timing error.
+     - high
+     - Each bank counts its samples in 32 bins by (n mod 4, e), the solver
+       divides every sum by its count, and a window with a bin below MIN_COUNT
+       makes no update and is flagged ("Bin counts", "Algorithm"). The
+       integration notes give the offset that a window needs.
+     - ``bins`` at exactly 340 UI, 1 ppm and 20 ppm with a known phase skew
+   * - DR-6
+     - The locked ceiling of 160,000 cells lets synthesis reach 240,000, and
+       sign-off fits about 110,000 cells in one level on the machine.
+     - low
+     - None to the limit, which stays at twice the estimate because synthesis
+       settings alone move the count by half. A working ceiling of 105,000
+       synthesized cells is added.
+     - first synthesis count per unit in runs/
+   * - DR-7
+     - With clk_half from bit 0 and clk_qtr from bit 1 of the divider, clk_qtr
+       rose 677.6 ps after clk_half. Generated clocks by plain division assume
+       coincident edges, so every clk_half to clk_qtr path was timed in
+       1355.2 ps against 677.6 ps in silicon.
+     - high
+     - clk_half is the inverse of bit 0 and clk_qtr is bit 1, so both rise into
+       count 2. The generated clocks stand on the bypass mux outputs with the
+       edges that the RTL gives ("Clocks").
+     - sixteen-reset netlist simulation, which also checks that every clk_qtr
+       rising edge meets a clk_half rising edge, and sign-off timing of a
+       clk_half to clk_qtr path
+   * - DR-8
+     - Host, solver and trims (about 25,300 cells, 3,855 µm²) and the store
+       (702 µm²) in a west region of 80 µm by 70 µm came to 81% against 62%.
+     - high
+     - Each region's width follows from its cells (west 105 µm, tiles 139 µm
+       on each side, centre 50 µm, strip 433 µm).
+     - floorplan check in CI, which fails above 65% in any region
+   * - DR-9
+     - Tile channels of 16 µm less the 2 µm row halo at each macro left rows of
+       12 µm, and rows under 14 µm beside a macro get no taps.
+     - medium
+     - Channels are 18 µm, tiles 34.7 µm, and the macros of neighbouring tiles
+       stand back to back.
+     - early sign-off run on the floorplan (taps)
+   * - DR-10
+     - The accumulator macros have no reset and were cleared only at the end of
+       a window. A rst_sym_n 30,000 samples into a window left those sums for
+       the next one, three such resets could overflow 2^31, and a netlist run
+       from random memory contents gave wrong results.
+     - high
+     - Every window starts with a sweep that writes zero to every macro, and so
+       does every release of rst_sym_n ("Zero sweep").
+     - ``resets`` (half a window, rst_sym_n alone, then a one-sample window
+       against the model), netlist runs from a random start
+   * - DR-11
+     - A write in flight when rst_sym_n asserted held ahb_hreadyout low through
+       the reset and then landed in the reset core. The core missed a 0.5 ns
+       rst_fab_n pulse during a read, so the next read returned old data. A
+       toggle handshake gave a phantom access.
+     - high
+     - Each half of the handshake is reset by its own reset and by a
+       synchronized copy of the other's. The core acts only on a request that
+       it has seen low after its reset, a core reset ends an access with ERROR,
+       and after any reset the host holds ahb_hreadyout low until both sides
+       are idle ("Resets across a crossing").
+     - ``host`` (0.5 ns rst_fab_n pulse during a read, write across a 1 µs
+       rst_sym_n, no phantom access)
+   * - DR-12
+     - Each Gray bit has its own launch and capture clock arrivals. With 60 ps
+       of skew in each tree the change point spread over up to 181 codes, and a
+       narrow guard band placed samples a whole cycle off.
+     - medium
+     - The stamp choice of DR-1 tolerates a quarter period (256 codes), and the
+       stamp bits are launched from flops beside the first synchronizer stages.
+     - clock skew and stamp-spread measurement on the routed database at both
+       corners
+   * - DR-13
+     - Under rst_sym_n alone the FIFO write side kept storing samples stamped
+       during the reset, and a window that opened soon after the release could
+       take them.
+     - low
+     - The write side is held in reset by a synchronized copy of
+       core_in_reset ("Resets across a crossing").
+     - ``resets`` (rst_sym_n in mid-traffic, no sample from the reset interval
+       accumulated)
+   * - DR-14
+     - The solver writes the 120-bit staging register in parts, so a load
+       between two writes mixed old and new taps.
+     - low
+     - The parts are committed together, and the tap register loads all
+       120 bits on the next clk_qtr rising edge with tap_load high ("Taps and
+       trims").
+     - ``taps``
+   * - DR-15
+     - The kit's Liberty charges 1.345 pJ on every macro clock edge, about
+       82 mW for the 20 macros at the workload's rates against the specified
+       28.3 mW. Adding the specified figures would count macro power twice.
+     - medium
+     - No macro power is added, and IR drop is taken at the Liberty's higher
+       figure, which is on the safe side.
+     - sign-off power and IR-drop checks, with the macro share read from their
+       report
+   * - DR-16
+     - The chosen stamp stepped at f = f0 + 256 while u wraps at f = 0, so
+       about half the samples were placed 72 symbols off. A constant line delay
+       cannot correct an error that depends on f.
+     - high
+     - The chosen stamp is corrected to the cycle of the sample,
+       k = stamp + [f < change], so k steps where u wraps ("Stage 1").
+     - ``stamps``, with change codes across the whole range
+   * - DR-17
+     - The solver's update could land after the next window had opened, so
+       that window mixed samples taken with the old and the new settings.
+     - medium
+     - The next window opens only after the trims and taps have loaded and
+       SETTLE clk_qtr cycles have passed ("Window sequence", "Solver").
+     - ``taps``, ``workload`` (turnaround reported)
+   * - DR-18
+     - Asserting rst_sym_n could cut a clk_qtr pulse short and corrupt the
+       store.
+     - high
+     - The reset is asserted synchronously, the divided domains see it while
+       their clocks still run, and the divider is held at count 1 only after a
+       complete high phase ("Symbol domain and divided domains").
+     - sixteen-reset netlist simulation, ``resets``
+   * - DR-19
+     - Resetting one domain asynchronously cleared flops that feed running
+       logic in another domain.
+     - high
+     - Every reset is synchronous to its domain. Each half of a crossing first
+       blocks its transfers, then clears, and ignores the other side until
+       both have restarted ("Resets across a crossing").
+     - ``resets``, ``host``
+   * - DR-20
+     - The first synthesis gave 14,513 flops on the clk_sym shift clock, with
+       clk_smp and clk_fab on a chain each. Fourteen chains of 1,000 cannot
+       hold them, so the plan's 16 chains did not fit.
+     - high
+     - The read-modify-write writes from the add register, three edges after
+       its read and one edge before the word's next read. The write register
+       and the two 64-bit forwarding registers of every macro go, 3,072 flops
+       in all ("Read-modify-write").
+     - ``same_word``; the scan chain counts in the floorplan check
