@@ -1,0 +1,3 @@
+proc hook_constraints {} {
+  set_signoff_aim
+}
