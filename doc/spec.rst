@@ -73,6 +73,13 @@ path: setup in one symbol period and hold on the same edge, with no exception.
 Its hold at the fast corner depends on the divided trees tracking the clk_sym
 tree, so they are built from the same buffer types.
 
+In zero-delay simulation a divided clock changes a delta after clk_sym, so on
+a shared edge a divided flop takes the new value of a clk_sym flop, where the
+layout gives the old one. The only clk_sym to divided paths are levels that
+hold for many cycles (the divided resets before their own flops, and
+``ring_filled``), so simulation acts on them one divided edge earlier than the
+layout and no result changes.
+
 Resets
 ======
 
@@ -92,18 +99,20 @@ reset sequencer runs on clk_sym and uses a counter of cycles since the request
 ended:
 
 1. While the request is asserted, clk_sym logic is in reset and the divided
-   resets ``rst_half`` and ``rst_qtr`` are asserted synchronously. The divider
-   keeps running for eight more symbol cycles, so that every divided flop sees
-   its reset on at least one clock edge and the store completes its last cycle
-   normally. Then the divider is held at count 1, where both divided clocks are
+   resets ``rst_half`` and ``rst_qtr`` are asserted synchronously. Each is
+   taken once more on its own clock before it fans out, so that its tree has a
+   whole divided period. The divider keeps running for twelve more symbol
+   cycles, so that every divided flop sees its reset on at least one clock edge
+   and the store completes its last cycle normally. Then the divider is held at count 1, where both divided clocks are
    low. The hold only ever stops a clock after a complete high phase, so no
    short pulse reaches clk_half, clk_qtr or ``trim_clk``.
 2. When the request ends, clk_sym logic leaves reset on that edge.
 3. ``SEQ_DIVIDER_START`` (12) symbol cycles later the divider leaves count 1;
    clk_half and clk_qtr rise on that edge into count 2.
 4. ``SEQ_CORE_RELEASE`` (40) symbol cycles after the request ended, on the
-   edge into count 2 that is then due, ``rst_half`` and ``rst_qtr`` are
-   released. The divided domains have seen seven clk_qtr edges in reset, and
+   edge into count 2 that is then due, the sequencer releases the divided
+   resets, and ``rst_half`` and ``rst_qtr`` follow on the next edge of their
+   own clocks. The divided domains have seen seven clk_qtr edges in reset, and
    they always leave reset in the same phase to clk_sym.
 
 ``core_in_reset`` is a clk_sym flop that is high from the first edge of the

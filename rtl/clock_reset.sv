@@ -19,7 +19,7 @@ module clock_reset
   output logic       core_in_reset
 );
 
-  localparam int RUN_ON_CYCLES = 8;
+  localparam int RUN_ON_CYCLES = 12;
   localparam int RELEASE_WIDTH = $clog2(SEQ_CORE_RELEASE + 1);
   localparam logic [RELEASE_WIDTH-1:0] RELEASE_LAST = RELEASE_WIDTH'(SEQ_CORE_RELEASE);
   localparam logic [RELEASE_WIDTH-1:0] START_CYCLE = RELEASE_WIDTH'(SEQ_DIVIDER_START - 2);
@@ -32,6 +32,8 @@ module clock_reset
   logic core_reset_next;
   logic half_reset;
   logic qtr_reset;
+  logic half_reset_local;
+  logic qtr_reset_local;
 
   // reset synchronizers
   tqm_reset_sync #(
@@ -122,7 +124,18 @@ module clock_reset
     core_in_reset <= core_reset_next;
   end
 
-  assign rst_half = scan_mode ? rst_sym : half_reset;
-  assign rst_qtr = scan_mode ? rst_sym : qtr_reset;
+  // Each divided reset is taken once more on its own clock, so that the tree
+  // to every register of the domain has a whole divided period, not the
+  // 677.6 ps of a clk_sym to clk_half path.
+  always_ff @(posedge clk_half) begin
+    half_reset_local <= half_reset;
+  end
+
+  always_ff @(posedge clk_qtr) begin
+    qtr_reset_local <= qtr_reset;
+  end
+
+  assign rst_half = scan_mode ? rst_sym : half_reset_local;
+  assign rst_qtr = scan_mode ? rst_sym : qtr_reset_local;
 
 endmodule
