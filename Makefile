@@ -1,0 +1,101 @@
+include tools/flow.mk
+
+BUILD ?= build/flow
+SDC_FUNC ?= constraints/tqm_func.sdc
+SDC_SHIFT ?= constraints/tqm_shift.sdc
+SYNTH_DIR ?= build/synth
+NETLIST ?= $(SYNTH_DIR)/tqm.v
+OPENROAD ?= taskset -c $(FLOW_CPUS) openroad
+SIGNOFF ?= taskset -c $(FLOW_CPUS) signoff
+export FLOW_HOME
+
+RTL = $(wildcard rtl/*.sv)
+SETUP = flow/setup.tcl flow/settings.tcl tools/flow.mk $(FLOW_HOOKS)
+STAGE_ENV = NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+  FLOW_HOOKS=$(abspath $(FLOW_HOOKS))
+
+.PHONY: all synth floorplan grid pdn place check check-cases early picture ci clean FORCE
+all: place
+
+# a stage runs again only when the content of its inputs changes
+define content_sum
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
+	$(content_sum)
+
+$(BUILD)/2_floorplan/inputs.sum: $(NETLIST) $(SETUP) flow/floorplan.tcl flow/scan.tcl FORCE
+	$(content_sum)
+
+$(BUILD)/3_pdn/inputs.sum: $(BUILD)/2_floorplan/2_floorplan.odb $(SETUP) flow/pdn.tcl FORCE
+	$(content_sum)
+
+$(BUILD)/4_place/inputs.sum: $(BUILD)/3_pdn/3_pdn.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/place.tcl flow/scan.tcl FORCE
+	$(content_sum)
+
+# synthesis
+synth: $(SYNTH_DIR)/tqm.v
+$(SYNTH_DIR)/tqm.v: $(SYNTH_DIR)/inputs.sum
+	$(SYNTH) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1
+
+# floorplan, macros, pins, taps, regions and the scan flop swap
+floorplan: $(BUILD)/2_floorplan/2_floorplan.odb
+$(BUILD)/2_floorplan/2_floorplan.odb: $(BUILD)/2_floorplan/inputs.sum
+	$(STAGE_ENV) STAGE_DIR=$(dir $@) $(PNR) $(PNR_LOG) $(dir $@)floorplan.log flow/floorplan.tcl > /dev/null
+
+# power grid
+grid pdn: $(BUILD)/3_pdn/3_pdn.odb
+$(BUILD)/3_pdn/3_pdn.odb: $(BUILD)/3_pdn/inputs.sum
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/2_floorplan/2_floorplan.odb) STAGE_DIR=$(dir $@) \
+	  $(PNR) $(PNR_LOG) $(dir $@)pdn.log flow/pdn.tcl > /dev/null
+
+# placement, scan stitching and timing repair
+place: $(BUILD)/4_place/4_place.odb
+$(BUILD)/4_place/4_place.odb: $(BUILD)/4_place/inputs.sum
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/3_pdn/3_pdn.odb) STAGE_DIR=$(dir $@) \
+	  $(PNR) $(PNR_LOG) $(dir $@)place.log flow/place.tcl > /dev/null
+
+# floorplan and scan check on the placed design, and on the bad cases that it must refuse
+check: $(BUILD)/4_place/4_place.odb
+	CHECK_DEF=$(BUILD)/4_place/4_place.def $(OPENROAD) -no_splash -exit -threads 8 scripts/check_floorplan.tcl
+
+check-cases:
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/floorplan_*.def; do \
+	  log=$(BUILD)/cases/$$(basename $$case .def).log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if CHECK_DEF=$$case $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  elif ! grep -qF "FAIL $$expect" $$log; then \
+	    echo "$$case: failed without '$$expect'"; exit 1; \
+	  else \
+	    echo "$$case: refused as expected"; \
+	  fi; \
+	done
+
+early: $(BUILD)/4_place/4_place.odb
+	$(SIGNOFF) run signoff/tqm.toml --early $(BUILD)/4_place/4_place.def
+
+# the picture is drawn large enough to show the cells, then scaled down to commit
+picture: $(BUILD)/4_place/4_place.odb
+	PICTURE_DEF=$(BUILD)/4_place/4_place.def PICTURE=$(BUILD)/4_place/4_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
+	magick $(BUILD)/4_place/4_place.png -resize 1800x -colors 64 doc/tqm_placed.png
+
+# what CI runs, in order, stopping at the first failure
+ci:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) grid
+	$(MAKE) place
+	$(MAKE) check
+	$(MAKE) check-cases
+	$(MAKE) early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,287 @@
+=====================
+Ancenis-TQM floorplan
+=====================
+
+The block is a strip between the TX DSP to the north and the lane's analog
+front end to the south. Data enter at the centre of the north edge, run along
+the strip to the accumulator tiles on both sides, and come back to the solver
+at the west end, where the host interface and the scan ports are. The
+floorplan follows that flow: the symbol tap and the history ring sit in the
+centre, four accumulator tiles lie on each side of it, and the solver, its
+store, the host and the trim register fill the west region.
+
+The floorplan step computes every size below from the synthesized netlist and
+prints the result. The figures here are those of the netlist of 42,362 cells
+and 11,822 registers (7,190 um\ :sup:`2` of cells once the flops are swapped
+for scan flops, and 6,039 um\ :sup:`2` of macros). They are far below the
+planned 80,000 cells, which is why the macros, not the cells, set the length
+of the strip.
+
+Outline
+=======
+
+The core and the die are the same rectangle, so that macros flush with the
+core edge are also flush with the block edge. Rows are 0.270 um high and sites
+0.054 um wide.
+
+Each region needs the area of its cells, the taps and its macros at the target
+utilization of 62%. The cells are counted after the scan swap, with an
+allowance of 8% for the buffers that timing repair and the clock tree add, and
+the taps take 0.108 um of every 25 um of row (0.4%):
+
+.. math::
+
+   A_r = \frac{1.08 \, A_{\mathrm{cells},r} + A_{\mathrm{macros},r}}{0.62 - 0.004}
+
+A region is then as wide as :math:`A_r` over the height, but never narrower
+than its macros and channels allow (see below). The height would be the one
+of a 6:1 strip, 61 um, but at that height the tiles would stand at their
+minimum width and well below 62%. The height is therefore the largest at which
+every region still needs its full minimum width, which the tiles set:
+
+.. math::
+
+   h = \frac{A_\mathrm{tile}}{34.72\ \mathrm{um}} = \frac{1{,}817\ \mathrm{um^2}}{34.72\ \mathrm{um}} = 52.3\ \mathrm{um}
+
+This is rounded up to an even number of rows, 52.38 um (194 rows). The strip
+is then 434.3 um long, an aspect ratio of 8.3:1. The scan netlist and the taps
+fill 59% of the core, and the placed design, with its repair buffers, 61%.
+
+Regions
+=======
+
+Each cell belongs to a region. Registers and macros are assigned by their
+instance names. Cells whose names do not carry their unit take the region
+that most of their neighbours have, found by repeated passes over the nets of
+up to 32 pins. Tie cells and other cells that are reached by no such net are
+assigned to the centre.
+
+Each region is an inclusive placement fence over the full height of the strip.
+Buffers added by placement and timing repair join the region in which they
+stand before each detailed placement, because the placer keeps cells of no
+region out of every fence.
+
+========= =================================================== ==============
+Region    Units                                               Macros
+========= =================================================== ==============
+west      ``u_host``, ``u_solver``, ``u_trim_out``,           solver store
+          ``u_core_regs``
+tile 0..3 ``u_banks/g_tile[g]``                               2 per tile
+centre    ``u_sym_tap``, ``u_tap_out``, ``u_clock_reset``,    3 history
+          ``u_ingest``, ``u_window``, ``u_history``,
+          ``u_banks/u_bank_counts``,
+          ``u_banks/u_bank_control``
+tile 4..7 ``u_banks/g_tile[g]``                               2 per tile
+========= =================================================== ==============
+
+The sample counters and the bank control take the kept samples from the
+window unit, so they stand in the centre. The few registers of the read bus at
+the top of ``u_banks`` are shared out among the regions by their neighbours.
+
+The minimum widths follow from the macros and channels:
+
+* A tile holds macro g of bank 0 and macro g of bank 1, both 8.36 um wide, on
+  either side of an 18 um channel, so it is at least 34.72 um wide.
+* The centre holds three history macros and two channels, so it is at least
+  61.08 um wide.
+* The west region holds the 16.72 um store with its halo and room on both
+  sides, at least 56.72 um.
+
+========= ============ =============== =============== ==============
+Region    Width (um)   Cells (um2)     Macros (um2)    Placed
+========= ============ =============== =============== ==============
+west      67.9         1,378           702             60%
+tile 0..7 34.72 each   486 to 516      562             59% to 65%
+centre    88.5         1,864           843             63%
+========= ============ =============== =============== ==============
+
+All tiles take the width of the fullest one, so that every channel is alike.
+Tile 2 places fuller than its own cells need (64.6% against the check's 65%),
+because slew repair puts one buffer on each bit of the 120-bit tap staging bus
+and of the window's read bus halfway between the west region and the centre.
+A larger netlist will need either a wider tile or these buffers spread over
+tiles 1 to 3.
+
+Macros and channels
+===================
+
+The fakeregfile_128x64 macro is 8.36 um by 33.6 um with all its signal pins on
+M4 along one long edge. It stands upright, in R0 (pins to the west) or MY
+(pins to the east), and every regfile is flush with the south edge.
+
+In tile g, macro g of bank 0 stands at the west edge of the tile in MY and
+macro g of bank 1 at the east edge in R0, so that their pin edges face the
+channel between them. The macros of neighbouring tiles stand back to back with
+no gap.
+
+The centre repeats this pattern: history macro 0 in MY at its west edge, a
+channel, history macro 1 in R0, a second channel, and history macro 2 in R0 at
+its east edge. Macro 0 stands back to back with the last macro of tile 3 and
+macro 2 with the first macro of tile 4. The sampler pins and the ingest sit in
+the first channel.
+
+The store (fakeram_256x64, 16.72 um by 42 um, pins on its west edge) is placed
+in R0 flush with the north edge, at 55% of the west region's width, where the
+south edge is left to the trim pins.
+
+Rows are cut 2 um around every macro. A channel of 18 um therefore leaves rows
+of 14 um, which is the shortest row that receives a tap. Taps are placed every
+25 um along each row, well within the 30 um tap distance of the kit.
+
+Pins
+====
+
+============ ======== ======================================= ============================
+Edge         Layers   Ports                                   Span
+============ ======== ======================================= ============================
+west         M4, M6   ``clk_fab``, ``rst_fab_n``, ``ahb_*``,  whole edge
+                      ``scan_*``
+north        M5, M7   ``clk_sym``, ``rst_sym_n``,             centre region
+                      ``sym_data``, ``tap_data``,
+                      ``tap_load``
+south        M5, M7   ``clk_smp``, ``rst_smp_n``, ``smp_*``   first centre channel
+south        M5, M7   ``trim_clk``, ``trim_data``             west region
+east         none
+============ ======== ======================================= ============================
+
+The north edge carries 267 pins over the 88.5 um centre, about one pin per
+0.33 um. With two tracks between pins, M5 offers a slot every 0.096 um and M7
+every 0.128 um, so the edge is about a quarter full. The west edge carries 122
+pins over 52.4 um, the sampler's 25 pins share the 31.7 um of the first centre
+channel, and the 65 trim pins spread over the west region. Pins are kept 1 um
+inside the ends of their span.
+
+Signals route on M1 to M7. The clock nets route on M4 to M7.
+
+Power grid
+==========
+
+============ ====== ========== ========== ============ =========================
+Layer        Dir    Width (um) Pitch (um) Extent       Connects
+============ ====== ========== ========== ============ =========================
+M1, M2       horiz  0.018      0.54       rows         cell rails
+M5           vert   0.120      10.8       core         rails, M6
+M5           vert   0.120      2.4        each macro   macro M4 pins, M6
+M6           horiz  0.288      5.4        core         M5, M7
+M7           vert   0.544      5.4        whole strip  M6, M8
+M8           horiz  1.600      10.8       whole strip  M7; the supply pins
+============ ====== ========== ========== ============ =========================
+
+VDD and VSS straps alternate in each layer. The supply pins are the M8 straps
+alone; shapes of lower layers that reach the edge are not pins. The vias
+between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, because the kit's
+default via arrays there break the V6 spacing rule.
+
+The pitches follow from the static IR drop limit of 3% of 0.63 V, 18.9 mV on
+each rail at the slow corner. The block is fed along its M8 straps, so the
+drop is the sum of the drops from M8 down to the cells. Resistances are the
+kit's: 70 ohm/um for a minimum M1 wire, 46 for M2, 19 for M5 (0.024 um), 12
+for M6 and 12.5 for M7 (0.032 um), and 17, 17, 12, 12 and 8 ohm for a single
+cut of V2 to V6.
+
+Standard cells draw about 4 uA/um\ :sup:`2` of core (an estimated 60 mW of
+logic over 22,700 um\ :sup:`2`). A VDD rail every 0.54 um then carries 2.1 uA per um of
+row, and the drops on the way from M8 to a cell between straps are:
+
+============================== ======================= ============
+Step                           Current                 Drop (mV)
+============================== ======================= ============
+M1 and M2 rails, 10.8 um span  2.1 uA/um               0.9
+V2 to V4 stack at an M5 strap  23 uA                   1.1
+M5 strap, 5.4 um span          0.23 mA                 0.6
+V5 array                       0.23 mA                 0.7
+M6 strap, 5.4 um span          0.12 mA                 0.1
+V6 array                       0.12 mA                 0.2
+M7 strap, 10.8 um span         0.23 mA                 0.2
+Total                                                  3.8
+============================== ======================= ============
+
+The macros set the pitches. By the kit's Liberty, which charges every clock
+edge, a history macro draws 6.0 mW (9.5 mA) and an accumulator macro 4.0 mW
+(6.3 mA) over 281 um\ :sup:`2`, eight times the density of the logic. Over a
+history macro, three or four M5 strap pairs at 2.4 um collect the current from
+the macro's M4 pins, six M6 straps cross it every 5.4 um, and at least one M7
+strap runs its full height:
+
+============================== ======================= ============
+Step                           Current                 Drop (mV)
+============================== ======================= ============
+M5 macro strap, 5.4 um span    0.43 mA                 1.1
+V5 array                       0.43 mA                 1.8
+M6 strap to the M7 strap       1.6 mA                  2.9
+V6 array                       1.6 mA                  3.2
+M7 strap, 10.8 um span         3.0 mA                  3.0
+V7 array                       3.0 mA                  0.3
+Total                                                  12.3
+============================== ======================= ============
+
+This leaves about a third of the limit for the grid inside the macro, which
+the abstract does not show. With M7 and M8 at 21.6 um, the M6 and M7 spans
+over a macro would grow fourfold and the drop would exceed the limit. The M7
+straps take about a quarter of the M7 tracks and the M6 straps an eighth of
+M6. All figures rest on the typical-only macro views and are estimates.
+
+Scan
+====
+
+The floorplan step first replaces every flop of the types DFFHQNx1 to x3 and
+DFFLQNx1 to x3 by the scan flop of the same strength (SDFHx1 to x3, SDFLx1 to
+x3), so that the outline counts their area. These have only an inverting
+output, so data invert at every stage of a chain. The first stages of the
+reset synchronizers (DFFASRHQNx1) have no scan twin and stay out of the
+chains. The constraints are read only after the swap and the stitching,
+because exceptions that name a replaced instance would otherwise be dropped.
+
+After a first global placement, the scan flops are grouped by the clock port
+that reaches their clock pin in shift mode (clk_sym, which then also clocks the
+divided domains, clk_smp or clk_fab). The 16 chains are shared out in
+proportion to the flops of each clock, with at least one chain per clock and
+no chain longer than 1,000 flops. The flops of a clock are sorted from west to
+east and cut into stretches of equal length, one per chain. A chain runs east
+through the lower half of its stretch and returns west through the upper half.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the flow lists the
+members of every chain in order in ``scan_chains.txt``.
+
+======== =========== ======================
+Chains   Clock       Flops in each
+======== =========== ======================
+0 to 13  clk_sym     806 or 807
+14       clk_smp     423
+15       clk_fab     102
+======== =========== ======================
+
+Both scan ports are timed against the rising edge of the shift clock, so a
+chain starts and ends on a rising-edge flop. The falling-edge flops (the
+falling copy of the stamp count in ``u_sym_tap``) go in as one group after the
+rising-edge flop nearest to them. A lockup latch (DLLx1, open while the clock
+is low) stands between that flop and the group. Without it the falling-edge
+flop would take the new bit in the same cycle and the chain would be one stage
+shorter than its flop count. The change back from falling to rising edge needs
+no latch, since it already leaves half a period for setup and for hold. A
+synchronizer's first stage (an instance named ``meta``) is never last in a
+chain.
+
+``scan_en`` drives a buffer tree built by location: one BUFx4 for every 24
+enable pins, and BUFx8 buffers above them, with the same fanout, up to the
+port.
+
+Checks
+======
+
+``make check`` runs the floorplan check on the placed design. It fails on:
+
+* utilization above 65%, overall or within any region;
+* a macro missing, outside its region, in an orientation other than R0 or MY
+  or other than the one that faces its channel, not flush with its edge, or
+  not fixed;
+* a row within 2 um of a macro;
+* a pin on the wrong edge, outside its span or on a layer that is not a pin
+  layer of its edge, and a supply pin on a layer other than M8;
+* routing layers other than M1 to M7, and any signal wire above M7;
+* a scan chain longer than 1,000 flops, crossing clocks, not ending on its own
+  ``scan_out``, starting or ending on a falling-edge flop, passing from a
+  rising to a falling edge without a lockup latch or ending on a
+  synchronizer's first stage, and scan flops outside every chain.
+
+``make check-cases`` runs the check on the bad layouts in ``tests/cases`` and
+fails unless each one is refused with the failure that its first line names.

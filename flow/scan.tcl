@@ -1,0 +1,360 @@
+proc master_named {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "scan: no cell $name"
+  }
+  return $master
+}
+
+proc port_net {block name} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL" || $port eq ""} {
+    error "scan: no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+proc is_scan_flop {inst} {
+  return [string match {SDF[HL]x*} [[$inst getMaster] getName]]
+}
+
+proc swap_scan_flops {block} {
+  set scan_enable [port_net $block scan_en]
+  array set twin $::scan_swap
+  set count 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_.*)$} $master_name -> cell flavour]} {
+      continue
+    }
+    if {![info exists twin($cell)]} {
+      continue
+    }
+    set master [master_named $twin($cell)$flavour]
+    set name [$inst getName]
+    set region [$inst getRegion]
+    foreach pin {D CLK QN} {
+      set net($pin) [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $master $name]
+    foreach pin {D CLK QN} {
+      if {$net($pin) ne "NULL" && $net($pin) ne ""} {
+        [$flop findITerm $pin] connect $net($pin)
+      }
+    }
+    [$flop findITerm SE] connect $scan_enable
+    if {$region ne "NULL" && $region ne ""} {
+      $region addInst $flop
+    }
+    incr count
+  }
+  puts "scan: $count flops swapped to scan flops"
+}
+
+# ports of the shift clocks behind a clock pin, through buffers and muxes
+proc clock_roots {net} {
+  global clock_root_memo
+  if {[info exists clock_root_memo($net)]} {
+    return $clock_root_memo($net)
+  }
+  set clock_root_memo($net) {}
+  set roots {}
+  foreach port [$net getBTerms] {
+    if {[lsearch -exact $::scan_clocks [$port getName]] >= 0} {
+      lappend roots [$port getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match ICG* [$master getName]]} {
+      set inputs [list [$inst findITerm CLK]]
+    } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm CLK] ne ""} {
+      continue
+    } else {
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs $input
+        }
+      }
+    }
+    foreach input $inputs {
+      set input_net [$input getNet]
+      if {$input_net ne "NULL" && $input_net ne ""} {
+        lappend roots {*}[clock_roots $input_net]
+      }
+    }
+  }
+  set clock_root_memo($net) [lsort -unique $roots]
+  return $clock_root_memo($net)
+}
+
+proc is_sync_first_stage {inst} {
+  set leaf [lindex [split [normal_name [$inst getName]] /] end]
+  return [string match $::sync_first_stage $leaf]
+}
+
+proc flop_location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_falling {flop} {
+  return [string match SDFL* [[$flop getMaster] getName]]
+}
+
+# a chain runs east along the lower half of its stretch and back west along the upper half
+# Falling-edge flops go in as one group after the rising-edge flop nearest to them, never at
+# either end, because both scan ports are timed against the rising edge.
+proc order_chain {flops} {
+  set ys {}
+  foreach flop $flops {
+    lappend ys [lindex [flop_location $flop] 1]
+  }
+  set middle [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set falling {}
+  set lower {}
+  set upper {}
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [flop_location $flop] x y
+    if {[is_falling $flop]} {
+      lappend falling [list $x $flop]
+      incr sum_x $x
+      incr sum_y $y
+    } elseif {$y < $middle} {
+      lappend lower [list $x $flop]
+    } else {
+      lappend upper [list $x $flop]
+    }
+  }
+  set order {}
+  foreach entry [concat [lsort -integer -index 0 $lower] [lsort -integer -decreasing -index 0 $upper]] {
+    lappend order [lindex $entry 1]
+  }
+
+  if {[llength $falling] > 0} {
+    set centre_x [expr {$sum_x / [llength $falling]}]
+    set centre_y [expr {$sum_y / [llength $falling]}]
+    set nearest 0
+    set best -1
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+      lassign [flop_location [lindex $order $index]] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    set group {}
+    foreach entry [lsort -integer -index 0 $falling] {
+      lappend group [lindex $entry 1]
+    }
+    set order [linsert $order [expr {$nearest + 1}] {*}$group]
+  }
+
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $order $index]
+    if {![is_sync_first_stage $flop] && ![is_falling $flop]} {
+      break
+    }
+  }
+  set last [lindex $order $index]
+  set order [lreplace $order $index $index]
+  lappend order $last
+  return $order
+}
+
+# A latch that is open while the clock is low holds the rising-edge flop's bit through the
+# high phase, so the falling-edge flop behind it takes one bit a cycle like the rest.
+proc add_lockup_latch {block flop input} {
+  global lockup_count
+  set name "scan_lockup_[incr lockup_count]"
+  set latch [odb::dbInst_create $block [master_named $::lockup_cell] $name]
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect $input
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  lassign [flop_location $flop] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set region [$flop getRegion]
+  if {$region ne "NULL" && $region ne ""} {
+    $region addInst $latch
+  }
+  return [list $latch $output]
+}
+
+proc stitch_scan_chains {block chain_file} {
+  global clock_root_memo
+  array unset clock_root_memo
+  set total 0
+  foreach clock $::scan_clocks {
+    set domain($clock) {}
+  }
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set roots [clock_roots [[$inst findITerm CLK] getNet]]
+    if {[llength $roots] != 1} {
+      error "scan: [$inst getName] is clocked by {$roots}, not by one shift clock"
+    }
+    lappend domain([lindex $roots 0]) $inst
+    incr total
+  }
+
+  # chains in proportion to the flops of each clock
+  set given 0
+  foreach clock $::scan_clocks {
+    set count [llength $domain($clock)]
+    set chains($clock) [expr {max(1, int(ceil(double($count) / $::scan_max_length)))}]
+    incr given $chains($clock)
+  }
+  while {$given < $::scan_chains} {
+    set longest ""
+    foreach clock $::scan_clocks {
+      set length [expr {double([llength $domain($clock)]) / $chains($clock)}]
+      if {$longest eq "" || $length > double([llength $domain($longest)]) / $chains($longest)} {
+        set longest $clock
+      }
+    }
+    incr chains($longest)
+    incr given
+  }
+  if {$given > $::scan_chains} {
+    error "scan: $given chains are needed for $total flops"
+  }
+
+  set list [open $chain_file w]
+  set chain 0
+  foreach clock $::scan_clocks {
+    set by_x {}
+    foreach flop $domain($clock) {
+      lappend by_x [list [lindex [flop_location $flop] 0] $flop]
+    }
+    set by_x [lsort -integer -index 0 $by_x]
+    set count [llength $by_x]
+    for {set part 0} {$part < $chains($clock)} {incr part} {
+      set first [expr {$part * $count / $chains($clock)}]
+      set next [expr {($part + 1) * $count / $chains($clock)}]
+      set flops {}
+      foreach entry [lrange $by_x $first [expr {$next - 1}]] {
+        lappend flops [lindex $entry 1]
+      }
+      set order [order_chain $flops]
+      if {[llength $order] > $::scan_max_length} {
+        error "scan: chain $chain holds [llength $order] flops"
+      }
+
+      set previous [port_net $block "scan_in\[$chain\]"]
+      set previous_flop ""
+      set members {}
+      foreach flop $order {
+        if {$previous_flop ne "" && ![is_falling $previous_flop] && [is_falling $flop]} {
+          lassign [add_lockup_latch $block $flop $previous] latch previous
+          lappend members $latch
+        }
+        lappend members $flop
+        set previous_flop $flop
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL" || $previous eq ""} {
+          set previous [odb::dbNet_create $block "scan_q_[$flop getId]"]
+          [$flop findITerm QN] connect $previous
+        }
+      }
+      set output [$block findBTerm "scan_out\[$chain\]"]
+      set old [$output getNet]
+      $output disconnect
+      if {$old ne "NULL" && $old ne ""} {
+        set loads [llength [$old getITerms]]
+        foreach iterm [$old getITerms] {
+          if {$loads == 1 && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+          odb::dbNet_destroy $old
+        } elseif {[$old getName] eq [$output getName]} {
+          $old rename "scan_out_tie_$chain"
+        }
+      }
+      $output connect $previous
+
+      puts $list "chain $chain clock $clock length [llength $order]"
+      foreach member $members {
+        puts $list "  [$member getName] [[$member getMaster] getName]"
+      }
+      puts "scan: chain $chain on $clock, [llength $order] flops"
+      incr chain
+    }
+  }
+  close $list
+}
+
+# scan enable tree: one leaf buffer per cluster of enable pins, one trunk buffer per clusters of leaves
+proc build_enable_tree {block leaf_cell trunk_cell fanout} {
+  set enable [port_net $block scan_en]
+  set sinks {}
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [flop_location [$iterm getInst]] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set level 0
+  while {[llength $sinks] > $fanout} {
+    set groups [expr {int(ceil(double([llength $sinks]) / $fanout))}]
+    set columns [expr {max(1, int(round(sqrt($groups * 4.0))))}]
+    set rows [expr {int(ceil(double($groups) / $columns))}]
+    set sinks [lsort -integer -index 0 $sinks]
+    set per_column [expr {int(ceil(double([llength $sinks]) / $columns))}]
+    set next {}
+    set cell [expr {$level == 0 ? $leaf_cell : $trunk_cell}]
+    for {set column 0} {$column < $columns} {incr column} {
+      set slice [lsort -integer -index 1 [lrange $sinks [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+      for {set first 0} {$first < [llength $slice]} {incr first $fanout} {
+        set group [lrange $slice $first [expr {$first + $fanout - 1}]]
+        set name "scan_en_tree_${level}_[llength $next]"
+        set buffer [odb::dbInst_create $block [master_named $cell] $name]
+        set net [odb::dbNet_create $block "${name}_out"]
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+          lassign $sink x y iterm
+          $iterm disconnect
+          $iterm connect $net
+          incr sum_x $x
+          incr sum_y $y
+        }
+        [$buffer findITerm Y] connect $net
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list $x $y [$buffer findITerm A]]
+      }
+    }
+    set sinks $next
+    incr level
+  }
+  foreach sink $sinks {
+    [lindex $sink 2] connect $enable
+  }
+  puts "scan: enable tree of $level levels"
+}

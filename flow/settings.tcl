@@ -1,0 +1,88 @@
+# design and kit
+set design tqm
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set vt_flavours {R L SL}
+
+# floorplan
+set target_utilization 0.62
+set max_utilization 0.65
+set aspect_ratio 6.0
+set least_height 45.0
+set repair_allowance 0.08
+set macro_halo 2.0
+set tile_channel 18.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# regions from west to east, each with the instance prefixes placed in it
+set regions {
+  west   {u_host/ u_solver/ u_trim_out/ u_core_regs/}
+  tile0  {u_banks/g_tile[0]/}
+  tile1  {u_banks/g_tile[1]/}
+  tile2  {u_banks/g_tile[2]/}
+  tile3  {u_banks/g_tile[3]/}
+  centre {u_sym_tap/ u_tap_out/ u_clock_reset/ u_ingest/ u_window/ u_history/ u_banks/u_bank_counts/ u_banks/u_bank_control/}
+  tile4  {u_banks/g_tile[4]/}
+  tile5  {u_banks/g_tile[5]/}
+  tile6  {u_banks/g_tile[6]/}
+  tile7  {u_banks/g_tile[7]/}
+}
+
+# macros: region, edge, orientation, and x of the lower left corner in the region
+set macros {
+  {u_history/g_chunk[0]/u_regfile/u_macro centre south MY 0}
+  {u_history/g_chunk[1]/u_regfile/u_macro centre south R0 channel}
+  {u_history/g_chunk[2]/u_regfile/u_macro centre south R0 second_channel}
+  {u_solver/u_store/u_macro west north R0 store}
+}
+for {set tile 0} {$tile < 8} {incr tile} {
+  lappend macros [list "u_banks/g_tile\[$tile\]/u_tile/u_rmw_bank0/u_regfile/u_macro" tile$tile south MY 0]
+  lappend macros [list "u_banks/g_tile\[$tile\]/u_tile/u_rmw_bank1/u_regfile/u_macro" tile$tile south R0 channel]
+}
+set macro_orientations {R0 MY}
+set store_position 0.55
+
+# pins: edge, layers, region or share of the edge, ports
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_groups {
+  {left   west     {clk_fab rst_fab_n ahb_* scan_*}}
+  {top    centre   {clk_sym rst_sym_n sym_data* tap_data* tap_load}}
+  {bottom sampler  {clk_smp rst_smp_n smp_*}}
+  {bottom west     {trim_clk trim_data*}}
+}
+
+# power grid
+set supply_pin_layer M8
+set rail_width 0.018
+set strap_m5 {width 0.120 spacing 0.072 pitch 10.8 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.160 pitch 5.4 offset 1.000}
+set strap_m8 {width 1.600 spacing 1.000 pitch 10.8 offset 2.000}
+set strap_macro_m5 {width 0.120 spacing 0.072 pitch 2.4 offset 0.600}
+set cut_pitch_m6_m7 {0.34 0.08}
+set strap_halo 1.0
+
+# routing
+set min_routing_layer M1
+set max_routing_layer M7
+set min_clock_layer M4
+
+# placement
+set place_density 0.68
+set setup_margin 0.0
+set hold_margin 0.0
+
+# scan
+set scan_chains 16
+set scan_max_length 1000
+set scan_clocks {clk_sym clk_smp clk_fab}
+set scan_swap {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set sync_first_stage {meta*}
+set lockup_cell DLLx1_ASAP7_75t_R

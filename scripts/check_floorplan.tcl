@@ -1,0 +1,355 @@
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/settings.tcl
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+  incr ::failures
+  puts "FAIL $message"
+}
+
+proc plain {name} {
+  return [string map [list . / \\ {}] $name]
+}
+
+proc um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+
+# utilization, overall and in each region
+set used 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+}
+set share [expr {$used / $core_area}]
+puts [format "utilization: %.1f %% overall" [expr {100 * $share}]]
+if {$share > $max_utilization} {
+  fail [format "utilization %.1f %% is above %.0f %%" [expr {100 * $share}] [expr {100 * $max_utilization}]]
+}
+
+array set region_box {}
+foreach fence [$block getRegions] {
+  foreach box [$fence getBoundaries] {
+    set region_box([$fence getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach {region prefixes} $regions {
+  if {![info exists region_box($region)]} {
+    fail "region $region is missing"
+    continue
+  }
+  lassign $region_box($region) x0 y0 x1 y1
+  set region_used 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set low [expr {max($x0, [$box xMin])}]
+    set high [expr {min($x1, [$box xMax])}]
+    if {$high > $low} {
+      set region_used [expr {$region_used + double($high - $low) * [$box getDY]}]
+    }
+  }
+  set share [expr {$region_used / (double($x1 - $x0) * ($y1 - $y0))}]
+  puts [format "utilization: %.1f %% in %s (%s to %s um)" [expr {100 * $share}] $region [um $x0] [um $x1]]
+  if {$share > $max_utilization} {
+    fail [format "utilization %.1f %% in %s is above %.0f %%" [expr {100 * $share}] $region [expr {100 * $max_utilization}]]
+  }
+}
+
+# macros: region, edge, orientation and halo
+set halo [expr {round($macro_halo * $dbu)}]
+set listed {}
+foreach macro $macros {
+  lassign $macro pattern region edge orient slot
+  lappend listed $pattern
+  set inst ""
+  foreach candidate [$block getInsts] {
+    if {[plain [$candidate getName]] eq $pattern} {
+      set inst $candidate
+    }
+  }
+  if {$inst eq ""} {
+    fail "macro $pattern is missing"
+    continue
+  }
+  set box [$inst getBBox]
+  if {[lsearch -exact $macro_orientations [$inst getOrient]] < 0} {
+    fail "macro $pattern is in [$inst getOrient], not in one of $macro_orientations"
+  }
+  if {[$inst getOrient] ne $orient} {
+    fail "macro $pattern is in [$inst getOrient], its pins must face its channel ($orient)"
+  }
+  if {[info exists region_box($region)]} {
+    lassign $region_box($region) x0 y0 x1 y1
+    if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+      fail "macro $pattern ([um [$box xMin]] to [um [$box xMax]] um) lies outside region $region"
+    }
+  }
+  if {$edge eq "south" && [$box yMin] != [$core yMin]} {
+    fail "macro $pattern is not flush with the south edge"
+  }
+  if {$edge eq "north" && [$box yMax] != [$core yMax]} {
+    fail "macro $pattern is not flush with the north edge"
+  }
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    fail "macro $pattern is not fixed"
+  }
+  set keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lassign $keep_out kx0 ky0 kx1 ky1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $kx1 && [$row_box xMax] > $kx0 && [$row_box yMin] < $ky1 && [$row_box yMax] > $ky0} {
+      fail "row [$row getName] enters the keep-out of macro $pattern"
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $listed [plain [$inst getName]]] < 0} {
+    fail "macro [plain [$inst getName]] has no place in the floorplan settings"
+  }
+}
+
+# pins: edge, span and layer
+set die [$block getDieArea]
+proc pin_edge {box} {
+  set die $::die
+  if {[$box xMin] <= [$die xMin]} { return left }
+  if {[$box xMax] >= [$die xMax]} { return right }
+  if {[$box yMin] <= [$die yMin]} { return bottom }
+  if {[$box yMax] >= [$die yMax]} { return top }
+  return inside
+}
+set span(west) [expr {[info exists region_box(west)] ? [lrange $region_box(west) 0 2] : {}}]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  set pins [$port getBPins]
+  if {[llength $pins] == 0} {
+    fail "port $name has no pin"
+    continue
+  }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set edge [pin_edge $box]
+      if {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
+        if {$layer ne $supply_pin_layer} {
+          fail "supply pin $name is on $layer, not on $supply_pin_layer"
+        }
+        continue
+      }
+      if {$edge eq "left" || $edge eq "right"} {
+        set allowed $pin_layers_horizontal
+      } else {
+        set allowed $pin_layers_vertical
+      }
+      if {[lsearch -exact $allowed $layer] < 0} {
+        fail "port $name is on $layer, which is not a pin layer of the $edge edge"
+      }
+      set expected ""
+      foreach group $pin_groups {
+        lassign $group group_edge where patterns
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            set expected $group_edge
+            set expected_span $where
+          }
+        }
+      }
+      if {$expected eq ""} {
+        fail "port $name belongs to no pin group"
+      } elseif {$edge ne $expected} {
+        fail "port $name is on the $edge edge, not on the $expected edge"
+      } elseif {$expected ne "left" && [info exists region_box([expr {$expected_span eq "sampler" ? "centre" : $expected_span}])]} {
+        set home [expr {$expected_span eq "sampler" ? "centre" : $expected_span}]
+        lassign $region_box($home) x0 y0 x1 y1
+        if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+          fail "port $name lies outside the $home region"
+        }
+      }
+    }
+  }
+}
+
+# routing layers
+set top_level [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]
+if {$max_routing_layer ne "M7" || $min_routing_layer ne "M1"} {
+  fail "signals route on $min_routing_layer to $max_routing_layer, not on M1 to M7"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      fail "net [$net getName] is routed on [$layer getName]"
+      break
+    }
+  }
+}
+
+# scan chains
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  set clock [$master findMTerm CLK]
+  return [expr {$clock ne "NULL" && $clock ne "" && ![string match ICG* [$master getName]]}]
+}
+
+proc shift_clocks {net} {
+  global clock_seen
+  if {[info exists clock_seen($net)]} {
+    return $clock_seen($net)
+  }
+  set clock_seen($net) {}
+  set found {}
+  foreach port [$net getBTerms] {
+    if {[lsearch -exact $::scan_clocks [$port getName]] >= 0} {
+      lappend found [$port getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_flop $inst]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && (![string match ICG* [[$inst getMaster] getName]] || [[$input getMTerm] getName] eq "CLK")} {
+        set source [$input getNet]
+        if {$source ne "NULL" && $source ne ""} {
+          lappend found {*}[shift_clocks $source]
+        }
+      }
+    }
+  }
+  set clock_seen($net) [lsort -unique $found]
+  return $clock_seen($net)
+}
+
+# the next scan input or scan output behind a net, through buffers, inverters and lockup latches
+proc scan_loads {net} {
+  set loads {}
+  set nets [list [list $net 0]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    lassign $current current latched
+    foreach port [$current getBTerms] {
+      if {[string match scan_out* [$port getName]]} {
+        lappend loads [list port [$port getName] $latched]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads [list flop $inst $latched]
+      } elseif {[regexp {^(BUF|INV|HB|DLL|DHL)} $cell]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {$latched || [string match DLL* $cell]}]]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc falling_edge {inst} {
+  return [string match SDFL* [[$inst getMaster] getName]]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match {SDF[HL]x*} [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained 0
+if {$scan_flops > 0} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL" || $input eq "" || [$input getNet] eq "NULL"} {
+      fail "scan chain $chain has no input"
+      continue
+    }
+    set loads [scan_loads [$input getNet]]
+    set length 0
+    set clocks {}
+    set last ""
+    while {1} {
+      if {[llength $loads] != 1} {
+        fail "scan chain $chain splits or stops after $length flops"
+        break
+      }
+      lassign [lindex $loads 0] kind object latched
+      if {$kind eq "port"} {
+        if {$object ne "scan_out\[$chain\]"} {
+          fail "scan chain $chain ends on $object"
+        }
+        break
+      }
+      incr length
+      if {$length > $scan_max_length + 1} {
+        break
+      }
+      if {$last ne "" && ![falling_edge $last] && [falling_edge $object] && !$latched} {
+        fail "scan chain $chain passes from rising to falling edge at [plain [$object getName]] without a lockup latch"
+      }
+      if {$last eq "" && [falling_edge $object]} {
+        fail "scan chain $chain starts on the falling-edge flop [plain [$object getName]]"
+      }
+      set last $object
+      lappend clocks {*}[shift_clocks [[$object findITerm CLK] getNet]]
+      set loads [scan_loads [[$object findITerm QN] getNet]]
+    }
+    set clocks [lsort -unique $clocks]
+    incr chained $length
+    puts "scan: chain $chain, $length flops, clock $clocks"
+    if {$length > $scan_max_length} {
+      fail "scan chain $chain holds more than $scan_max_length flops"
+    }
+    if {[llength $clocks] != 1} {
+      fail "scan chain $chain crosses clocks ($clocks)"
+    }
+    if {$last ne "" && [falling_edge $last]} {
+      fail "scan chain $chain ends on the falling-edge flop [plain [$last getName]]"
+    }
+    if {$last ne "" && [string match $sync_first_stage [lindex [split [plain [$last getName]] /] end]]} {
+      fail "scan chain $chain ends on the synchronizer stage [plain [$last getName]]"
+    }
+  }
+  if {$chained != $scan_flops} {
+    fail "$scan_flops scan flops, of which $chained are in chains"
+  }
+}
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: passed"
