@@ -167,7 +167,7 @@ Resets seen at the ports
 Reset           What the ports show
 =============== ====================================================================================
 ``rst_sym_n``   ``tap_data`` zero and ``tap_load`` low from the second clk_sym edge after assertion.
-                ``trim_clk`` stops low within 16 symbol cycles and restarts 12 cycles after release;
+                ``trim_clk`` stops low within 16 symbol cycles and restarts 16 cycles after release;
                 ``trim_data`` shows 0x80 in each trim from the first clk_qtr edge in reset. Core
                 accesses give ERROR. After release the banks sweep, and a window can open once the
                 ring has filled (128 cycles).

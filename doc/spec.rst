@@ -6,8 +6,9 @@ Ancenis-TQM monitors the quadrature error of one 200G PAM4 transmit lane. It
 correlates sub-sampled driver output with the symbols that were sent, estimates
 the timing and amplitude of each of the four launch phases, and moves the
 driver trims and the precompensation taps by a bounded least-squares step.
-The block is one flat level, ``tqm``, in ASAP7, in a strip between the TX DSP
-(north) and the analog front end (south).
+The block is one flat level, ``tqm``, in ASAP7, with about 44,000 cells and 20
+SRAM macros in a strip between the TX DSP (north) and the analog front end
+(south).
 
 The ports and registers are given in the interface description. This document
 gives the function, the pipeline, the clocking and the floorplan, to the level
@@ -41,6 +42,33 @@ host         clk_fab      AHB-Lite slave, host half of the handshake
 
 The sizing parameter ``LANES`` is one of 8, 16 or 32. Only the lanes and the
 decimation rule depend on it.
+
+Size
+----
+
+The plan estimated 80,000 cells. The first synthesis of the whole block at
+``LANES`` = 32 gave 43,815 cells and 11,816 registers besides the 20 macros:
+
+============= ======= ==========
+Unit          Cells   Plan
+============= ======= ==========
+banks         27,145  46,000
+solver        7,462   20,000
+window        4,386   4,000
+ingest        1,258   1,300
+core_regs     1,135   5,000 (with host)
+sym_tap       775     2,000
+tap_out       762     800
+trim_out      412     300
+host          361
+clock_reset   101     300
+============= ======= ==========
+
+The lanes are small, since each product is a shift and an add of the 12-bit
+sample, so ``LANES`` moves the count by about 1,100 cells, and 32 is nearest
+to the plan. The planned size of the block is therefore corrected to 44,000
+cells; the design is neither padded nor cut. The floorplan is sized from the
+synthesized netlist (see the Ancenis-TQM floorplan).
 
 Clocks
 ======
@@ -107,12 +135,12 @@ ended:
    low. The hold only ever stops a clock after a complete high phase, so no
    short pulse reaches clk_half, clk_qtr or ``trim_clk``.
 2. When the request ends, clk_sym logic leaves reset on that edge.
-3. ``SEQ_DIVIDER_START`` (12) symbol cycles later the divider leaves count 1;
+3. ``SEQ_DIVIDER_START`` (16) symbol cycles later the divider leaves count 1;
    clk_half and clk_qtr rise on that edge into count 2.
 4. ``SEQ_CORE_RELEASE`` (40) symbol cycles after the request ended, on the
    edge into count 2 that is then due, the sequencer releases the divided
    resets, and ``rst_half`` and ``rst_qtr`` follow on the next edge of their
-   own clocks. The divided domains have seen seven clk_qtr edges in reset, and
+   own clocks. The divided domains have seen six clk_qtr edges in reset, and
    they always leave reset in the same phase to clk_sym.
 
 ``core_in_reset`` is a clk_sym flop that is high from the first edge of the

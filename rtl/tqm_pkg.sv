@@ -13,7 +13,7 @@ package tqm_pkg;
   localparam int ERRORS = 8;
 
   // reset sequencer, in clk_sym cycles after the synchronized request ends
-  localparam int SEQ_DIVIDER_START = 12;
+  localparam int SEQ_DIVIDER_START = 16;
   localparam int SEQ_CORE_RELEASE = 40;
 
   // bank pipeline depth from the last kept sample at stage 1 to its last write
