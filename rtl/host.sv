@@ -102,7 +102,9 @@ module host
     end
   end
 
-  assign handshake_idle = !hs_req && !ack_sync;
+  // While the core is in reset its acknowledge means nothing and core
+  // accesses are refused anyway, so only the host's own request counts.
+  assign handshake_idle = !hs_req && (!ack_sync || core_reset_sync);
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin

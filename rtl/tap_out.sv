@@ -2,9 +2,9 @@ module tap_out
   import tqm_pkg::*;
 (
   input  logic         clk_qtr,
-  input  logic         rst_qtr,
   input  logic         clk_sym,
   input  logic         rst_sym,
+  input  logic         core_in_reset,
   input  logic [1:0]   sym_phase,
   input  logic         tap_part_we,
   input  logic [3:0]   tap_part_index,
@@ -30,8 +30,10 @@ module tap_out
   // lands on the clk_qtr edge that ends the commit cycle
   assign load_edge = param_commit && sym_phase == 2'd1;
 
+  // The tap register stays in reset until the clk_qtr domain has left it,
+  // because param_commit holds no defined value before its first clk_qtr edge.
   always_ff @(posedge clk_sym) begin
-    if (rst_sym) begin
+    if (rst_sym || core_in_reset) begin
       tap_data <= '0;
       tap_load <= 1'b0;
     end else begin
@@ -41,10 +43,5 @@ module tap_out
       end
     end
   end
-
-  // the staging register needs no reset
-  logic unused_inputs;
-
-  assign unused_inputs = rst_qtr;
 
 endmodule

@@ -323,9 +323,9 @@ module tqm #(
 
   tap_out u_tap_out (
     .clk_qtr        (clk_qtr),
-    .rst_qtr        (rst_qtr),
     .clk_sym        (clk_sym),
     .rst_sym        (rst_sym),
+    .core_in_reset  (core_in_reset),
     .sym_phase      (sym_phase),
     .tap_part_we    (tap_part_we),
     .tap_part_index (tap_part_index),
