@@ -9,12 +9,14 @@ OPENROAD ?= taskset -c $(FLOW_CPUS) openroad
 SIGNOFF ?= taskset -c $(FLOW_CPUS) signoff
 export FLOW_HOME
 
+include tools/checks.mk
+
 RTL = $(wildcard rtl/*.sv)
 SETUP = flow/setup.tcl flow/settings.tcl tools/flow.mk $(FLOW_HOOKS)
 STAGE_ENV = NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
   FLOW_HOOKS=$(abspath $(FLOW_HOOKS))
 
-.PHONY: all synth floorplan grid pdn place check check-cases early picture ci clean FORCE
+.PHONY: all synth floorplan grid pdn place cts groute route gds check check-cases check-route early picture ci clean FORCE
 all: place
 
 # a stage runs again only when the content of its inputs changes
@@ -34,6 +36,21 @@ $(BUILD)/3_pdn/inputs.sum: $(BUILD)/2_floorplan/2_floorplan.odb $(SETUP) flow/pd
 	$(content_sum)
 
 $(BUILD)/4_place/inputs.sum: $(BUILD)/3_pdn/3_pdn.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/place.tcl flow/scan.tcl FORCE
+	$(content_sum)
+
+$(BUILD)/5_cts/inputs.sum: $(BUILD)/4_place/4_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/clock.tcl flow/scan.tcl FORCE
+	$(content_sum)
+
+$(BUILD)/5_repair/inputs.sum: $(BUILD)/5_cts/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/clock_repair.tcl flow/scan.tcl FORCE
+	$(content_sum)
+
+$(BUILD)/6_groute/inputs.sum: $(BUILD)/5_repair/5_repair.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/route.tcl FORCE
+	$(content_sum)
+
+$(BUILD)/7_route/inputs.sum: $(BUILD)/6_groute/6_groute.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/finish.tcl FORCE
+	$(content_sum)
+
+$(BUILD)/gds.sum: $(BUILD)/final.def scripts/make_gds.py FORCE
 	$(content_sum)
 
 # synthesis
@@ -58,6 +75,36 @@ $(BUILD)/4_place/4_place.odb: $(BUILD)/4_place/inputs.sum
 	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/3_pdn/3_pdn.odb) STAGE_DIR=$(dir $@) \
 	  $(PNR) $(PNR_LOG) $(dir $@)place.log flow/place.tcl > /dev/null
 
+# clock trees and their insertion delay, then repair at both corners
+$(BUILD)/5_cts/5_cts.odb: $(BUILD)/5_cts/inputs.sum
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/4_place/4_place.odb) STAGE_DIR=$(dir $@) \
+	  $(PNR) $(PNR_LOG) $(dir $@)cts.log flow/clock.tcl > /dev/null
+
+cts: $(BUILD)/5_repair/5_repair.odb
+$(BUILD)/5_repair/5_repair.odb: $(BUILD)/5_repair/inputs.sum
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/5_cts/5_cts.odb) STAGE_DIR=$(dir $@) \
+	  $(PNR) $(PNR_LOG) $(dir $@)repair.log flow/clock_repair.tcl > /dev/null
+
+# global routing and repair on its estimates
+groute: $(BUILD)/6_groute/6_groute.odb
+$(BUILD)/6_groute/6_groute.odb: $(BUILD)/6_groute/inputs.sum
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/5_repair/5_repair.odb) STAGE_DIR=$(dir $@) \
+	  $(PNR) $(PNR_LOG) $(dir $@)groute.log flow/route.tcl > /dev/null
+
+# detailed routing, antennas, fill and the final database
+route: $(BUILD)/final.def
+$(BUILD)/final.def: $(BUILD)/7_route/inputs.sum
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/6_groute/6_groute.odb) GUIDE_FILE=$(abspath $(BUILD)/6_groute/6_groute.guide) \
+	  STAGE_DIR=$(BUILD)/7_route/ $(PNR) $(PNR_LOG) $(BUILD)/7_route/route.log flow/finish.tcl > /dev/null
+	cp $(BUILD)/7_route/final.odb $(BUILD)/final.odb
+	cp $(BUILD)/7_route/final.v $(BUILD)/final.v
+	cp $(BUILD)/7_route/final.def $@
+
+# stream out, with the cells' layout merged in and the macros left as black boxes
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	klayout -b -r scripts/make_gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd root=$(CURDIR) > $(BUILD)/gds.log 2>&1
+
 # floorplan and scan check on the placed design, and on the bad cases that it must refuse
 check: $(BUILD)/4_place/4_place.odb
 	CHECK_DEF=$(BUILD)/4_place/4_place.def $(OPENROAD) -no_splash -exit -threads 8 scripts/check_floorplan.tcl
@@ -75,6 +122,11 @@ check-cases:
 	    echo "$$case: refused as expected"; \
 	  fi; \
 	done
+
+# routed design: unrouted nets, router violations, macros, supplies and slack not listed as pending
+check-route: $(BUILD)/final.def
+	CHECK_DEF=$(BUILD)/final.def CHECK_DRC=$(BUILD)/7_route/7_route_drc.rpt CHECK_SLACK=$(BUILD)/7_route/7_route_clocks.rpt \
+	  $(OPENROAD) -no_splash -exit scripts/check_route.tcl
 
 early: $(BUILD)/4_place/4_place.odb
 	$(SIGNOFF) run signoff/tqm.toml --early $(BUILD)/4_place/4_place.def
@@ -94,6 +146,10 @@ ci:
 	$(MAKE) check
 	$(MAKE) check-cases
 	$(MAKE) early
+	$(MAKE) cts
+	$(MAKE) groute
+	$(MAKE) route
+	$(MAKE) check-route
 
 clean:
 	rm -rf $(BUILD)

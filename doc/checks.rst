@@ -1,0 +1,102 @@
+==============
+Project checks
+==============
+
+The sign-off command does not measure the reset phase of the divided clocks,
+unknown outputs after reset, the scan chains, the clock tree figures, the SLVT
+share or the utilization. The checks below cover them. Each is a make target
+(from ``tools/checks.mk``), writes its logs under ``build/checks``, and fails
+when it cannot run: a missing file or tool, a crash, a time-out of 10 minutes,
+an unreadable line or a missing pass line all count as failures. The
+simulations run on cores 8 to 11 with 4 threads, beside the layout on cores 0
+to 7.
+
+Checks
+======
+
+=============== ================================================ ============================================= ==========================
+Target          Measures                                         Limit                                         Input
+=============== ================================================ ============================================= ==========================
+``reset-phase`` clk_sym edges from the release of ``rst_sym_n``  45 edges to clk_half, 47 to clk_qtr and      synthesized netlist
+                to the first clk_half and clk_qtr rising edge     count 3 on edge 64, identical for 16 pulses;  (``RESET_NETLIST``)
+                after ``rst_half`` and ``rst_qtr`` fall, and the  every clk_qtr rise meets a clk_half rise
+                divider count 64 edges after the release
+``four-state``  control outputs (``tap_data``, ``tap_load``,      known from 64 clk_sym cycles after the        RTL and synthesized
+                ``trim_clk``, ``trim_data``, ``ahb_hreadyout``,    power-up release and through each later       netlist
+                ``ahb_hresp``, ``ahb_hrdata``) in four states     reset alone                                   (``FOUR_STATE_NETLIST``)
+``scan-shift``  a 48-bit pattern through each of the 16 chains    the pattern leaves after exactly the listed   placed netlist and chain
+                in shift, on its own shift clock                  length, inverted for an odd length            list (``SCAN_NETLIST``,
+                                                                                                                ``SCAN_CHAINS``)
+``clocks``      insertion delay per clock at the slow corner,     380 ps; 60 ps; spread above 120 ps fails      routed DEF, else the
+                skew within each clock and at every crossing                                                    placed one
+                of clk_sym with clk_half or clk_qtr at both
+                corners, and the spread of the 16 stamp bits
+``cells``       SLVT share of the standard cells in the netlist   28%; 65%, with a note above the planned 62%   placed netlist and DEF
+                and the DEF, and cells, taps and macros over
+                the core
+=============== ================================================ ============================================= ==========================
+
+``make checks`` runs all five. The clock script (``scripts/check_clocks.tcl``)
+is not written yet, so ``make clocks`` and ``make checks`` fail.
+
+Reset phase
+-----------
+
+The bench drives the clocks at their real periods and gives ``rst_sym_n`` a
+power-up reset and then 16 pulses. Each pulse starts and ends at a random
+offset within a clk_sym period, and is shorter than a period, a few periods,
+up to 40 periods or up to 400 periods long. The divided clocks are observed at
+the bypass mux outputs (``u_clock_reset/u_half_mux.u_mux/Y`` and
+``u_clock_reset/u_qtr_mux.u_mux/Y``) and the divided resets at their local
+flops. A netlist without the ``clock_reset`` module is read as the flat one of
+the layout.
+
+The expected counts follow from the reset sequencer in the specification: the
+request ends on the third clk_sym edge after the release, and the divided
+resets are released 40 edges later on an edge into count 2. In zero-delay
+simulation a divided clock rises a delta after clk_sym, so each local reset
+flop takes the release on that same edge, and rst_half and rst_qtr fall on
+edge 43. The layout adds one divided period to both counts and changes no
+phase.
+
+Four-state simulation
+---------------------
+
+All flops and memories start unknown. The three resets are asserted together
+at power-up and released one after another, and each is later asserted alone
+in mid-traffic (a 200 ns ``rst_sym_n``, a 50 ns ``rst_smp_n``, and a 0.5 ns and
+a 40 ns ``rst_fab_n``). The sampler offers a sample every clk_smp cycle, the
+symbol tap carries random symbols, and the host runs windows with RUN set and
+reads registers that have reset values. The store and the accumulators are
+not read, because they start unknown by design. The outputs are sampled every
+50 ps.
+
+Scan shift
+----------
+
+All three clock pins run at 5 ns with ``scan_mode`` and ``scan_en`` high and
+the resets inactive. The pattern (a walking one, alternating bits, and bits
+that no shift repeats) enters every chain at once, and each output is compared
+for 48 cycles after the chain's length. The lockup latch ahead of the
+falling-edge group counts as no stage.
+
+Bad cases
+=========
+
+``make checks-cases`` runs each check on the bad inputs in ``tests/cases`` and
+fails unless each one fails with the message on its first line. A netlist case
+lists pin edits, which ``scripts/patch_netlist.py`` applies to a copy of the
+netlist in ``build/checks/cases``. An edit that finds no instance or pin stops
+the case, so a case that no longer fits the netlist fails.
+
+================================ =========== ==================================================
+Case                             Check       Fault
+================================ =========== ==================================================
+``reset_phase_free_divider``     reset-phase the divider hold is tied off
+``reset_phase_half_from_bit0``   reset-phase clk_half taken from bit 0, so clk_qtr rises on a
+                                             falling clk_half edge
+``four_state_unknown_tap_load``  four-state  the ``tap_load`` flop takes an unknown input
+``scan_shift_skipped_flops``     scan-shift  chain 5 skips its first two flops
+``cells_over_utilization``       cells       two flops fill a two-row core
+``cells_slvt_share``             cells       three of four cells are SLVT
+================================ =========== ==================================================
