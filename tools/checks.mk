@@ -12,7 +12,11 @@ SCAN_NETLIST ?= $(BUILD)/4_place/4_place.v
 SCAN_CHAINS ?= $(BUILD)/4_place/scan_chains.txt
 CELLS_NETLIST ?= $(BUILD)/4_place/4_place.v
 CELLS_DEF ?= $(BUILD)/4_place/4_place.def
-CLOCKS_DEF ?= $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/4_place/4_place.def)
+# the routed database, else the latest one with a clock tree; placement alone fails the check
+CLOCKS_DEF ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/6_groute/6_groute.def $(BUILD)/5_repair/5_repair.def \
+  $(BUILD)/5_cts/5_cts.def) $(BUILD)/4_place/4_place.def)
+CLOCKS_SPEF ?=
+CLOCKS_EDIT ?=
 
 .PHONY: checks reset-phase four-state scan-shift clocks cells checks-cases
 checks: reset-phase four-state scan-shift clocks cells
@@ -68,7 +72,7 @@ cells:
 
 clocks:
 	@mkdir -p $(CHECKS)
-	CLOCKS_DEF=$(CLOCKS_DEF) SDC_FUNC=$(SDC_FUNC) timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) \
+	CLOCKS_DEF=$(CLOCKS_DEF) CLOCKS_SPEF='$(CLOCKS_SPEF)' CLOCKS_EDIT=$(CLOCKS_EDIT) SDC_FUNC=$(SDC_FUNC) timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) \
 	  openroad -no_splash -exit -threads 4 scripts/check_clocks.tcl > $(CHECKS)/clocks.log 2>&1; status=$$?; \
 	grep '^CLOCKS' $(CHECKS)/clocks.log; \
 	if [ $$status -ne 0 ] || grep -q 'CLOCKS FAIL' $(CHECKS)/clocks.log || ! grep -q '^CLOCKS PASS' $(CHECKS)/clocks.log; then \
@@ -80,7 +84,7 @@ clocks:
 checks-cases: $(CHECKS)/cells.f
 	@mkdir -p $(CHECKS)/cases
 	@for case in tests/cases/reset_phase_*.txt tests/cases/four_state_*.txt tests/cases/scan_shift_*.txt \
-	             tests/cases/cells_*; do \
+	             tests/cases/cells_* tests/cases/clocks_*.tcl; do \
 	  name=$$(basename $$case); name=$${name%.*}; \
 	  expect=$$(sed -n '1s/^\(#\|\/\/\) expect: //p' $$case); \
 	  log=$(CHECKS)/cases/$$name.log; \
@@ -89,7 +93,7 @@ checks-cases: $(CHECKS)/cells.f
 	    reset_phase_*) netlist=$(RESET_NETLIST); target=reset-phase; variable=RESET_NETLIST ;; \
 	    four_state_*) netlist=$(FOUR_STATE_NETLIST); target=four-state-netlist; variable=FOUR_STATE_NETLIST ;; \
 	    scan_shift_*) netlist=$(SCAN_NETLIST); target=scan-shift; variable=SCAN_NETLIST ;; \
-	    cells_*) netlist= ;; \
+	    cells_* | clocks_*) netlist= ;; \
 	  esac; \
 	  if [ -n "$$netlist" ]; then \
 	    python3 scripts/patch_netlist.py $$case $$netlist $(CHECKS)/cases/$$name.v --chains $(SCAN_CHAINS) > $$log 2>&1 || \
@@ -97,6 +101,7 @@ checks-cases: $(CHECKS)/cells.f
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $$variable=$(abspath $(CHECKS))/cases/$$name.v CHECKS=$(CHECKS)/cases/$$name >> $$log 2>&1; \
 	  else \
 	    case $$case in \
+	      *.tcl) $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clocks CLOCKS_EDIT=$(CURDIR)/$$case CHECKS=$(CHECKS)/cases/$$name > $$log 2>&1 ;; \
 	      *.def) python3 scripts/check_cells.py --netlist $(CELLS_NETLIST) --def $$case --lef '$(KIT_LEF)' > $$log 2>&1 ;; \
 	      *) python3 scripts/check_cells.py --netlist $$case --def $(CELLS_DEF) --lef '$(KIT_LEF)' > $$log 2>&1 ;; \
 	    esac; \
