@@ -17,18 +17,19 @@ Checks
 =============== ================================================ ============================================= ==========================
 Target          Measures                                         Limit                                         Input
 =============== ================================================ ============================================= ==========================
-``reset-phase`` clk_sym edges from the release of ``rst_sym_n``  45 edges to clk_half, 47 to clk_qtr and      synthesized netlist
-                to the first clk_half and clk_qtr rising edge     count 3 on edge 64, identical for 16 pulses;  (``RESET_NETLIST``)
-                after ``rst_half`` and ``rst_qtr`` fall, and the  every clk_qtr rise meets a clk_half rise
-                divider count 64 edges after the release
+``reset-phase`` clk_sym edges from the release of                45 edges to clk_half, 47 to clk_qtr and       synthesized netlist
+                ``rst_sym_n`` to the first clk_half and clk_qtr  count 3 on edge 64, identical for 16 pulses;  (``RESET_NETLIST``)
+                rising edge after ``rst_half`` and ``rst_qtr``   every clk_qtr rise meets a clk_half rise
+                fall, and the divider count 64 edges after the
+                release
 ``four-state``  control outputs (``tap_data``, ``tap_load``,      known from 64 clk_sym cycles after the        RTL and synthesized
-                ``trim_clk``, ``trim_data``, ``ahb_hreadyout``,    power-up release and through each later       netlist
+                ``trim_clk``, ``trim_data``, ``ahb_hreadyout``,   power-up release and through each later       netlist
                 ``ahb_hresp``, ``ahb_hrdata``) in four states     reset alone                                   (``FOUR_STATE_NETLIST``)
 ``scan-shift``  a 48-bit pattern through each of the 16 chains    the pattern leaves after exactly the listed   placed netlist and chain
                 in shift, on its own shift clock                  length, inverted for an odd length            list (``SCAN_NETLIST``,
                                                                                                                 ``SCAN_CHAINS``)
-``clocks``      insertion delay per clock at the slow corner,     380 ps; 60 ps; spread above 120 ps fails      routed DEF, else the
-                skew within each clock and at every crossing                                                    placed one
+``clocks``      insertion delay per clock at the slow corner,     mean 380 ps within 19 ps; 60 ps; 120 ps       routed DEF, else the
+                skew within each clock and at every crossing                                                    latest with a clock tree
                 of clk_sym with clk_half or clk_qtr at both
                 corners, and the spread of the 16 stamp bits
 ``cells``       SLVT share of the standard cells in the netlist   28%; 65%, with a note above the planned 62%   placed netlist and DEF
@@ -36,8 +37,7 @@ Target          Measures                                         Limit          
                 the core
 =============== ================================================ ============================================= ==========================
 
-``make checks`` runs all five. The clock script (``scripts/check_clocks.tcl``)
-is not written yet, so ``make clocks`` and ``make checks`` fail.
+``make checks`` runs all five.
 
 Reset phase
 -----------
@@ -80,6 +80,71 @@ that no shift repeats) enters every chain at once, and each output is compared
 for 48 cycles after the chain's length. The lockup latch ahead of the
 falling-edge group counts as no stage.
 
+Clock trees
+-----------
+
+The clock script (``scripts/check_clocks.tcl``) reads the DEF named by
+``CLOCKS_DEF``. By default this is the routed one, and otherwise the latest
+after the clock tree (``6_groute``, ``5_repair`` or ``5_cts``). Each corner is
+measured in a session of its own with the slow (SS) or fast (FF) Liberty and
+the functional constraints, because with both corners loaded a divided clock
+takes the slow latency up to its divider at the fast corner too. The
+parasitics come from the SPEF named by ``CLOCKS_SPEF`` when it exists
+(``{corner}`` in the name stands for ``SS`` or ``FF``). Without one, they are
+extracted from a routed database with the kit's RC rules, which are the same
+at both corners, or estimated from placement with the clock wires on M5 as in
+the flow. Each session prints the database, its count of routed nets and the
+parasitics that it used. A database with only part of its nets routed is
+refused.
+
+The registers of a clock are its edge-triggered flops and the macro clock pins
+that it reaches. The divider flops are left out, because they hang on the
+``clk_sym`` root by design and the divided clocks' arrivals include them. They
+still count as launching registers at the crossings. A clock has a tree when
+no net drives more than 64 of its register clock pins (the flow's clusters
+hold 24). Without a tree on every clock, insertion delay and skew mean
+nothing, so the figures are not measured and the check fails.
+
+The arrival at a register is taken midway between its early and late arrival,
+so that the 5% on-chip variation of the constraints cancels. It is counted
+from the ideal edge at the clock port, so a divided clock includes the path
+from ``clk_sym`` through the divider flop and the bypass mux. A falling-edge
+register is counted from the falling edge.
+
+=================== =========== ================================================== =====================
+Figure              Corners     Definition                                          Limit
+=================== =========== ================================================== =====================
+insertion delay     slow        mean arrival over the registers of each clock       380 ps, within 19 ps
+skew                slow, fast  latest minus earliest arrival within each clock     60 ps
+crossing skew       slow, fast  capture minus launch arrival, for every endpoint    60 ps either way
+                                that clk_sym, clk_half or clk_qtr captures from
+                                another of them and every launching register in
+                                its fan-in, both directions
+stamp spread        slow, fast  latest minus earliest change point of the eight    120 ps
+                                rising-edge bits, of the eight falling-edge bits,
+                                and of all sixteen, as three figures
+=================== =========== ================================================== =====================
+
+The insertion delay matches the TX DSP's tree at 380 ps. The mean must lie
+within 19 ps of it, which is the 5% on-chip variation that timing already
+allows on each side of a 380 ps tree, so the symbol tap and the taps see no
+clock offset at the TX DSP beyond what sign-off covers. The earliest and
+latest registers are printed and judged through the skew. Crossing pairs
+include the scan inputs, because static timing checks them in the functional
+mode too.
+
+The change point of a stamp bit is the arrival of its data at the first
+synchronizer stage (``u_ingest/u_write.u_sync_stamp*.meta*``), counted from
+the ``clk_sym`` edge that launches it, less the ``clk_smp`` arrival at that
+stage. Rising and falling data are both counted. The stamp choice tolerates a
+quarter symbol period (169 ps). The 49 ps between that and the limit cover
+what the figure leaves out: the on-chip variation of the path sections that
+the bits do not share, and the spread of setup time among the first stages.
+
+Each session prints a table of the trees, the crossings and the stamp bits,
+and one PASS or FAIL line per figure. The last line is ``CLOCKS PASS`` or
+``CLOCKS FAIL``.
+
 Bad cases
 =========
 
@@ -87,7 +152,8 @@ Bad cases
 fails unless each one fails with the message on its first line. A netlist case
 lists pin edits, which ``scripts/patch_netlist.py`` applies to a copy of the
 netlist in ``build/checks/cases``. An edit that finds no instance or pin stops
-the case, so a case that no longer fits the netlist fails.
+the case, so a case that no longer fits the netlist fails. A clock case is a
+script that edits the database after the check reads it (``CLOCKS_EDIT``).
 
 ================================ =========== ==================================================
 Case                             Check       Fault
@@ -99,4 +165,6 @@ Case                             Check       Fault
 ``scan_shift_skipped_flops``     scan-shift  chain 5 skips its first two flops
 ``cells_over_utilization``       cells       two flops fill a two-row core
 ``cells_slvt_share``             cells       three of four cells are SLVT
+``clocks_delayed_stamp_bit``     clocks      four hold buffers ahead of the first stage of
+                                             rising-edge stamp bit 3
 ================================ =========== ==================================================
