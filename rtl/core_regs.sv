@@ -235,7 +235,7 @@ module core_regs
         ADDR_TAP0[11:2] + 10'd1: read_data = tap_data[63:32];
         ADDR_TAP0[11:2] + 10'd2: read_data = tap_data[95:64];
         ADDR_TAP0[11:2] + 10'd3: read_data = {8'd0, tap_data[119:96]};
-        ADDR_ACC_ADDR[11:2]: read_data = {19'd0, acc_addr};
+        ADDR_ACC_ADDR[11:2]: read_data = {19'd0, acc_addr[11], acc_addr[12], acc_addr[10:0]};
         ADDR_ACC_DATA[11:2]: read_data = '0;
         default: read_hit = 1'b0;
       endcase
@@ -288,8 +288,9 @@ module core_regs
           cfg_settle <= access_wdata[15:0];
         end
 
+        // the register holds kind in [12] and half in [11], the port the other way round
         ADDR_ACC_ADDR[11:2]: begin
-          acc_addr <= access_wdata[12:0];
+          acc_addr <= {access_wdata[11], access_wdata[12], access_wdata[10:0]};
         end
 
         default: begin
