@@ -1,0 +1,197 @@
+=========================
+Ancenis-TQM verification
+=========================
+
+The top-level testbench ``tqm_tb`` (``tb/tqm_tb.sv``) drives the block only
+through its ports. It sends random PAM4 symbols on ``sym_data``, feeds the
+sampler port from a behavioural model of the front end, programs the block
+over AHB-Lite and compares what it reads back with a reference model written
+from the Ancenis-TQM specification. It never looks inside ``dut``. Each run
+ends with the line ``BENCH PASS``, or prints ``BENCH FAIL`` with the reason and
+stops on ``$error``.
+
+Bench
+=====
+
+===================== ==================================== ===============================================================
+Part                  File                                 Function
+===================== ==================================== ===============================================================
+clocks and resets     ``tb/tqm_tb.sv``                     clk_sym from ``+period_ns``, clk_fab at 2 ns, the three resets
+symbol source         ``tb/tqm_tb.sv``                     72 random symbols a cycle, recorded by cycle in the model
+sampler front end     ``views/sampler/sampler_model.sv``   clk_smp, ``smp_valid``, ``smp_data`` and ``smp_time``
+AHB-Lite master       ``tb/tqm_tb.sv``                     one transfer at a time, checks the two-cycle ERROR response
+reference model       ``tb/tqm_model.sv``                  package ``tqm_model``, class ``reference``
+output monitors       ``tb/tqm_tb.sv``                     ``tap_data``, ``tap_load``, ``trim_data`` and ``trim_clk``
+watchdog              ``tb/tqm_tb.sv``                     80 us of simulated time, 60 us for the workload, 120 us for stamps
+===================== ==================================== ===============================================================
+
+The time step is 1 ps, so a clk_sym half period of 338.8 ps runs as 339 ps and
+clk_sym as 678 ps. The sampler and the figures use the simulated period.
+
+Every run starts with all three resets asserted, releases them, polls
+``HSTAT`` until the core has left reset and ``STATUS`` until the banks are
+idle. The output monitors are armed only then, so nothing is judged before
+reset has acted.
+
+Output monitors
+---------------
+
+The monitors run in every run. ``tap_data`` may change only on a clk_sym edge
+that also raises ``trim_clk`` (the forwarded clk_qtr), with ``tap_load`` high
+for exactly that symbol cycle. A change of ``tap_data`` without ``tap_load`` is
+allowed only to zero while ``rst_sym_n`` acts. ``trim_data`` may change only on
+a rising edge of ``trim_clk``, so it is stable for a whole period before each
+edge on which the front end captures it.
+
+Sampler model
+=============
+
+The model builds the driver output from the symbols on ``sym_data``. Symbol n
+of cycle c is launched at the clk_sym edge of that cycle plus the line latency,
+n UI and the skew of its phase (n mod 4), and is scaled by the gain of its
+phase. Each level ramps linearly from the previous one over 3 ps, and the
+skews must stay below one UI less that rise time. A sample is the output at
+the sample instant times 200 codes per level, plus up to 8 codes of noise.
+
+One sample is taken per clk_smp period. The period is set in picoseconds or in
+UI of the simulated clk_sym, so that exactly 340 UI, 340 UI with an offset in
+ppm, or 3.2 ns can be run. A queue can also give each sample its own period, or
+place its clk_smp edge at an offset in picoseconds from a clk_sym rising edge.
+Outputs change 0.2 ns after the edge, the least input delay of the port.
+
+========================= ==================================================================
+Setting                   Meaning
+========================= ==================================================================
+``set_interval_ps``       sampler period in picoseconds (3200 after power-up)
+``set_interval_ui``       sampler period in UI of the measured clk_sym period
+``set_phase``             gain and skew (ps) of one launch phase
+``set_latency``           line latency in cycles and UI (4 cycles after power-up)
+``set_change_code``       the change code f0 that the block is programmed with
+``offer``, ``set_stream`` offer a number of samples, or one every period
+``queue_interval``        one sample, valid or not, and the period to the next one
+``queue_offset``          one sample, and the offset of the next one from a clk_sym edge
+========================= ==================================================================
+
+Change code and line delay
+--------------------------
+
+The change code and the line delay are derived from the model's timing and
+are not calibrated through the OCTANT counters. The ingest registers a sample
+two clk_smp edges after the edge on which the first synchronizer stage
+captured its stamps. The model places the sample instant a fixed delay after
+that capture edge, f0 x T/1024 - 0.5 ps for a clk_sym period T. ``stamp0``
+then changes between fine codes f0 - 1 and f0, and ``stamp1`` at f0 + 512,
+exactly when both clocks have edges on whole picoseconds, so STAMP is set to
+f0. The bench programs LINE_DELAY with the model's latency, in whole cycles and
+eighths of a UI.
+
+The model also reports, for every sample, the clk_sym cycle that holds its
+instant. The reference model takes that cycle and the fine code as the
+sample's true time.
+
+Reference model
+===============
+
+The class ``reference`` holds the configuration as programmed, the symbols
+sent (1,024 cycles), both banks with their bin counts, the statistics that it
+can predict and a copy of the solver store. It implements:
+
+* the symbol levels of the TX DSP's Gray code;
+* both stamps of a sample in cycle k at fine code f, the choice of the stamp
+  whose change is further from f, and the corrected cycle;
+* u, the line delay with its borrow, n and e;
+* the outcome of each popped sample, with decimation at LANES below 32, the
+  bank order and the end of the window after the W-th sample of bank 1;
+* the window of 32 symbols, both products per lag, the accumulator address map
+  and 32-bit wrap, and the bin counts per bank;
+* the OCTANT counts;
+* the solver bit for bit: profile, errors, flag, the update with its step and
+  bounds, the result word, and the trims and taps loaded from the parameters.
+
+The bench keeps the model's configuration equal to the block's by writing both
+in one task.
+
+Windows with known samples
+--------------------------
+
+The cycle on which a window opens is not fixed by the specification, so every
+window that is compared with the model is run the same way. The sampler is
+held quiet, START is written, ``STATUS`` is polled until the window is open,
+and exactly the 2W samples that the window keeps are offered. The bench then
+waits until the window count has moved, the banks are idle and the solver is
+no longer busy, runs the model's solver and compares:
+
+* bin counts and accumulators through ACC_ADDR and ACC_DATA;
+* the profile, errors and result word in the store (words 128 to 140);
+* the parameters (words 80 to 99) after an update;
+* ``trim_data`` and ``tap_data`` at the ports and in TRIM_LO, TRIM_HI and TAP0
+  to TAP3;
+* the flagged and updated bits of ``STATUS``.
+
+Sustained runs check the counters' invariants instead: every offered sample is
+accepted, set aside, stale or lost exactly once, and KEPT is 2W per window.
+
+Runs
+====
+
+Each run is selected with ``+test=NAME``. Together they take about 3 s of
+Verilator time.
+
+============== =====================================================================================
+Run            Stimulus and checks
+============== =====================================================================================
+``workload``   Sampler at 3.2 ns without a gap, RUN and SOLVE set, W = 1024, random gains and a
+               step bound of 2, three windows. Checks the sample accounting, KEPT = 3 x 2048,
+               ACCEPTED = KEPT, no stale or lost sample. Prints both figures.
+``resets``     ``rst_smp_n`` alone while samples are set aside, then inside a window (nothing from
+               the reset interval is accumulated); ``rst_fab_n`` alone inside a window with a core
+               read cut short, a read in the first clk_fab cycle after release, and the window
+               compared with the model; ``rst_sym_n`` alone with a window half filled and taps
+               loaded, with the taps, trims and ``trim_clk`` checked against the interface, an
+               access just after release (ERROR) and just after ``HSTAT`` clears, then a window of
+               one sample per bank compared word by word with the half-filled window's words.
+``line_delay`` Latency of 40 cycles and 17.3 UI, a 3 ps skew on phase 2, W = 512. The correlation
+               over all bins is largest at lag 0, and the timing error of phase 2 is the largest.
+``same_word``  Bursts at 170 UI that outrun the bank, so that samples of one bank meet the same
+               words four clk_half cycles apart between others. All touched words and counts.
+``bins``       Exactly 340 UI (one bin, flagged, no update), 1 ppm (flagged) and 20 ppm with a
+               skew on phase 1 and a gain on phase 3 (every bin filled, update), each against the
+               model.
+``host``       Reset value and access type of every register, wrong size, misaligned and unmapped
+               accesses (ERROR, nothing written), half-word store writes, a 0.5 ns ``rst_fab_n``
+               pulse during a read followed at once by reads of other registers, a write across
+               1 us of ``rst_sym_n`` (ERROR, not applied), ACC_DATA during a window and while the
+               solver is busy, store access while busy (ERROR), START while a window runs
+               (ignored), APPLY while busy (performed after the settling time), CLEAR.
+``taps``       A solver update and two APPLY commands, the last one inverting every tap and trim
+               bit. One ``tap_load`` per load, all 120 bits on one edge with a ``trim_clk`` rising
+               edge, trims at the same instant, values from the model.
+``stamps``     STAMP at 0, 255, 256, 300, 511, 512, 700, 767, 768 and 1023, with samples 1 and
+               2 ps either side of both stamp changes and eight between. Counts, lag 0 to 3
+               accumulators, KEPT and the eight OCTANT counters against the model.
+``solver``     Two windows with random gains up to 0.75 in Q16 and parameters set so that the step,
+               the maximum and the minimum all clamp. Store, results and outputs after each window.
+============== =====================================================================================
+
+Figures
+-------
+
+The workload run prints two figures.
+
+=================== ===========================================================================
+Figure              Definition
+=================== ===========================================================================
+``accepted_msps``   ACCEPTED / (OPEN_CYCLES x clk_half period), in MS/s. The goal is 312.0.
+``turnaround_ns``   TURNAROUND x clk_half period, from the last kept sample of a window to the
+                    first kept sample of the next. The budget is 2 us.
+=================== ===========================================================================
+
+Running the bench
+=================
+
+The sign-off command builds the bench with Verilator (``--binary --timing``,
+time scale 1 ns / 1 ps) and runs each plusargs entry of ``design.json`` from the
+project's root with ``+period_ns=0.6776``. ``+verbose`` prints every transfer and
+every change of ``tap_data`` and ``trim_data``. The same files also run in the
+project's four-state simulator. Both modules declare their own time unit and
+precision, because a cell library read before them may set a coarser one.

@@ -1,0 +1,1364 @@
+module tqm_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tqm_model::*;
+
+  localparam int LANES = 32;
+
+  // clocks and resets
+  real  sym_period_ns;
+  logic clk_sym;
+  logic clk_fab;
+  logic rst_sym_n;
+  logic rst_smp_n;
+  logic rst_fab_n;
+
+  // symbol tap and taps
+  logic [143:0] sym_data;
+  logic [119:0] tap_data;
+  logic         tap_load;
+
+  // sampler and trims
+  logic         clk_smp;
+  logic         smp_valid;
+  logic [11:0]  smp_data;
+  logic [9:0]   smp_time;
+  logic         trim_clk;
+  logic [63:0]  trim_data;
+
+  // AHB-Lite and scan
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  tqm dut (
+    .clk_sym       (clk_sym),
+    .rst_sym_n     (rst_sym_n),
+    .sym_data      (sym_data),
+    .tap_data      (tap_data),
+    .tap_load      (tap_load),
+    .clk_smp       (clk_smp),
+    .rst_smp_n     (rst_smp_n),
+    .smp_valid     (smp_valid),
+    .smp_data      (smp_data),
+    .smp_time      (smp_time),
+    .trim_clk      (trim_clk),
+    .trim_data     (trim_data),
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  sampler_model sampler (
+    .clk_sym   (clk_sym),
+    .sym_data  (sym_data),
+    .clk_smp   (clk_smp),
+    .smp_valid (smp_valid),
+    .smp_data  (smp_data),
+    .smp_time  (smp_time)
+  );
+
+  reference model;
+  string    test;
+  bit       verbose = 0;
+
+  // failure report
+  task automatic fail(string reason);
+    $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic check(bit condition, string reason);
+    if (!condition) fail(reason);
+  endtask
+
+  // symbols and test data have separate generators so that one never shifts the other
+  logic [63:0] symbol_state;
+  logic [63:0] data_state;
+
+  function automatic logic [63:0] xorshift(inout logic [63:0] state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  function automatic logic [143:0] random_symbols();
+    logic [191:0] bits;
+    bits = {xorshift(symbol_state), xorshift(symbol_state), xorshift(symbol_state)};
+    return bits[143:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    logic [63:0] value;
+    value = xorshift(data_state);
+    return low + int'(value % 64'(high - low + 1));
+  endfunction
+
+  // clocks
+  initial begin
+    clk_sym = 1'b0;
+    #0.1;
+    forever #(sym_period_ns / 2.0) clk_sym = ~clk_sym;
+  end
+
+  initial begin
+    clk_fab = 1'b0;
+    #0.37;
+    forever #1.0 clk_fab = ~clk_fab;
+  end
+
+  // the word on sym_data belongs to the cycle that the next edge starts
+  longint sym_cycle;
+
+  always @(posedge clk_sym) begin
+    logic [143:0] symbols;
+    symbols = random_symbols();
+    sym_data <= symbols;
+    sym_cycle = sym_cycle + 1;
+    model.record_cycle(sym_cycle, symbols);
+  end
+
+  // samples as the block registers them
+  bit     tracking = 0;
+  longint offered_count;
+  longint tracked_count;
+
+  always @(posedge clk_smp) begin
+    if (smp_valid === 1'b1) begin
+      offered_count++;
+      if (tracking) begin
+        void'(model.offer(sampler.smp_cycle, int'(smp_time), smp_data));
+        tracked_count++;
+      end
+    end
+  end
+
+  // taps and trims
+  bit           watch_outputs = 0;
+  bit           sym_reset_active;
+  logic [119:0] tap_seen;
+  logic         tap_load_seen;
+  logic [119:0] tap_before;
+  int           tap_loads;
+  int           tap_changes;
+  int           trim_changes;
+  real          tap_load_time;
+  real          tap_change_time;
+  real          trim_change_time;
+  real          trim_rise_time;
+  real          trim_restart_time;
+  bit           trim_restart_armed;
+  real          sym_edge_previous;
+  bit           trim_change_pending;
+  logic [119:0] expected_taps;
+  logic [63:0]  expected_trims;
+
+  always @(posedge trim_clk) begin
+    trim_rise_time = $realtime;
+    if (trim_restart_armed) begin
+      trim_restart_time = trim_rise_time;
+      trim_restart_armed = 0;
+    end
+  end
+
+  always @(trim_data) begin
+    trim_change_time = $realtime;
+    trim_change_pending = 1;
+    if (verbose) $display("%0.3f ns: trim_data 0x%016h", trim_change_time, trim_data);
+  end
+
+  // values sampled on an edge were launched by the previous one
+  always @(posedge clk_sym) begin
+    if (watch_outputs) begin
+      if (tap_load === 1'b1) begin
+        tap_loads++;
+        tap_load_time = sym_edge_previous;
+        if (tap_load_seen === 1'b1) fail("tap_load high for more than one symbol cycle");
+        if (trim_rise_time != sym_edge_previous) fail("tap load edge is not a clk_qtr rising edge");
+      end
+      if (tap_data !== tap_seen) begin
+        if (verbose) $display("%0.3f ns: tap_data 0x%030h, tap_load %b", sym_edge_previous, tap_data, tap_load);
+        tap_changes++;
+        tap_change_time = sym_edge_previous;
+        tap_before = tap_seen;
+        if (tap_load !== 1'b1 && !(sym_reset_active && tap_data === '0)) begin
+          fail("tap_data changed without tap_load");
+        end
+      end
+      if (trim_change_pending) begin
+        trim_changes++;
+        if (trim_change_time != trim_rise_time) fail("trim_data changed away from a trim_clk rising edge");
+      end
+    end
+    trim_change_pending = 0;
+    tap_seen = tap_data;
+    tap_load_seen = tap_load;
+    sym_edge_previous = $realtime;
+  end
+
+  // AHB-Lite master
+  bit ahb_abandon = 0;
+
+  task automatic ahb_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'b010;
+    ahb_haddr <= '0;
+  endtask
+
+  // one process serves every transfer so that each call stays small; aborted is set when a
+  // host reset ends the transfer
+  bit          bus_busy = 0;
+  bit          bus_write;
+  logic [11:0] bus_address;
+  logic [31:0] bus_wdata;
+  logic [2:0]  bus_size;
+  logic [31:0] bus_rdata;
+  bit          bus_error;
+  bit          bus_aborted;
+
+  always begin
+    int waits;
+    bit error_first;
+    wait (bus_busy);
+    bus_aborted = 0;
+    bus_error = 0;
+    bus_rdata = '0;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= bus_address;
+    ahb_hwrite <= bus_write;
+    ahb_hsize <= bus_size;
+    waits = 0;
+    do begin
+      @(posedge clk_fab);
+      waits++;
+      if (waits > 5000) fail($sformatf("transfer to 0x%03h never started", bus_address));
+    end while (ahb_hreadyout !== 1'b1 && !ahb_abandon);
+    ahb_idle();
+    if (ahb_abandon) begin
+      bus_aborted = 1;
+    end else begin
+      ahb_hwdata <= bus_write ? bus_wdata : 32'h0;
+      error_first = 0;
+      waits = 0;
+      forever begin
+        @(posedge clk_fab);
+        if (ahb_abandon) begin
+          bus_aborted = 1;
+          break;
+        end
+        if (ahb_hreadyout === 1'b1) break;
+        if (ahb_hresp === 1'b1) error_first = 1;
+        waits++;
+        if (waits > 5000) fail($sformatf("transfer to 0x%03h never completed", bus_address));
+      end
+      if (!bus_aborted) begin
+        bus_rdata = ahb_hrdata;
+        bus_error = (ahb_hresp === 1'b1);
+        if (bus_error && !error_first) fail($sformatf("ERROR at 0x%03h without its first cycle", bus_address));
+        if (!bus_error && error_first) fail($sformatf("hresp high in a wait state of an OKAY at 0x%03h", bus_address));
+        if (bus_error && bus_rdata !== '0) fail($sformatf("read data not zero with ERROR at 0x%03h", bus_address));
+      end
+    end
+    if (verbose) begin
+      $display("%0.3f ns: %s 0x%03h size %0d data 0x%08h -> 0x%08h%s%s", $realtime, bus_write ? "write" : "read ",
+               bus_address, bus_size, bus_wdata, bus_rdata, bus_error ? " ERROR" : "", bus_aborted ? " aborted" : "");
+    end
+    bus_busy = 0;
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                              output bit aborted);
+    bus_write = write;
+    bus_address = address;
+    bus_wdata = data;
+    bus_size = size;
+    bus_busy = 1;
+    wait (!bus_busy);
+    rdata = bus_rdata;
+    error = bus_error;
+    aborted = bus_aborted;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_transfer(0, address, '0, 3'b010, data, error, aborted);
+    if (error) fail($sformatf("read of 0x%03h answered ERROR", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    ahb_transfer(1, address, data, 3'b010, unused, error, aborted);
+    if (error) fail($sformatf("write of 0x%03h answered ERROR", address));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input string what);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    ahb_transfer(write, address, data, size, rdata, error, aborted);
+    if (!error) fail($sformatf("%s at 0x%03h answered OKAY", what, address));
+  endtask
+
+  task automatic expect_value(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  // solver store
+  task automatic store_write(input int word, input logic [63:0] data);
+    reg_write(REG_STORE + 12'(word * 8), data[31:0]);
+    reg_write(REG_STORE + 12'(word * 8 + 4), data[63:32]);
+  endtask
+
+  task automatic store_read(input int word, output logic [63:0] data);
+    reg_read(REG_STORE + 12'(word * 8), data[31:0]);
+    reg_read(REG_STORE + 12'(word * 8 + 4), data[63:32]);
+  endtask
+
+  task automatic store_load(int first, int last);
+    for (int word = first; word <= last; word++) store_write(word, model.store[word]);
+  endtask
+
+  // status
+  int windows_done;
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      read_status(status);
+      if ((status & mask) == value) break;
+      polls++;
+      if (polls > 20000) fail($sformatf("STATUS never showed %s (0x%08h)", what, status));
+    end
+  endtask
+
+  task automatic wait_core();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read(REG_HSTAT, status);
+      if (status[0] == 1'b0) break;
+      polls++;
+      if (polls > 20000) fail("core never left reset");
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] mask;
+    mask = (1 << STATUS_OPEN) | (1 << STATUS_SWEEPING) | (1 << STATUS_BUSY) | (1 << STATUS_IDLE);
+    wait_status(mask, 1 << STATUS_IDLE, "banks idle");
+  endtask
+
+  // configuration, mirrored in the model
+  task automatic set_window(int window);
+    reg_write(REG_WINDOW, 32'(window - 1));
+    model.window_m1 = window - 1;
+  endtask
+
+  task automatic set_stamp(int change_code);
+    reg_write(REG_STAMP, 32'(change_code));
+    model.stamp_change = change_code;
+    sampler.set_change_code(change_code);
+  endtask
+
+  task automatic set_line_delay(int cycles, int eighths);
+    reg_write(REG_LINE_DELAY, 32'((eighths << 16) | cycles));
+    model.set_line_delay(cycles, eighths);
+  endtask
+
+  task automatic set_control(bit run, bit update);
+    reg_write(REG_CTRL, {30'h0, update, run});
+    model.solve_enabled = update;
+  endtask
+
+  task automatic set_min_count(int value);
+    reg_write(REG_MIN_COUNT, 32'(value));
+    model.min_count = value;
+  endtask
+
+  task automatic set_settle(int cycles);
+    reg_write(REG_SETTLE, 32'(cycles));
+  endtask
+
+  function automatic void model_reset();
+    model.window_m1 = 1023;
+    model.set_line_delay(0, 0);
+    model.stamp_change = 0;
+    model.min_count = 1;
+    model.solve_enabled = 0;
+    model.open = 0;
+    model.clear_banks();
+    model.clear_statistics();
+  endfunction
+
+  // windows with known samples
+  task automatic start_window();
+    reg_write(REG_CMD, 1 << CMD_START);
+    wait_status(1 << STATUS_OPEN, 1 << STATUS_OPEN, "window open");
+    model.open_window();
+  endtask
+
+  task automatic wait_tracked(longint target);
+    tracking = 1;
+    wait (tracked_count >= target);
+    tracking = 0;
+  endtask
+
+  task automatic offer_tracked(int count);
+    longint target;
+    target = tracked_count + count;
+    sampler.offer(count);
+    wait_tracked(target);
+  endtask
+
+  task automatic finish_window();
+    logic [31:0] status;
+    logic [31:0] mask;
+    int polls;
+    windows_done++;
+    mask = (1 << STATUS_OPEN) | (1 << STATUS_SWEEPING) | (1 << STATUS_BUSY) | (1 << STATUS_IDLE);
+    polls = 0;
+    forever begin
+      read_status(status);
+      if (status[31:16] == 16'(windows_done) && (status & mask) == (1 << STATUS_IDLE)) break;
+      polls++;
+      if (polls > 20000) fail($sformatf("window %0d never completed (STATUS 0x%08h)", windows_done, status));
+    end
+    model.solve_window();
+    if (status[STATUS_FLAGGED] != model.flagged || status[STATUS_UPDATED] != model.updated) begin
+      fail($sformatf("STATUS 0x%08h shows flagged %0d updated %0d, model %0d %0d", status, status[STATUS_FLAGGED],
+                     status[STATUS_UPDATED], model.flagged, model.updated));
+    end
+    if (model.updated) begin
+      expected_trims = model.trims();
+      expected_taps = model.taps();
+    end
+  endtask
+
+  // bank read-back
+  task automatic acc_read(input logic [12:0] address, output logic [31:0] data);
+    reg_write(REG_ACC_ADDR, {19'h0, address});
+    reg_read(REG_ACC_DATA, data);
+  endtask
+
+  task automatic check_acc(int kind, int half, int target, int macro, int word);
+    logic [12:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    address = acc_address(kind, half, target, macro, word);
+    acc_read(address, data);
+    expected = model.acc_data(address);
+    if (data !== expected) begin
+      fail($sformatf("%s bank %0d macro %0d word %0d half %0d reads 0x%08h, model 0x%08h (its accumulator 0x%016h, count 0x%04h)",
+                     (kind != 0) ? "count" : "accumulator", target, macro, word, half, data, expected,
+                     model.acc[target][macro][word], model.count[target][word & 31]));
+    end
+  endtask
+
+  task automatic check_counts();
+    for (int target = 0; target < 2; target++) begin
+      for (int bin = 0; bin < 32; bin++) check_acc(1, 0, target, 0, bin);
+    end
+  endtask
+
+  // touched words of the selected macros
+  task automatic check_touched(logic [7:0] macros, bit squared);
+    for (int target = 0; target < 2; target++) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        if (!macros[macro]) continue;
+        for (int word = 0; word < 128; word++) begin
+          if (!model.touched[target][macro][word]) continue;
+          check_acc(0, 0, target, macro, word);
+          if (squared) check_acc(0, 1, target, macro, word);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_lags(int first, int last, bit squared);
+    for (int target = 0; target < 2; target++) begin
+      for (int lag = first; lag <= last; lag++) begin
+        for (int bin = 0; bin < 32; bin++) begin
+          check_acc(0, 0, target, lag >> 2, ((lag & 3) << 5) | bin);
+          if (squared) check_acc(0, 1, target, lag >> 2, ((lag & 3) << 5) | bin);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_store(int first, int last, string what);
+    logic [63:0] data;
+    for (int word = first; word <= last; word++) begin
+      store_read(word, data);
+      if (data !== model.store[word]) begin
+        fail($sformatf("%s: store word %0d reads 0x%016h, model 0x%016h", what, word, data, model.store[word]));
+      end
+    end
+  endtask
+
+  task automatic check_results();
+    check_store(STORE_PROFILE, STORE_RESULT, "solver results");
+  endtask
+
+  task automatic check_outputs(string what);
+    logic [31:0] data;
+    if (trim_data !== expected_trims) fail($sformatf("%s: trim_data 0x%016h, expected 0x%016h", what, trim_data, expected_trims));
+    if (tap_data !== expected_taps) fail($sformatf("%s: tap_data 0x%030h, expected 0x%030h", what, tap_data, expected_taps));
+    expect_value(REG_TRIM_LO, expected_trims[31:0], what);
+    expect_value(REG_TRIM_HI, expected_trims[63:32], what);
+    expect_value(REG_TAP0, expected_taps[31:0], what);
+    expect_value(REG_TAP0 + 4, expected_taps[63:32], what);
+    expect_value(REG_TAP0 + 8, expected_taps[95:64], what);
+    expect_value(REG_TAP0 + 12, {8'h0, expected_taps[119:96]}, what);
+  endtask
+
+  task automatic wait_loads(int target, string what);
+    int polls;
+    polls = 0;
+    while (tap_loads < target) begin
+      repeat (16) @(posedge clk_sym);
+      polls++;
+      if (polls > 20000) fail($sformatf("%s: tap load never came", what));
+    end
+    repeat (8) @(posedge clk_sym);
+  endtask
+
+  // gains and parameters for the solver
+  function automatic void random_gains(int magnitude);
+    for (int row = 0; row < PARAMS; row++) begin
+      for (int column = 0; column < 8; column++) begin
+        int entry;
+        entry = random_range(-magnitude, magnitude);
+        model.store[STORE_GAIN + 4 * row + (column >> 1)][32 * (column & 1) +: 32] = 32'(entry);
+      end
+    end
+  endfunction
+
+  function automatic void zero_gains();
+    for (int word = STORE_GAIN; word < STORE_PARAM; word++) model.store[word] = '0;
+  endfunction
+
+  function automatic void random_params(int minimum, int maximum, int step);
+    for (int i = 0; i < PARAMS; i++) model.set_param(i, random_range(minimum, maximum), minimum, maximum, step);
+  endfunction
+
+  task automatic apply_stored(string what);
+    int loads;
+    loads = tap_loads;
+    reg_write(REG_CMD, 1 << CMD_APPLY);
+    wait_loads(loads + 1, what);
+    expected_trims = model.trims();
+    expected_taps = model.taps();
+    check_outputs(what);
+  endtask
+
+  // counters
+  task automatic read_counters(output logic [31:0] counters [7]);
+    for (int i = 0; i < 7; i++) reg_read(REG_ACCEPTED + 12'(4 * i), counters[i]);
+  endtask
+
+  // power-up with every reset asserted
+  task automatic power_up();
+    rst_sym_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_fab_n = 1'b0;
+    #30.0;
+    rst_fab_n = 1'b1;
+    #2.3;
+    rst_smp_n = 1'b1;
+    #3.1;
+    rst_sym_n = 1'b1;
+    wait_core();
+    wait_idle();
+    windows_done = 0;
+    expected_trims = {8{8'h80}};
+    expected_taps = '0;
+    repeat (4) @(posedge clk_sym);
+    watch_outputs = 1;
+    check_outputs("after reset");
+  endtask
+
+  // sampler instant that puts a sample at 0.65 to 0.9 of an eighth, so that a run at exactly
+  // 340 UI keeps it in one bin despite the fine code truncation
+  function automatic int offset_in_eighth();
+    real period;
+    real phase;
+    real position;
+    period = sampler.symbol_period();
+    for (int offset = 0; offset < 2000; offset++) begin
+      phase = real'(offset) + sampler.instant_delay();
+      while (phase < 0.0) phase += period;
+      while (phase >= period) phase -= period;
+      position = phase * 1024.0 / period * 9.0 / 16.0;
+      position = position - $floor(position);
+      if (position > 0.65 && position < 0.9) return offset;
+    end
+    return 0;
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    logic [31:0] counters [7];
+    logic [31:0] status;
+    longint offered;
+    real half_ns;
+    real msps;
+    int first;
+
+    random_gains(16384);
+    random_params(-200, 200, 2);
+    store_load(STORE_GAIN, STORE_PARAM + PARAMS - 1);
+    set_settle(32);
+    set_min_count(1);
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(1024);
+    sampler.set_interval_ps(3200.0);
+    reg_write(REG_CMD, 1 << CMD_CLEAR);
+    offered = offered_count;
+    first = windows_done;
+    sampler.set_stream(1);
+    set_control(1, 1);
+
+    // let the third window open, then clear RUN so that it is the last
+    forever begin
+      read_status(status);
+      if (status[31:16] == 16'(first + 2) && status[STATUS_OPEN]) break;
+      check(status[31:16] <= 16'(first + 2), "missed the third window");
+      #200.0;
+    end
+    set_control(0, 1);
+    forever begin
+      read_status(status);
+      if (status[31:16] == 16'(first + 3) && status[STATUS_IDLE] && !status[STATUS_BUSY]) break;
+      #200.0;
+    end
+    windows_done = first + 3;
+    sampler.set_stream(0);
+    repeat (30) @(posedge clk_smp);
+
+    // sample accounting
+    read_counters(counters);
+    offered = offered_count - offered;
+    $display("workload: offered %0d accepted %0d set aside %0d stale %0d lost %0d open %0d turnaround %0d kept %0d",
+             offered, counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6]);
+    check(longint'(counters[0]) + counters[1] + counters[2] + counters[3] == offered, "sample outcomes do not add up to the samples offered");
+    check(counters[6] == 3 * 2 * 1024, "KEPT is not 2W per window");
+    check(counters[0] == counters[6], "ACCEPTED differs from KEPT with every lane present");
+    check(counters[2] == 0, "stale samples in a filled ring");
+    check(counters[3] == 0, "samples lost at 312.5 MS/s");
+    check(counters[4] != 0, "OPEN_CYCLES is zero");
+
+    half_ns = 2.0 * sampler.symbol_period() / 1000.0;
+    msps = real'(counters[0]) / (real'(counters[4]) * half_ns) * 1000.0;
+    $display("FIGURE accepted_msps %0.2f", msps);
+    $display("FIGURE turnaround_ns %0.1f", real'(counters[5]) * half_ns);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] counters [7];
+    logic [31:0] data;
+    longint offered;
+    longint during;
+    longint accounted;
+    bit error;
+    bit aborted;
+    real asserted;
+    real released;
+    int first_rise;
+
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(4);
+    sampler.set_interval_ui(340.0 + 1.0 / 16.0);
+
+    // rst_smp_n alone, no window open
+    reg_write(REG_CMD, 1 << CMD_CLEAR);
+    offered = offered_count;
+    sampler.set_stream(1);
+    repeat (24) @(posedge clk_smp);
+    #1.37;
+    during = offered_count;
+    rst_smp_n = 1'b0;
+    #40.0;
+    rst_smp_n = 1'b1;
+    during = offered_count - during;
+    repeat (24) @(posedge clk_smp);
+    sampler.set_stream(0);
+    repeat (30) @(posedge clk_smp);
+    read_counters(counters);
+    offered = offered_count - offered;
+    accounted = longint'(counters[0]) + counters[1] + counters[2] + counters[3];
+    $display("resets: %0d offered, %0d during rst_smp_n, %0d counted", offered, during, accounted);
+    check(accounted <= offered - during, "samples offered during rst_smp_n were counted");
+    check(accounted >= offered - during - 10, "samples missing well outside rst_smp_n");
+    check(counters[3] == 0, "rst_smp_n counted lost samples");
+
+    // rst_smp_n alone inside a window
+    start_window();
+    offer_tracked(4);
+    repeat (10) @(posedge clk_smp);
+    #0.9;
+    rst_smp_n = 1'b0;
+    sampler.set_stream(1);
+    repeat (8) @(posedge clk_smp);
+    sampler.set_stream(0);
+    repeat (3) @(posedge clk_smp);
+    #1.1;
+    rst_smp_n = 1'b1;
+    repeat (20) @(posedge clk_smp);
+    offer_tracked(4);
+    finish_window();
+    check_counts();
+    check_touched(8'h81, 1);
+
+    // rst_fab_n alone inside a window
+    model.clear_touched();
+    start_window();
+    fork
+      offer_tracked(8);
+      begin
+        fork
+          begin
+            ahb_transfer(0, REG_SETTLE, '0, 3'b010, data, error, aborted);
+            check(aborted, "read across rst_fab_n was not ended by the reset");
+          end
+          begin
+            repeat (4) @(posedge clk_fab);
+            #0.6;
+            ahb_abandon = 1;
+            rst_fab_n = 1'b0;
+            repeat (3) @(posedge clk_fab);
+            check(ahb_hreadyout === 1'b0, "hreadyout high during rst_fab_n");
+            check(ahb_hresp === 1'b0, "hresp high during rst_fab_n");
+            check(ahb_hrdata === '0, "hrdata not zero during rst_fab_n");
+            #0.4;
+            rst_fab_n = 1'b1;
+          end
+        join
+        ahb_abandon = 0;
+        expect_value(REG_WINDOW, 32'd3, "first access after rst_fab_n");
+        expect_value(REG_STAMP, 32'd300, "second access after rst_fab_n");
+      end
+    join
+    finish_window();
+    check_counts();
+    check_touched(8'h81, 1);
+
+    // taps and trims for rst_sym_n to clear
+    random_params(-512, 511, 8);
+    store_load(STORE_PARAM, STORE_PARAM + PARAMS - 1);
+    apply_stored("taps before rst_sym_n");
+
+    // rst_sym_n alone, window half filled
+    model.clear_touched();
+    set_window(4);
+    start_window();
+    offer_tracked(4);
+    sampler.set_stream(1);
+    repeat (5) @(posedge clk_smp);
+    #0.77;
+    sym_reset_active = 1;
+    rst_sym_n = 1'b0;
+    asserted = $realtime;
+    repeat (3) @(posedge clk_sym);
+    check(tap_data === '0 && tap_load === 1'b0, "taps not cleared by the second clk_sym edge of rst_sym_n");
+    repeat (16) @(posedge clk_sym);
+    check(trim_data === {8{8'h80}}, "trims not at 0x80 in rst_sym_n");
+    check(trim_clk === 1'b0 && trim_rise_time < asserted + 16.5 * sym_period_ns, "trim_clk still running 16 cycles into rst_sym_n");
+    #200.0;
+    rst_sym_n = 1'b1;
+    released = $realtime;
+    trim_restart_armed = 1;
+    expect_error(0, REG_CTRL, '0, 3'b010, "core access just after rst_sym_n");
+    expect_value(REG_HSTAT, 32'h1, "HSTAT just after rst_sym_n");
+    wait_core();
+    expect_value(REG_WINDOW, 32'd1023, "WINDOW after rst_sym_n");
+    first_rise = $rtoi((trim_restart_time - released) / sym_period_ns + 0.5);
+    $display("resets: trim_clk restarted %0d symbol cycles after rst_sym_n was released", first_rise);
+    check(first_rise >= 16 && first_rise <= 22, "trim_clk restart out of place after rst_sym_n");
+    sampler.set_stream(0);
+    wait_idle();
+    sym_reset_active = 0;
+    windows_done = 0;
+    expected_trims = {8{8'h80}};
+    expected_taps = '0;
+    check_outputs("after rst_sym_n");
+
+    // one sample per bank after rst_sym_n
+    model_reset();
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(1);
+    start_window();
+    offer_tracked(2);
+    finish_window();
+    check_counts();
+    check_touched(8'hFF, 0);
+  endtask
+
+  task automatic test_line_delay();
+    longint correlation [32];
+    longint peak;
+    longint worst;
+    int timing [4];
+
+    // the line delay comes from the sampler's latency, not from a lag scan. 17.3 UI is
+    // 138.4 eighths, and the 0.4 left over moves every bin alike
+    sampler.set_latency(40, 17.3);
+    sampler.set_phase(2, 1.0, 3.0);
+    sampler.set_interval_ui(340.0 + 4.5 / 1024.0);
+    set_stamp(300);
+    set_line_delay(40, 138);
+    set_window(512);
+    set_min_count(1);
+    start_window();
+    offer_tracked(1024);
+    finish_window();
+    check_counts();
+    check_lags(0, 4, 0);
+    check_lags(29, 31, 0);
+    check_results();
+
+    // linear correlation per lag
+    for (int lag = 0; lag < 32; lag++) begin
+      correlation[lag] = 0;
+      for (int target = 0; target < 2; target++) begin
+        for (int bin = 0; bin < 32; bin++) begin
+          correlation[lag] += longint'($signed(model.acc[target][lag >> 2][((lag & 3) << 5) | bin][31:0]));
+        end
+      end
+    end
+    peak = correlation[0];
+    for (int lag = 1; lag < 32; lag++) begin
+      if (correlation[lag] > peak || -correlation[lag] > peak) fail($sformatf("correlation at lag %0d beats lag 0", lag));
+    end
+    for (int p = 0; p < 4; p++) timing[p] = int'(model.errors[p]);
+    $display("line_delay: lag 0 %0d, lag 1 %0d, timing errors %0d %0d %0d %0d", correlation[0], correlation[1],
+             timing[0], timing[1], timing[2], timing[3]);
+    worst = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (p != 2 && (timing[p] > worst || -timing[p] > worst)) worst = (timing[p] < 0) ? -timing[p] : timing[p];
+    end
+    check(timing[2] > worst, "timing error of phase 2 is not the largest");
+  endtask
+
+  task automatic test_same_word();
+    longint index;
+    int eighth;
+    int pairs;
+
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(8);
+    start_window();
+
+    // bursts at 170 UI outrun the bank, so the window unit pops back to back and every other
+    // sample of a burst meets the same words as the one four clk_half cycles before it
+    for (int i = 0; i < 3; i++) sampler.queue_interval(1, 340.0 + 1.0 / 8.0);
+    for (int i = 0; i < 6; i++) sampler.queue_interval(1, 170.0);
+    for (int i = 0; i < 3; i++) sampler.queue_interval(1, 340.0 + 3.0 / 8.0);
+    for (int i = 0; i < 4; i++) sampler.queue_interval(1, 170.0);
+    wait_tracked(tracked_count + 16);
+    finish_window();
+
+    pairs = 0;
+    for (int target = 0; target < 2; target++) begin
+      for (int bin = 0; bin < 32; bin++) if (model.count[target][bin] > 1) pairs++;
+    end
+    check(pairs > 0, "no two samples of a bank on one word");
+    check_counts();
+    check_touched(8'hFF, 1);
+  endtask
+
+  task automatic test_bins();
+    int filled;
+    int offset;
+
+    random_gains(8192);
+    random_params(-1000, 1000, 100);
+    store_load(STORE_GAIN, STORE_PARAM + PARAMS - 1);
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_min_count(1);
+    set_control(0, 1);
+    set_settle(16);
+
+    // exactly 340 UI
+    set_window(64);
+    start_window();
+    offset = offset_in_eighth();
+    sampler.queue_offset(0, offset);
+    for (int i = 0; i < 128; i++) sampler.queue_interval(1, 340.0);
+    wait_tracked(tracked_count + 128);
+    finish_window();
+    filled = 0;
+    for (int bin = 0; bin < 32; bin++) if (model.count[0][bin] != 0 || model.count[1][bin] != 0) filled++;
+    check(filled == 1, $sformatf("exactly 340 UI filled %0d bins", filled));
+    check(model.flagged && !model.updated, "one-bin window not flagged");
+    check_counts();
+    check_results();
+    check_store(STORE_PARAM, STORE_PARAM + PARAMS - 1, "parameters after a flagged window");
+    check_outputs("after a flagged window");
+
+    // 1 ppm
+    start_window();
+    sampler.set_interval_ui(340.0 * (1.0 + 1.0e-6));
+    offer_tracked(128);
+    finish_window();
+    check(model.flagged, "1 ppm window of 128 samples not flagged");
+    check_counts();
+    check_results();
+
+    // 20 ppm with skew and gain
+    sampler.set_phase(1, 1.0, 1.5);
+    sampler.set_phase(3, 1.06, 0.0);
+    set_window(320);
+    set_min_count(4);
+    start_window();
+    sampler.set_interval_ui(340.0 * (1.0 + 20.0e-6));
+    offer_tracked(640);
+    finish_window();
+    check(!model.flagged && model.updated, "20 ppm window flagged");
+    check_counts();
+    check_results();
+    check_store(STORE_PARAM, STORE_PARAM + PARAMS - 1, "parameters after an update");
+    wait_loads(1, "update after the 20 ppm window");
+    check_outputs("after the 20 ppm update");
+  endtask
+
+  task automatic test_host();
+    logic [11:0] unmapped [10];
+    logic [31:0] data;
+    logic [63:0] word;
+    bit error;
+    bit aborted;
+    int loads;
+    real first_load;
+
+    // reset values
+    expect_value(REG_ID, ID_BASE + LANES, "ID");
+    expect_value(REG_HSTAT, 32'h0, "HSTAT");
+    expect_value(REG_CTRL, 32'h0, "CTRL reset");
+    expect_value(REG_CMD, 32'h0, "CMD reset");
+    expect_value(REG_STATUS, 32'h1 << STATUS_IDLE, "STATUS reset");
+    expect_value(REG_WINDOW, 32'd1023, "WINDOW reset");
+    expect_value(REG_LINE_DELAY, 32'h0, "LINE_DELAY reset");
+    expect_value(REG_STAMP, 32'h0, "STAMP reset");
+    expect_value(REG_MIN_COUNT, 32'h1, "MIN_COUNT reset");
+    expect_value(REG_SETTLE, 32'd64, "SETTLE reset");
+    for (int i = 0; i < 8; i++) expect_value(REG_OCTANT0 + 12'(4 * i), 32'h0, "OCTANT reset");
+    for (int i = 0; i < 7; i++) expect_value(REG_ACCEPTED + 12'(4 * i), 32'h0, "counter reset");
+    expect_value(REG_ACC_ADDR, 32'h0, "ACC_ADDR reset");
+    expect_value(REG_ACC_DATA, 32'h0, "ACC_DATA after the sweep");
+
+    // read-write fields
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    expect_value(REG_CTRL, 32'h2, "CTRL fields");
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_WINDOW, 32'hFFFF_FFFF);
+    expect_value(REG_WINDOW, 32'h7FFF, "WINDOW fields");
+    reg_write(REG_WINDOW, 32'hAAAA_AAAA);
+    expect_value(REG_WINDOW, 32'h2AAA, "WINDOW fields");
+    reg_write(REG_LINE_DELAY, 32'hFFFF_FFFF);
+    expect_value(REG_LINE_DELAY, 32'h023F_007F, "LINE_DELAY fields");
+    reg_write(REG_LINE_DELAY, 32'h012C_0055);
+    expect_value(REG_LINE_DELAY, 32'h012C_0055, "LINE_DELAY fields");
+    reg_write(REG_STAMP, 32'hFFFF_FFFF);
+    expect_value(REG_STAMP, 32'h3FF, "STAMP fields");
+    reg_write(REG_STAMP, 32'hAAAA_AAAA);
+    expect_value(REG_STAMP, 32'h2AA, "STAMP fields");
+    reg_write(REG_MIN_COUNT, 32'hFFFF_FFFF);
+    expect_value(REG_MIN_COUNT, 32'h1_FFFF, "MIN_COUNT fields");
+    reg_write(REG_MIN_COUNT, 32'hAAAA_AAAA);
+    expect_value(REG_MIN_COUNT, 32'h0_AAAA, "MIN_COUNT fields");
+    reg_write(REG_SETTLE, 32'hFFFF_FFFF);
+    expect_value(REG_SETTLE, 32'hFFFF, "SETTLE fields");
+    reg_write(REG_SETTLE, 32'hAAAA_AAAA);
+    expect_value(REG_SETTLE, 32'hAAAA, "SETTLE fields");
+    reg_write(REG_ACC_ADDR, 32'hFFFF_FFFF);
+    expect_value(REG_ACC_ADDR, 32'h1FFF, "ACC_ADDR fields");
+    reg_write(REG_ACC_ADDR, 32'hAAAA_AAAA);
+    expect_value(REG_ACC_ADDR, 32'h0AAA, "ACC_ADDR fields");
+
+    // read-only and write-only registers
+    reg_write(REG_CMD, 32'h0);
+    expect_value(REG_CMD, 32'h0, "CMD reads zero");
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_HSTAT, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    for (int i = 0; i < 8; i++) reg_write(REG_OCTANT0 + 12'(4 * i), 32'hFFFF_FFFF);
+    for (int i = 0; i < 7; i++) reg_write(REG_ACCEPTED + 12'(4 * i), 32'hFFFF_FFFF);
+    for (int i = 0; i < 6; i++) reg_write(REG_TRIM_LO + 12'(4 * i), 32'hFFFF_FFFF);
+    reg_write(REG_ACC_DATA, 32'hFFFF_FFFF);
+    expect_value(REG_ID, ID_BASE + LANES, "ID after a write");
+    expect_value(REG_HSTAT, 32'h0, "HSTAT after a write");
+    expect_value(REG_STATUS, 32'h1 << STATUS_IDLE, "STATUS after a write");
+    for (int i = 0; i < 8; i++) expect_value(REG_OCTANT0 + 12'(4 * i), 32'h0, "OCTANT after a write");
+    for (int i = 0; i < 7; i++) expect_value(REG_ACCEPTED + 12'(4 * i), 32'h0, "counter after a write");
+    check_outputs("after writes to read-only registers");
+
+    // refused accesses
+    reg_write(REG_ACC_ADDR, 32'h0);
+    reg_write(REG_WINDOW, 32'd1023);
+    reg_write(REG_STAMP, 32'h0);
+    reg_write(REG_MIN_COUNT, 32'h1);
+    reg_write(REG_SETTLE, 32'd64);
+    reg_write(REG_LINE_DELAY, 32'h0);
+    expect_error(1, REG_WINDOW, 32'h11, 3'b000, "byte write");
+    expect_error(1, REG_WINDOW, 32'h11, 3'b001, "half-word write");
+    expect_error(0, REG_ID, 32'h0, 3'b001, "half-word read");
+    expect_error(1, REG_STORE, 32'h11, 3'b000, "byte store write");
+    expect_error(1, REG_WINDOW + 12'd1, 32'h11, 3'b010, "misaligned write");
+    expect_error(1, REG_STAMP + 12'd2, 32'h11, 3'b010, "misaligned write");
+    expect_error(0, REG_ID + 12'd3, 32'h0, 3'b010, "misaligned read");
+    unmapped = '{12'h008, 12'h00C, 12'h01C, 12'h034, 12'h03C, 12'h098, 12'h09C, 12'h0A8, 12'h400, 12'h7FC};
+    foreach (unmapped[i]) begin
+      expect_error(1, unmapped[i], 32'hFFFF_FFFF, 3'b010, "unmapped write");
+      expect_error(0, unmapped[i], 32'h0, 3'b010, "unmapped read");
+    end
+    expect_value(REG_CTRL, 32'h0, "CTRL after refused writes");
+    expect_value(REG_WINDOW, 32'd1023, "WINDOW after refused writes");
+    expect_value(REG_LINE_DELAY, 32'h0, "LINE_DELAY after refused writes");
+    expect_value(REG_STAMP, 32'h0, "STAMP after refused writes");
+    expect_value(REG_MIN_COUNT, 32'h1, "MIN_COUNT after refused writes");
+    expect_value(REG_SETTLE, 32'd64, "SETTLE after refused writes");
+    expect_value(REG_ACC_ADDR, 32'h0, "ACC_ADDR after refused writes");
+
+    // half-word store writes
+    store_write(120, 64'h2222_2222_1111_1111);
+    reg_write(REG_STORE + 12'(120 * 8), 32'h3333_3333);
+    store_read(120, word);
+    check(word == 64'h2222_2222_3333_3333, "store write of the low half changed the high half");
+    reg_write(REG_STORE + 12'(120 * 8 + 4), 32'h4444_4444);
+    store_read(120, word);
+    check(word == 64'h4444_4444_3333_3333, "store write of the high half changed the low half");
+
+    // short rst_fab_n pulse during a read
+    reg_write(REG_SETTLE, 32'h0000_0123);
+    reg_write(REG_MIN_COUNT, 32'h0000_0456);
+    fork
+      begin
+        ahb_transfer(0, REG_SETTLE, '0, 3'b010, data, error, aborted);
+        check(aborted, "read across the rst_fab_n pulse was not ended");
+      end
+      begin
+        repeat (3) @(posedge clk_fab);
+        #0.7;
+        ahb_abandon = 1;
+        rst_fab_n = 1'b0;
+        #0.5;
+        rst_fab_n = 1'b1;
+      end
+    join
+    ahb_abandon = 0;
+    fork
+      begin
+        repeat (6) begin
+          @(posedge clk_fab);
+          if (ahb_hreadyout === 1'b0) check(ahb_hresp === 1'b0 && ahb_hrdata === '0, "hresp or hrdata set while the host recovers");
+        end
+      end
+      expect_value(REG_MIN_COUNT, 32'h456, "first read after the rst_fab_n pulse");
+    join
+    expect_value(REG_SETTLE, 32'h123, "second read after the rst_fab_n pulse");
+    expect_value(REG_WINDOW, 32'd1023, "third read after the rst_fab_n pulse");
+
+    // write across 1 us of rst_sym_n
+    fork
+      expect_error(1, REG_WINDOW, 32'h0000_0123, 3'b010, "write across rst_sym_n");
+      begin
+        wait (ahb_hsel === 1'b1);
+        do @(posedge clk_fab); while (ahb_hreadyout !== 1'b1);
+        #0.3;
+        sym_reset_active = 1;
+        rst_sym_n = 1'b0;
+      end
+    join
+    expect_value(REG_HSTAT, 32'h1, "HSTAT in rst_sym_n");
+    expect_error(0, REG_STATUS, '0, 3'b010, "core read in rst_sym_n");
+    expect_error(1, REG_STORE, '0, 3'b010, "store write in rst_sym_n");
+    #1000.0;
+    rst_sym_n = 1'b1;
+    wait_core();
+    expect_value(REG_WINDOW, 32'd1023, "WINDOW after a write across rst_sym_n");
+    wait_idle();
+    sym_reset_active = 0;
+    windows_done = 0;
+    model_reset();
+
+    // accesses while running or busy
+    zero_gains();
+    random_params(-512, 511, 10);
+    store_load(STORE_GAIN, STORE_PARAM + PARAMS - 1);
+    store_write(121, 64'h0123_4567_89AB_CDEF);
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(4);
+    set_settle(1500);
+    set_min_count(0);
+    set_control(0, 1);
+    start_window();
+    expect_error(0, REG_ACC_DATA, '0, 3'b010, "ACC_DATA read while a window runs");
+    reg_write(REG_CMD, 1 << CMD_START);
+    loads = tap_loads;
+    offer_tracked(8);
+    wait (tap_loads == loads + 1);
+    first_load = tap_load_time;
+    read_status(data);
+    check(data[STATUS_BUSY] == 1'b1, "solver not busy while it settles");
+    expect_error(0, REG_STORE + 12'(8 * 121), '0, 3'b010, "store read while the solver is busy");
+    expect_error(1, REG_STORE + 12'(8 * 121), 32'h5555_5555, 3'b010, "store write while the solver is busy");
+    expect_error(0, REG_ACC_DATA, '0, 3'b010, "ACC_DATA read while the solver is busy");
+    reg_write(REG_CMD, 1 << CMD_APPLY);
+    finish_window();
+    wait_loads(loads + 2, "APPLY while busy");
+    $display("host: APPLY load %0.1f ns after the update load", tap_load_time - first_load);
+    check(tap_load_time - first_load > 1500.0 * 4.0 * sym_period_ns, "APPLY performed while the solver was busy");
+    wait_idle();
+    check(tap_loads == loads + 2, "START while running or APPLY gave extra loads");
+    check_outputs("after APPLY");
+    read_status(data);
+    check(data[31:16] == 16'(windows_done), "START while running opened another window");
+    expect_value(REG_STORE + 12'(8 * 121), 32'h89AB_CDEF, "store word after a refused write");
+    check_counts();
+
+    // CLEAR
+    reg_write(REG_CMD, 1 << CMD_CLEAR);
+    for (int i = 0; i < 8; i++) expect_value(REG_OCTANT0 + 12'(4 * i), 32'h0, "OCTANT after CLEAR");
+    for (int i = 0; i < 7; i++) expect_value(REG_ACCEPTED + 12'(4 * i), 32'h0, "counter after CLEAR");
+  endtask
+
+  task automatic test_taps();
+    int loads;
+    int changes;
+    int trims;
+
+    random_gains(24576);
+    random_params(-512, 511, 300);
+    store_load(STORE_GAIN, STORE_PARAM + PARAMS - 1);
+    set_settle(16);
+    set_min_count(0);
+    set_control(0, 1);
+    apply_stored("first APPLY");
+
+    // solver update
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(32);
+    sampler.set_phase(0, 1.1, 0.0);
+    sampler.set_phase(1, 1.0, 2.0);
+    sampler.set_interval_ui(340.0 + 1.0 / 16.0);
+    loads = tap_loads;
+    changes = tap_changes;
+    trims = trim_changes;
+    start_window();
+    offer_tracked(64);
+    finish_window();
+    check(model.updated, "no update in the taps run");
+    wait_loads(loads + 1, "update");
+    check(tap_loads == loads + 1 && tap_changes <= changes + 1, "update loaded the taps more than once");
+    if (trim_changes > trims && tap_changes > changes) check(trim_change_time == tap_change_time, "trims and taps changed at different instants");
+    check_store(STORE_PARAM, STORE_PARAM + PARAMS - 1, "parameters after the update");
+    check_outputs("after the update");
+
+    // APPLY flipping every bit
+    for (int i = 0; i < PARAMS; i++) model.store[STORE_PARAM + i][15:0] = ~model.store[STORE_PARAM + i][15:0];
+    for (int i = 0; i < PARAMS; i++) reg_write(REG_STORE + 12'(8 * (STORE_PARAM + i)), model.store[STORE_PARAM + i][31:0]);
+    loads = tap_loads;
+    changes = tap_changes;
+    trims = trim_changes;
+    apply_stored("APPLY of inverted values");
+    check(tap_changes == changes + 1, $sformatf("taps changed on %0d edges", tap_changes - changes));
+    check(trim_changes == trims + 1, $sformatf("trims changed %0d times", trim_changes - trims));
+    check((tap_before ^ tap_data) == {120{1'b1}}, "not every tap bit changed on the load edge");
+    check(trim_change_time == tap_change_time, "trims and taps changed at different instants");
+    check_store(STORE_PARAM, STORE_PARAM + PARAMS - 1, "parameters after APPLY");
+  endtask
+
+  task automatic test_stamps();
+    int changes [10];
+    int offsets [16];
+    logic [31:0] data;
+
+    changes = '{0, 255, 256, 300, 511, 512, 700, 767, 768, 1023};
+
+    // capture edges 1 and 2 ps either side of both stamp changes, and some between
+    offsets = '{-2, 60, -1, 150, 1, 230, 2, 300, 337, 420, 338, 500, 340, 580, 341, 650};
+    set_line_delay(4, 0);
+    set_window(8);
+    foreach (changes[c]) begin
+      set_stamp(changes[c]);
+      reg_write(REG_CMD, 1 << CMD_CLEAR);
+      model.clear_statistics();
+      model.clear_touched();
+      start_window();
+      sampler.queue_offset(0, offsets[0]);
+      for (int i = 1; i < 16; i++) sampler.queue_offset(1, offsets[i]);
+      sampler.queue_interval(1, 340.0);
+      wait_tracked(tracked_count + 16);
+      finish_window();
+      for (int target = 0; target < 2; target++) begin
+        for (int bin = 0; bin < 32; bin++) if (model.count[target][bin] != 0) check_acc(1, 0, target, 0, bin);
+      end
+      expect_value(REG_KEPT, 32'd16, "KEPT");
+      check_touched(8'h01, 0);
+      for (int i = 0; i < 8; i++) expect_value(REG_OCTANT0 + 12'(4 * i), 32'(model.octant[i]), $sformatf("OCTANT%0d at f0 %0d", i, changes[c]));
+    end
+  endtask
+
+  task automatic test_solver();
+    random_gains(49152);
+    for (int i = 0; i < PARAMS; i++) begin
+      case (i % 4)
+        0: model.set_param(i, 100, -100, 100, 50);
+        1: model.set_param(i, -100, -100, 100, 50);
+        2: model.set_param(i, random_range(-20, 20), -2000, 2000, 3);
+        default: model.set_param(i, random_range(-300, 300), -30000, 30000, 20000);
+      endcase
+    end
+    store_load(STORE_GAIN, STORE_PARAM + PARAMS - 1);
+    set_settle(16);
+    set_min_count(1);
+    set_control(0, 1);
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(64);
+    sampler.set_phase(0, 0.92, 0.0);
+    sampler.set_phase(1, 1.0, 1.2);
+    sampler.set_phase(2, 1.08, -0.8);
+    sampler.set_phase(3, 1.0, 0.0);
+    sampler.set_interval_ui(340.0 + 1.0 / 32.0);
+    for (int pass = 0; pass < 2; pass++) begin
+      int loads;
+      loads = tap_loads;
+      start_window();
+      offer_tracked(128);
+      finish_window();
+      check(model.updated, $sformatf("window %0d made no update", pass));
+      check_counts();
+      check_results();
+      check_store(STORE_PARAM, STORE_PARAM + PARAMS - 1, $sformatf("parameters after window %0d", pass));
+      wait_loads(loads + 1, "update");
+      check_outputs($sformatf("after window %0d", pass));
+    end
+    $display("solver: %0d step, %0d maximum and %0d minimum clamps", model.step_clamps, model.max_clamps, model.min_clamps);
+    check(model.step_clamps > 0 && model.max_clamps > 0 && model.min_clamps > 0, "solver run did not reach every bound");
+  endtask
+
+  // main
+  real watchdog_ns;
+
+  initial begin
+    sym_period_ns = 0.6776;
+    void'($value$plusargs("period_ns=%f", sym_period_ns));
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    verbose = $test$plusargs("verbose");
+    model = new(LANES);
+    symbol_state = 64'h9E37_79B9_7F4A_7C15;
+    data_state = 64'hD1B5_4A32_D192_ED03;
+    sym_cycle = 0;
+    sym_data = random_symbols();
+    model.record_cycle(0, sym_data);
+    tracking = 0;
+    offered_count = 0;
+    tracked_count = 0;
+    watch_outputs = 0;
+    sym_reset_active = 0;
+    tap_loads = 0;
+    tap_changes = 0;
+    trim_changes = 0;
+    tap_load_time = 0.0;
+    tap_change_time = 0.0;
+    trim_change_time = 0.0;
+    trim_rise_time = 0.0;
+    trim_restart_time = 0.0;
+    trim_restart_armed = 0;
+    sym_edge_previous = 0.0;
+    trim_change_pending = 0;
+    tap_seen = '0;
+    tap_load_seen = 1'b0;
+    tap_before = '0;
+    ahb_abandon = 0;
+    bus_busy = 0;
+    ahb_hwdata = '0;
+    ahb_idle();
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    windows_done = 0;
+
+    case (test)
+      "workload": watchdog_ns = 60000.0;
+      "stamps": watchdog_ns = 120000.0;
+      default: watchdog_ns = 80000.0;
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: %s still running", test));
+      end
+    join_none
+
+    power_up();
+    case (test)
+      "workload": test_workload();
+      "resets": test_resets();
+      "line_delay": test_line_delay();
+      "same_word": test_same_word();
+      "bins": test_bins();
+      "host": test_host();
+      "taps": test_taps();
+      "stamps": test_stamps();
+      "solver": test_solver();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
