@@ -185,10 +185,24 @@ module solver
 
   assign store_reply = state == HOST_STORE && ram_kind_out == READ_HOST;
   assign store_reject = store_pending && busy;
-  assign acc_reply = state == HOST_ACC && acc_rd_valid;
+  // bank read data, registered at the solver before any use, since it comes
+  // along the strip from the centre
+  logic bus_valid;
+  logic [63:0] bus_data;
+
+  always_ff @(posedge clk_qtr) begin
+    if (rst_qtr) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= acc_rd_valid;
+    end
+    bus_data <= acc_rd_data;
+  end
+
+  assign acc_reply = state == HOST_ACC && bus_valid;
   assign acc_reject = acc_pending && (busy || (state == IDLE && !store_pending && !bank_idle));
 
-  assign take_result = state == COLLECT && acc_rd_valid;
+  assign take_result = state == COLLECT && bus_valid;
   assign collect_request = state == COLLECT && !request_count[7];
   assign last_bin = y_valid && y_bin == 5'd31;
   assign update_enable = cfg_solve && !flagged;
@@ -323,7 +337,7 @@ module solver
       store_rdata <= store_addr[0] ? ram_rdata[63:32] : ram_rdata[31:0];
     end
     if (acc_reply) begin
-      acc_rdata <= acc_addr[12] ? acc_rd_data[63:32] : acc_rd_data[31:0];
+      acc_rdata <= acc_addr[12] ? bus_data[63:32] : bus_data[31:0];
     end
   end
 
@@ -375,18 +389,18 @@ module solver
     if (take_result) begin
       case (result_count[1:0])
         2'd0: begin
-          linear_first <= acc_rd_data[31:0];
+          linear_first <= bus_data[31:0];
         end
         2'd1: begin
-          linear_sum <= signed'({linear_first[31], linear_first}) + signed'({acc_rd_data[31], acc_rd_data[31:0]});
+          linear_sum <= signed'({linear_first[31], linear_first}) + signed'({bus_data[31], bus_data[31:0]});
         end
         2'd2: begin
-          count_first <= acc_rd_data[15:0];
+          count_first <= bus_data[15:0];
           magnitude <= linear_sum[32] ? 33'd0 - linear_sum : linear_sum;
           negative <= linear_sum[32];
         end
         default: begin
-          bin_count <= {1'b0, count_first} + {1'b0, acc_rd_data[15:0]};
+          bin_count <= {1'b0, count_first} + {1'b0, bus_data[15:0]};
         end
       endcase
     end
@@ -702,7 +716,7 @@ module solver
 
   assign unused_inputs = scan_mode;
 
-  read_while_idle : assert property (@(posedge clk_qtr) disable iff (rst_qtr) acc_rd_valid |-> state == COLLECT || state == HOST_ACC);
+  read_while_idle : assert property (@(posedge clk_qtr) disable iff (rst_qtr) bus_valid |-> state == COLLECT || state == HOST_ACC);
   one_store_access : assert property (@(posedge clk_qtr) disable iff (rst_qtr)
     $onehot0({store_start, host_write, profile_write, error_write, result_write, gain_read, param_read, param_write, apply_read}));
 
