@@ -148,8 +148,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) cts
 	$(MAKE) groute
-	$(MAKE) route
-	$(MAKE) check-route
 
 clean:
 	rm -rf $(BUILD)

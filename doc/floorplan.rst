@@ -33,6 +33,12 @@ the taps take 0.108 um of every 25 um of row (0.4%):
 
    A_r = \frac{1.08 \, A_{\mathrm{cells},r} + A_{\mathrm{macros},r}}{0.62 - 0.004}
 
+The centre takes a further 15% of its cell area for hold buffers. The divider
+at the clock root launches the phase count about one insertion delay ahead of
+the tap load register, and the 144 symbol inputs have a minimum input delay of
+0, so most hold buffers of the block stand there. With 8% alone, hold repair
+found no room in the centre rows and gave up.
+
 A region is then as wide as :math:`A_r` over the height, but never narrower
 than its macros and channels allow (see below). The height would be the one
 of a 6:1 strip, 61 um, but at that height the tiles would stand at their
@@ -245,10 +251,23 @@ members of every chain in order in ``scan_chains.txt``.
 ======== =========== ======================
 Chains   Clock       Flops in each
 ======== =========== ======================
-0 to 13  clk_sym     806 or 807
-14       clk_smp     423
-15       clk_fab     102
+0 to 12  clk_sym     868 or 869
+13       clk_smp     423
+14       clk_fab     102
+15       clk_sym     2 (the divider)
 ======== =========== ======================
+
+The two divider flops are clocked from the root of clk_sym, ahead of every
+tree, so they form chain 15 alone. Behind them a tree flop would see its scan
+input change about one insertion delay early, and ahead of them a chain would
+lose that delay from its setup in func. In func, ``scan_in`` is held at 0 and
+every ``scan_out`` is driven by an AND2 cell with ``scan_mode``, so the ends of
+chain 15 carry no timed path there. The same gate keeps every scan output
+constant in func, where the constraints give it no output delay.
+
+A chain does not end on a word register of the sample FIFO
+(``u_ingest/u_write.entry_*``). The shift constraints bound these registers to
+clk_sym, and that bound would also apply to a scan output behind one.
 
 Both scan ports are timed against the rising edge of the shift clock, so a
 chain starts and ends on a rising-edge flop. The falling-edge flops (the
@@ -265,6 +284,37 @@ chain.
 enable pins, and BUFx8 buffers above them, with the same fanout, up to the
 port.
 
+Clock trees
+===========
+
+Every tree is built from the same SLVT buffers (BUFx4 to BUFx16f), so that the
+trees track each other from corner to corner. The clk_half tree spans the whole
+strip with over 9,000 sinks. In RVT it alone took 410 to 490 ps at the slow
+corner, which is more than the 380 ps insertion delay leaves behind the
+divider.
+
+The divider flops and the bypass inputs of the two clock muxes hang on the
+clk_sym port net, ahead of every tree. They, and the muxes, are SLVT. Each
+tree is then delayed at its root by a chain of BUFx4 cells up to the insertion
+delay of 380 ps at the slow corner, measured as the mean arrival over the
+tree's registers, as sign-off measures it. The clk_sym chain stands below the
+divider, so the divided clocks count their divider once.
+
+The divider flops are also the symbol phase count, which the tap load logic
+reads. That logic is clocked one insertion delay after the divider, so the
+nets from the divider to the muxes keep only their clock loads, and every
+logic load goes behind a chain of 14 BUFx2 cells (about 300 ps at the slow
+corner). Hold repair can then never put a cell on a clock path.
+
+The tree builder would give the macros a tree of their own, clocked well
+before the flops around them. Their clock pins therefore leave the net before
+the tree is built and join the leaf net of the nearest flop of the same clock
+afterwards.
+
+The port budgets count from the mean arrival of each clock, so the constraints
+are read again only in a new session once the tree stands, and setup and hold
+are repaired there at the slow and the fast corner together.
+
 Checks
 ======
 
@@ -279,9 +329,10 @@ Checks
   layer of its edge, and a supply pin on a layer other than M8;
 * routing layers other than M1 to M7, and any signal wire above M7;
 * a scan chain longer than 1,000 flops, crossing clocks, not ending on its own
-  ``scan_out``, starting or ending on a falling-edge flop, passing from a
-  rising to a falling edge without a lockup latch or ending on a
-  synchronizer's first stage, and scan flops outside every chain.
+  ``scan_out`` through a gate with ``scan_mode``, starting or ending on a
+  falling-edge flop, passing from a rising to a falling edge without a lockup
+  latch or ending on a synchronizer's first stage, and scan flops outside
+  every chain.
 
 ``make check-cases`` runs the check on the bad layouts in ``tests/cases`` and
 fails unless each one is refused with the failure that its first line names.

@@ -126,8 +126,13 @@ set least_width(west) [expr {$store_width + 2 * $macro_halo + 2 * $tile_channel}
 set fill [expr {$target_utilization - $tap_share}]
 set used_area [expr {($placed_area + $free_area) * (1.0 + $repair_allowance) + $all_macro_area}]
 set tile_area 0.0
+array set extra_allowance $hold_allowance
 foreach {region prefixes} $regions {
-  set need_area($region) [expr {($cell_area($region) * (1.0 + $repair_allowance) + $macro_area($region)) / $fill}]
+  set allowance $repair_allowance
+  if {[info exists extra_allowance($region)]} {
+    set allowance [expr {$allowance + $extra_allowance($region)}]
+  }
+  set need_area($region) [expr {($cell_area($region) * (1.0 + $allowance) + $macro_area($region)) / $fill}]
   if {[string match tile* $region]} {
     set tile_area [expr {max($tile_area, $need_area($region))}]
   }

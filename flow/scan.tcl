@@ -107,9 +107,56 @@ proc is_sync_first_stage {inst} {
   return [string match $::sync_first_stage $leaf]
 }
 
+proc is_crossing_source {inst} {
+  set leaf [lindex [split [normal_name [$inst getName]] /] end]
+  foreach pattern $::scan_end_avoid {
+    if {[string match $pattern $leaf]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc flop_location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mark_root_flops {block} {
+  global root_flop
+  array unset root_flop
+  foreach name $::clock_muxes {
+    set mux [$block findInst $name]
+    if {$mux eq "NULL"} {
+      error "scan: no clock mux $name"
+    }
+    set flop [driving_flop [[$mux findITerm $::clock_mux_divider_pin] getNet]]
+    if {$flop eq ""} {
+      error "scan: no divider flop behind $name"
+    }
+    set root_flop([$flop getName]) $flop
+  }
+  return [array names root_flop]
+}
+
+# flop behind a net, through buffers and inverters
+proc driving_flop {net} {
+  while {$net ne "" && $net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] findMTerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
 }
 
 proc is_falling {flop} {
@@ -169,7 +216,7 @@ proc order_chain {flops} {
 
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
     set flop [lindex $order $index]
-    if {![is_sync_first_stage $flop] && ![is_falling $flop]} {
+    if {![is_sync_first_stage $flop] && ![is_falling $flop] && ![is_crossing_source $flop]} {
       break
     }
   }
@@ -199,15 +246,88 @@ proc add_lockup_latch {block flop input} {
   return [list $latch $output]
 }
 
+# In func the gate holds scan_out low through scan_mode, so the port needs no output delay there.
+proc add_output_gate {block flop input scan_mode name} {
+  set gate [odb::dbInst_create $block [master_named $::scan_out_gate] $name]
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $scan_mode
+  lassign [flop_location $flop] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set region [$flop getRegion]
+  if {$region ne "NULL" && $region ne ""} {
+    $region addInst $gate
+  }
+  return $gate
+}
+
+proc stitch_chain {block list chain clock order scan_mode} {
+  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous_flop ""
+  set members {}
+  foreach flop $order {
+    if {$previous_flop ne "" && ![is_falling $previous_flop] && [is_falling $flop]} {
+      lassign [add_lockup_latch $block $flop $previous] latch previous
+      lappend members $latch
+    }
+    lappend members $flop
+    set previous_flop $flop
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL" || $previous eq ""} {
+      set previous [odb::dbNet_create $block "scan_q_[$flop getId]"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set old [$output getNet]
+  $output disconnect
+  if {$old ne "NULL" && $old ne ""} {
+    set loads [llength [$old getITerms]]
+    foreach iterm [$old getITerms] {
+      if {$loads == 1 && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    } elseif {[$old getName] eq [$output getName]} {
+      $old rename "scan_out_tie_$chain"
+    }
+  }
+  set gated [$block findNet [$output getName]]
+  if {$gated eq "NULL" || $gated eq ""} {
+    set gated [odb::dbNet_create $block [$output getName]]
+  }
+  $output connect $gated
+  set gate [add_output_gate $block $previous_flop $previous $scan_mode "scan_out_gate_$chain"]
+  [$gate findITerm Y] connect $gated
+  lappend members $gate
+
+  puts $list "chain $chain clock $clock length [llength $order]"
+  foreach member $members {
+    puts $list "  [$member getName] [[$member getMaster] getName]"
+  }
+  puts "scan: chain $chain on $clock, [llength $order] flops"
+}
+
+# The divider flops clock from the root of clk_sym, about one insertion delay ahead of every
+# tree, so they get a chain of their own. In func its ends are held by scan_in and scan_mode,
+# and no scan input of a tree flop follows them.
 proc stitch_scan_chains {block chain_file} {
   global clock_root_memo
   array unset clock_root_memo
+  set scan_mode [port_net $block scan_mode]
+  set root_flops {}
+  foreach name [lsort [mark_root_flops $block]] {
+    lappend root_flops [$block findInst $name]
+  }
   set total 0
   foreach clock $::scan_clocks {
     set domain($clock) {}
   }
   foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst]} {
+    if {![is_scan_flop $inst] || [info exists ::root_flop([$inst getName])]} {
       continue
     }
     set roots [clock_roots [[$inst findITerm CLK] getNet]]
@@ -219,13 +339,14 @@ proc stitch_scan_chains {block chain_file} {
   }
 
   # chains in proportion to the flops of each clock
+  set available [expr {$::scan_chains - 1}]
   set given 0
   foreach clock $::scan_clocks {
     set count [llength $domain($clock)]
     set chains($clock) [expr {max(1, int(ceil(double($count) / $::scan_max_length)))}]
     incr given $chains($clock)
   }
-  while {$given < $::scan_chains} {
+  while {$given < $available} {
     set longest ""
     foreach clock $::scan_clocks {
       set length [expr {double([llength $domain($clock)]) / $chains($clock)}]
@@ -236,7 +357,7 @@ proc stitch_scan_chains {block chain_file} {
     incr chains($longest)
     incr given
   }
-  if {$given > $::scan_chains} {
+  if {$given > $available} {
     error "scan: $given chains are needed for $total flops"
   }
 
@@ -260,50 +381,11 @@ proc stitch_scan_chains {block chain_file} {
       if {[llength $order] > $::scan_max_length} {
         error "scan: chain $chain holds [llength $order] flops"
       }
-
-      set previous [port_net $block "scan_in\[$chain\]"]
-      set previous_flop ""
-      set members {}
-      foreach flop $order {
-        if {$previous_flop ne "" && ![is_falling $previous_flop] && [is_falling $flop]} {
-          lassign [add_lockup_latch $block $flop $previous] latch previous
-          lappend members $latch
-        }
-        lappend members $flop
-        set previous_flop $flop
-        [$flop findITerm SI] connect $previous
-        set previous [[$flop findITerm QN] getNet]
-        if {$previous eq "NULL" || $previous eq ""} {
-          set previous [odb::dbNet_create $block "scan_q_[$flop getId]"]
-          [$flop findITerm QN] connect $previous
-        }
-      }
-      set output [$block findBTerm "scan_out\[$chain\]"]
-      set old [$output getNet]
-      $output disconnect
-      if {$old ne "NULL" && $old ne ""} {
-        set loads [llength [$old getITerms]]
-        foreach iterm [$old getITerms] {
-          if {$loads == 1 && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$iterm getInst]
-          }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-          odb::dbNet_destroy $old
-        } elseif {[$old getName] eq [$output getName]} {
-          $old rename "scan_out_tie_$chain"
-        }
-      }
-      $output connect $previous
-
-      puts $list "chain $chain clock $clock length [llength $order]"
-      foreach member $members {
-        puts $list "  [$member getName] [[$member getMaster] getName]"
-      }
-      puts "scan: chain $chain on $clock, [llength $order] flops"
+      stitch_chain $block $list $chain $clock $order $scan_mode
       incr chain
     }
   }
+  stitch_chain $block $list $chain $::clock_root_port $root_flops $scan_mode
   close $list
 }
 
@@ -357,4 +439,31 @@ proc build_enable_tree {block leaf_cell trunk_cell fanout} {
     [lindex $sink 2] connect $enable
   }
   puts "scan: enable tree of $level levels"
+}
+
+# new cells join the region in which they stand
+proc adopt_cells {block} {
+  set fences {}
+  foreach fence [$block getRegions] {
+    foreach box [$fence getBoundaries] {
+      lappend fences [list [$box xMin] [$box xMax] $fence]
+    }
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    set region [$inst getRegion]
+    if {($region ne "NULL" && $region ne "") || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [flop_location $inst] x y
+    foreach fence $fences {
+      lassign $fence low high region
+      if {$x >= $low && $x < $high} {
+        $region addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "place: $count new cells joined their regions"
 }

@@ -12,6 +12,9 @@ set max_utilization 0.65
 set aspect_ratio 6.0
 set least_height 45.0
 set repair_allowance 0.08
+# The centre takes the hold buffers of the symbol inputs and of the tap load, which the
+# divider at the clock root launches about one insertion delay early.
+set hold_allowance {centre 0.15}
 set macro_halo 2.0
 set tile_channel 18.0
 set tap_master TAPCELL_ASAP7_75t_R
@@ -66,15 +69,44 @@ set strap_macro_m5 {width 0.120 spacing 0.072 pitch 2.4 offset 0.600}
 set cut_pitch_m6_m7 {0.34 0.08}
 set strap_halo 1.0
 
+# clock tree
+# Every tree, the divided ones too, is built from the same buffers, so that the trees track
+# each other from corner to corner.
+set clock_root_port clk_sym
+set clock_muxes {u_clock_reset/u_half_mux.u_mux u_clock_reset/u_qtr_mux.u_mux}
+set divided_clocks {clk_half clk_qtr}
+set clock_mux_divider_pin A1
+set clock_mux_bypass_pin B1
+set clock_ports {clk_sym clk_sym clk_smp clk_smp clk_fab clk_fab}
+set macro_clock_pins {rclk wclk clk}
+set clock_wire_layer M5
+# The clk_half tree spans the strip with over 9,000 sinks. In RVT it alone took 410 to 490 ps,
+# more than the whole insertion delay leaves for it behind the divider, so trees are SLVT.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_root_flavour SL
+# about 22 ps a buffer at the slow corner, 300 ps in all
+set divider_delay_buffer BUFx2_ASAP7_75t_R
+set divider_delay_buffers 14
+set clock_cluster_size 24
+set clock_max_skew 50
+set clock_insertion 380.0
+
 # routing
 set min_routing_layer M1
 set max_routing_layer M7
 set min_clock_layer M4
+# M1 holds the cells' pins and rails, and wires there block pin access, so the router starts
+# on M2. M1 to M7 stays the permitted range.
+set signal_bottom_layer M2
+set route_adjustments {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # placement
 set place_density 0.68
 set setup_margin 0.0
-set hold_margin 0.0
+set hold_margin 5.0
 
 # scan
 set scan_chains 16
@@ -85,4 +117,8 @@ set scan_swap {
   DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
 }
 set sync_first_stage {meta*}
+# The shift constraints bound the sample fifo words to clk_sym, which would also catch a
+# scan output behind one, so no chain ends on them.
+set scan_end_avoid {entry_*}
 set lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R

@@ -56,18 +56,76 @@ if {[env_or INPUT_DB ""] ne ""} {
   link_design $design
 }
 
-# constraints for both modes at the slow corner
+# fast corner, read only by the stages that repair hold
+proc read_fast_libraries {} {
+  set ::fast_libs {}
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend ::fast_libs {*}[glob $::lib_dir/asap7sc7p5t_${group}_${flavour}_FF_nldm_2*.lib*]
+    }
+  }
+  foreach lib $::fast_libs {
+    read_liberty $lib
+  }
+  lappend ::fast_libs $::lib_dir/fakeregfile_128x64.lib $::lib_dir/fakeram_256x64.lib
+}
+
+# constraints for both modes, at the slow corner or at both
 # Stages that change the netlist read them afterwards, since exceptions on swapped cells would be dropped.
-proc read_constraints {} {
+proc read_constraints {{corners slow}} {
   read_sdc -mode func $::env(SDC_FUNC)
   if {[env_or SDC_SHIFT ""] ne ""} {
     read_sdc -mode shift $::env(SDC_SHIFT)
-    define_scene slow_func -mode func -liberty $::slow_libs
-    define_scene slow_shift -mode shift -liberty $::slow_libs
+  }
+  if {[env_or SDC_SHIFT ""] ne "" || [llength $corners] > 1} {
+    foreach corner $corners {
+      foreach mode [expr {[env_or SDC_SHIFT ""] ne "" ? {func shift} : {func}}] {
+        define_scene ${corner}_$mode -mode $mode -liberty [set ::${corner}_libs]
+      }
+    }
     set_mode func
   }
   run_hook constraints
 }
+# worst setup slack per clock and mode, hold too where the fast corner is read
+proc report_clock_slack {file {corners slow}} {
+  set report [open $file w]
+  puts $report [format "%-10s %-6s %-6s %10s %10s %10s %8s" clock mode corner period setup hold share]
+  foreach corner $corners {
+    foreach mode {func shift} {
+      set_mode $mode
+      set scene ${corner}_$mode
+      foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set period [get_property $clock period]
+        set slack {}
+        foreach delay {max min} {
+          set ends [find_timing_paths -path_delay $delay -group_path_count 1 -path_group $name -scenes $scene]
+          lappend slack [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+        }
+        lassign $slack setup hold
+        set share [expr {$setup eq "none" ? "" : [format %.1f%% [expr {100.0 * $setup / $period}]]}]
+        puts $report [format "%-10s %-6s %-6s %10.1f %10s %10s %8s" $name $mode $corner $period \
+          [expr {$setup eq "none" ? $setup : [format %.1f $setup]}] [expr {$hold eq "none" ? $hold : [format %.1f $hold]}] $share]
+      }
+    }
+  }
+  set_mode func
+  close $report
+}
+
+proc report_worst_paths {file {corners slow}} {
+  file delete $file
+  foreach corner $corners {
+    foreach mode {func shift} {
+      set_mode $mode
+      report_checks -path_delay max -group_path_count 1 -scenes ${corner}_$mode -fields {slew capacitance} >> $file
+      report_checks -path_delay min -group_path_count 1 -scenes ${corner}_$mode -format end >> $file
+    }
+  }
+  set_mode func
+}
+
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 run_hook setup

@@ -4,9 +4,10 @@ Runs
 
 Every run is at the slow corner (SS, 0.63 V, 100 C) with both modes' constraints,
 OCV and uncertainty, and with the scan flops in. WNS is the worst setup slack
-over all clocks in both modes, and hold is the worst hold slack with ideal
-clocks. No run has reached the clock tree or routing yet, so overflow and DRC
-are not measured.
+over all clocks in both modes. Hold is the worst hold slack, with ideal clocks
+up to run 008 and with the built trees at both corners from run 009. Overflow
+counts global routing edges over their real capacity. No run has reached
+detailed routing yet, so DRC is not measured.
 
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)  Overflow DRC   Area (um2)
@@ -18,6 +19,8 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 005   43,835    placement, check passed           +14.9      0         not read   none     none  not read
 006   43,835    placement, check passed           +25.0      0         not read   none     none  13,899
 007   42,362    placement, early sign-off failed  +105.1     0         -8.3       none     none  13,826
+008   42,362    placement, early sign-off partial +131.4     0         -7.5       none     none  13,750
+009   42,218    global route, timing not met      -282.3     -28,417   -103.0     0        none  14,513
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.

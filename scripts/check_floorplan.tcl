@@ -248,16 +248,27 @@ proc shift_clocks {net} {
   return $clock_seen($net)
 }
 
-# the next scan input or scan output behind a net, through buffers, inverters and lockup latches
+proc takes_scan_mode {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && $net ne "" && [$net getName] eq "scan_mode"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the next scan input or scan output behind a net, through buffers, inverters, lockup latches
+# and the scan_mode gate at the port
 proc scan_loads {net} {
   set loads {}
-  set nets [list [list $net 0]]
+  set nets [list [list $net 0 0]]
   while {[llength $nets] > 0} {
     set nets [lassign $nets current]
-    lassign $current current latched
+    lassign $current current latched gated
     foreach port [$current getBTerms] {
       if {[string match scan_out* [$port getName]]} {
-        lappend loads [list port [$port getName] $latched]
+        lappend loads [list port [$port getName] $latched $gated]
       }
     }
     foreach iterm [$current getITerms] {
@@ -267,11 +278,12 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend loads [list flop $inst $latched]
-      } elseif {[regexp {^(BUF|INV|HB|DLL|DHL)} $cell]} {
+        lappend loads [list flop $inst $latched $gated]
+      } elseif {[regexp {^(BUF|INV|HB|DLL|DHL)} $cell] || ([string match AND2* $cell] && [takes_scan_mode $inst])} {
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
-          lappend nets [list [$output getNet] [expr {$latched || [string match DLL* $cell]}]]
+          lappend nets [list [$output getNet] [expr {$latched || [string match DLL* $cell]}] \
+            [expr {$gated || [string match AND2* $cell]}]]
         }
       }
     }
@@ -306,10 +318,13 @@ if {$scan_flops > 0} {
         fail "scan chain $chain splits or stops after $length flops"
         break
       }
-      lassign [lindex $loads 0] kind object latched
+      lassign [lindex $loads 0] kind object latched gated
       if {$kind eq "port"} {
         if {$object ne "scan_out\[$chain\]"} {
           fail "scan chain $chain ends on $object"
+        }
+        if {!$gated} {
+          fail "scan chain $chain reaches $object without a scan_mode gate"
         }
         break
       }

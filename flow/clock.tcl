@@ -1,0 +1,200 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source $flow_dir/scan.tcl
+read_fast_libraries
+read_constraints {slow fast}
+
+proc swap_flavour {inst flavour} {
+  set name [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$flavour]
+  $inst swapMaster [master_named $name]
+}
+
+# divider and bypass muxes
+# The divider flops and the bypass inputs of the muxes stay off the clk_sym tree and hang
+# on its root, so that the divided trees start where the clk_sym tree starts.
+set root_net [[$block findBTerm $clock_root_port] getNet]
+set root_loads {}
+foreach name $clock_muxes {
+  set mux [$block findInst $name]
+  lappend root_loads [$mux findITerm $clock_mux_bypass_pin]
+  swap_flavour $mux $clock_root_flavour
+}
+foreach name [mark_root_flops $block] {
+  set divider [$block findInst $name]
+  lappend root_loads [$divider findITerm CLK]
+  swap_flavour $divider $clock_root_flavour
+}
+foreach iterm $root_loads {
+  $iterm disconnect
+}
+
+# The divider flops are also the phase counter. The logic loads of every net from them to the
+# muxes go behind a buffer of their own, and these nets are kept as they are, so that hold
+# buffers for the logic never land on a clock path.
+set clock_path_nets {}
+set divider_buffers {}
+foreach name $clock_muxes {
+  set net [[[$block findInst $name] findITerm $clock_mux_divider_pin] getNet]
+  while {1} {
+    lappend clock_path_nets $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set clock_path([$driver getName]) 1
+    if {[info exists root_flop([$driver getName])]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+foreach net [lsort -unique $clock_path_nets] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![info exists clock_path([$inst getName])] && [lsearch -exact $clock_muxes [$inst getName]] < 0} {
+      lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $divider_delay_buffer -load_pins $loads \
+    -buffer_name divider_data -net_name divider_data]
+  lappend divider_buffers $buffer
+}
+
+# The logic behind the divider is clocked one insertion delay after it, so each data buffer
+# becomes a chain that covers this for hold at both corners.
+foreach buffer $divider_buffers {
+  set head [get_name $buffer]
+  set chain [list $head]
+  for {set index 1} {$index < $divider_delay_buffers} {incr index} {
+    set head [get_name [insert_buffer -buffer_cell $divider_delay_buffer -load_pins [get_pins $head/A] \
+      -buffer_name divider_data -net_name divider_data]]
+    lappend chain $head
+  }
+  foreach name $chain {
+    set_dont_touch [get_cells $name]
+  }
+}
+foreach net $clock_path_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+
+# macro clock pins
+# The tree builder would give the macros a tree of their own, clocked well before the flops
+# around them, so they leave the tree and join the leaf net of their nearest flop afterwards.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [flop_location $inst] x y
+    set nearest ""
+    foreach other [$net getITerms] {
+      set flop [$other getInst]
+      if {[[$flop getMaster] isBlock] || [[$other getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [flop_location $flop] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $flop
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "clock: no flop beside [$inst getName]/$pin"
+    }
+    lappend macro_pins [list $iterm $nearest]
+    $iterm disconnect
+  }
+}
+
+# trees
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none
+
+foreach entry $macro_pins {
+  lassign $entry iterm flop
+  $iterm connect [[$flop findITerm CLK] getNet]
+}
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# insertion delay
+# Each tree gets buffers at its root up to the common insertion delay. The root of clk_sym
+# is padded below the divider, so the divided clocks count their divider once.
+proc insertion {clock} {
+  return [mean_clock_arrival $clock slow_func]
+}
+
+proc add_root_buffers {clock net count} {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend ::root_buffers [insert_buffer -buffer_cell $::clock_delay_buffer -net $net \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay]
+  }
+  estimate_parasitics -placement
+}
+
+# The first buffer takes the whole tree as its load and is slower than the rest, so the
+# second one gives the step by which the others are counted.
+proc pad_root {clock net} {
+  set start [insertion $clock]
+  set count 0
+  if {$start < $::clock_insertion} {
+    add_root_buffers $clock $net 1
+    set first [insertion $clock]
+    set count 1
+    if {$first < $::clock_insertion} {
+      add_root_buffers $clock $net 1
+      set second [insertion $clock]
+      set step [expr {$second - $first}]
+      if {$step <= 0} {
+        error "clock: a buffer at the root of $clock adds no delay"
+      }
+      set more [expr {max(0, round(($::clock_insertion - $second) / $step))}]
+      add_root_buffers $clock $net $more
+      set count [expr {2 + $more}]
+    }
+  }
+  puts [format "clock: %s from %.1f ps, %d root buffers, insertion %.1f ps" $clock $start $count [insertion $clock]]
+}
+
+set root_buffers {}
+foreach {clock port} $clock_ports {
+  pad_root $clock [[$block findBTerm $port] getNet]
+}
+foreach iterm $root_loads {
+  $iterm connect $root_net
+}
+estimate_parasitics -placement
+foreach clock $divided_clocks name $clock_muxes {
+  pad_root $clock [[[$block findInst $name] findITerm Y] getNet]
+}
+foreach buffer $root_buffers {
+  set_dont_touch $buffer
+}
+
+estimate_parasitics -placement
+adopt_cells $block
+detailed_placement
+check_placement
+
+run_hook clock
+report_clock_latency -digits 1 > [stage_output 5_cts_latency.rpt]
+report_clock_skew -digits 1 > [stage_output 5_cts_skew.rpt]
+write_db [stage_output 5_cts.odb]
+write_def [stage_output 5_cts.def]

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_bottom_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set ::clock_tree_built 1
+read_fast_libraries
+read_constraints {slow fast}
+read_guides $::env(GUIDE_FILE)
+
+# detailed routing
+detailed_route -output_drc [stage_output 7_route_drc.rpt] \
+  -bottom_routing_layer $signal_bottom_layer -top_routing_layer $max_routing_layer -verbose 0
+
+# antennas
+# Each repair reroutes the nets that it touched, so it ends when the check is clean.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route -output_drc [stage_output 7_route_drc.rpt] \
+    -bottom_routing_layer $signal_bottom_layer -top_routing_layer $max_routing_layer -verbose 0
+}
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+run_hook finish
+write_db [stage_output final.odb]
+write_def [stage_output final.def]
+write_verilog [stage_output final.v]
+
+# routed timing at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_clock_slack [stage_output 7_route_clocks.rpt] {slow fast}
+report_worst_paths [stage_output 7_route_paths.rpt] {slow fast}
+report_clock_latency -digits 1 > [stage_output 7_route_latency.rpt]
+report_clock_skew -digits 1 > [stage_output 7_route_skew.rpt]
+report_design_area
