@@ -9,38 +9,38 @@ with its own asynchronous active-low reset, and one forwarded clock output
 Ports
 =====
 
-======= =================== ===== ========= ==============================================================
-Edge    Port                Dir   Clock     Description
-======= =================== ===== ========= ==============================================================
-north   ``clk_sym``         in              symbol clock, 1.4757 GHz
-north   ``rst_sym_n``       in    async     resets the symbol, clk_half and clk_qtr logic
-north   ``sym_data[143:0]`` in    clk_sym   72 symbols a cycle, symbol 0 in [1:0], TX DSP Gray level code
-north   ``tap_data[119:0]`` out   clk_sym   12 precompensation taps of 10 bits, tap t in [10t+9:10t]
-north   ``tap_load``        out   clk_sym   high for the symbol cycle in which new taps first appear
-south   ``clk_smp``         in              sampler clock, 312.5 MHz
-south   ``rst_smp_n``       in    async     resets the FIFO write side
-south   ``smp_valid``       in    clk_smp   a sample is present
-south   ``smp_data[11:0]``  in    clk_smp   sample, two's complement
-south   ``smp_time[9:0]``   in    clk_smp   fine time code f, units of 677.6/1024 ps
-south   ``trim_clk``        out             clk_qtr forwarded; ``trim_data`` changes after its rising edge
-south   ``trim_data[63:0]`` out   trim_clk  8 driver trims of 8 bits, trim t in [8t+7:8t]
-west    ``clk_fab``         in              fabric clock, 500 MHz
-west    ``rst_fab_n``       in    async     resets the host interface
-west    ``ahb_hsel``        in    clk_fab   AHB-Lite slave select
-west    ``ahb_haddr[11:0]`` in    clk_fab   byte address within the 4 KiB window
-west    ``ahb_htrans[1:0]`` in    clk_fab   transfer type; NONSEQ and SEQ start a transfer
-west    ``ahb_hwrite``      in    clk_fab   write when high
-west    ``ahb_hsize[2:0]``  in    clk_fab   must be 3'b010 (word)
-west    ``ahb_hwdata[31:0]`` in   clk_fab   write data, in the data phase
-west    ``ahb_hready``      in    clk_fab   previous transfer complete
-west    ``ahb_hreadyout``   out   clk_fab   this slave's transfer complete
-west    ``ahb_hrdata[31:0]`` out  clk_fab   read data
-west    ``ahb_hresp``       out   clk_fab   ERROR when high
-west    ``scan_mode``       in    static    high in scan: dividers bypassed, reset pins direct
-west    ``scan_en``         in    shift     scan shift enable
-west    ``scan_in[15:0]``   in    shift     scan chain inputs
-west    ``scan_out[15:0]``  out   shift     scan chain outputs; low in functional mode
-======= =================== ===== ========= ==============================================================
+======= ==================== ===== ========= ==============================================================
+Edge    Port                 Dir   Clock     Description
+======= ==================== ===== ========= ==============================================================
+north   ``clk_sym``          in              symbol clock, 1.4757 GHz
+north   ``rst_sym_n``        in    async     resets the symbol, clk_half and clk_qtr logic
+north   ``sym_data[143:0]``  in    clk_sym   72 symbols a cycle, symbol 0 in [1:0], TX DSP Gray level code
+north   ``tap_data[119:0]``  out   clk_sym   12 precompensation taps of 10 bits, tap t in [10t+9:10t]
+north   ``tap_load``         out   clk_sym   high for the symbol cycle in which new taps first appear
+south   ``clk_smp``          in              sampler clock, 312.5 MHz
+south   ``rst_smp_n``        in    async     resets the FIFO write side
+south   ``smp_valid``        in    clk_smp   a sample is present
+south   ``smp_data[11:0]``   in    clk_smp   sample, two's complement
+south   ``smp_time[9:0]``    in    clk_smp   fine time code f, units of 677.6/1024 ps
+south   ``trim_clk``         out             clk_qtr forwarded; ``trim_data`` changes after its rising edge
+south   ``trim_data[63:0]``  out   trim_clk  8 driver trims of 8 bits, trim t in [8t+7:8t]
+west    ``clk_fab``          in              fabric clock, 500 MHz
+west    ``rst_fab_n``        in    async     resets the host interface
+west    ``ahb_hsel``         in    clk_fab   AHB-Lite slave select
+west    ``ahb_haddr[11:0]``  in    clk_fab   byte address within the 4 KiB window
+west    ``ahb_htrans[1:0]``  in    clk_fab   transfer type; NONSEQ and SEQ start a transfer
+west    ``ahb_hwrite``       in    clk_fab   write when high
+west    ``ahb_hsize[2:0]``   in    clk_fab   must be 3'b010 (word)
+west    ``ahb_hwdata[31:0]`` in    clk_fab   write data, in the data phase
+west    ``ahb_hready``       in    clk_fab   previous transfer complete
+west    ``ahb_hreadyout``    out   clk_fab   this slave's transfer complete
+west    ``ahb_hrdata[31:0]`` out   clk_fab   read data
+west    ``ahb_hresp``        out   clk_fab   ERROR when high
+west    ``scan_mode``        in    static    high in scan: dividers bypassed, reset pins direct
+west    ``scan_en``          in    shift     scan shift enable
+west    ``scan_in[15:0]``    in    shift     scan chain inputs
+west    ``scan_out[15:0]``   out   shift     scan chain outputs; low in functional mode
+======= ==================== ===== ========= ==============================================================
 
 Transfers
 =========
@@ -105,8 +105,8 @@ Address Name         Type Reset      Fields
 0x028   STAMP        RW   0          [9:0] f0, the fine code at which stamp0 changes
 0x02C   MIN_COUNT    RW   1          [16:0] least samples in every lag-0 bin for an update
 0x030   SETTLE       RW   64         [15:0] clk_qtr cycles after a load before the next window
-0x040   OCTANT0..7   RO              samples with differing stamps in fine-code octant 0 to 7
- ..0x05C
+0x040   OCTANT0..7   RO              samples with differing stamps in fine-code octant 0 to 7, at
+                                     0x040 to 0x05C
 0x060   ACCEPTED     RO              samples accumulated or decimated while a window was open
 0x064   SET_ASIDE    RO              samples popped while no window was open
 0x068   STALE        RO              samples set aside for a stale or unfilled ring
@@ -117,14 +117,14 @@ Address Name         Type Reset      Fields
 0x078   KEPT         RO              samples accumulated
 0x080   TRIM_LO      RO              ``trim_data[31:0]``
 0x084   TRIM_HI      RO              ``trim_data[63:32]``
-0x088   TAP0..3      RO              ``tap_data`` [31:0], [63:32], [95:64], [119:96]
- ..0x094
+0x088   TAP0..3      RO              ``tap_data`` [31:0], [63:32], [95:64], [119:96], at 0x088 to
+                                     0x094
 0x0A0   ACC_ADDR     RW   0          [6:0] word; [9:7] macro; [10] bank; [11] half (0 bits [31:0],
                                      1 bits [63:32]); [12] kind (0 accumulator, 1 bin count at word
                                      {p, e})
 0x0A4   ACC_DATA     RO              the word that ACC_ADDR selects
-0x800   STORE        RW              solver store: word haddr[10:3], half haddr[2]
- ..0xFFC
+0x800   STORE        RW              solver store: word haddr[10:3], half haddr[2], at 0x800 to
+                                     0xFFC
 ======= ============ ==== ========== ==============================================================
 
 The statistics counters (0x040 to 0x078) are 32 bits, wrap, and are zeroed by
@@ -166,7 +166,8 @@ Resets seen at the ports
 =============== ====================================================================================
 Reset           What the ports show
 =============== ====================================================================================
-``rst_sym_n``   ``tap_data`` zero and ``tap_load`` low from the second clk_sym edge after assertion.
+``rst_sym_n``   ``tap_data`` zero and ``tap_load`` low from the second clk_sym edge after assertion until
+                the divided domains leave reset, 40 cycles after release.
                 ``trim_clk`` stops low within 16 symbol cycles and restarts 16 cycles after release;
                 ``trim_data`` shows 0x80 in each trim from the first clk_qtr edge in reset. Core
                 accesses give ERROR. After release the banks sweep, and a window can open once the

@@ -1,6 +1,6 @@
-===================================
+====================================
 008: scan outputs gated by scan_mode
-===================================
+====================================
 
 Run 007 failed the early sign-off on 16 functional outputs without an output
 delay::

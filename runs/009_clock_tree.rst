@@ -1,6 +1,6 @@
-================================================
+=================================================
 009: clock trees, insertion delay and hold repair
-================================================
+=================================================
 
 The clock tree stage was built up over several runs on the placed design of
 run 008. Each run used the same netlist of 42,218 cells and the constraints of
