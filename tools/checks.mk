@@ -115,3 +115,13 @@ checks-cases: $(CHECKS)/cells.f
 .PHONY: four-state-netlist
 four-state-netlist: $(CHECKS)/cells.f
 	$(call simulate,$<,four_state_tb $(abspath tb/netlist/four_state_tb.sv),$(CHECKS)/four_state_netlist.log,FOUR STATE,$(FOUR_STATE_NETLIST),)
+
+# equivalence of the last netlist of the flow with the RTL
+LAST_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/5_repair/5_repair.v) $(BUILD)/4_place/4_place.v)
+EQUIVALENCE ?= build/equivalence
+
+.PHONY: equivalence
+equivalence:
+	@echo "equivalence: $(LAST_NETLIST)"
+	@test -f $(LAST_NETLIST) || { echo "equivalence FAIL: no netlist $(LAST_NETLIST)"; exit 1; }
+	taskset -c $(CHECK_CPUS) tclsh tools/eqcheck/run.tcl $(LAST_NETLIST) $(EQUIVALENCE) $(SYNTH_DIR)/stages
