@@ -173,3 +173,13 @@ checks-ci:
 	$(MAKE) four-state
 	$(MAKE) scan-shift
 	$(MAKE) clocks || $(call listed,clocks)
+
+# the whole sign-off: the block rebuilt to GDS, the sign-off command and the
+# project's own checks on the final layout
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds
+	$(SIGNOFF) run signoff/tqm.toml
+	$(MAKE) checks SCAN_NETLIST=$(BUILD)/final.v CELLS_NETLIST=$(BUILD)/final.v CELLS_DEF=$(BUILD)/final.def
+	$(MAKE) equivalence
