@@ -84,7 +84,7 @@ clocks:
 checks-cases: $(CHECKS)/cells.f
 	@mkdir -p $(CHECKS)/cases
 	@for case in tests/cases/reset_phase_*.txt tests/cases/four_state_*.txt tests/cases/scan_shift_*.txt \
-	             tests/cases/cells_* tests/cases/clocks_*.tcl; do \
+	             tests/cases/cells_* tests/cases/clocks_*.tcl tests/cases/equivalence_*.txt; do \
 	  name=$$(basename $$case); name=$${name%.*}; \
 	  expect=$$(sed -n '1s/^\(#\|\/\/\) expect: //p' $$case); \
 	  log=$(CHECKS)/cases/$$name.log; \
@@ -93,12 +93,14 @@ checks-cases: $(CHECKS)/cells.f
 	    reset_phase_*) netlist=$(RESET_NETLIST); target=reset-phase; variable=RESET_NETLIST ;; \
 	    four_state_*) netlist=$(FOUR_STATE_NETLIST); target=four-state-netlist; variable=FOUR_STATE_NETLIST ;; \
 	    scan_shift_*) netlist=$(SCAN_NETLIST); target=scan-shift; variable=SCAN_NETLIST ;; \
+	    equivalence_*) netlist=$(BUILD)/4_place/4_place.v; target=equivalence; variable=LAST_LAYOUT ;; \
 	    cells_* | clocks_*) netlist= ;; \
 	  esac; \
 	  if [ -n "$$netlist" ]; then \
 	    python3 scripts/patch_netlist.py $$case $$netlist $(CHECKS)/cases/$$name.v --chains $(SCAN_CHAINS) > $$log 2>&1 || \
 	      { echo "$$case: the edit does not apply"; cat $$log; exit 1; }; \
-	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $$variable=$(abspath $(CHECKS))/cases/$$name.v CHECKS=$(CHECKS)/cases/$$name >> $$log 2>&1; \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $$variable=$(abspath $(CHECKS))/cases/$$name.v CHECKS=$(CHECKS)/cases/$$name \
+	      EQUIVALENCE=$(CHECKS)/cases/$$name/equivalence >> $$log 2>&1; \
 	  else \
 	    case $$case in \
 	      *.tcl) $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clocks CLOCKS_EDIT=$(CURDIR)/$$case CHECKS=$(CHECKS)/cases/$$name > $$log 2>&1 ;; \
@@ -117,11 +119,16 @@ four-state-netlist: $(CHECKS)/cells.f
 	$(call simulate,$<,four_state_tb $(abspath tb/netlist/four_state_tb.sv),$(CHECKS)/four_state_netlist.log,FOUR STATE,$(FOUR_STATE_NETLIST),)
 
 # equivalence of the last netlist of the flow with the RTL
-LAST_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/5_repair/5_repair.v) $(BUILD)/4_place/4_place.v)
+# The stages between placement and the final netlist write only a DEF, so the
+# newest of these files is taken, and the job writes a netlist from a DEF.
+LAYOUTS = $(wildcard $(BUILD)/final.v $(BUILD)/6_groute/6_groute.def $(BUILD)/5_repair/5_repair.def \
+  $(BUILD)/5_cts/5_cts.def $(BUILD)/4_place/4_place.v)
+LAST_LAYOUT ?= $(or $(firstword $(if $(LAYOUTS),$(shell ls -t $(LAYOUTS)))),$(BUILD)/4_place/4_place.v)
 EQUIVALENCE ?= build/equivalence
+EQUIVALENCE_CPUS ?= 8-14
 
 .PHONY: equivalence
 equivalence:
-	@echo "equivalence: $(LAST_NETLIST)"
-	@test -f $(LAST_NETLIST) || { echo "equivalence FAIL: no netlist $(LAST_NETLIST)"; exit 1; }
-	taskset -c $(CHECK_CPUS) tclsh tools/eqcheck/run.tcl $(LAST_NETLIST) $(EQUIVALENCE) $(SYNTH_DIR)/stages
+	@echo "equivalence: $(LAST_LAYOUT)"
+	@test -f $(LAST_LAYOUT) || { echo "EQUIVALENCE FAIL: no netlist $(LAST_LAYOUT)"; exit 1; }
+	taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/run.tcl $(LAST_LAYOUT) $(EQUIVALENCE) $(SYNTH_DIR)/stages
