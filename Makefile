@@ -12,11 +12,14 @@ export FLOW_HOME
 include tools/checks.mk
 
 RTL = $(wildcard rtl/*.sv)
+MACROS = fakeregfile_128x64 fakeram_256x64
+VIEWS = $(BUILD)/views
+export MACRO_VIEWS = $(abspath $(VIEWS))
 SETUP = flow/setup.tcl flow/settings.tcl tools/flow.mk $(FLOW_HOOKS)
 STAGE_ENV = NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
   FLOW_HOOKS=$(abspath $(FLOW_HOOKS))
 
-.PHONY: all synth floorplan grid pdn place cts groute route gds check check-cases check-route early picture ci clean FORCE
+.PHONY: all synth floorplan grid pdn place cts groute route gds check check-cases check-route early picture layout-picture ci clean FORCE
 all: place
 
 # a stage runs again only when the content of its inputs changes
@@ -29,7 +32,7 @@ endef
 $(SYNTH_DIR)/inputs.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
 	$(content_sum)
 
-$(BUILD)/2_floorplan/inputs.sum: $(NETLIST) $(SETUP) flow/floorplan.tcl flow/scan.tcl FORCE
+$(BUILD)/2_floorplan/inputs.sum: $(NETLIST) $(SETUP) $(MACROS:%=$(VIEWS)/%.lef) flow/floorplan.tcl flow/scan.tcl FORCE
 	$(content_sum)
 
 $(BUILD)/3_pdn/inputs.sum: $(BUILD)/2_floorplan/2_floorplan.odb $(SETUP) flow/pdn.tcl FORCE
@@ -52,6 +55,11 @@ $(BUILD)/7_route/inputs.sum: $(BUILD)/6_groute/6_groute.odb $(SDC_FUNC) $(SDC_SH
 
 $(BUILD)/gds.sum: $(BUILD)/final.def scripts/make_gds.py FORCE
 	$(content_sum)
+
+# macro views with their M4 supply stripes 0.144 um clear of the pin edge
+$(VIEWS)/%.lef: scripts/macro_views.py
+	@mkdir -p $(dir $@)
+	python3 scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@ --clearance 0.144
 
 # synthesis
 synth: $(SYNTH_DIR)/tqm.v
@@ -109,7 +117,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 check: $(BUILD)/4_place/4_place.odb
 	CHECK_DEF=$(BUILD)/4_place/4_place.def $(OPENROAD) -no_splash -exit -threads 8 scripts/check_floorplan.tcl
 
-check-cases:
+check-cases: $(MACROS:%=$(VIEWS)/%.lef)
 	@mkdir -p $(BUILD)/cases
 	@for case in tests/cases/floorplan_*.def; do \
 	  log=$(BUILD)/cases/$$(basename $$case .def).log; \
@@ -137,17 +145,20 @@ picture: $(BUILD)/4_place/4_place.odb
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
 	magick $(BUILD)/4_place/4_place.png -resize 1800x -colors 64 doc/tqm_placed.png
 
+# the routed layout, drawn the same way
+layout-picture: $(BUILD)/final.def
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
+	magick $(BUILD)/final.png -resize 1800x -colors 64 doc/tqm_layout.png
+
 # what CI runs, in order, stopping at the first failure
+CI_STEPS = synth floorplan grid place check check-cases early cts groute route check-route
 ci:
-	$(MAKE) synth
-	$(MAKE) floorplan
-	$(MAKE) grid
-	$(MAKE) place
-	$(MAKE) check
-	$(MAKE) check-cases
-	$(MAKE) early
-	$(MAKE) cts
-	$(MAKE) groute
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || exit 1; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	done
 
 clean:
 	rm -rf $(BUILD)
@@ -160,7 +171,7 @@ PENDING = signoff/pending
 listed = grep -q '^$(1)[[:space:]]' $(PENDING) 2>/dev/null
 
 .PHONY: test function checks-ci
-test: function ci checks-ci equivalence
+test: function ci checks-ci
 
 function:
 	$(SIGNOFF) run signoff/tqm.toml --only lock,design,bench,coverage,mutants
@@ -173,6 +184,7 @@ checks-ci:
 	$(MAKE) four-state
 	$(MAKE) scan-shift
 	$(MAKE) clocks || $(call listed,clocks)
+	$(MAKE) equivalence || $(call listed,equivalence)
 
 # the whole sign-off: the block rebuilt to GDS, the sign-off command and the
 # project's own checks on the final layout
