@@ -84,7 +84,8 @@
       "+test=host",
       "+test=taps",
       "+test=stamps",
-      "+test=solver"
+      "+test=solver",
+      "+test=sequence"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,12 +26,17 @@ watchdog              ``tb/tqm_tb.sv``                     80 us of simulated ti
 ===================== ==================================== ===============================================================
 
 The time step is 1 ps, so a clk_sym half period of 338.8 ps runs as 339 ps and
-clk_sym as 678 ps. The sampler and the figures use the simulated period.
+clk_sym as 678 ps. The checks and the figures therefore take every period from
+the clocks as they are driven, not from ``+period_ns``. The clk_half period is
+twice the mean clk_sym period from the first edge of the run to the last, and
+the sampler model times its own clk_smp edges.
 
 Every run starts with all three resets asserted, releases them, polls
 ``HSTAT`` until the core has left reset and ``STATUS`` until the banks are
 idle. The output monitors are armed only then, so nothing is judged before
-reset has acted.
+reset has acted. The bench sets every variable of its own in its initial block,
+and the runs pass when the block's flops and memories start from random values,
+as they do in the gate-level runs.
 
 Output monitors
 ---------------
@@ -70,6 +75,7 @@ Setting                   Meaning
 ``offer``, ``set_stream`` offer a number of samples, or one every period
 ``queue_interval``        one sample, valid or not, and the period to the next one
 ``queue_offset``          one sample, and the offset of the next one from a clk_sym edge
+``measure_start``         restarts the mean clk_smp period that ``measured_interval`` returns
 ========================= ==================================================================
 
 Change code and line delay
@@ -128,13 +134,21 @@ no longer busy, runs the model's solver and compares:
   to TAP3;
 * the flagged and updated bits of ``STATUS``.
 
+TURNAROUND is read after every such window. It must be zero after the first
+window since ``rst_sym_n``. After a later window it must be within two clk_half
+cycles of the time between the clk_smp edges that registered the previous
+window's last kept sample and this window's first. The margin covers the
+latency from the sampler port to the window unit, which can differ by a
+clk_half cycle between two samples at the crossing and by one more at the pop
+slot.
+
 Sustained runs check the counters' invariants instead: every offered sample is
 accepted, set aside, stale or lost exactly once, and KEPT is 2W per window.
 
 Runs
 ====
 
-Each run is selected with ``+test=NAME``. Together they take about 3 s of
+Each run is selected with ``+test=NAME``. Together they take about 6 s of
 Verilator time.
 
 ============== =====================================================================================
@@ -143,13 +157,18 @@ Run            Stimulus and checks
 ``workload``   Sampler at 3.2 ns without a gap, RUN and SOLVE set, W = 1024, random gains and a
                step bound of 2, three windows. Checks the sample accounting, KEPT = 3 x 2048,
                ACCEPTED = KEPT, no stale or lost sample. Prints both figures.
-``resets``     ``rst_smp_n`` alone while samples are set aside, then inside a window (nothing from
+``resets``     A burst at 48 UI with no window open, six samples for every pop, so that each FIFO
+               entry carries a lost count of 4 to 6. LOST plus SET_ASIDE must equal the samples
+               offered.
+               ``rst_smp_n`` alone while samples are set aside, then inside a window (nothing from
                the reset interval is accumulated); ``rst_fab_n`` alone inside a window with a core
                read cut short, a read in the first clk_fab cycle after release, and the window
                compared with the model; ``rst_sym_n`` alone with a window half filled and taps
                loaded, with the taps, trims and ``trim_clk`` checked against the interface, an
                access just after release (ERROR) and just after ``HSTAT`` clears, then a window of
                one sample per bank compared word by word with the half-filled window's words.
+               Last, ``rst_sym_n`` in the middle of an ACC_DATA read (ERROR), then ACC_DATA read
+               until the core answers, and the first OKAY must give the swept zero.
 ``line_delay`` Latency of 40 cycles and 17.3 UI, a 3 ps skew on phase 2, W = 512. The correlation
                over all bins is largest at lag 0, and the timing error of phase 2 is the largest.
 ``same_word``  Bursts at 170 UI that outrun the bank, so that samples of one bank meet the same
@@ -163,7 +182,9 @@ Run            Stimulus and checks
                1 us of ``rst_sym_n`` (ERROR, not applied), ACC_DATA during a window and while the
                solver is busy, store access while busy (ERROR), START while a window runs
                (ignored), APPLY while busy (performed after the settling time), CLEAR.
-``taps``       A solver update and two APPLY commands, the last one inverting every tap and trim
+``taps``       ``scan_mode`` high with the resets inactive for 64 clk_sym edges, in which
+               ``trim_clk`` must follow clk_sym on every edge, then all three resets again. A
+               solver update and two APPLY commands, the last one inverting every tap and trim
                bit. One ``tap_load`` per load, all 120 bits on one edge with a ``trim_clk`` rising
                edge, trims at the same instant, values from the model.
 ``stamps``     STAMP at 0, 255, 256, 300, 511, 512, 700, 767, 768 and 1023, with samples 1 and
@@ -171,6 +192,13 @@ Run            Stimulus and checks
                accumulators, KEPT and the eight OCTANT counters against the model.
 ``solver``     Two windows with random gains up to 0.75 in Q16 and parameters set so that the step,
                the maximum and the minimum all clamp. Store, results and outputs after each window.
+``sequence``   Sixteen windows of one sample per bank. Four STATUS reads start after each window's
+               first sample, 1.75 ns later in each window than in the one before.
+               The earliest read that shows the solver busy must start at least 18 clk_half
+               cycles after the latest read that shows the window open. banks_full rises 24
+               clk_half cycles after the window fills, the core takes each read up to a clk_qtr
+               period after it starts, and one clk_half cycle is left for the registers behind
+               the two bits. TURNAROUND after every window.
 ============== =====================================================================================
 
 Figures
@@ -185,6 +213,12 @@ Figure              Definition
 ``turnaround_ns``   TURNAROUND x clk_half period, from the last kept sample of a window to the
                     first kept sample of the next. The budget is 2 us.
 =================== ===========================================================================
+
+The clk_half period in both figures is twice the mean clk_sym period measured
+over the run (1.356 ns at the 1 ps time step), so the figures follow the clock
+that the block actually received. The run prints the clk_sym, clk_qtr and
+clk_smp periods that it measured and fails if the ``trim_clk`` period over the
+windows is not four clk_sym periods.
 
 Running the bench
 =================

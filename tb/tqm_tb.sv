@@ -136,25 +136,47 @@ module tqm_tb;
 
   // the word on sym_data belongs to the cycle that the next edge starts
   longint sym_cycle;
+  real    sym_edge_first;
+  real    sym_edge_time;
 
   always @(posedge clk_sym) begin
     logic [143:0] symbols;
     symbols = random_symbols();
     sym_data <= symbols;
     sym_cycle = sym_cycle + 1;
+    sym_edge_time = $realtime;
+    if (sym_cycle == 1) sym_edge_first = sym_edge_time;
     model.record_cycle(sym_cycle, symbols);
   end
 
-  // samples as the block registers them
+  // the time step rounds the clk_sym half period, so clk_half is measured over the run and
+  // not taken from +period_ns
+  function automatic real half_period();
+    if (sym_cycle < 2) return 2.0 * sym_period_ns;
+    return 2.0 * (sym_edge_time - sym_edge_first) / real'(sym_cycle - 1);
+  endfunction
+
+  // samples as the block registers them, with the instants of the first and last kept sample
+  // of each window
   bit     tracking = 0;
   longint offered_count;
   longint tracked_count;
+  bit     kept_in_window;
+  real    first_kept_time;
+  real    last_kept_time;
+  bit     previous_kept;
+  real    previous_kept_time;
+  int     turnaround_checks;
 
   always @(posedge clk_smp) begin
     if (smp_valid === 1'b1) begin
       offered_count++;
       if (tracking) begin
-        void'(model.offer(sampler.smp_cycle, int'(smp_time), smp_data));
+        if (model.offer(sampler.smp_cycle, int'(smp_time), smp_data)) begin
+          if (!kept_in_window) first_kept_time = $realtime;
+          last_kept_time = $realtime;
+          kept_in_window = 1;
+        end
         tracked_count++;
       end
     end
@@ -173,6 +195,7 @@ module tqm_tb;
   real          tap_change_time;
   real          trim_change_time;
   real          trim_rise_time;
+  longint       trim_rises;
   real          trim_restart_time;
   bit           trim_restart_armed;
   real          sym_edge_previous;
@@ -182,6 +205,7 @@ module tqm_tb;
 
   always @(posedge trim_clk) begin
     trim_rise_time = $realtime;
+    trim_rises++;
     if (trim_restart_armed) begin
       trim_restart_time = trim_rise_time;
       trim_restart_armed = 0;
@@ -244,6 +268,7 @@ module tqm_tb;
   logic [31:0] bus_rdata;
   bit          bus_error;
   bit          bus_aborted;
+  real         bus_start_time;
 
   always begin
     int waits;
@@ -260,6 +285,7 @@ module tqm_tb;
     waits = 0;
     do begin
       @(posedge clk_fab);
+      if (waits == 0) bus_start_time = $realtime;
       waits++;
       if (waits > 5000) fail($sformatf("transfer to 0x%03h never started", bus_address));
     end while (ahb_hreadyout !== 1'b1 && !ahb_abandon);
@@ -424,6 +450,7 @@ module tqm_tb;
   endtask
 
   function automatic void model_reset();
+    previous_kept = 0;
     model.window_m1 = 1023;
     model.set_line_delay(0, 0);
     model.stamp_change = 0;
@@ -439,6 +466,7 @@ module tqm_tb;
     reg_write(REG_CMD, 1 << CMD_START);
     wait_status(1 << STATUS_OPEN, 1 << STATUS_OPEN, "window open");
     model.open_window();
+    kept_in_window = 0;
   endtask
 
   task automatic wait_tracked(longint target);
@@ -476,6 +504,28 @@ module tqm_tb;
       expected_trims = model.trims();
       expected_taps = model.taps();
     end
+    if (kept_in_window) check_turnaround();
+  endtask
+
+  // turnaround against the instants at which the bench offered the two kept samples. the
+  // latency from the port to the window unit may differ by a cycle between the two samples at
+  // the crossing, and by one more at the pop slot
+  task automatic check_turnaround();
+    logic [31:0] data;
+    int cycles;
+    reg_read(REG_TURNAROUND, data);
+    if (previous_kept) begin
+      cycles = $rtoi((first_kept_time - previous_kept_time) / half_period() + 0.5);
+      if (verbose) $display("TURNAROUND %0d, offered %0d clk_half cycles apart", data, cycles);
+      if (longint'(data) > cycles + 2 || longint'(data) < cycles - 2) begin
+        fail($sformatf("TURNAROUND %0d, but the kept samples were offered %0d clk_half cycles apart", data, cycles));
+      end
+      turnaround_checks++;
+    end else begin
+      check(data == 0, $sformatf("TURNAROUND %0d after the first window since reset", data));
+    end
+    previous_kept = 1;
+    previous_kept_time = last_kept_time;
   endtask
 
   // bank read-back
@@ -614,6 +664,7 @@ module tqm_tb;
     wait_core();
     wait_idle();
     windows_done = 0;
+    previous_kept = 0;
     expected_trims = {8{8'h80}};
     expected_taps = '0;
     repeat (4) @(posedge clk_sym);
@@ -646,7 +697,10 @@ module tqm_tb;
     logic [31:0] status;
     longint offered;
     real half_ns;
+    real quarter_ns;
     real msps;
+    longint start_rises;
+    real start_rise_time;
     int first;
 
     random_gains(16384);
@@ -661,6 +715,9 @@ module tqm_tb;
     reg_write(REG_CMD, 1 << CMD_CLEAR);
     offered = offered_count;
     first = windows_done;
+    start_rises = trim_rises;
+    start_rise_time = trim_rise_time;
+    sampler.measure_start();
     sampler.set_stream(1);
     set_control(1, 1);
 
@@ -693,7 +750,12 @@ module tqm_tb;
     check(counters[3] == 0, "samples lost at 312.5 MS/s");
     check(counters[4] != 0, "OPEN_CYCLES is zero");
 
-    half_ns = 2.0 * sampler.symbol_period() / 1000.0;
+    // clocks as driven
+    half_ns = half_period();
+    quarter_ns = (trim_rise_time - start_rise_time) / real'(trim_rises - start_rises);
+    $display("workload: clk_sym %0.5f ns, clk_qtr %0.5f ns on trim_clk, clk_smp %0.5f ns", half_ns / 2.0, quarter_ns,
+             sampler.measured_interval() / 1000.0);
+    check(quarter_ns > 1.999 * half_ns && quarter_ns < 2.001 * half_ns, "trim_clk period is not four clk_sym periods");
     msps = real'(counters[0]) / (real'(counters[4]) * half_ns) * 1000.0;
     $display("FIGURE accepted_msps %0.2f", msps);
     $display("FIGURE turnaround_ns %0.1f", real'(counters[5]) * half_ns);
@@ -714,9 +776,25 @@ module tqm_tb;
     set_stamp(300);
     set_line_delay(4, 0);
     set_window(4);
-    sampler.set_interval_ui(340.0 + 1.0 / 16.0);
+
+    // lost samples with no window open. a burst at 48 UI offers six samples per pop, so every
+    // entry carries a lost count of 4 to 6, and the slow samples after it carry the last count
+    reg_write(REG_CMD, 1 << CMD_CLEAR);
+    offered = offered_count;
+    for (int i = 0; i < 150; i++) sampler.queue_interval(1, 48.0);
+    for (int i = 0; i < 4; i++) sampler.queue_interval(1, 340.0);
+    sampler.queue_interval(0, 340.0);
+    wait (offered_count - offered >= 154);
+    repeat (30) @(posedge clk_smp);
+    read_counters(counters);
+    offered = offered_count - offered;
+    $display("resets: burst of %0d samples, %0d set aside, %0d lost", offered, counters[1], counters[3]);
+    check(counters[0] == 0 && counters[2] == 0, "samples accepted or stale with no window open");
+    check(longint'(counters[1]) + counters[3] == offered, "LOST and SET_ASIDE do not add up to the burst");
+    check(longint'(counters[3]) >= 4 * (longint'(counters[1]) - 16), "the burst lost fewer than four samples per entry");
 
     // rst_smp_n alone, no window open
+    sampler.set_interval_ui(340.0 + 1.0 / 16.0);
     reg_write(REG_CMD, 1 << CMD_CLEAR);
     offered = offered_count;
     sampler.set_stream(1);
@@ -809,7 +887,7 @@ module tqm_tb;
     check(tap_data === '0 && tap_load === 1'b0, "taps not cleared by the second clk_sym edge of rst_sym_n");
     repeat (16) @(posedge clk_sym);
     check(trim_data === {8{8'h80}}, "trims not at 0x80 in rst_sym_n");
-    check(trim_clk === 1'b0 && trim_rise_time < asserted + 16.5 * sym_period_ns, "trim_clk still running 16 cycles into rst_sym_n");
+    check(trim_clk === 1'b0 && trim_rise_time < asserted + 8.25 * half_period(), "trim_clk still running 16 cycles into rst_sym_n");
     #200.0;
     rst_sym_n = 1'b1;
     released = $realtime;
@@ -818,7 +896,7 @@ module tqm_tb;
     expect_value(REG_HSTAT, 32'h1, "HSTAT just after rst_sym_n");
     wait_core();
     expect_value(REG_WINDOW, 32'd1023, "WINDOW after rst_sym_n");
-    first_rise = $rtoi((trim_restart_time - released) / sym_period_ns + 0.5);
+    first_rise = $rtoi((trim_restart_time - released) / (half_period() / 2.0) + 0.5);
     $display("resets: trim_clk restarted %0d symbol cycles after rst_sym_n was released", first_rise);
     check(first_rise >= 16 && first_rise <= 22, "trim_clk restart out of place after rst_sym_n");
     sampler.set_stream(0);
@@ -839,6 +917,33 @@ module tqm_tb;
     finish_window();
     check_counts();
     check_touched(8'hFF, 0);
+
+    // rst_sym_n in the middle of an ACC_DATA read. ACC_DATA is then read until the core
+    // answers, and the first OKAY must give the swept zero
+    reg_write(REG_ACC_ADDR, 32'(acc_address(1, 0, 1, 0, 0)));
+    fork
+      expect_error(0, REG_ACC_DATA, '0, 3'b010, "ACC_DATA read across rst_sym_n");
+      begin
+        wait (ahb_hsel === 1'b1);
+        repeat (7) @(posedge clk_fab);
+        #0.3;
+        sym_reset_active = 1;
+        rst_sym_n = 1'b0;
+      end
+    join
+    #60.0;
+    rst_sym_n = 1'b1;
+    model_reset();
+    windows_done = 0;
+    for (int polls = 0; ; polls++) begin
+      check(polls < 2000, "ACC_DATA never answered after rst_sym_n");
+      ahb_transfer(0, REG_ACC_DATA, '0, 3'b010, data, error, aborted);
+      if (!error) break;
+    end
+    check(data === model.acc_data('0), $sformatf("first ACC_DATA after rst_sym_n reads 0x%08h", data));
+    wait_idle();
+    sym_reset_active = 0;
+    check_counts();
   endtask
 
   task automatic test_line_delay();
@@ -1158,7 +1263,7 @@ module tqm_tb;
     finish_window();
     wait_loads(loads + 2, "APPLY while busy");
     $display("host: APPLY load %0.1f ns after the update load", tap_load_time - first_load);
-    check(tap_load_time - first_load > 1500.0 * 4.0 * sym_period_ns, "APPLY performed while the solver was busy");
+    check(tap_load_time - first_load > 1500.0 * 2.0 * half_period(), "APPLY performed while the solver was busy");
     wait_idle();
     check(tap_loads == loads + 2, "START while running or APPLY gave extra loads");
     check_outputs("after APPLY");
@@ -1177,6 +1282,19 @@ module tqm_tb;
     int loads;
     int changes;
     int trims;
+
+    // in scan mode the bypass muxes pass clk_sym, so trim_clk must follow it on every edge.
+    // the divided flops are clocked by clk_sym meanwhile, so every reset is applied after it
+    watch_outputs = 0;
+    scan_mode = 1'b1;
+    repeat (4) @(posedge clk_sym);
+    for (int edges = 0; edges < 64; edges++) begin
+      @(clk_sym);
+      #0.05;
+      if (trim_clk !== clk_sym) fail($sformatf("trim_clk is %b with clk_sym %b in scan mode", trim_clk, clk_sym));
+    end
+    scan_mode = 1'b0;
+    power_up();
 
     random_gains(24576);
     random_params(-512, 511, 300);
@@ -1290,6 +1408,57 @@ module tqm_tb;
     check(model.step_clamps > 0 && model.max_clamps > 0 && model.min_clamps > 0, "solver run did not reach every bound");
   endtask
 
+  // the window closes on its last kept sample and banks_full follows 24 clk_half cycles later.
+  // each STATUS read is timed by the clk_fab edge that starts it, and the core takes it up to a
+  // clk_qtr period later, so the bound allows one clk_qtr period for each of the two reads and
+  // one clk_half cycle for the registers behind the two bits
+  task automatic test_sequence();
+    real offset;
+    real open_latest;
+    real busy_earliest;
+    real bound;
+
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(1);
+    set_control(0, 0);
+    sampler.set_interval_ui(340.0 + 1.0 / 16.0);
+    open_latest = -1.0e9;
+    busy_earliest = 1.0e9;
+    for (int k = 0; k < 16; k++) begin
+      longint target;
+      logic [31:0] seen [4];
+      real started [4];
+      start_window();
+      target = tracked_count + 2;
+      tracking = 1;
+      sampler.offer(2);
+      wait (tracked_count == target - 1);
+      #(1.75 * real'(k));
+      for (int i = 0; i < 4; i++) begin
+        read_status(seen[i]);
+        started[i] = bus_start_time;
+      end
+      wait_tracked(target);
+      for (int i = 0; i < 4; i++) begin
+        offset = started[i] - last_kept_time;
+        if (verbose) $display("sequence: STATUS 0x%08h at %0.3f ns", seen[i], offset);
+        if (seen[i][STATUS_OPEN] && offset > open_latest) open_latest = offset;
+        if (seen[i][STATUS_BUSY] && offset < busy_earliest) busy_earliest = offset;
+      end
+      finish_window();
+    end
+    check_counts();
+    bound = 18.0 * half_period();
+    $display("sequence: window open until %0.3f ns, solver busy from %0.3f ns after the last kept sample", open_latest,
+             busy_earliest);
+    check(open_latest > -1.0e9, "window never seen open");
+    check(busy_earliest < 1.0e9, "solver never seen busy");
+    check(busy_earliest - open_latest >= bound, $sformatf("solver busy %0.3f ns after the window was still open, below %0.3f ns",
+                                                         busy_earliest - open_latest, bound));
+    check(turnaround_checks == 15, "TURNAROUND not checked after every window");
+  endtask
+
   // main
   real watchdog_ns;
 
@@ -1318,7 +1487,17 @@ module tqm_tb;
     trim_rise_time = 0.0;
     trim_restart_time = 0.0;
     trim_restart_armed = 0;
+    trim_rises = 0;
     sym_edge_previous = 0.0;
+    sym_edge_first = 0.0;
+    sym_edge_time = 0.0;
+    kept_in_window = 0;
+    first_kept_time = 0.0;
+    last_kept_time = 0.0;
+    previous_kept = 0;
+    previous_kept_time = 0.0;
+    turnaround_checks = 0;
+    bus_start_time = 0.0;
     trim_change_pending = 0;
     tap_seen = '0;
     tap_load_seen = 1'b0;
@@ -1355,6 +1534,7 @@ module tqm_tb;
       "taps": test_taps();
       "stamps": test_stamps();
       "solver": test_solver();
+      "sequence": test_sequence();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("BENCH PASS");

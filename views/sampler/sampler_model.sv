@@ -41,6 +41,11 @@ module sampler_model (
   int  pending;
   step_t steps [$];
 
+  // clk_smp edges as driven
+  longint measured_edges;
+  longint measured_first_ps;
+  longint measured_last_ps;
+
   // the sample now on smp_data: cycle of its instant, counted from the first clk_sym edge
   longint smp_cycle;
 
@@ -110,6 +115,15 @@ module sampler_model (
     entry.interval_ui = 0.0;
     entry.offset_ps = offset;
     steps.push_back(entry);
+  endfunction
+
+  function automatic void measure_start();
+    measured_edges = 0;
+  endfunction
+
+  function automatic real measured_interval();
+    if (measured_edges < 2) return 0.0;
+    return real'(measured_last_ps - measured_first_ps) / real'(measured_edges - 1);
   endfunction
 
   // symbol clock
@@ -283,6 +297,9 @@ module sampler_model (
     stream = 0;
     pending = 0;
     smp_cycle = 0;
+    measured_edges = 0;
+    measured_first_ps = 0;
+    measured_last_ps = 0;
     launch_valid = 1'b0;
     launch_data = '0;
     launch_time = '0;
@@ -301,6 +318,9 @@ module sampler_model (
     forever begin
       #((edge_now - real'(now_ps()) + 0.4) / 1000.0);
       clk_smp = 1'b1;
+      measured_last_ps = now_ps();
+      if (measured_edges == 0) measured_first_ps = measured_last_ps;
+      measured_edges++;
       sampler_edge();
       #0.2;
       smp_valid = launch_valid;
