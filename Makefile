@@ -53,6 +53,9 @@ $(BUILD)/6_groute/inputs.sum: $(BUILD)/5_repair/5_repair.odb $(SDC_FUNC) $(SDC_S
 $(BUILD)/7_route/inputs.sum: $(BUILD)/6_groute/6_groute.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/finish.tcl FORCE
 	$(content_sum)
 
+$(BUILD)/8_eco/inputs.sum: $(BUILD)/7_route/7_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/eco.tcl flow/scan.tcl FORCE
+	$(content_sum)
+
 $(BUILD)/gds.sum: $(BUILD)/final.def scripts/make_gds.py FORCE
 	$(content_sum)
 
@@ -99,14 +102,19 @@ $(BUILD)/6_groute/6_groute.odb: $(BUILD)/6_groute/inputs.sum
 	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/5_repair/5_repair.odb) STAGE_DIR=$(dir $@) \
 	  $(PNR) $(PNR_LOG) $(dir $@)groute.log flow/route.tcl > /dev/null
 
-# detailed routing, antennas, fill and the final database
-route: $(BUILD)/final.def
-$(BUILD)/final.def: $(BUILD)/7_route/inputs.sum
+# detailed routing and antennas
+$(BUILD)/7_route/7_route.odb: $(BUILD)/7_route/inputs.sum
 	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/6_groute/6_groute.odb) GUIDE_FILE=$(abspath $(BUILD)/6_groute/6_groute.guide) \
-	  STAGE_DIR=$(BUILD)/7_route/ $(PNR) $(PNR_LOG) $(BUILD)/7_route/route.log flow/finish.tcl > /dev/null
-	cp $(BUILD)/7_route/final.odb $(BUILD)/final.odb
-	cp $(BUILD)/7_route/final.v $(BUILD)/final.v
-	cp $(BUILD)/7_route/final.def $@
+	  STAGE_DIR=$(dir $@) $(PNR) $(PNR_LOG) $(dir $@)route.log flow/finish.tcl > /dev/null
+
+# repair on the extracted wires, fill and the final database
+route: $(BUILD)/final.def
+$(BUILD)/final.def: $(BUILD)/8_eco/inputs.sum
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/7_route/7_route.odb) STAGE_DIR=$(BUILD)/8_eco/ \
+	  $(PNR) $(PNR_LOG) $(BUILD)/8_eco/eco.log flow/eco.tcl > /dev/null
+	cp $(BUILD)/8_eco/final.odb $(BUILD)/final.odb
+	cp $(BUILD)/8_eco/final.v $(BUILD)/final.v
+	cp $(BUILD)/8_eco/final.def $@
 
 # stream out, with the cells' layout merged in and the macros left as black boxes
 gds: $(BUILD)/final.gds
@@ -133,7 +141,7 @@ check-cases: $(MACROS:%=$(VIEWS)/%.lef)
 
 # routed design: unrouted nets, router violations, macros, supplies and slack not listed as pending
 check-route: $(BUILD)/final.def
-	CHECK_DEF=$(BUILD)/final.def CHECK_DRC=$(BUILD)/7_route/7_route_drc.rpt CHECK_SLACK=$(BUILD)/7_route/7_route_clocks.rpt \
+	CHECK_DEF=$(BUILD)/final.def CHECK_DRC=$(BUILD)/8_eco/8_eco_drc.rpt CHECK_SLACK=$(BUILD)/8_eco/8_eco_clocks.rpt \
 	  $(OPENROAD) -no_splash -exit scripts/check_route.tcl
 
 early: $(BUILD)/4_place/4_place.odb

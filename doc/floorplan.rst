@@ -49,8 +49,11 @@ every region still needs its full minimum width, which the tiles set:
 
    h = \frac{A_\mathrm{tile}}{34.72\ \mathrm{um}} = \frac{1{,}817\ \mathrm{um^2}}{34.72\ \mathrm{um}} = 52.3\ \mathrm{um}
 
-This is rounded up to an even number of rows, 52.38 um (194 rows). The strip
-is then 434.3 um long, an aspect ratio of 8.3:1. The scan netlist and the taps
+This is rounded up to a multiple of 2.16 um, which is a whole number of row
+pairs and of M4 tracks (0.048 um), so that the pins of the store, flush with
+the north edge, lie on M4 tracks. Off the tracks the router found no access
+point for any of them. The core is 54.0 um high (200 rows) and 438.6 um long,
+an aspect ratio of 8.1:1. The scan netlist and the taps
 fill 59% of the core, and the placed design, with its repair buffers, 61%.
 
 Regions
@@ -155,7 +158,9 @@ The north edge carries 267 pins over the 88.5 um centre, about one pin per
 every 0.128 um, so the edge is about a quarter full. The west edge carries 122
 pins over 52.4 um, the sampler's 25 pins share the 31.7 um of the first centre
 channel, and the 65 trim pins spread over the west region. Pins are kept 1 um
-inside the ends of their span.
+inside the ends of their span, and 0.2 um clear of the windows where the M6
+straps reach the west edge and the M5 and M7 straps reach the north and south
+edges. Pins over those straps were shorts after routing.
 
 Signals route on M1 to M7. The clock nets route on M4 to M7.
 
@@ -291,29 +296,63 @@ Every tree is built from the same SLVT buffers (BUFx4 to BUFx16f), so that the
 trees track each other from corner to corner. The clk_half tree spans the whole
 strip with over 9,000 sinks. In RVT it alone took 410 to 490 ps at the slow
 corner, which is more than the 380 ps insertion delay leaves behind the
-divider.
+divider. The tree builder is limited to 20 ps of skew and to 60 um between
+tree cells, which evened out the clk_fab and clk_qtr trees.
 
 The divider flops and the bypass inputs of the two clock muxes hang on the
 clk_sym port net, ahead of every tree. They, and the muxes, are SLVT. Each
 tree is then delayed at its root by a chain of BUFx4 cells up to the insertion
 delay of 380 ps at the slow corner, measured as the mean arrival over the
 tree's registers, as sign-off measures it. The clk_sym chain stands below the
-divider, so the divided clocks count their divider once.
+divider, so the divided clocks count their divider once. A divided tree that
+is already later than 380 ps gets no chain.
+
+``trim_clk`` is forwarded from the clk_qtr mux to a west pin. The port gets a
+BUFx16f of its own, because its wire on the mux output slowed the edge into
+the clk_qtr tree to 210 ps and made the whole tree 120 ps late.
 
 The divider flops are also the symbol phase count, which the tap load logic
 reads. That logic is clocked one insertion delay after the divider, so the
 nets from the divider to the muxes keep only their clock loads, and every
-logic load goes behind a chain of 14 BUFx2 cells (about 300 ps at the slow
-corner). Hold repair can then never put a cell on a clock path.
+logic load goes behind a chain of 14 SLVT BUFx4 cells, the root buffers of the
+trees (about 350 ps at the slow corner). The chain then scales with the
+trees from corner to corner. An RVT chain of the same delay at the slow corner
+was 60 ps short of the tree at the fast corner. Hold repair can never put a
+cell on a clock path.
 
 The tree builder would give the macros a tree of their own, clocked well
 before the flops around them. Their clock pins therefore leave the net before
-the tree is built and join the leaf net of the nearest flop of the same clock
-afterwards.
+the tree is built. Afterwards each macro gets a BUFx8 of its own, driven from
+the net two levels above the leaf buffer of its nearest flop, so that it is
+clocked about one tree level ahead of the flops around it. The 50 ps hold
+time of the macro inputs then needs no hold buffers on most write pins.
+Hanging the 25 fF clock pins on a leaf net instead made that leaf and its
+macro 60 to 140 ps late.
+
+The tree builder leaves a gradient along the strip (the east end of the
+clk_half tree was 60 to 80 ps later than the west end). Every branch two levels
+above the registers is therefore delayed at its input, in steps of one BUFx4,
+up to the latest branch of its clock. This is done before the roots are
+padded.
 
 The port budgets count from the mean arrival of each clock, so the constraints
 are read again only in a new session once the tree stands, and setup and hold
 are repaired there at the slow and the fast corner together.
+
+Routing
+=======
+
+The router works on M2 to M7 and reaches the cell pins on M1. The kit's
+views of the two macros end their M4 supply stripes 24 nm from the signal
+pins, closer than the M4 spacing rules allow, so every routed macro pin was a
+violation. The flow reads copies of the views, made in the build folder by
+``scripts/macro_views.py``, whose M4 supply stripes start 0.144 um from the
+pin edge. Size, pins and obstructions are those of the kit. Sign-off must be
+given the same views.
+
+After detailed routing, setup and hold are repaired once more on the extracted
+wires at both corners, the changed nets are routed again, and the rows are
+filled with the fillers of each threshold voltage.
 
 Checks
 ======

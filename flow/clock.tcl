@@ -88,7 +88,9 @@ foreach net $clock_path_nets {
 
 # macro clock pins
 # The tree builder would give the macros a tree of their own, clocked well before the flops
-# around them, so they leave the tree and join the leaf net of their nearest flop afterwards.
+# around them, so they leave the tree and get a buffer of their own beside the leaf buffer of
+# their nearest flop afterwards. On the leaf net itself their 25 fF per pin made that leaf and
+# the macro 60 to 140 ps late, which cost hold on every write pin and on the flops of the leaf.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -125,14 +127,112 @@ foreach inst [$block getInsts] {
 # trees
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 
 foreach entry $macro_pins {
   lassign $entry iterm flop
-  $iterm connect [[$flop findITerm CLK] getNet]
+  set net [[$flop findITerm CLK] getNet]
+  for {set level 0} {$level < $macro_clock_level} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set inst [$iterm getInst]
+  $iterm connect $net
+  lappend macro_loads([list [$inst getName] [$net getName]]) "[$inst getName]/[[$iterm getMTerm] getName]"
+}
+foreach key [lsort [array names macro_loads]] {
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $macro_loads($key)] \
+    -buffer_name macro_clock -net_name macro_clock]
+  set_dont_touch $buffer
+}
+# forwarded clock
+# trim_clk leaves the block from the clk_qtr mux, and its wire to the west pins loaded the mux
+# with 37 fF (210 ps slew), which cost the whole clk_qtr tree 120 ps. The port gets a buffer of
+# its own, so the mux drives only the tree.
+foreach name $clock_muxes {
+  set net [[[$block findInst $name] findITerm Y] getNet]
+  foreach port [$net getBTerms] {
+    set tree_loads [$net getITerms]
+    set buffer [insert_buffer -buffer_cell $forwarded_clock_buffer -net [get_nets [$net getName]] \
+      -buffer_name forwarded_clock -net_name forwarded_clock]
+    foreach iterm $tree_loads {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set_dont_touch $buffer
+  }
 }
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# branch balance
+# The tree builder leaves a gradient of up to 80 ps along the strip in the clk_half tree. Each
+# branch two levels above the registers gets delay buffers at its input up to the latest branch
+# of its clock, before the roots are padded.
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  set branch ""
+  for {set level 0} {$level < $::clock_branch_level} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return ""
+    }
+    set branch $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $branch
+}
+
+proc balance_branches {clock} {
+  array set arrivals {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow_func] {
+    set branch [branch_of [sta::sta_to_db_pin $pin]]
+    if {$branch ne "" && ![[$branch getMaster] isBlock]} {
+      lappend arrivals([$branch getName]) $latency
+    }
+  }
+  set latest 0.0
+  foreach name [array names arrivals] {
+    set mean($name) [expr {[tcl::mathop::+ {*}$arrivals($name)] / [llength $arrivals($name)]}]
+    set latest [expr {max($latest, $mean($name))}]
+  }
+  set added 0
+  foreach name [array names arrivals] {
+    set count [expr {int(round(($latest - $mean($name)) / $::clock_branch_step))}]
+    set head $name
+    for {set index 0} {$index < $count} {incr index} {
+      set head [get_name [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins $head/A] \
+        -buffer_name ${clock}_branch -net_name ${clock}_branch]]
+      lappend ::branch_buffers $head
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %s has %d branches, %d branch buffers up to %.1f ps" $clock [array size arrivals] $added $latest]
+}
+
+set branch_buffers {}
+foreach clock [concat [dict keys $clock_ports] $divided_clocks] {
+  balance_branches $clock
+}
+foreach name $branch_buffers {
+  set_dont_touch [get_cells $name]
+}
 
 # insertion delay
 # Each tree gets buffers at its root up to the common insertion delay. The root of clk_sym

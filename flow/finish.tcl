@@ -19,20 +19,12 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     -bottom_routing_layer $signal_bottom_layer -top_routing_layer $max_routing_layer -verbose 0
 }
 
-# fill
-filler_placement $fill_cells
-global_connect
-check_placement
-
 run_hook finish
-write_db [stage_output final.odb]
-write_def [stage_output final.def]
-write_verilog [stage_output final.v]
+write_db [stage_output 7_route.odb]
+write_def [stage_output 7_route.def]
 
 # routed timing at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_slack [stage_output 7_route_clocks.rpt] {slow fast}
 report_worst_paths [stage_output 7_route_paths.rpt] {slow fast}
-report_clock_latency -digits 1 > [stage_output 7_route_latency.rpt]
-report_clock_skew -digits 1 > [stage_output 7_route_skew.rpt]
 report_design_area

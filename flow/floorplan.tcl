@@ -150,7 +150,7 @@ set height [expr {sqrt($used_area / $fill / $aspect_ratio)}]
 foreach {region prefixes} $regions {
   set height [expr {min($height, $need_area($region) / $least_width($region))}]
 }
-set height [snap [expr {max($height, $least_height)}] [expr {2 * $row_height}]]
+set height [snap [expr {max($height, $least_height)}] $height_step]
 foreach {region prefixes} $regions {
   set region_width($region) [expr {max($need_area($region) / $height, $least_width($region))}]
 }
@@ -259,7 +259,29 @@ foreach group $pin_groups {
     set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge [expr {$low + 1}] [expr {$high - 1}]]
   }
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude right:*
+# The straps of the grid reach the edges on the pin layers, so pins keep out of their windows.
+# The grid's offset is that of the first strap's centre line.
+proc strap_windows {values length} {
+  array set strap $values
+  set windows {}
+  set first [expr {$strap(offset) - $strap(width) / 2.0}]
+  for {set start $first} {$start < $length} {set start [expr {$start + $strap(pitch)}]} {
+    set end [expr {$start + 2 * $strap(width) + $strap(spacing)}]
+    lappend windows [format "%.3f-%.3f" [expr {max(0.0, $start - $::pin_strap_margin)}] \
+      [expr {min($length, $end + $::pin_strap_margin)}]]
+  }
+  return $windows
+}
+set excluded {}
+foreach window [strap_windows $strap_m6 $height] {
+  lappend excluded -exclude left:$window
+}
+foreach values [list $strap_m5 $strap_m7] {
+  foreach window [strap_windows $values $width] {
+    lappend excluded -exclude top:$window -exclude bottom:$window
+  }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude right:* {*}$excluded
 
 run_hook floorplan
 write_db [stage_output 2_floorplan.odb]

@@ -1,6 +1,13 @@
 # design and kit
 set design tqm
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# The kit's macro views end their M4 supply stripes 24 nm from the signal pins, closer than the
+# M4 rules allow, so every routed macro pin was a router violation. The flow reads copies whose
+# stripes keep clear of the pin edge, made by scripts/macro_views.py, where they exist.
+set macro_views $platform_dir/lef
+if {[info exists ::env(MACRO_VIEWS)]} {
+  set macro_views $::env(MACRO_VIEWS)
+}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -11,6 +18,10 @@ set target_utilization 0.62
 set max_utilization 0.65
 set aspect_ratio 6.0
 set least_height 45.0
+# The height is a whole number of row pairs and of M4 tracks (0.048 um), so that the pins of
+# the store, flush with the north edge, lie on M4 tracks. Off the tracks the router found no
+# access point for any of them.
+set height_step 2.16
 set repair_allowance 0.08
 # The centre takes the hold buffers of the symbol inputs and of the tap load, which the
 # divider at the clock root launches about one insertion delay early.
@@ -51,6 +62,7 @@ set store_position 0.55
 # pins: edge, layers, region or share of the edge, ports
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+set pin_strap_margin 0.2
 set pin_groups {
   {left   west     {clk_fab rst_fab_n ahb_* scan_*}}
   {top    centre   {clk_sym rst_sym_n sym_data* tap_data* tap_load}}
@@ -79,6 +91,9 @@ set clock_mux_divider_pin A1
 set clock_mux_bypass_pin B1
 set clock_ports {clk_sym clk_sym clk_smp clk_smp clk_fab clk_fab}
 set macro_clock_pins {rclk wclk clk}
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set forwarded_clock_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_level 2
 set clock_wire_layer M5
 # The clk_half tree spans the strip with over 9,000 sinks. In RVT it alone took 410 to 490 ps,
 # more than the whole insertion delay leaves for it behind the divider, so trees are SLVT.
@@ -86,11 +101,15 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_root_flavour SL
-# about 22 ps a buffer at the slow corner, 300 ps in all
-set divider_delay_buffer BUFx2_ASAP7_75t_R
+# The chain behind the divider is built from the root buffers of the trees, so that it scales
+# with them from corner to corner. In RVT it lost 60 ps of hold at the fast corner.
+set divider_delay_buffer BUFx4_ASAP7_75t_SL
 set divider_delay_buffers 14
 set clock_cluster_size 24
-set clock_max_skew 50
+set clock_max_skew 20
+set clock_buffer_distance 60
+set clock_branch_level 2
+set clock_branch_step 20.0
 set clock_insertion 380.0
 
 # routing
@@ -101,7 +120,11 @@ set min_clock_layer M4
 # on M2. M1 to M7 stays the permitted range.
 set signal_bottom_layer M2
 set route_adjustments {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# each threshold voltage has fillers of its own implant
+set fill_cells {}
+foreach flavour $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # placement
 set place_density 0.68

@@ -6,8 +6,8 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with both modes' constraints
 OCV and uncertainty, and with the scan flops in. WNS is the worst setup slack
 over all clocks in both modes. Hold is the worst hold slack, with ideal clocks
 up to run 008 and with the built trees at both corners from run 009. Overflow
-counts global routing edges over their real capacity. No run has reached
-detailed routing yet, so DRC is not measured.
+counts global routing edges over their real capacity. DRC counts the router's
+violations after detailed routing.
 
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)  Overflow DRC   Area (um2)
@@ -21,6 +21,7 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 007   42,362    placement, early sign-off failed  +105.1     0         -8.3       none     none  13,826
 008   42,362    placement, early sign-off partial +131.4     0         -7.5       none     none  13,750
 009   42,218    global route, timing not met      -282.3     -28,417   -103.0     0        none  14,513
+010   42,315    detailed route, ECO and GDS       +23.3      0         +5.4       0        0     14,190
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.

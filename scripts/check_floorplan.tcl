@@ -5,8 +5,8 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $macro_views/fakeregfile_128x64.lef
+read_lef $macro_views/fakeram_256x64.lef
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
