@@ -106,8 +106,8 @@ set_false_path -hold -from [get_cells {u_ingest/u_write.write_pointer_gray* u_in
 # A fifo word is written on the edge that advances the write pointer and is
 # read no earlier than two clk_half edges after the pointer is seen, so one
 # clk_half period bounds the word through the read mux into the window unit.
-set_max_delay 1355.2 -ignore_clock_latency -from [get_cells u_ingest/u_write.entry_*] -to [get_cells u_window/*]
-set_false_path -hold -from [get_cells u_ingest/u_write.entry_*] -to [get_cells u_window/*]
+set_max_delay 1355.2 -ignore_clock_latency -from [get_cells u_ingest/u_write.entry_*] -to [get_cells u_window/head_*]
+set_false_path -hold -from [get_cells u_ingest/u_write.entry_*] -to [get_cells u_window/head_*]
 
 # sample fifo, clk_half to clk_smp
 # The read pointer is Gray coded into a two-flop synchronizer.
