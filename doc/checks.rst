@@ -93,9 +93,19 @@ parasitics come from the SPEF named by ``CLOCKS_SPEF`` when it exists
 (``{corner}`` in the name stands for ``SS`` or ``FF``). Without one, they are
 extracted from a routed database with the kit's RC rules, which are the same
 at both corners, or estimated from placement with the clock wires on M5 as in
-the flow. Each session prints the database, its count of routed nets and the
-parasitics that it used. A database with only part of its nets routed is
-refused.
+the flow. A SPEF is read with the hierarchy divider named in its header, and
+the check fails when more than 1% of the drivers are left without parasitics.
+Each session prints the database, its count of routed nets, the parasitics
+that it used and its worst setup slack. A database with only part of its nets
+routed is refused.
+
+The session times the design as sign-off does, so its worst setup slack and
+the clock path arrival at each register equal those of the sign-off timing on
+the same database and parasitics. Where the kit holds two releases of a
+library at a corner, only the first is read. The constraints are read with the tree marked as built, so that
+the port delays count from the register nearest each clock's mean arrival and
+not from the ideal edge. All clocks are propagated, with on-chip variation
+and with the recovery, removal and clock gating checks enabled.
 
 The registers of a clock are its edge-triggered flops and the macro clock pins
 that it reaches. The divider flops are left out, because they hang on the

@@ -80,9 +80,9 @@ read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 foreach flavour {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${library_corner}_nldm_2*.lib*] {
-      read_liberty $lib
-    }
+    # The kit holds a later FF view of the RVT simple cells beside the first. Only the first
+    # release of each library is read, as at sign-off, so that no cell has two views.
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${library_corner}_nldm_2*.lib*]] 0]
   }
 }
 # The macros have a typical view only, read at both corners.
@@ -128,8 +128,24 @@ if {$edit ne ""} {
 # parasitics
 set spef [string map [list "{corner}" $library_corner] [env_or CLOCKS_SPEF ""]]
 if {$spef ne "" && [file exists $spef]} {
+  # The reader matches SPEF names with the session's hierarchy divider, not the file's own.
+  # The extractor writes '|', and under '/' most nets found no parasitics and the trees ran fast.
+  set header [open $spef r]
+  set divider /
+  while {[gets $header line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+    regexp {^\*DIVIDER\s+(\S)} $line -> divider
+  }
+  close $header
+  sta::set_path_divider $divider
   read_spef $spef
-  puts "parasitics: $spef"
+  sta::set_path_divider /
+  with_output_to_variable annotation {report_parasitic_annotation}
+  set bare [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : -1}]
+  puts "parasitics: $spef, divider '$divider', $bare drivers unannotated"
+  if {$bare < 0 || $bare > $signal_nets / 100} {
+    fail "parasitics: $spef leaves $bare of $signal_nets drivers unannotated"
+    finish
+  }
 } elseif {$routed_nets > 0} {
   set rules $platform_dir/rcx_patterns.rules
   define_process_corner -ext_model_index 0 X
@@ -142,8 +158,16 @@ if {$spef ne "" && [file exists $spef]} {
   puts "parasitics: estimated from placement, clock wires as $clock_wire_layer"
 }
 
+# session as at sign-off
+# The port delays count from the register nearest each clock's mean arrival only when the
+# constraints are told that the tree is built. Otherwise they count from the ideal edge, and
+# every port path loses about one insertion delay.
+set ::clock_tree_built 1
 read_sdc [env_or SDC_FUNC $root/constraints/tqm_func.sdc]
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 report_worst_slack -max -digits 1
 
 # clock arrivals
