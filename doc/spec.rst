@@ -10,6 +10,9 @@ The block is one flat level, ``tqm``, in ASAP7, with about 44,000 cells and 20
 SRAM macros in a strip between the TX DSP (north) and the analog front end
 (south).
 
+The RTL is frozen at commit 102b888. From then on an RTL change needs a reason
+from a report, a review or a failing test, which its commit names.
+
 The ports and registers are given in the interface description. This document
 gives the function, the pipeline, the clocking and the floorplan, to the level
 of detail that the reference model and the RTL share.
