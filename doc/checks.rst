@@ -92,8 +92,10 @@ takes the slow latency up to its divider at the fast corner too. The
 parasitics come from the SPEF named by ``CLOCKS_SPEF`` when it exists
 (``{corner}`` in the name stands for ``SS`` or ``FF``). Without one, they are
 extracted from a routed database with the kit's RC rules, which are the same
-at both corners, or estimated from placement with the clock wires on M5 as in
-the flow. A SPEF is read with the hierarchy divider named in its header, and
+at both corners, with the cut resistances that sign-off sets (the kit's RC
+script gives a thousandth of them), written to a SPEF that names '|' as its
+divider, and read back, or estimated from placement with the clock wires on M5
+as in the flow. A SPEF is read with the hierarchy divider named in its header, and
 the check fails when more than 1% of the drivers are left without parasitics.
 Each session prints the database, its count of routed nets, the parasitics
 that it used and its worst setup slack. A database with only part of its nets

@@ -126,7 +126,34 @@ if {$edit ne ""} {
 }
 
 # parasitics
+# The kit's RC script gives the cuts a thousandth of their resistance; sign-off
+# sets the values of the flow's settings before it extracts, and so does this check.
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set spef [string map [list "{corner}" $library_corner] [env_or CLOCKS_SPEF ""]]
+
+# Extracted wires reach the timer only through a SPEF, as at sign-off, so a
+# routed database without one is extracted and read back.
+if {$spef eq "" && $routed_nets > 0} {
+  set rules $platform_dir/rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  set spef [file normalize [file join [env_or CHECKS build/checks] clocks_$library_corner.spef]]
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  # Instance names of the flat layout hold '/', so the file must name another
+  # divider, as sign-off's own SPEF does, or its nets find no instances.
+  set file [open $spef r]
+  set text [read $file]
+  close $file
+  regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
+  puts "parasitics: extracted from the routing with [file tail $rules], the same at both corners"
+}
+
 if {$spef ne "" && [file exists $spef]} {
   # The reader matches SPEF names with the session's hierarchy divider, not the file's own.
   # The extractor writes '|', and under '/' most nets found no parasitics and the trees ran fast.
@@ -147,12 +174,13 @@ if {$spef ne "" && [file exists $spef]} {
     finish
   }
 } elseif {$routed_nets > 0} {
-  set rules $platform_dir/rcx_patterns.rules
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  puts "parasitics: extracted from the routing with [file tail $rules], the same at both corners"
+  fail "parasitics: no SPEF to read for the routed database"
+  finish
 } else {
   source $platform_dir/setRC.tcl
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
   puts "parasitics: estimated from placement, clock wires as $clock_wire_layer"
