@@ -162,11 +162,6 @@ inside the ends of their span, and 0.2 um clear of the windows where the M6
 straps reach the west edge and the M5 and M7 straps reach the north and south
 edges. Pins over those straps were shorts after routing.
 
-Every port other than a clock port has a BUFx4 of its own, placed by its pin,
-and every tie load has a tie cell of its own beside it. Timing repair shares
-tie cells where rows are full, and one shared tie cell reached the set pins of
-the fabric reset synchronizer with a 5.6 ns edge.
-
 Signals route on M1 to M7. The clock nets route on M4 to M7.
 
 Power grid
@@ -261,22 +256,19 @@ members of every chain in order in ``scan_chains.txt``.
 ======== =========== ======================
 Chains   Clock       Flops in each
 ======== =========== ======================
-0 to 13  clk_sym     810 to 812
-14       clk_smp     423
-15       clk_fab     102
+0 to 12  clk_sym     868 or 869
+13       clk_smp     423
+14       clk_fab     102
+15       clk_sym     2 (the divider)
 ======== =========== ======================
 
-The two divider flops are clocked from the root of clk_sym, about one
-insertion delay ahead of every tree. At either end of a chain they would be
-port registers far ahead of the others, which fails the port skew in shift.
-They therefore go into the middle of the clk_sym chain that passes them
-(chain 7), right behind a flop clocked by clk_sym itself, so that no divided
-clock reaches them. A lockup latch (DLLx1) on the divider clock follows them
-and holds their bit through the high phase, so that the tree flop behind it
-does not take the bit one insertion delay early. In func, ``scan_in`` is held
-at 0 and every ``scan_out`` is driven by an AND2 cell with ``scan_mode``. The
-same gate keeps every scan output constant in func, where the constraints give
-it no output delay.
+The two divider flops are clocked from the root of clk_sym, ahead of every
+tree, so they form chain 15 alone. Behind them a tree flop would see its scan
+input change about one insertion delay early, and ahead of them a chain would
+lose that delay from its setup in func. In func, ``scan_in`` is held at 0 and
+every ``scan_out`` is driven by an AND2 cell with ``scan_mode``, so the ends of
+chain 15 carry no timed path there. The same gate keeps every scan output
+constant in func, where the constraints give it no output delay.
 
 A chain does not end on a word register of the sample FIFO
 (``u_ingest/u_write.entry_*``). The shift constraints bound these registers to
@@ -295,10 +287,7 @@ chain.
 
 ``scan_en`` drives a buffer tree built by location: one BUFx4 for every 24
 enable pins, and BUFx8 buffers above them, with the same fanout, up to the
-port. ``scan_mode`` gets a tree of the same kind with 4 pins a buffer, because
-its few pins lie along the whole strip. Timing repair leaves it alone, since
-both modes hold it constant, and the scan output gates saw a 1.5 ns edge
-without it.
+port.
 
 Clock trees
 ===========
@@ -310,37 +299,17 @@ corner, which is more than the 380 ps insertion delay leaves behind the
 divider. The tree builder is limited to 20 ps of skew and to 60 um between
 tree cells, which evened out the clk_fab and clk_qtr trees.
 
-The divider flops, their lockup latch and the bypass inputs of the two clock
-muxes hang on a BUFx16f of their own on the clk_sym port net, ahead of every
-tree, because sign-off wants a tree cell between a clock port and any
-register. They, and the muxes, are SLVT. Each mux drives its tree through a
-BUFx16f placed beside it. The tree roots stand 100 um or more away, and the
-mux alone drove that wire with an edge of 140 to 170 ps.
-
-Each tree is then delayed at its root by a chain of BUFx4 cells up to its aim,
-measured as the mean arrival over the tree's registers at the slow corner on
-the placement estimate. The routed trees come out later than this estimate on
-sign-off's extraction, so the aim is the insertion delay of 380 ps less that
-shift. The divided trees are later than their aims even without a chain, so
-clk_sym aims at the top of its tolerance to keep the crossings between clk_sym
-and the divided clocks short. The clk_sym chain stands below the divider, so
-the divided clocks count their divider once.
-
-========= ================= ==========
-Clock     Routed shift (ps) Aim (ps)
-========= ================= ==========
-clk_sym   +15               380
-clk_half  +18               362
-clk_qtr   +2                378
-clk_smp   0                 380
-clk_fab   -4                384
-========= ================= ==========
+The divider flops and the bypass inputs of the two clock muxes hang on the
+clk_sym port net, ahead of every tree. They, and the muxes, are SLVT. Each
+tree is then delayed at its root by a chain of BUFx4 cells up to the insertion
+delay of 380 ps at the slow corner, measured as the mean arrival over the
+tree's registers, as sign-off measures it. The clk_sym chain stands below the
+divider, so the divided clocks count their divider once. A divided tree that
+is already later than 380 ps gets no chain.
 
 ``trim_clk`` is forwarded from the clk_qtr mux to a west pin. The port gets a
 BUFx16f of its own, because its wire on the mux output slowed the edge into
-the clk_qtr tree to 210 ps and made the whole tree 120 ps late. The clk_qtr
-tree is then moved back onto the mux output, so that the port buffer drives
-the port alone.
+the clk_qtr tree to 210 ps and made the whole tree 120 ps late.
 
 The divider flops are also the symbol phase count, which the tap load logic
 reads. That logic is clocked one insertion delay after the divider, so the
@@ -380,13 +349,6 @@ violation. The flow reads copies of the views, made in the build folder by
 ``scripts/macro_views.py``, whose M4 supply stripes start 0.144 um from the
 pin edge. Size, pins and obstructions are those of the kit. Sign-off must be
 given the same views.
-
-The kit's RC script gives the cut resistances in kilohms, and the extractor
-takes the value on the technology layer as ohms, so with the script alone
-every via is nearly free. Every stage sets them in ohms, as sign-off does
-(17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8 and
-V9). Without them the routed clock trees read 20 to 190 ps earlier than at
-sign-off.
 
 After detailed routing, setup and hold are repaired once more on the extracted
 wires at both corners, the changed nets are routed again, and the rows are

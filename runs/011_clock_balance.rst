@@ -159,3 +159,24 @@ whole strip. Sign-off still lists the rows of ``port_buffers``, ``tree`` and
 ``make clocks`` without ``CLOCKS_SPEF`` extracts without the cut resistances
 and reads the trees 20 to 190 ps early. Unchecked here: the layout checks of
 sign-off (DRC, LVS, IR), the GDS and the gate-level runs on this netlist.
+
+Whole run and decision
+======================
+
+A whole sign-off run on run 011's layout stopped five checks at the netlist
+and failed a sixth:
+
+.. code-block:: text
+
+   ERROR rtl          yosys exited with 1: final.v:62915: ERROR: Cannot add cell `\tie_12_A' because a signal with the same name was already created
+   ERROR equiv, structure, crossings, power, ir (the same)
+   FAIL  parasitics   1220 of 53722 loaded nets have no or partial parasitics: tie_10874_wmask_in[0] ...
+
+The tie cell that placement now gives each tie load takes a name that is also
+a net's, which the netlist reader refuses, and the tie cells that abut their
+loads leave nets with no wire to extract. Run 010 passed all of these checks.
+The flow was therefore set back to run 010's, and run 011's changes stay in
+the history (commit 625f471) for the next attempt, with the tie cells named
+apart and wired. The via resistances, the mux drivers, the divider flops'
+root buffer and their place in a clk_sym chain, and the port buffers are to
+be taken over from it.

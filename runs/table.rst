@@ -22,7 +22,7 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 008   42,362    placement, early sign-off partial +131.4     0         -7.5       none     none  13,750
 009   42,218    global route, timing not met      -282.3     -28,417   -103.0     0        none  14,513
 010   42,315    detailed route, ECO and GDS       +23.3      0         +5.4       0        0     14,190
-011   42,315    detailed route and ECO            0.0        0         +8.7       0        0     14,427
+011   42,315    routed, taken back                0.0        0         -9.2       0        0     14,427
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
