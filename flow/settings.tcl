@@ -145,3 +145,7 @@ set sync_first_stage {meta*}
 set scan_end_avoid {entry_*}
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
+
+# cut resistances in ohms, as sign-off sets them before it extracts; the kit's
+# RC script gives a thousandth of these, and the clock check uses these values
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
