@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 160000                       # ceiling at twice the planned 80,000, since synthesis settings alone move the count by half
+cells = 88000                        # ceiling at twice the planned 44,000, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3
@@ -79,3 +79,15 @@ output_ns = [0.0, 1.1]
 [[goal]]
 figure = "bench_accepted_msps"
 min = 312.0
+
+# outline at RTL freeze: a strip of about 6:1 at a starting utilization of 62%,
+# from 7,190 um2 of scan-swapped cells, 6,039 um2 of macros and 0.4% of taps
+[[goal]]
+figure = "die_area_um2"
+max = 21600.0
+
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 5.5
+max = 6.5
