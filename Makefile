@@ -114,6 +114,7 @@ $(BUILD)/final.def: $(BUILD)/8_eco/inputs.sum
 	  $(PNR) $(PNR_LOG) $(BUILD)/8_eco/eco.log flow/eco.tcl > /dev/null
 	cp $(BUILD)/8_eco/final.odb $(BUILD)/final.odb
 	cp $(BUILD)/8_eco/final.v $(BUILD)/final.v
+	cp $(BUILD)/8_eco/final.spef $(BUILD)/final.spef
 	cp $(BUILD)/8_eco/final.def $@
 
 # stream out, with the cells' layout merged in and the macros left as black boxes

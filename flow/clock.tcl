@@ -25,6 +25,12 @@ foreach name [mark_root_flops $block] {
   set divider [$block findInst $name]
   lappend root_loads [$divider findITerm CLK]
   swap_flavour $divider $clock_root_flavour
+  foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+    set latch [$iterm getInst]
+    if {[[$latch getMaster] getName] eq $lockup_cell} {
+      lappend root_loads [$latch findITerm CLK]
+    }
+  }
 }
 foreach iterm $root_loads {
   $iterm disconnect
@@ -161,21 +167,36 @@ foreach key [lsort [array names macro_loads]] {
 # forwarded clock
 # trim_clk leaves the block from the clk_qtr mux, and its wire to the west pins loaded the mux
 # with 37 fF (210 ps slew), which cost the whole clk_qtr tree 120 ps. The port gets a buffer of
-# its own, so the mux drives only the tree.
+# its own, and the tree goes back onto the mux output, which after the insertion is a new net.
 foreach name $clock_muxes {
-  set net [[[$block findInst $name] findITerm Y] getNet]
+  set mux [$block findInst $name]
+  set net [[$mux findITerm Y] getNet]
   foreach port [$net getBTerms] {
     set tree_loads [$net getITerms]
     set buffer [insert_buffer -buffer_cell $forwarded_clock_buffer -net [get_nets [$net getName]] \
       -buffer_name forwarded_clock -net_name forwarded_clock]
+    set mux_net [[$mux findITerm Y] getNet]
     foreach iterm $tree_loads {
-      if {![$iterm isOutputSignal]} {
+      if {![$iterm isOutputSignal] && [$iterm getNet] ne $mux_net} {
         $iterm disconnect
-        $iterm connect $net
+        $iterm connect $mux_net
       }
     }
     set_dont_touch $buffer
   }
+}
+
+# mux drivers
+# Each mux reached the root of its tree over 25 to 30 fF of wire, an edge of 140 to 170 ps
+# into the root buffer, so a root buffer stands beside each mux.
+set units [$block getDbUnitsPerMicron]
+foreach name $clock_muxes {
+  set mux [$block findInst $name]
+  lassign [flop_location $mux] x y
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [[[$mux findITerm Y] getNet] getName]] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name clock_mux_driver -net_name clock_mux_driver]
+  set_dont_touch $buffer
 }
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -252,25 +273,26 @@ proc add_root_buffers {clock net count} {
 # The first buffer takes the whole tree as its load and is slower than the rest, so the
 # second one gives the step by which the others are counted.
 proc pad_root {clock net} {
+  set aim [dict get $::clock_aims $clock]
   set start [insertion $clock]
   set count 0
-  if {$start < $::clock_insertion} {
+  if {$start < $aim} {
     add_root_buffers $clock $net 1
     set first [insertion $clock]
     set count 1
-    if {$first < $::clock_insertion} {
+    if {$first < $aim} {
       add_root_buffers $clock $net 1
       set second [insertion $clock]
       set step [expr {$second - $first}]
       if {$step <= 0} {
         error "clock: a buffer at the root of $clock adds no delay"
       }
-      set more [expr {max(0, round(($::clock_insertion - $second) / $step))}]
+      set more [expr {max(0, round(($aim - $second) / $step))}]
       add_root_buffers $clock $net $more
       set count [expr {2 + $more}]
     }
   }
-  puts [format "clock: %s from %.1f ps, %d root buffers, insertion %.1f ps" $clock $start $count [insertion $clock]]
+  puts [format "clock: %s from %.1f ps, %d root buffers, insertion %.1f ps, aim %.1f ps" $clock $start $count [insertion $clock] $aim]
 }
 
 set root_buffers {}
@@ -280,6 +302,18 @@ foreach {clock port} $clock_ports {
 foreach iterm $root_loads {
   $iterm connect $root_net
 }
+
+# divider clock buffer
+# Sign-off wants a tree between the port and any register, so the divider flops, their lockup
+# latch and the bypass inputs get one root buffer of their own. It counts into the divided
+# clocks' insertion.
+set root_pins {}
+foreach iterm $root_loads {
+  lappend root_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set divider_clock [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $root_pins] \
+  -buffer_name divider_clock -net_name divider_clock]
+set_dont_touch $divider_clock
 estimate_parasitics -placement
 foreach clock $divided_clocks name $clock_muxes {
   pad_root $clock [[[$block findInst $name] findITerm Y] getNet]

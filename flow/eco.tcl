@@ -40,6 +40,7 @@ write_verilog [stage_output final.v]
 
 # final timing at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [stage_output final.spef]
 report_clock_slack [stage_output 8_eco_clocks.rpt] {slow fast}
 report_worst_paths [stage_output 8_eco_paths.rpt] {slow fast}
 report_clock_latency -digits 1 > [stage_output 8_eco_latency.rpt]

@@ -7,11 +7,42 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # first placement, for the scan order
 global_placement -density $place_density -skip_io
 
-# scan chains and their enable tree
+# scan chains and the trees of scan_en and scan_mode
+# Repair leaves scan_mode alone, since both modes hold it constant, and its 16 output gates
+# along the strip saw a 1.5 ns edge. It has too few pins for clusters of 24, so its leaves
+# take 4 pins each.
 stitch_scan_chains $block [stage_output scan_chains.txt]
-build_enable_tree $block BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 24
-adopt_cells $block
+build_enable_tree $block scan_en BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 24
+build_enable_tree $block scan_mode BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 4
 read_constraints
+
+# port buffers
+# buffer_ports passes over inputs held by case analysis (scan_mode, scan_en, scan_in), so
+# every port that still meets logic directly gets its buffer here.
+# Clock ports, trim_clk among them, are left to the tree stage.
+set clock_nets {}
+foreach clock [all_clocks] {
+  lappend clock_nets [get_nets -of_objects [get_ports [get_name $clock]]]
+}
+set_dont_touch $clock_nets
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+unset_dont_touch $clock_nets
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [get_clocks -quiet [$port getName]]]} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [[[$iterm getInst] getMaster] getName]
+  }
+  if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -buffer_name port_buffer -net_name port_buffer
+}
+adopt_cells $block
 
 # timing-driven placement at the slow corner
 global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 -skip_initial_place
@@ -19,6 +50,33 @@ estimate_parasitics -placement
 repair_design
 adopt_cells $block
 repair_timing -setup -setup_margin $setup_margin
+
+# tie cells
+# Repair shares tie cells where rows are full, and one tie cell reached the reset
+# synchronizers' SETN pins with a 5.6 ns slew. Every load gets a tie cell of its own beside it.
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm [lrange $loads 1 end] {
+    set load [$iterm getInst]
+    set tie [odb::dbInst_create $block [$inst getMaster] "tie_[$load getId]_[[$iterm getMTerm] getName]"]
+    set net [odb::dbNet_create $block "tie_[$load getId]_[[$iterm getMTerm] getName]"]
+    $iterm disconnect
+    $iterm connect $net
+    [$tie getFirstOutput] connect $net
+    lassign [flop_location $load] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  }
+}
 adopt_cells $block
 detailed_placement
 check_placement

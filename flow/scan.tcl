@@ -228,11 +228,14 @@ proc order_chain {flops} {
 
 # A latch that is open while the clock is low holds the rising-edge flop's bit through the
 # high phase, so the falling-edge flop behind it takes one bit a cycle like the rest.
-proc add_lockup_latch {block flop input} {
+proc add_lockup_latch {block flop input {clock_flop ""}} {
   global lockup_count
+  if {$clock_flop eq ""} {
+    set clock_flop $flop
+  }
   set name "scan_lockup_[incr lockup_count]"
   set latch [odb::dbInst_create $block [master_named $::lockup_cell] $name]
-  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm CLK] connect [[$clock_flop findITerm CLK] getNet]
   [$latch findITerm D] connect $input
   set output [odb::dbNet_create $block "${name}_q"]
   [$latch findITerm Q] connect $output
@@ -268,6 +271,10 @@ proc stitch_chain {block list chain clock order scan_mode} {
   foreach flop $order {
     if {$previous_flop ne "" && ![is_falling $previous_flop] && [is_falling $flop]} {
       lassign [add_lockup_latch $block $flop $previous] latch previous
+      lappend members $latch
+    } elseif {$previous_flop ne "" && [info exists ::root_flop([$previous_flop getName])] \
+      && ![info exists ::root_flop([$flop getName])]} {
+      lassign [add_lockup_latch $block $flop $previous $previous_flop] latch previous
       lappend members $latch
     }
     lappend members $flop
@@ -311,9 +318,49 @@ proc stitch_chain {block list chain clock order scan_mode} {
   puts "scan: chain $chain on $clock, [llength $order] flops"
 }
 
+# flop clocked from its port through buffers alone, not through a clock mux
+proc on_port_clock {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "" && $net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      if {[lsearch -exact $::scan_clocks [$port getName]] >= 0} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # The divider flops clock from the root of clk_sym, about one insertion delay ahead of every
-# tree, so they get a chain of their own. In func its ends are held by scan_in and scan_mode,
-# and no scan input of a tree flop follows them.
+# tree. At the ends of a chain they are port registers and fail the port skew in shift, so
+# they go into the middle of the clk_sym chain that passes them, behind a flop of clk_sym
+# itself, which keeps the divided clocks out of their fan-in. A lockup latch on their own
+# clock holds their bit through the high phase for the tree flop behind them.
+proc divider_position {order} {
+  set count [llength $order]
+  for {set step 0} {$step < $count / 2 - 1} {incr step} {
+    foreach index [list [expr {$count / 2 + $step}] [expr {$count / 2 - $step}]] {
+      set before [lindex $order [expr {$index - 1}]]
+      set after [lindex $order $index]
+      if {$index > 1 && $index < $count - 1 && [on_port_clock $before] && ![is_falling $before] \
+        && ![is_falling $after] && ![is_sync_first_stage $before]} {
+        return $index
+      }
+    }
+  }
+  error "scan: no clk_sym flop to put the divider flops behind"
+}
+
 proc stitch_scan_chains {block chain_file} {
   global clock_root_memo
   array unset clock_root_memo
@@ -339,7 +386,7 @@ proc stitch_scan_chains {block chain_file} {
   }
 
   # chains in proportion to the flops of each clock
-  set available [expr {$::scan_chains - 1}]
+  set available $::scan_chains
   set given 0
   foreach clock $::scan_clocks {
     set count [llength $domain($clock)]
@@ -370,6 +417,18 @@ proc stitch_scan_chains {block chain_file} {
     }
     set by_x [lsort -integer -index 0 $by_x]
     set count [llength $by_x]
+    set divider_part -1
+    if {$clock eq $::clock_root_port} {
+      set divider_x [lindex [flop_location [lindex $root_flops 0]] 0]
+      set before 0
+      foreach entry $by_x {
+        if {[lindex $entry 0] >= $divider_x} {
+          break
+        }
+        incr before
+      }
+      set divider_part [expr {min($chains($clock) - 1, $before * $chains($clock) / max(1, $count))}]
+    }
     for {set part 0} {$part < $chains($clock)} {incr part} {
       set first [expr {$part * $count / $chains($clock)}]
       set next [expr {($part + 1) * $count / $chains($clock)}]
@@ -378,6 +437,9 @@ proc stitch_scan_chains {block chain_file} {
         lappend flops [lindex $entry 1]
       }
       set order [order_chain $flops]
+      if {$part == $divider_part} {
+        set order [linsert $order [divider_position $order] {*}$root_flops]
+      }
       if {[llength $order] > $::scan_max_length} {
         error "scan: chain $chain holds [llength $order] flops"
       }
@@ -385,13 +447,12 @@ proc stitch_scan_chains {block chain_file} {
       incr chain
     }
   }
-  stitch_chain $block $list $chain $::clock_root_port $root_flops $scan_mode
   close $list
 }
 
-# scan enable tree: one leaf buffer per cluster of enable pins, one trunk buffer per clusters of leaves
-proc build_enable_tree {block leaf_cell trunk_cell fanout} {
-  set enable [port_net $block scan_en]
+# scan_en or scan_mode tree: a leaf buffer per cluster of pins, a trunk buffer per cluster of leaves
+proc build_enable_tree {block port leaf_cell trunk_cell fanout} {
+  set enable [port_net $block $port]
   set sinks {}
   foreach iterm [$enable getITerms] {
     if {[$iterm isInputSignal]} {
@@ -412,7 +473,7 @@ proc build_enable_tree {block leaf_cell trunk_cell fanout} {
       set slice [lsort -integer -index 1 [lrange $sinks [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
       for {set first 0} {$first < [llength $slice]} {incr first $fanout} {
         set group [lrange $slice $first [expr {$first + $fanout - 1}]]
-        set name "scan_en_tree_${level}_[llength $next]"
+        set name "${port}_tree_${level}_[llength $next]"
         set buffer [odb::dbInst_create $block [master_named $cell] $name]
         set net [odb::dbNet_create $block "${name}_out"]
         set sum_x 0
@@ -438,7 +499,7 @@ proc build_enable_tree {block leaf_cell trunk_cell fanout} {
   foreach sink $sinks {
     [lindex $sink 2] connect $enable
   }
-  puts "scan: enable tree of $level levels"
+  puts "scan: $port tree of $level levels"
 }
 
 # new cells join the region in which they stand

@@ -110,9 +110,17 @@ set clock_max_skew 20
 set clock_buffer_distance 60
 set clock_branch_level 2
 set clock_branch_step 20.0
-set clock_insertion 380.0
+# Root padding aims on the estimate of the tree stage. On sign-off's extraction the routed trees
+# come out later than that estimate (clk_sym 15 ps, clk_half 18, clk_qtr 2, clk_smp 0, clk_fab
+# -4), and each aim is 380 ps less that amount. The divided trees stay later than 380 ps even
+# unpadded, so clk_sym aims at the top of its tolerance to keep the crossings short.
+set clock_aims {clk_sym 380.0 clk_half 362.0 clk_qtr 378.0 clk_smp 380.0 clk_fab 384.0}
 
 # routing
+# The kit's RC script gives the cut resistances in kilohms, and the extractor takes the value on
+# the technology layer as ohms, so routed clock trees read 20 to 190 ps early against
+# sign-off's extraction. Every stage sets them in ohms, as sign-off does.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set min_routing_layer M1
 set max_routing_layer M7
 set min_clock_layer M4
@@ -130,6 +138,7 @@ foreach flavour $vt_flavours {
 set place_density 0.68
 set setup_margin 0.0
 set hold_margin 5.0
+set port_buffer BUFx4_ASAP7_75t_R
 
 # scan
 set scan_chains 16
@@ -145,7 +154,3 @@ set sync_first_stage {meta*}
 set scan_end_avoid {entry_*}
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
-
-# cut resistances in ohms, as sign-off sets them before it extracts; the kit's
-# RC script gives a thousandth of these, and the clock check uses these values
-set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}

@@ -127,5 +127,8 @@ proc report_worst_paths {file {corners slow}} {
 }
 
 source $platform_dir/setRC.tcl
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 run_hook setup

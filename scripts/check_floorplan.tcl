@@ -248,10 +248,31 @@ proc shift_clocks {net} {
   return $clock_seen($net)
 }
 
+# the port buffer and any repair buffers may stand between scan_mode and the gate
+proc is_scan_mode {net} {
+  while {$net ne "NULL" && $net ne ""} {
+    foreach port [$net getBTerms] {
+      if {[$port getName] eq "scan_mode"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc takes_scan_mode {inst} {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && $net ne "" && [$net getName] eq "scan_mode"} {
+    if {[$iterm isInputSignal] && [is_scan_mode [$iterm getNet]]} {
       return 1
     }
   }
