@@ -123,8 +123,8 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 	klayout -b -r scripts/make_gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd root=$(CURDIR) > $(BUILD)/gds.log 2>&1
 
 # floorplan and scan check on the placed design, and on the bad cases that it must refuse
-check: $(BUILD)/4_place/4_place.odb
-	CHECK_DEF=$(BUILD)/4_place/4_place.def $(OPENROAD) -no_splash -exit -threads 8 scripts/check_floorplan.tcl
+check: $(BUILD)/4_place/4_place.odb $(BUILD)/2_floorplan/2_floorplan.odb
+	CHECK_DEF=$(BUILD)/4_place/4_place.def CHECK_START_DEF=$(BUILD)/2_floorplan/2_floorplan.def $(OPENROAD) -no_splash -exit -threads 8 scripts/check_floorplan.tcl
 
 check-cases: $(MACROS:%=$(VIEWS)/%.lef)
 	@mkdir -p $(BUILD)/cases

@@ -115,24 +115,33 @@ foreach {region prefixes} $regions {
   set least_width($region) 0.0
 }
 for {set tile 0} {$tile < 8} {incr tile} {
-  set least_width(tile$tile) [expr {2 * $regfile_width + $tile_channel}]
+  set least_width(tile$tile) [expr {2 * $regfile_width + $least_channel}]
 }
-set least_width(centre) [expr {3 * $regfile_width + 2 * $tile_channel}]
-set least_width(west) [expr {$store_width + 2 * $macro_halo + 2 * $tile_channel}]
+set least_width(centre) [expr {3 * $regfile_width + 2 * $least_channel}]
+set least_width(west) [expr {$store_width + 2 * $macro_halo + 2 * $least_channel}]
 
-# region areas at the target utilization
-# Cells count with an allowance for the buffers of timing repair and the clock tree, and
-# taps take a fixed share of every row.
+# outline
+# The core holds the scan netlist, the taps and the macros at the starting utilization, in a
+# strip of the set aspect ratio. The height is a whole number of height steps.
 set fill [expr {$target_utilization - $tap_share}]
-set used_area [expr {($placed_area + $free_area) * (1.0 + $repair_allowance) + $all_macro_area}]
-set tile_area 0.0
+set core_area [expr {($placed_area + $free_area + $all_macro_area) / $fill}]
+set height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
+set width [snap [expr {$core_area / $height}] $site_width]
+if {$width * $height > $max_die_area} {
+  error [format "floorplan: %.1f x %.2f um is over the outline's %.0f um2" $width $height $max_die_area]
+}
+
+# region areas
+# Cells count with an allowance for the buffers of timing repair and the clock tree, and the
+# regions share the outline in proportion to that need.
 array set extra_allowance $hold_allowance
+set tile_area 0.0
 foreach {region prefixes} $regions {
   set allowance $repair_allowance
   if {[info exists extra_allowance($region)]} {
     set allowance [expr {$allowance + $extra_allowance($region)}]
   }
-  set need_area($region) [expr {($cell_area($region) * (1.0 + $allowance) + $macro_area($region)) / $fill}]
+  set need_area($region) [expr {$cell_area($region) * (1.0 + $allowance) + $macro_area($region)}]
   if {[string match tile* $region]} {
     set tile_area [expr {max($tile_area, $need_area($region))}]
   }
@@ -143,16 +152,33 @@ for {set tile 0} {$tile < 8} {incr tile} {
   set need_area(tile$tile) $tile_area
 }
 
-# height: the aspect ratio, unless a region would then be wider than its cells need
-# The tiles and the centre are bounded below by their macros and channels, and in a taller
-# strip they would stand below the target utilization.
-set height [expr {sqrt($used_area / $fill / $aspect_ratio)}]
-foreach {region prefixes} $regions {
-  set height [expr {min($height, $need_area($region) / $least_width($region))}]
-}
-set height [snap [expr {max($height, $least_height)}] $height_step]
-foreach {region prefixes} $regions {
-  set region_width($region) [expr {max($need_area($region) / $height, $least_width($region))}]
+# widths: a region at its least width keeps it, and the others share the rest
+set fixed {}
+while {1} {
+  set free_width $width
+  set free_need 0.0
+  foreach {region prefixes} $regions {
+    if {[lsearch -exact $fixed $region] >= 0} {
+      set free_width [expr {$free_width - $least_width($region)}]
+    } else {
+      set free_need [expr {$free_need + $need_area($region)}]
+    }
+  }
+  set more {}
+  foreach {region prefixes} $regions {
+    if {[lsearch -exact $fixed $region] >= 0} {
+      set region_width($region) $least_width($region)
+      continue
+    }
+    set region_width($region) [expr {$free_width * $need_area($region) / $free_need}]
+    if {$region_width($region) < $least_width($region)} {
+      lappend more $region
+    }
+  }
+  if {[llength $more] == 0} {
+    break
+  }
+  lappend fixed {*}$more
 }
 
 # widths on the grid
@@ -168,11 +194,10 @@ foreach {region prefixes} $regions {
   set x [expr {$x + $region_width($region)}]
   set region_right($region) $x
 }
-set width [snap $x $site_width]
 set region_right(tile7) $width
 set region_width(tile7) [expr {$width - $region_left(tile7)}]
-puts [format "floorplan: core %.3f x %.3f um, cells %.0f um2, outside regions %.0f um2" \
-  $width $height $placed_area $free_area]
+puts [format "floorplan: core %.3f x %.3f um (%.2f:1, %.0f um2), cells %.0f um2, outside regions %.0f um2, macros %.0f um2" \
+  $width $height [expr {$width / $height}] [expr {$width * $height}] $placed_area $free_area $all_macro_area]
 foreach {region prefixes} $regions {
   puts [format "floorplan: %-6s %8.3f to %8.3f um, cells %7.1f um2, macros %7.1f um2" $region \
     $region_left($region) $region_right($region) $cell_area($region) $macro_area($region)]
@@ -227,6 +252,39 @@ foreach macro $macros {
 # rows, halos and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The tap command leaves rows under 14 um beside a macro without a tap, so every row that
+# still has none gets one at its middle.
+set tap_cell [[ord::get_db] findMaster $tap_master]
+set tap_width [$tap_cell getWidth]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_cell} {
+    set box [$inst getBBox]
+    lappend taps_in_row([$box yMin]) [$box xMin]
+  }
+}
+set short_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set tapped 0
+  if {[info exists taps_in_row([$box yMin])]} {
+    foreach x $taps_in_row([$box yMin]) {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set tapped 1
+      }
+    }
+  }
+  if {$tapped} {
+    continue
+  }
+  set site_step [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + (([$box dx] - $tap_width) / 2 / $site_step) * $site_step}]
+  set tap [odb::dbInst_create $block $tap_cell "TAP_short_[incr short_taps]"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus LOCKED
+}
+puts "floorplan: $short_taps taps in short rows"
 
 # placement regions
 foreach {region prefixes} $regions {

@@ -16,8 +16,10 @@ set vt_flavours {R L SL}
 # floorplan
 set target_utilization 0.62
 set max_utilization 0.65
+set start_tolerance 0.01
 set aspect_ratio 6.0
-set least_height 45.0
+set aspect_range {5.5 6.5}
+set max_die_area 21600.0
 # The height is a whole number of row pairs and of M4 tracks (0.048 um), so that the pins of
 # the store, flush with the north edge, lie on M4 tracks. Off the tracks the router found no
 # access point for any of them.
@@ -27,7 +29,7 @@ set repair_allowance 0.08
 # divider at the clock root launches about one insertion delay early.
 set hold_allowance {centre 0.15}
 set macro_halo 2.0
-set tile_channel 18.0
+set least_channel 8.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

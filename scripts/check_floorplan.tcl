@@ -41,6 +41,57 @@ if {$share > $max_utilization} {
   fail [format "utilization %.1f %% is above %.0f %%" [expr {100 * $share}] [expr {100 * $max_utilization}]]
 }
 
+# outline: area, aspect ratio and the starting utilization of the floorplan
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set aspect [expr {$die_width / $die_height}]
+puts [format "outline: %.3f x %.3f um, %.0f um2, %.2f:1" $die_width $die_height [expr {$die_width * $die_height}] $aspect]
+if {$die_width * $die_height > $max_die_area} {
+  fail [format "die area %.0f um2 is above %.0f um2" [expr {$die_width * $die_height}] $max_die_area]
+}
+lassign $aspect_range low high
+if {$aspect < $low || $aspect > $high} {
+  fail [format "aspect ratio %.2f is outside %.1f to %.1f" $aspect $low $high]
+}
+
+# The floorplan's DEF holds the scan netlist, the taps and the macros before any buffer is
+# added, so its components give the starting utilization.
+set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : $::env(CHECK_DEF)}]
+set start_area 0.0
+set start_count 0
+set start_core 0.0
+set reading 0
+set input [open $start_def]
+while {[gets $input line] >= 0} {
+  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+    set start_core [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  } elseif {[regexp {^COMPONENTS } $line]} {
+    set reading 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    set reading 0
+  } elseif {$reading && [regexp {^\s*- (\S+) (\S+)} $line -> name cell]} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL" || $master eq ""} {
+      fail "the floorplan's component $name is of the unknown cell $cell"
+      continue
+    }
+    set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight]}]
+    incr start_count
+  }
+}
+close $input
+if {$start_count == 0 || $start_core == 0.0} {
+  fail "no components or die area in $start_def"
+} else {
+  set start_share [expr {$start_area / $start_core}]
+  puts [format "utilization: %.1f %% at the start, %d components" [expr {100 * $start_share}] $start_count]
+  if {abs($start_share - $target_utilization) > $start_tolerance} {
+    fail [format "starting utilization %.1f %% is not within %.0f %% of %.0f %%" [expr {100 * $start_share}] \
+      [expr {100 * $start_tolerance}] [expr {100 * $target_utilization}]]
+  }
+}
+
 array set region_box {}
 foreach fence [$block getRegions] {
   foreach box [$fence getBoundaries] {
