@@ -159,8 +159,18 @@ foreach entry $macro_pins {
   $iterm connect $net
   lappend macro_loads([list [$inst getName] [$net getName]]) "[$inst getName]/[[$iterm getMTerm] getName]"
 }
+# Each buffer stands in the channel beside its macro's clock pins. Left where the tool put it,
+# one stood 35 um away in the next tile, and its wire alone took 54 ps.
+set units [$block getDbUnitsPerMicron]
 foreach key [lsort [array names macro_loads]] {
+  set macro [$block findInst [lindex $key 0]]
+  set pin_box [[$macro findITerm [lindex [split [lindex $macro_loads($key) 0] /] end]] getBBox]
+  set macro_box [$macro getBBox]
+  set step [expr {round(($macro_halo + 1.0) * $units)}]
+  set x [expr {[$pin_box xMin] <= [$macro_box xMin] ? [$pin_box xMin] - $step : [$pin_box xMax] + $step}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $macro_loads($key)] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name macro_clock -net_name macro_clock]
   set_dont_touch $buffer
 }
@@ -248,7 +258,7 @@ proc balance_branches {clock} {
 }
 
 set branch_buffers {}
-foreach clock [concat [dict keys $clock_ports] $divided_clocks] {
+foreach clock $balanced_clocks {
   balance_branches $clock
 }
 foreach name $branch_buffers {
@@ -270,27 +280,28 @@ proc add_root_buffers {clock net count} {
   estimate_parasitics -placement
 }
 
-# The first buffer takes the whole tree as its load and is slower than the rest, so the
-# second one gives the step by which the others are counted.
+# Buffers go in one at a time, and the last is taken back when it overshoots the aim by more
+# than the tree fell short without it. The first one takes the whole tree as its load and adds
+# up to 40 ps, twice what the others add.
 proc pad_root {clock net} {
   set aim [dict get $::clock_aims $clock]
   set start [insertion $clock]
+  set now $start
   set count 0
-  if {$start < $aim} {
+  while {$now < $aim} {
     add_root_buffers $clock $net 1
-    set first [insertion $clock]
-    set count 1
-    if {$first < $aim} {
-      add_root_buffers $clock $net 1
-      set second [insertion $clock]
-      set step [expr {$second - $first}]
-      if {$step <= 0} {
-        error "clock: a buffer at the root of $clock adds no delay"
-      }
-      set more [expr {max(0, round(($aim - $second) / $step))}]
-      add_root_buffers $clock $net $more
-      set count [expr {2 + $more}]
+    set next [insertion $clock]
+    if {$next <= $now} {
+      error "clock: a buffer at the root of $clock adds no delay"
     }
+    if {$next - $aim > $aim - $now} {
+      remove_buffers [lindex $::root_buffers end]
+      set ::root_buffers [lrange $::root_buffers 0 end-1]
+      estimate_parasitics -placement
+      break
+    }
+    set now $next
+    incr count
   }
   puts [format "clock: %s from %.1f ps, %d root buffers, insertion %.1f ps, aim %.1f ps" $clock $start $count [insertion $clock] $aim]
 }
@@ -314,6 +325,17 @@ foreach iterm $root_loads {
 set divider_clock [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $root_pins] \
   -buffer_name divider_clock -net_name divider_clock]
 set_dont_touch $divider_clock
+
+# bypass delay
+# In shift the divided trees take clk_sym through the muxes' bypass inputs and skip the divider
+# flop's clock-to-output delay, which put them 40 ps ahead of the clk_sym tree and cost hold on
+# every scan input and symbol input there. Each bypass input gets buffers that stand in for it.
+foreach name $clock_muxes {
+  for {set index 0} {$index < $bypass_delay_buffers} {incr index} {
+    set_dont_touch [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/$clock_mux_bypass_pin] \
+      -buffer_name bypass_delay -net_name bypass_delay]
+  }
+}
 estimate_parasitics -placement
 foreach clock $divided_clocks name $clock_muxes {
   pad_root $clock [[[$block findInst $name] findITerm Y] getNet]

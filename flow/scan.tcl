@@ -102,6 +102,31 @@ proc clock_roots {net} {
   return $clock_root_memo($net)
 }
 
+# the port or clock mux at the root of a clock net, through buffers and inverters
+proc clock_tree_of {net} {
+  while {$net ne "" && $net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      if {[lsearch -exact $::scan_clocks [$port getName]] >= 0} {
+        return [$port getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[lsearch -exact $::clock_muxes [$driver getName]] >= 0 || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "scan: a clock net reaches no port and no clock mux"
+}
+
 proc is_sync_first_stage {inst} {
   set leaf [lindex [split [normal_name [$inst getName]] /] end]
   return [string match $::sync_first_stage $leaf]
@@ -264,7 +289,7 @@ proc add_output_gate {block flop input scan_mode name} {
   return $gate
 }
 
-proc stitch_chain {block list chain clock order scan_mode} {
+proc stitch_chain {block list chain clock tree order scan_mode} {
   set previous [port_net $block "scan_in\[$chain\]"]
   set previous_flop ""
   set members {}
@@ -311,11 +336,11 @@ proc stitch_chain {block list chain clock order scan_mode} {
   [$gate findITerm Y] connect $gated
   lappend members $gate
 
-  puts $list "chain $chain clock $clock length [llength $order]"
+  puts $list "chain $chain clock $clock length [llength $order] tree [normal_name $tree]"
   foreach member $members {
     puts $list "  [$member getName] [[$member getMaster] getName]"
   }
-  puts "scan: chain $chain on $clock, [llength $order] flops"
+  puts "scan: chain $chain on $clock, tree [normal_name $tree], [llength $order] flops"
 }
 
 # flop clocked from its port through buffers alone, not through a clock mux
@@ -369,10 +394,11 @@ proc stitch_scan_chains {block chain_file} {
   foreach name [lsort [mark_root_flops $block]] {
     lappend root_flops [$block findInst $name]
   }
+  # Chains are cut by clock tree, not by shift clock alone. The divided clocks shift on
+  # clk_sym too, but a chain that stays on one tree sees only that tree's skew between its
+  # flops, and no scan input crosses from one tree to another in func.
   set total 0
-  foreach clock $::scan_clocks {
-    set domain($clock) {}
-  }
+  set trees {}
   foreach inst [$block getInsts] {
     if {![is_scan_flop $inst] || [info exists ::root_flop([$inst getName])]} {
       continue
@@ -381,24 +407,31 @@ proc stitch_scan_chains {block chain_file} {
     if {[llength $roots] != 1} {
       error "scan: [$inst getName] is clocked by {$roots}, not by one shift clock"
     }
-    lappend domain([lindex $roots 0]) $inst
+    set tree [clock_tree_of [[$inst findITerm CLK] getNet]]
+    if {![info exists domain($tree)]} {
+      set domain($tree) {}
+      set shift_clock($tree) [lindex $roots 0]
+      lappend trees $tree
+    }
+    lappend domain($tree) $inst
     incr total
   }
+  set trees [lsort -dictionary $trees]
 
-  # chains in proportion to the flops of each clock
+  # chains in proportion to the flops of each tree
   set available $::scan_chains
   set given 0
-  foreach clock $::scan_clocks {
-    set count [llength $domain($clock)]
-    set chains($clock) [expr {max(1, int(ceil(double($count) / $::scan_max_length)))}]
-    incr given $chains($clock)
+  foreach tree $trees {
+    set count [llength $domain($tree)]
+    set chains($tree) [expr {max(1, int(ceil(double($count) / $::scan_max_length)))}]
+    incr given $chains($tree)
   }
   while {$given < $available} {
     set longest ""
-    foreach clock $::scan_clocks {
-      set length [expr {double([llength $domain($clock)]) / $chains($clock)}]
+    foreach tree $trees {
+      set length [expr {double([llength $domain($tree)]) / $chains($tree)}]
       if {$longest eq "" || $length > double([llength $domain($longest)]) / $chains($longest)} {
-        set longest $clock
+        set longest $tree
       }
     }
     incr chains($longest)
@@ -410,15 +443,16 @@ proc stitch_scan_chains {block chain_file} {
 
   set list [open $chain_file w]
   set chain 0
-  foreach clock $::scan_clocks {
+  foreach tree $trees {
+    set clock $shift_clock($tree)
     set by_x {}
-    foreach flop $domain($clock) {
+    foreach flop $domain($tree) {
       lappend by_x [list [lindex [flop_location $flop] 0] $flop]
     }
     set by_x [lsort -integer -index 0 $by_x]
     set count [llength $by_x]
     set divider_part -1
-    if {$clock eq $::clock_root_port} {
+    if {$tree eq $::clock_root_port} {
       set divider_x [lindex [flop_location [lindex $root_flops 0]] 0]
       set before 0
       foreach entry $by_x {
@@ -427,11 +461,11 @@ proc stitch_scan_chains {block chain_file} {
         }
         incr before
       }
-      set divider_part [expr {min($chains($clock) - 1, $before * $chains($clock) / max(1, $count))}]
+      set divider_part [expr {min($chains($tree) - 1, $before * $chains($tree) / max(1, $count))}]
     }
-    for {set part 0} {$part < $chains($clock)} {incr part} {
-      set first [expr {$part * $count / $chains($clock)}]
-      set next [expr {($part + 1) * $count / $chains($clock)}]
+    for {set part 0} {$part < $chains($tree)} {incr part} {
+      set first [expr {$part * $count / $chains($tree)}]
+      set next [expr {($part + 1) * $count / $chains($tree)}]
       set flops {}
       foreach entry [lrange $by_x $first [expr {$next - 1}]] {
         lappend flops [lindex $entry 1]
@@ -443,7 +477,7 @@ proc stitch_scan_chains {block chain_file} {
       if {[llength $order] > $::scan_max_length} {
         error "scan: chain $chain holds [llength $order] flops"
       }
-      stitch_chain $block $list $chain $clock $order $scan_mode
+      stitch_chain $block $list $chain $clock $tree $order $scan_mode
       incr chain
     }
   }

@@ -91,6 +91,7 @@ set clock_muxes {u_clock_reset/u_half_mux.u_mux u_clock_reset/u_qtr_mux.u_mux}
 set divided_clocks {clk_half clk_qtr}
 set clock_mux_divider_pin A1
 set clock_mux_bypass_pin B1
+set bypass_delay_buffers 3
 set clock_ports {clk_sym clk_sym clk_smp clk_smp clk_fab clk_fab}
 set macro_clock_pins {rclk wclk clk}
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
@@ -112,11 +113,12 @@ set clock_max_skew 20
 set clock_buffer_distance 60
 set clock_branch_level 2
 set clock_branch_step 20.0
+set balanced_clocks {}
 # Root padding aims on the estimate of the tree stage. On sign-off's extraction the routed trees
-# come out later than that estimate (clk_sym 15 ps, clk_half 18, clk_qtr 2, clk_smp 0, clk_fab
-# -4), and each aim is 380 ps less that amount. The divided trees stay later than 380 ps even
-# unpadded, so clk_sym aims at the top of its tolerance to keep the crossings short.
-set clock_aims {clk_sym 380.0 clk_half 362.0 clk_qtr 378.0 clk_smp 380.0 clk_fab 384.0}
+# of run 012 came out later than that estimate (clk_sym 16 ps, clk_half 25, clk_qtr 21, clk_smp
+# 1, clk_fab -1), and each aim is 380 ps less that amount. clk_sym aims at the unpadded clk_half
+# instead, which padding can't move, so that the crossings see the same insertion on both sides.
+set clock_aims {clk_sym 373.0 clk_half 355.0 clk_qtr 359.0 clk_smp 379.0 clk_fab 381.0}
 
 # routing
 # The kit's RC script gives the cut resistances in kilohms, and the extractor takes the value on
