@@ -132,24 +132,15 @@ if {$width * $height > $max_die_area} {
 }
 
 # region areas
-# Cells count with an allowance for the buffers of timing repair and the clock tree, and the
-# regions share the outline in proportion to that need.
-array set extra_allowance $hold_allowance
-set tile_area 0.0
+# Each region needs its own cells with an allowance for repair, its macros, and the cells of
+# other units that end up inside it: repeaters of the buses that cross it, clock tree and
+# enable tree buffers, port buffers and ties. The regions share the outline in proportion.
+array set added $added_area
 foreach {region prefixes} $regions {
-  set allowance $repair_allowance
-  if {[info exists extra_allowance($region)]} {
-    set allowance [expr {$allowance + $extra_allowance($region)}]
+  set need_area($region) [expr {$cell_area($region) * (1.0 + $repair_allowance) + $macro_area($region)}]
+  if {[info exists added($region)]} {
+    set need_area($region) [expr {$need_area($region) + $added($region)}]
   }
-  set need_area($region) [expr {$cell_area($region) * (1.0 + $allowance) + $macro_area($region)}]
-  if {[string match tile* $region]} {
-    set tile_area [expr {max($tile_area, $need_area($region))}]
-  }
-}
-
-# tiles share the area of the fullest one, so that every channel is alike
-for {set tile 0} {$tile < 8} {incr tile} {
-  set need_area(tile$tile) $tile_area
 }
 
 # widths: a region at its least width keeps it, and the others share the rest

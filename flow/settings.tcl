@@ -24,10 +24,13 @@ set max_die_area 21600.0
 # the store, flush with the north edge, lie on M4 tracks. Off the tracks the router found no
 # access point for any of them.
 set height_step 2.16
-set repair_allowance 0.08
-# The centre takes the hold buffers of the symbol inputs and of the tap load, which the
-# divider at the clock root launches about one insertion delay early.
-set hold_allowance {centre 0.15}
+# Placement and repair of run 012 left each region with more cell area than the floorplan
+# counted for it: 25 to 38 um2 in most tiles, 87 um2 in tile 3, which the window's broadcast
+# and the tap staging bus cross on their way west, 73 um2 in the west region and 127 um2 in
+# the centre, which holds the clock roots, the delay chains and the trunks of the enable trees.
+# The regions are sized with those areas.
+set repair_allowance 0.0
+set added_area {west 73 tile0 25 tile1 31 tile2 38 tile3 87 centre 127 tile4 32 tile5 28 tile6 24 tile7 26}
 set macro_halo 2.0
 set least_channel 8.0
 set tap_master TAPCELL_ASAP7_75t_R
