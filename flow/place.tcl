@@ -12,8 +12,8 @@ global_placement -density $place_density -skip_io
 # along the strip saw a 1.5 ns edge. It has too few pins for clusters of 24, so its leaves
 # take 4 pins each.
 stitch_scan_chains $block [stage_output scan_chains.txt]
-build_enable_tree $block scan_en BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 24
-build_enable_tree $block scan_mode BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 4
+set enable_buffers [build_enable_tree $block scan_en BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 24 $enable_tree_span]
+lappend enable_buffers {*}[build_enable_tree $block scan_mode BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 4 $enable_tree_span]
 read_constraints
 
 # port buffers
@@ -44,6 +44,13 @@ foreach port [$block getBTerms] {
 }
 adopt_cells $block
 
+# Both modes hold the enables constant, so repair would size the tree's buffers down to the
+# smallest and leave the wires between them unbuffered.
+foreach buffer $enable_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [[$buffer findITerm Y] getNet]]
+}
+
 # timing-driven placement at the slow corner
 global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 -skip_initial_place
 estimate_parasitics -placement
@@ -52,31 +59,10 @@ adopt_cells $block
 repair_timing -setup -setup_margin $setup_margin
 
 # tie cells
-# Repair shares tie cells where rows are full, and one tie cell reached the reset
-# synchronizers' SETN pins with a 5.6 ns slew. Every load gets a tie cell of its own beside it.
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst getFirstOutput]
-  set loads {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm [lrange $loads 1 end] {
-    set load [$iterm getInst]
-    set tie [odb::dbInst_create $block [$inst getMaster] "tie_[$load getId]_[[$iterm getMTerm] getName]"]
-    set net [odb::dbNet_create $block "tie_[$load getId]_[[$iterm getMTerm] getName]"]
-    $iterm disconnect
-    $iterm connect $net
-    [$tie getFirstOutput] connect $net
-    lassign [flop_location $load] x y
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-  }
-}
+# Synthesis leaves one tie cell of each value, whose net ran along the whole strip to the
+# macros' write masks and the reset synchronizers' set pins (5.6 ns at SS). Every load gets a
+# tie of its own, apart from it so that the net has a wire to extract.
+repair_tie_fanout -separation $tie_separation
 adopt_cells $block
 detailed_placement
 check_placement

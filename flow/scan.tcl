@@ -484,9 +484,51 @@ proc stitch_scan_chains {block chain_file} {
   close $list
 }
 
-# scan_en or scan_mode tree: a leaf buffer per cluster of pins, a trunk buffer per cluster of leaves
-proc build_enable_tree {block port leaf_cell trunk_cell fanout} {
+# cells of the scan_en or scan_mode tree
+proc place_enable_buffer {block name cell x y} {
+  set buffer [odb::dbInst_create $block [master_named $cell] $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net]
+}
+
+# Groups are cut from columns no wider than the span, so that no net of the tree runs
+# further than the span and a little more.
+proc group_enable_sinks {sinks fanout span axis} {
+  set across [expr {1 - $axis}]
+  set groups [expr {int(ceil(double([llength $sinks]) / $fanout))}]
+  set per_column [expr {int(ceil(double([llength $sinks]) / max(1, int(round(sqrt($groups * 4.0))))))}]
+  set columns {}
+  set column {}
+  foreach sink [lsort -integer -index $axis $sinks] {
+    if {[llength $column] > 0 && ([llength $column] >= $per_column \
+      || [lindex $sink $axis] - [lindex $column 0 $axis] > $span)} {
+      lappend columns $column
+      set column {}
+    }
+    lappend column $sink
+  }
+  lappend columns $column
+  set result {}
+  foreach column $columns {
+    set column [lsort -integer -index $across $column]
+    for {set first 0} {$first < [llength $column]} {incr first $fanout} {
+      lappend result [lrange $column $first [expr {$first + $fanout - 1}]]
+    }
+  }
+  return $result
+}
+
+# scan_en or scan_mode tree: a leaf buffer per cluster of pins and trunk buffers per cluster of
+# leaves, then a chain of trunk buffers out from the port along the long side of the core, one
+# a span, each driving the next and the tops of the trunks in its span
+proc build_enable_tree {block port leaf_cell trunk_cell fanout span} {
   set enable [port_net $block $port]
+  set span [expr {round($span * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set axis [expr {[$core dx] >= [$core dy] ? 0 : 1}]
   set sinks {}
   foreach iterm [$enable getITerms] {
     if {[$iterm isInputSignal]} {
@@ -494,46 +536,79 @@ proc build_enable_tree {block port leaf_cell trunk_cell fanout} {
       lappend sinks [list $x $y $iterm]
     }
   }
+  set buffers {}
+
+  # clusters
   set level 0
-  while {[llength $sinks] > $fanout} {
-    set groups [expr {int(ceil(double([llength $sinks]) / $fanout))}]
-    set columns [expr {max(1, int(round(sqrt($groups * 4.0))))}]
-    set rows [expr {int(ceil(double($groups) / $columns))}]
-    set sinks [lsort -integer -index 0 $sinks]
-    set per_column [expr {int(ceil(double([llength $sinks]) / $columns))}]
-    set next {}
+  while {[llength $sinks] > 1} {
+    set groups [group_enable_sinks $sinks $fanout $span $axis]
+    if {[llength $groups] == [llength $sinks]} {
+      break
+    }
     set cell [expr {$level == 0 ? $leaf_cell : $trunk_cell}]
-    for {set column 0} {$column < $columns} {incr column} {
-      set slice [lsort -integer -index 1 [lrange $sinks [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-      for {set first 0} {$first < [llength $slice]} {incr first $fanout} {
-        set group [lrange $slice $first [expr {$first + $fanout - 1}]]
-        set name "${port}_tree_${level}_[llength $next]"
-        set buffer [odb::dbInst_create $block [master_named $cell] $name]
-        set net [odb::dbNet_create $block "${name}_out"]
-        set sum_x 0
-        set sum_y 0
-        foreach sink $group {
-          lassign $sink x y iterm
-          $iterm disconnect
-          $iterm connect $net
-          incr sum_x $x
-          incr sum_y $y
-        }
-        [$buffer findITerm Y] connect $net
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend next [list $x $y [$buffer findITerm A]]
+    set next {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
       }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      lassign [place_enable_buffer $block "${port}_tree_${level}_[llength $next]" $cell $x $y] buffer net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend buffers $buffer
+      lappend next [list $x $y [$buffer findITerm A]]
     }
     set sinks $next
     incr level
   }
+
+  # chain from the port
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_centre [list [$pin_box xCenter] [$pin_box yCenter]]
+  set origin [lindex $pin_centre $axis]
   foreach sink $sinks {
-    [lindex $sink 2] connect $enable
+    set step [expr {int(floor(double([lindex $sink $axis] - $origin) / $span))}]
+    lappend stretch($step) $sink
   }
-  puts "scan: $port tree of $level levels"
+  set steps [lsort -integer [array names stretch]]
+  set chain 0
+  foreach direction {1 -1} last [list [lindex $steps end] [lindex $steps 0]] {
+    set driver $enable
+    set cross [lindex $pin_centre [expr {1 - $axis}]]
+    for {set step [expr {$direction > 0 ? 0 : -1}]} {$direction * $step <= $direction * $last} {incr step $direction} {
+      if {[info exists stretch($step)]} {
+        set sum 0
+        foreach sink $stretch($step) {
+          incr sum [lindex $sink [expr {1 - $axis}]]
+        }
+        set cross [expr {$sum / [llength $stretch($step)]}]
+      }
+      set along [expr {$origin + $step * $span + $span / 2}]
+      set location [expr {$axis == 0 ? [list $along $cross] : [list $cross $along]}]
+      set name "${port}_chain_[expr {$direction > 0 ? {} : {back_}}][expr {abs($step)}]"
+      lassign [place_enable_buffer $block $name $trunk_cell {*}$location] buffer net
+      [$buffer findITerm A] connect $driver
+      if {[info exists stretch($step)]} {
+        foreach sink $stretch($step) {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      lappend buffers $buffer
+      incr chain
+      set driver $net
+    }
+  }
+  puts "scan: $port tree of $level levels and a chain of $chain buffers"
+  return $buffers
 }
 
 # new cells join the region in which they stand

@@ -1,13 +1,7 @@
 # design and kit
 set design tqm
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-# The kit's macro views end their M4 supply stripes 24 nm from the signal pins, closer than the
-# M4 rules allow, so every routed macro pin was a router violation. The flow reads copies whose
-# stripes keep clear of the pin edge, made by scripts/macro_views.py, where they exist.
 set macro_views $platform_dir/lef
-if {[info exists ::env(MACRO_VIEWS)]} {
-  set macro_views $::env(MACRO_VIEWS)
-}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -146,6 +140,9 @@ set place_density 0.68
 set setup_margin 0.0
 set hold_margin 5.0
 set port_buffer BUFx4_ASAP7_75t_R
+set tie_separation 0.5
+# longest stretch of the scan_en and scan_mode trees that one buffer drives
+set enable_tree_span 60.0
 
 # scan
 set scan_chains 16
