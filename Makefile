@@ -13,7 +13,8 @@ include tools/checks.mk
 
 RTL = $(wildcard rtl/*.sv)
 MACROS = fakeregfile_128x64 fakeram_256x64
-MACRO_LEFS = $(MACROS:%=$(FLOW_HOME)/platforms/asap7/lef/%.lef)
+VIEWS = $(BUILD)/views
+export MACRO_VIEWS = $(abspath $(VIEWS))
 SETUP = flow/setup.tcl flow/settings.tcl tools/flow.mk $(FLOW_HOOKS)
 STAGE_ENV = NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
   FLOW_HOOKS=$(abspath $(FLOW_HOOKS))
@@ -31,7 +32,7 @@ endef
 $(SYNTH_DIR)/inputs.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
 	$(content_sum)
 
-$(BUILD)/2_floorplan/inputs.sum: $(NETLIST) $(SETUP) $(MACRO_LEFS) flow/floorplan.tcl flow/scan.tcl FORCE
+$(BUILD)/2_floorplan/inputs.sum: $(NETLIST) $(SETUP) $(MACROS:%=$(VIEWS)/%.lef) flow/floorplan.tcl flow/scan.tcl FORCE
 	$(content_sum)
 
 $(BUILD)/3_pdn/inputs.sum: $(BUILD)/2_floorplan/2_floorplan.odb $(SETUP) flow/pdn.tcl FORCE
@@ -57,6 +58,12 @@ $(BUILD)/8_eco/inputs.sum: $(BUILD)/7_route/7_route.odb $(SDC_FUNC) $(SDC_SHIFT)
 
 $(BUILD)/gds.sum: $(BUILD)/final.def scripts/make_gds.py FORCE
 	$(content_sum)
+
+# Routing views of the macros with their M4 supply stripes 0.144 um clear of the pin edge.
+# Sign-off judges the routed wires against the kit's own views.
+$(VIEWS)/%.lef: scripts/macro_views.py
+	@mkdir -p $(dir $@)
+	python3 scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@ --clearance 0.144
 
 # synthesis
 synth: $(SYNTH_DIR)/tqm.v
@@ -120,7 +127,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 check: $(BUILD)/4_place/4_place.odb $(BUILD)/2_floorplan/2_floorplan.odb
 	CHECK_DEF=$(BUILD)/4_place/4_place.def CHECK_START_DEF=$(BUILD)/2_floorplan/2_floorplan.def $(OPENROAD) -no_splash -exit -threads 8 scripts/check_floorplan.tcl
 
-check-cases:
+check-cases: $(MACROS:%=$(VIEWS)/%.lef)
 	@mkdir -p $(BUILD)/cases
 	@for case in tests/cases/floorplan_*.def; do \
 	  log=$(BUILD)/cases/$$(basename $$case .def).log; \

@@ -280,6 +280,29 @@ proc add_root_buffers {clock net count} {
   estimate_parasitics -placement
 }
 
+# The timer refuses to remove a buffer on a generated clock's source net, so the loads go back
+# onto its input by hand.
+proc take_back_buffer {name} {
+  set inst [$::block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+  }
+  if {[llength [$output getBTerms]] > 0} {
+    error "clock: root buffer $name drives a port"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # Buffers go in one at a time, and the last is taken back when it overshoots the aim by more
 # than the tree fell short without it. The first one takes the whole tree as its load and adds
 # up to 40 ps, twice what the others add.
@@ -295,7 +318,7 @@ proc pad_root {clock net} {
       error "clock: a buffer at the root of $clock adds no delay"
     }
     if {$next - $aim > $aim - $now} {
-      remove_buffers [lindex $::root_buffers end]
+      take_back_buffer [get_name [lindex $::root_buffers end]]
       set ::root_buffers [lrange $::root_buffers 0 end-1]
       estimate_parasitics -placement
       break

@@ -1,7 +1,13 @@
 # design and kit
 set design tqm
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# The kit's macro views end their M4 supply stripes 24 nm from the signal pins. Against them the
+# router left 1,176 violations and 121 shorts at the pins (run 013), so it reads copies whose
+# stripes keep clear of the pin edge, made by scripts/macro_views.py. Sign-off reads the kit's.
 set macro_views $platform_dir/lef
+if {[info exists ::env(MACRO_VIEWS)]} {
+  set macro_views $::env(MACRO_VIEWS)
+}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054

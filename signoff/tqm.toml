@@ -18,17 +18,14 @@ sdc = ["constraints/tqm_func.sdc"]
 name = "shift"
 sdc = ["constraints/tqm_shift.sdc"]
 
-# The kit's abstracts end their M4 supply stripes 24 nm from the signal pins,
-# which no wire to a pin can clear; the flow writes copies with the stripes
-# 0.144 um shorter (scripts/macro_views.py), and routes against those.
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$layout/views/fakeregfile_128x64.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-lef = "$layout/views/fakeram_256x64.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 model = ["models/fakeram_256x64.v"]
 
 # drivers and loads of every port, as the constraints set them
