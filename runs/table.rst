@@ -23,6 +23,9 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 009   42,218    global route, timing not met      -282.3     -28,417   -103.0     0        none  14,513
 010   42,315    detailed route, ECO and GDS       +23.3      0         +5.4       0        0     14,190
 011   42,315    routed, taken back                0.0        0         -9.2       0        0     14,427
+012   42,412    routed, 6:1 outline (try h)       not read   not read  not read      0        0     13,969
+013   42,412    detailed route, extraction failed none       none      none       0        1,176 13,951
+014   42,412    routed, ECO and GDS               +18.7      0         +0.2       0        0     13,959
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
