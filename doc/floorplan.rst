@@ -11,11 +11,9 @@ centre, four accumulator tiles lie on each side of it, and the solver, its
 store, the host and the trim register fill the west region.
 
 The floorplan step computes every size below from the synthesized netlist and
-prints the result. The figures here are those of the netlist of 42,362 cells
-and 11,822 registers (7,190 um\ :sup:`2` of cells once the flops are swapped
-for scan flops, and 6,039 um\ :sup:`2` of macros). They are far below the
-planned 80,000 cells, which is why the macros, not the cells, set the length
-of the strip.
+prints the result. The figures here are those of the netlist of 42,412 cells
+and 11,887 registers (7,210 um\ :sup:`2` of cells once the flops are swapped
+for scan flops, and 6,039 um\ :sup:`2` of macros), laid out in run 014.
 
 Outline
 =======
@@ -24,37 +22,21 @@ The core and the die are the same rectangle, so that macros flush with the
 core edge are also flush with the block edge. Rows are 0.270 um high and sites
 0.054 um wide.
 
-Each region needs the area of its cells, the taps and its macros at the target
-utilization of 62%. The cells are counted after the scan swap, with an
-allowance of 8% for the buffers that timing repair and the clock tree add, and
-the taps take 0.108 um of every 25 um of row (0.4%):
+The core holds the scan netlist, the taps and the macros at the starting
+utilization of 62%, with the taps taking 0.108 um of every 25 um of row
+(0.4%):
 
 .. math::
 
-   A_r = \frac{1.08 \, A_{\mathrm{cells},r} + A_{\mathrm{macros},r}}{0.62 - 0.004}
+   A = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.62 - 0.004}
+     = \frac{7{,}210 + 6{,}039\ \mathrm{um^2}}{0.616} = 21{,}508\ \mathrm{um^2}
 
-The centre takes a further 15% of its cell area for hold buffers. The divider
-at the clock root launches the phase count about one insertion delay ahead of
-the tap load register, and the 144 symbol inputs have a minimum input delay of
-0, so most hold buffers of the block stand there. With 8% alone, hold repair
-found no room in the centre rows and gave up.
-
-A region is then as wide as :math:`A_r` over the height, but never narrower
-than its macros and channels allow (see below). The height would be the one
-of a 6:1 strip, 61 um, but at that height the tiles would stand at their
-minimum width and well below 62%. The height is therefore the largest at which
-every region still needs its full minimum width, which the tiles set:
-
-.. math::
-
-   h = \frac{A_\mathrm{tile}}{34.72\ \mathrm{um}} = \frac{1{,}817\ \mathrm{um^2}}{34.72\ \mathrm{um}} = 52.3\ \mathrm{um}
-
-This is rounded up to a multiple of 2.16 um, which is a whole number of row
-pairs and of M4 tracks (0.048 um), so that the pins of the store, flush with
-the north edge, lie on M4 tracks. Off the tracks the router found no access
-point for any of them. The core is 54.0 um high (200 rows) and 438.6 um long,
-an aspect ratio of 8.1:1. The scan netlist and the taps
-fill 59% of the core, and the placed design, with its repair buffers, 61%.
+The height is that of a 6:1 strip, 59.9 um, rounded to a multiple of 2.16 um,
+which is a whole number of row pairs and of M4 tracks (0.048 um), so that the
+pins of the store, flush with the north edge, lie on M4 tracks. Off the tracks
+the router found no access point for any of them. The core is 60.48 um high
+(224 rows) and 355.86 um long: 21,522 um2, an aspect ratio of 5.88 and 62.1%
+at the start. The floorplan step stops if the outline would exceed 21,600 um2.
 
 Regions
 =======
@@ -87,29 +69,25 @@ The sample counters and the bank control take the kept samples from the
 window unit, so they stand in the centre. The few registers of the read bus at
 the top of ``u_banks`` are shared out among the regions by their neighbours.
 
-The minimum widths follow from the macros and channels:
-
-* A tile holds macro g of bank 0 and macro g of bank 1, both 8.36 um wide, on
-  either side of an 18 um channel, so it is at least 34.72 um wide.
-* The centre holds three history macros and two channels, so it is at least
-  61.08 um wide.
-* The west region holds the 16.72 um store with its halo and room on both
-  sides, at least 56.72 um.
+Each region needs the area of its own cells and macros, and the area of the
+cells of other units that placement and repair leave in it: repeaters of the
+buses that cross it, clock and enable tree buffers, port buffers and ties.
+Run 012 measured these at 25 to 38 um2 in most tiles, 87 um2 in tile 3, which
+the window's broadcast and the tap staging bus cross on their way west,
+73 um2 in the west region and 127 um2 in the centre. The regions share the
+length of the strip in proportion to these needs, but none is narrower than
+its macros and least channels allow: two 8.36 um macros and an 8 um channel
+in a tile, three macros and two channels in the centre.
 
 ========= ============ =============== =============== ==============
 Region    Width (um)   Cells (um2)     Macros (um2)    Placed
 ========= ============ =============== =============== ==============
-west      67.9         1,378           702             60%
-tile 0..7 34.72 each   486 to 516      562             59% to 65%
-centre    88.5         1,864           843             63%
+west      56.4         1,401           702             63.9%
+tile 0..7 27.1 to 29.5 486 to 520      562             63.7% to 64.0%
+centre    73.4         1,863           843             63.8%
 ========= ============ =============== =============== ==============
 
-All tiles take the width of the fullest one, so that every channel is alike.
-Tile 2 places fuller than its own cells need (64.6% against the check's 65%),
-because slew repair puts one buffer on each bit of the 120-bit tap staging bus
-and of the window's read bus halfway between the west region and the centre.
-A larger netlist will need either a wider tile or these buffers spread over
-tiles 1 to 3.
+The placed figures are those of run 014.
 
 Macros and channels
 ===================
@@ -120,7 +98,9 @@ M4 along one long edge. It stands upright, in R0 (pins to the west) or MY
 
 In tile g, macro g of bank 0 stands at the west edge of the tile in MY and
 macro g of bank 1 at the east edge in R0, so that their pin edges face the
-channel between them. The macros of neighbouring tiles stand back to back with
+channel between them. The channels are 10.4 to 12.8 um wide, and the
+read-modify-write logic of the tile fills the channel rows and the band of
+26.9 um above the macros. The macros of neighbouring tiles stand back to back with
 no gap.
 
 The centre repeats this pattern: history macro 0 in MY at its west edge, a
@@ -133,9 +113,11 @@ The store (fakeram_256x64, 16.72 um by 42 um, pins on its west edge) is placed
 in R0 flush with the north edge, at 55% of the west region's width, where the
 south edge is left to the trim pins.
 
-Rows are cut 2 um around every macro. A channel of 18 um therefore leaves rows
-of 14 um, which is the shortest row that receives a tap. Taps are placed every
-25 um along each row, well within the 30 um tap distance of the kit.
+Rows are cut 2 um around every macro, so the channel rows are 6 to 9 um long.
+Taps are placed every 25 um along each row, well within the 30 um tap
+distance of the kit. The floorplan step then gives a tap to every row that
+still has none, at its middle. In run 014 the tap command had already tapped
+every channel row, and this step added none.
 
 Pins
 ====
@@ -243,32 +225,38 @@ reset synchronizers (DFFASRHQNx1) have no scan twin and stay out of the
 chains. The constraints are read only after the swap and the stitching,
 because exceptions that name a replaced instance would otherwise be dropped.
 
-After a first global placement, the scan flops are grouped by the clock port
-that reaches their clock pin in shift mode (clk_sym, which then also clocks the
-divided domains, clk_smp or clk_fab). The 16 chains are shared out in
-proportion to the flops of each clock, with at least one chain per clock and
-no chain longer than 1,000 flops. The flops of a clock are sorted from west to
-east and cut into stretches of equal length, one per chain. A chain runs east
-through the lower half of its stretch and returns west through the upper half.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the flow lists the
-members of every chain in order in ``scan_chains.txt``.
+After a first global placement, the scan flops are grouped by the clock tree
+that clocks them: the clk_sym port, the clk_half mux, the clk_qtr mux, the
+clk_smp port or the clk_fab port. The divided trees shift on clk_sym too, but
+a chain that stays on one tree sees only that tree's skew between its flops,
+and no scan input crosses from one tree to another in func. Run 011, whose
+chains were cut by shift clock, needed 3,804 hold buffers, many of them on
+scan inputs between trees. The 16 chains are shared out in proportion to the
+flops of each tree, with at least one chain a tree and no chain longer than
+1,000 flops. The flops of a tree are sorted from west to east and cut into
+stretches of equal length, one per chain. A chain runs east through the lower
+half of its stretch and returns west through the upper half. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and the flow lists the members of every
+chain in order in ``scan_chains.txt``.
 
 ======== =========== ======================
-Chains   Clock       Flops in each
+Chains   Tree        Flops in each
 ======== =========== ======================
-0 to 12  clk_sym     868 or 869
-13       clk_smp     423
-14       clk_fab     102
-15       clk_sym     2 (the divider)
+0        clk_fab     102
+1        clk_smp     423
+2        clk_sym     514 and the divider
+3 to 13  clk_half    827 or 828
+14, 15   clk_qtr     866
 ======== =========== ======================
 
-The two divider flops are clocked from the root of clk_sym, ahead of every
-tree, so they form chain 15 alone. Behind them a tree flop would see its scan
-input change about one insertion delay early, and ahead of them a chain would
-lose that delay from its setup in func. In func, ``scan_in`` is held at 0 and
-every ``scan_out`` is driven by an AND2 cell with ``scan_mode``, so the ends of
-chain 15 carry no timed path there. The same gate keeps every scan output
-constant in func, where the constraints give it no output delay.
+The two divider flops are clocked from the root buffer of clk_sym, ahead of
+every tree. At either end of a chain they would be port registers and fail
+the port skew in shift, so they stand in the middle of the clk_sym chain,
+behind a flop of clk_sym itself, with a lockup latch on their own clock that
+holds their bit through the high phase for the tree flop behind them. In
+func, ``scan_in`` is held at 0 and every ``scan_out`` is driven by an AND2 cell
+with ``scan_mode``, which keeps every scan output constant in func, where the
+constraints give it no output delay.
 
 A chain does not end on a word register of the sample FIFO
 (``u_ingest/u_write.entry_*``). The shift constraints bound these registers to
@@ -285,9 +273,16 @@ no latch, since it already leaves half a period for setup and for hold. A
 synchronizer's first stage (an instance named ``meta``) is never last in a
 chain.
 
-``scan_en`` drives a buffer tree built by location: one BUFx4 for every 24
-enable pins, and BUFx8 buffers above them, with the same fanout, up to the
-port.
+``scan_en`` and ``scan_mode`` drive buffer trees built by location: a BUFx4
+for every 24 enable pins (4 for ``scan_mode``), BUFx8 buffers above them from
+clusters no wider than 60 um, and a chain of BUFx8 buffers out from the port
+along the strip, one every 60 um, each driving the next and the tops of the
+trees in its stretch. A tree that one buffer drove along the whole strip left
+0.66 ns of slew at its top (run 012), against 0.32 ns.
+
+Every load of a tie cell gets a tie of its own, placed apart from it so that
+the tie net has a wire to extract. One shared tie reached the reset
+synchronizers' set pins with a 5.6 ns edge (run 010).
 
 Clock trees
 ===========
@@ -299,13 +294,23 @@ corner, which is more than the 380 ps insertion delay leaves behind the
 divider. The tree builder is limited to 20 ps of skew and to 60 um between
 tree cells, which evened out the clk_fab and clk_qtr trees.
 
-The divider flops and the bypass inputs of the two clock muxes hang on the
-clk_sym port net, ahead of every tree. They, and the muxes, are SLVT. Each
-tree is then delayed at its root by a chain of BUFx4 cells up to the insertion
-delay of 380 ps at the slow corner, measured as the mean arrival over the
-tree's registers, as sign-off measures it. The clk_sym chain stands below the
-divider, so the divided clocks count their divider once. A divided tree that
-is already later than 380 ps gets no chain.
+The divider flops and the bypass inputs of the two clock muxes hang on one
+BUFx16f on the clk_sym port net, ahead of every tree. They, and the muxes, are
+SLVT, and each mux drives its tree through a BUFx16f beside it. Each tree is
+then delayed at its root by BUFx4 cells, one at a time, up to an aim on the
+tree stage's estimate that lies below 380 ps by the amount routing added to
+that tree in run 012 (clk_sym 16 ps, clk_half 25, clk_qtr 21, clk_smp 1,
+clk_fab -1). The last buffer is taken back when it overshoots more than the
+tree fell short. The clk_sym chain stands below the divider, so the divided
+clocks count their divider once. clk_sym aims at the unpadded clk_half, which
+no padding can bring down, so that the crossings see the same insertion on
+both sides.
+
+In shift the divided trees take clk_sym through the muxes' bypass inputs and
+skip the divider flop's 40 ps clock-to-output delay. Three SLVT BUFx4 cells on
+each bypass input stand in for it. Without them the divided trees ran 40 ps
+ahead of the clk_sym tree in shift, and the symbol and scan inputs missed hold
+by up to 91 ps.
 
 ``trim_clk`` is forwarded from the clk_qtr mux to a west pin. The port gets a
 BUFx16f of its own, because its wire on the mux output slowed the edge into
@@ -322,18 +327,19 @@ cell on a clock path.
 
 The tree builder would give the macros a tree of their own, clocked well
 before the flops around them. Their clock pins therefore leave the net before
-the tree is built. Afterwards each macro gets a BUFx8 of its own, driven from
-the net two levels above the leaf buffer of its nearest flop, so that it is
-clocked about one tree level ahead of the flops around it. The 50 ps hold
-time of the macro inputs then needs no hold buffers on most write pins.
-Hanging the 25 fF clock pins on a leaf net instead made that leaf and its
-macro 60 to 140 ps late.
+the tree is built. Afterwards each macro gets a BUFx8 of its own, placed in
+the channel beside its clock pins and driven from the net two levels above the
+leaf buffer of its nearest flop, so that it is clocked about one tree level
+ahead of the flops around it. The 50 ps hold time of the macro inputs then
+needs few hold buffers. Left where the buffer insertion put it, one buffer
+stood 35 um away in the next tile, and its wire alone took 54 ps. Three levels
+above the leaf loaded the upper levels of the clk_half tree and made it 60 ps
+later.
 
-The tree builder leaves a gradient along the strip (the east end of the
-clk_half tree was 60 to 80 ps later than the west end). Every branch two levels
-above the registers is therefore delayed at its input, in steps of one BUFx4,
-up to the latest branch of its clock. This is done before the roots are
-padded.
+On the 440 um strip of run 010 the tree builder left a gradient along the
+strip, and every branch was padded up to the latest one. On the 356 um strip
+the builder's own balance holds the skew within 46 ps, and the padding, which
+raised clk_half from 364 to 427 ps, is no longer done.
 
 The port budgets count from the mean arrival of each clock, so the constraints
 are read again only in a new session once the tree stands, and setup and hold
@@ -344,11 +350,13 @@ Routing
 
 The router works on M2 to M7 and reaches the cell pins on M1. The kit's
 views of the two macros end their M4 supply stripes 24 nm from the signal
-pins, closer than the M4 spacing rules allow, so every routed macro pin was a
-violation. The flow reads copies of the views, made in the build folder by
+pins, closer than the M4 spacing rules allow. Against them the router left
+1,176 violations and 121 shorts at the macro pins (run 013). The flow
+therefore reads copies of the views, made in the build folder by
 ``scripts/macro_views.py``, whose M4 supply stripes start 0.144 um from the
-pin edge. Size, pins and obstructions are those of the kit. Sign-off must be
-given the same views.
+pin edge. Size, pins and obstructions are those of the kit. Sign-off reads the
+kit's own views and counts 70 M4 markers between the stripes and the wires
+into the pins beside them (run 014), which stay open.
 
 After detailed routing, setup and hold are repaired once more on the extracted
 wires at both corners, the changed nets are routed again, and the rows are
@@ -359,6 +367,9 @@ Checks
 
 ``make check`` runs the floorplan check on the placed design. It fails on:
 
+* a die area above 21,600 um2, an aspect ratio outside 5.5 to 6.5, or a
+  starting utilization (the floorplan's cells, taps and macros over the core)
+  more than one point from 62%;
 * utilization above 65%, overall or within any region;
 * a macro missing, outside its region, in an orientation other than R0 or MY
   or other than the one that faces its channel, not flush with its edge, or
