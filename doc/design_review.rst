@@ -212,3 +212,42 @@ and checks.
        and the two 64-bit forwarding registers of every macro go, 3,072 flops
        in all ("Read-modify-write").
      - ``same_word``; the scan chain counts in the floorplan check
+   * - DR-21
+     - At the planned outline rules the strip was 438.6 x 54 um (8.1:1,
+       23,684 um2), set by 18 um tile channels, against about 6:1 and
+       21,600 um2.
+     - high
+     - The core follows from the starting utilization of 62% at 6:1, and the
+       regions share it by need with 8 um least channels and taps in every
+       short row (Floorplan document, "Outline").
+     - floorplan check (area, aspect ratio, starting utilization), run 014
+   * - DR-22
+     - The divided trees stood 40 to 100 ps above the 380 ps insertion delay,
+       and the clk_sym crossings reached 79 ps of skew at SS.
+     - high
+     - The shorter strip, no branch padding, macro clock buffers at their pins
+       and root padding one buffer at a time (Floorplan document, "Clock
+       trees").
+     - ``make clocks``, runs 012 and 014
+   * - DR-23
+     - In shift the divided trees skipped the divider's clock-to-output delay
+       and chains crossed between trees, so 5,177 hold buffers were needed and
+       hold repair could not finish.
+     - medium
+     - Delay cells on the bypass inputs and chains cut by clock tree.
+     - hold buffers per run in runs/, 941 in run 014
+   * - DR-24
+     - One shared tie cell and enable trees driven along the whole strip left
+       pins at 0.66 to 5.6 ns of slew, and per-load ties named like their
+       nets broke the netlist reading.
+     - medium
+     - Separated per-load ties from the repair command, and enable trees of
+       60 um clusters fed by a chain along the strip.
+     - sign-off electrical, parasitics and rtl checks, run 014
+   * - DR-25
+     - The kit's macro views end their M4 supply stripes 24 nm from the signal
+       pins, so a wire into a pin breaks the M4 rules against the stripe.
+     - medium
+     - Open. The router reads views with shortened stripes, and sign-off
+       counts 70 markers against the kit's own views.
+     - sign-off routing check, runs 013 and 014
