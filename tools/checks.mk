@@ -22,8 +22,10 @@ CLOCKS_EDIT ?=
 checks: reset-phase four-state scan-shift clocks cells
 
 # The kit models only the RVT cells. LVT and SLVT share their function, so
-# renamed copies stand in for them, outside the repository.
-$(CHECKS)/cells.f: $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)
+# renamed copies stand in for them, outside the repository. The empty models
+# of fill and tap cells are renamed too, since the final netlist holds fill of
+# every flavour.
+$(CHECKS)/cells.f: $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
 	@mkdir -p $(CHECKS)/cells
 	@for model in $^; do \
 	  for flavour in R L SL; do \
@@ -31,7 +33,6 @@ $(CHECKS)/cells.f: $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)
 	  done; \
 	done
 	@ls $(abspath $(CHECKS))/cells/*.v > $@
-	@echo $(KIT_MODELS)/empty.v >> $@
 	@echo $(abspath models/fakeregfile_128x64.v) >> $@
 	@echo $(abspath models/fakeram_256x64.v) >> $@
 
