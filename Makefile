@@ -161,6 +161,13 @@ layout-picture: $(BUILD)/final.def
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
 	magick $(BUILD)/final.png -resize 1800x -colors 64 doc/tqm_layout.png
 
+# the crossing skew by register class at both corners, from the clock check of the same database
+.PHONY: crossings
+crossings: clocks
+	@sed -n '/^crossing classes/,/^stamp bits/{/^stamp bits/d;p}' $(CHECKS)/clocks.log > $(CHECKS)/crossings.rpt
+	@test $$(grep -c '^PASS crossing class' $(CHECKS)/crossings.rpt) -gt 0 || { echo "CROSSINGS FAIL: no class in $(CHECKS)/clocks.log"; exit 1; }
+	@cat $(CHECKS)/crossings.rpt
+
 # what CI runs, in order, stopping at the first failure
 CI_STEPS = synth floorplan grid place check check-cases early cts groute route check-route
 ci:

@@ -10,6 +10,7 @@ set skew_limit 60.0
 set spread_limit 120.0
 set leaf_limit 64
 set stamp_first_stages {u_ingest/u_write.u_sync_stamp*.meta*}
+set history_macros {u_history/g_chunk*.u_regfile.u_macro}
 
 # Each corner runs in a session of its own, because with two corners loaded a divided clock
 # takes the slow latency up to its divider at the fast corner too.
@@ -251,6 +252,14 @@ proc pin_name {pin} {
   return [string map {\\ {}} [get_full_name $pin]]
 }
 
+# a register's class is its name with the bit indices and the pin taken off
+proc register_class {pin} {
+  set name [file dirname [pin_name $pin]]
+  regsub {\$_[A-Z0-9_]+$} $name {} name
+  regsub -all {\[\d+\]} $name {[*]} name
+  return $name
+}
+
 # divider flops
 # They hang on the clk_sym root by design and drive the divided clocks, whose arrivals include
 # them, so they are no sinks of a tree. They still count as launching registers at the crossings.
@@ -349,6 +358,7 @@ puts "crossings at the $corner corner, capture minus launch arrival (ps)"
 puts [format "%-9s %-9s %9s %7s %8s %8s  %s" launch capture endpoints pairs least most "worst pair"]
 set crossing_worst 0.0
 set crossing_pairs 0
+set classes {}
 foreach {launch capture} $crossings {
   set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
     -group_path_count 1000000 -endpoint_path_count 1]
@@ -369,6 +379,7 @@ foreach {launch capture} $crossings {
       }
       set skew [expr {$capture_time - [dict get $latency($launch) $start]}]
       incr pairs
+      dict lappend classes "$launch $capture [register_class $start] [register_class [$end pin]]" $skew
       if {$least eq "" || $skew < $least} {
         set least $skew
       }
@@ -389,6 +400,43 @@ foreach {launch capture} $crossings {
     [lindex $worst_pair 1] [lindex $worst_pair 2]]
   set crossing_worst [expr {max($crossing_worst, abs($least), abs($most))}]
 }
+
+# the same pairs by register class
+puts ""
+puts "crossing classes at the $corner corner, capture minus launch arrival (ps)"
+puts [format "%-9s %-9s %-44s %-44s %6s %8s %8s" launch capture "launching registers" "capturing registers" pairs least most]
+dict for {key skews} $classes {
+  lassign $key launch capture from to
+  set least [tcl::mathfunc::min {*}$skews]
+  set most [tcl::mathfunc::max {*}$skews]
+  puts [format "%-9s %-9s %-44s %-44s %6d %8.1f %8.1f" $launch $capture $from $to [llength $skews] $least $most]
+  verdict [expr {max(abs($least), abs($most)) <= $skew_limit}] \
+    [format "crossing class %s to %s %s: %.1f ps, limit %.0f ps" $from $to $corner [expr {max(abs($least), abs($most))}] $skew_limit]
+}
+
+# The history ring is written on clk_sym and read on clk_half, so the crossing of a word
+# lies inside each macro, between its write and read clock pins.
+set ring_macros [get_cells $history_macros]
+if {[llength $ring_macros] != 3} {
+  fail "history ring $corner: [llength $ring_macros] macros, expected 3"
+}
+foreach macro $ring_macros {
+  set name [string map {\\ {}} [get_full_name $macro]]
+  set write_pin [get_pins -of_objects $macro -filter "lib_pin_name == wclk"]
+  set read_pin [get_pins -of_objects $macro -filter "lib_pin_name == rclk"]
+  set write_time [clock_latency $write_pin clk_sym rise]
+  set read_time [clock_latency $read_pin clk_half rise]
+  if {$write_time eq "" || $read_time eq ""} {
+    fail "history ring $corner: $name has no clk_sym arrival at wclk or no clk_half arrival at rclk"
+    continue
+  }
+  set skew [expr {$read_time - $write_time}]
+  puts [format "%-9s %-9s %-44s %-44s %6d %8.1f %8.1f" clk_sym clk_half "$name/wclk" "$name/rclk" 1 $skew $skew]
+  verdict [expr {abs($skew) <= $skew_limit}] \
+    [format "crossing class history write to read %s %s: %.1f ps, limit %.0f ps" $name $corner $skew $skew_limit]
+  set crossing_worst [expr {max($crossing_worst, abs($skew))}]
+}
+
 if {$crossing_pairs == 0} {
   fail "crossing skew $corner: no path between clk_sym and a divided clock"
 } else {
