@@ -20,6 +20,7 @@ adopt_cells $block
 detailed_placement
 check_placement
 global_route -end_incremental
+set cut_keep_out [keep_cuts_off_macro_pins $block]
 detailed_route -output_drc [stage_output 8_eco_drc.rpt] \
   -bottom_routing_layer $signal_bottom_layer -top_routing_layer $max_routing_layer -verbose 0
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
@@ -27,6 +28,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   detailed_route -output_drc [stage_output 8_eco_drc.rpt] \
     -bottom_routing_layer $signal_bottom_layer -top_routing_layer $max_routing_layer -verbose 0
 }
+release_macro_pin_cuts $cut_keep_out
 
 # fill
 filler_placement $fill_cells

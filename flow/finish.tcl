@@ -8,6 +8,7 @@ read_constraints {slow fast}
 read_guides $::env(GUIDE_FILE)
 
 # detailed routing
+set cut_keep_out [keep_cuts_off_macro_pins $block]
 detailed_route -output_drc [stage_output 7_route_drc.rpt] \
   -bottom_routing_layer $signal_bottom_layer -top_routing_layer $max_routing_layer -verbose 0
 
@@ -19,6 +20,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     -bottom_routing_layer $signal_bottom_layer -top_routing_layer $max_routing_layer -verbose 0
 }
 
+release_macro_pin_cuts $cut_keep_out
 run_hook finish
 write_db [stage_output 7_route.odb]
 write_def [stage_output 7_route.def]

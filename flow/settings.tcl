@@ -8,6 +8,12 @@ set macro_views $platform_dir/lef
 if {[info exists ::env(MACRO_VIEWS)]} {
   set macro_views $::env(MACRO_VIEWS)
 }
+# Those copies let the router put a via just outside a pin edge, whose M4 pad then comes within
+# the 0.04 um corner spacing of a real stripe end (70 markers at sign-off, run 014). V3 and V4
+# cuts are kept out of a strip from this far outside the pin edge to the start of the macro's M4
+# obstruction, so that every pin is entered on M4 from the channel.
+set pin_edge_cut_keep_out 0.05
+set pin_edge_cut_layers {V3 V4}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054

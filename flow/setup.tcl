@@ -56,6 +56,51 @@ if {[env_or INPUT_DB ""] ne ""} {
   link_design $design
 }
 
+# cut keep-out at the macro pin edges, held only while the router runs
+proc keep_cuts_off_macro_pins {block} {
+  set tech [$block getTech]
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      lappend pins [$iterm getBBox]
+    }
+    if {$pins eq {}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_low [tcl::mathfunc::min {*}[lmap shape $pins {$shape xMin}]]
+    set x_high [tcl::mathfunc::max {*}[lmap shape $pins {$shape xMax}]]
+    set keep_out [$block micronsToDbu $::pin_edge_cut_keep_out]
+    set obstruction_start [$block micronsToDbu 0.1]
+    if {$x_low == [$box xMin]} {
+      set left [expr {$x_low - $keep_out}]
+      set right [expr {$x_low + $obstruction_start}]
+    } else {
+      set left [expr {$x_high - $obstruction_start}]
+      set right [expr {$x_high + $keep_out}]
+    }
+    foreach name $::pin_edge_cut_layers {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] \
+        $left [$box yMin] $right [$box yMax]]
+    }
+  }
+  puts "cut keep-out: [llength $obstructions] strips at macro pin edges"
+  return $obstructions
+}
+
+proc release_macro_pin_cuts {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # fast corner, read only by the stages that repair hold
 proc read_fast_libraries {} {
   set ::fast_libs {}
