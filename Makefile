@@ -161,6 +161,57 @@ layout-picture: $(BUILD)/final.def
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
 	magick $(BUILD)/final.png -resize 1800x -colors 64 doc/tqm_layout.png
 
+# hand-off views from the routed database
+# The views are written afresh on every call and never rebuild the database, so BUILD can
+# name another checkout's routed layout. Each corner is a session of its own.
+HANDOFF ?= build/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_TIMEOUT ?= 1800
+HANDOFF_SESSION = HANDOFF=$(HANDOFF) HANDOFF_DEF=$(BUILD)/final.def timeout $(HANDOFF_TIMEOUT) \
+  $(OPENROAD) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/write_handoff.tcl
+
+.PHONY: handoff handoff-check handoff-cases
+handoff:
+	@start=$$(date +%s); \
+	for file in final.def final.v final.gds; do \
+	  test -s $(BUILD)/$$file || { echo "HANDOFF FAIL: no $(BUILD)/$$file"; exit 1; }; \
+	done; \
+	rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/logs; \
+	cp $(BUILD)/final.gds $(HANDOFF)/tqm.gds; \
+	cp $(BUILD)/final.v $(HANDOFF)/tqm.v; \
+	cp views/sampler/sampler_model.sv views/sampler/sampler.lib views/sampler/sampler.lef $(HANDOFF)/; \
+	HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FUNC) HANDOFF_WRITE="spef lib sdc lef verilog" \
+	  $(HANDOFF_SESSION) > $(HANDOFF)/logs/SS_func.log 2>&1 & slow=$$!; \
+	HANDOFF_CORNER=FF HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FUNC) HANDOFF_WRITE="spef lib" \
+	  $(HANDOFF_SESSION) > $(HANDOFF)/logs/FF_func.log 2>&1 & fast=$$!; \
+	wait $$slow || { echo "HANDOFF FAIL: SS session, see $(HANDOFF)/logs/SS_func.log"; exit 1; }; \
+	HANDOFF_CORNER=SS HANDOFF_MODE=shift HANDOFF_SDC=$(SDC_SHIFT) HANDOFF_SPEF=$(abspath $(HANDOFF))/tqm_SS.spef \
+	  HANDOFF_WRITE="sdc" $(HANDOFF_SESSION) > $(HANDOFF)/logs/SS_shift.log 2>&1 || \
+	  { echo "HANDOFF FAIL: shift session, see $(HANDOFF)/logs/SS_shift.log"; exit 1; }; \
+	wait $$fast || { echo "HANDOFF FAIL: FF session, see $(HANDOFF)/logs/FF_func.log"; exit 1; }; \
+	grep -h '^views ' $(HANDOFF)/logs/*.log; \
+	echo "handoff: views written in $$(( $$(date +%s) - start )) s"
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	python3 scripts/check_handoff.py $(HANDOFF)
+
+# Each bad case edits a copy of the views and must fail with the message on its first line.
+handoff-cases:
+	@for case in tests/cases/handoff_*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  log=$(HANDOFF)/cases/$$name.log; mkdir -p $(HANDOFF)/cases; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if [ -z "$$expect" ]; then echo "$$case: no expected failure on its first line"; exit 1; fi; \
+	  if python3 scripts/check_handoff.py $(HANDOFF) --case $$case > $$log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  elif ! grep -qF "$$expect" $$log; then \
+	    echo "$$case: failed without '$$expect', see $$log"; exit 1; \
+	  else \
+	    echo "$$case: refused as expected"; \
+	  fi; \
+	done
+
 # what CI runs, in order, stopping at the first failure
 CI_STEPS = synth floorplan grid place check check-cases early cts groute route check-route
 ci:
