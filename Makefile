@@ -170,7 +170,7 @@ HANDOFF_TIMEOUT ?= 1800
 HANDOFF_SESSION = HANDOFF=$(HANDOFF) HANDOFF_DEF=$(BUILD)/final.def timeout $(HANDOFF_TIMEOUT) \
   $(OPENROAD) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/write_handoff.tcl
 
-.PHONY: handoff handoff-check handoff-cases
+.PHONY: handoff handoff-check handoff-cases sampler-lef
 handoff:
 	@start=$$(date +%s); \
 	for file in final.def final.v final.gds; do \
@@ -195,6 +195,10 @@ handoff:
 
 handoff-check:
 	python3 scripts/check_handoff.py $(HANDOFF)
+
+# The front end's abstract faces the block's south pins, so it is written again whenever they move.
+sampler-lef:
+	python3 scripts/make_sampler_lef.py $(BUILD)/final.def views/sampler/sampler.lef
 
 # Each bad case edits a copy of the views and must fail with the message on its first line.
 handoff-cases:

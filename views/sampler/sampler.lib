@@ -74,7 +74,7 @@ library (sampler_SS) {
   }
 
   cell (sampler) {
-    area : 1870.56;
+    area : 1537.32;
     dont_touch : true;
     dont_use : true;
     interface_timing : true;
