@@ -157,6 +157,51 @@ Each session prints a table of the trees, the crossings and the stamp bits,
 and one PASS or FAIL line per figure. The last line is ``CLOCKS PASS`` or
 ``CLOCKS FAIL``.
 
+Hand-off views
+==============
+
+``make handoff`` writes the views of the routed block into ``build/handoff``
+from ``final.def``, ``final.v`` and ``final.gds`` in ``BUILD``, without
+rebuilding them, and then runs ``make handoff-check``. The check
+(``scripts/check_handoff.py``) fails on a missing, empty or unreadable view and
+on any of these disagreements:
+
+* the ports of both netlists, the LEF abstract and both timing models, by
+  name, direction and width, against the port table of the interface;
+* a logical cell that differs in count between the two netlists, or a tap,
+  fill or decap cell left in the logical one;
+* a LEF pin on another edge or layer than the floorplan's pin table and the
+  interface give, or a supply pin off M8;
+* a timing model whose area is not the LEF outline, or without VDD and VSS as
+  supply pins;
+* a ``source`` command in either SDC, a port, pin or cell that the netlist
+  lacks, or an input delay on an output;
+* a clock, generated clock or exception that differs from the block's own
+  constraints of that mode, or a clock pin of the models that is no clock port
+  of ``func``;
+* a SPEF of another design, without the ``|`` divider, or with other ports
+  than the netlist;
+* a GDS whose top cell is not ``tqm`` or whose extent leaves the outline by
+  more than 0.1 um;
+* a sampler view whose ports are not the block's south ports (``rst_smp_n``
+  aside) with the opposite direction, or a sampler LEF pin that does not face
+  the block pin of its name on the same layer.
+
+``make handoff-cases`` applies the edits of each ``tests/cases/handoff_*.txt``
+to a copy of ``build/handoff`` and fails unless the check refuses the copy
+with the message on the case's first line.
+
+================================ ==================================================
+Case                             Fault
+================================ ==================================================
+``handoff_renamed_pin``          the abstract names ``smp_valid`` differently
+``handoff_moved_pin``            ``trim_clk`` leaves the abstract by the west edge
+``handoff_narrow_bus``           the FF model's ``smp_time`` has 9 bits
+``handoff_missing_clock_pin``    the shift SDC forwards ``trim_clk`` from a missing pin
+``handoff_missing_spef``         the FF parasitics are missing
+``handoff_truncated_model``      the SS model ends inside its cell
+================================ ==================================================
+
 Bad cases
 =========
 
