@@ -183,9 +183,11 @@ handoff:
 	for file in final.def final.v final.gds; do \
 	  test -s $(BUILD)/$$file || { echo "HANDOFF FAIL: no $(BUILD)/$$file"; exit 1; }; \
 	done; \
+	test -s $(SCAN_CHAINS) || { echo "HANDOFF FAIL: no $(SCAN_CHAINS)"; exit 1; }; \
 	rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/logs; \
 	cp $(BUILD)/final.gds $(HANDOFF)/tqm.gds; \
 	cp $(BUILD)/final.v $(HANDOFF)/tqm.v; \
+	cp $(SCAN_CHAINS) $(HANDOFF)/tqm_scan_chains.txt; \
 	cp views/sampler/sampler_model.sv views/sampler/sampler.lib views/sampler/sampler.lef $(HANDOFF)/; \
 	HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FUNC) HANDOFF_WRITE="spef lib sdc lef verilog" \
 	  $(HANDOFF_SESSION) > $(HANDOFF)/logs/SS_func.log 2>&1 & slow=$$!; \
