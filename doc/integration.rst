@@ -10,56 +10,153 @@ over AHB-Lite from the west. The front end is not part of the block. Its
 behavioural model, Liberty view and LEF abstract are handed over with it.
 
 The ports and registers are specified in the Ancenis-TQM interface, and the
-function in the Ancenis-TQM specification.
+function in the Ancenis-TQM specification. Figures below come from run 015,
+the layout that the whole sign-off run passed, unless a row says otherwise.
+
+Outline and pins
+================
+
+The block is 355.86 um wide and 60.48 um high (21,522 um\ :sup:`2`), with
+its origin at the south-west corner. Pins stand on the west, north and south
+edges, and none on the east edge. Horizontal edges carry pins on M5 and M7,
+and the west edge on M4 and M6. Pins keep 0.2 um clear of the power straps
+that reach the edges. The positions are the centres of the pins in the routed
+database, along the edge from the origin.
+
+===== ================================== ====== ================== ==========
+Edge  Ports                              Bits   Span (um)          Layers
+===== ================================== ====== ================== ==========
+north ``tap_data``                       120    171.28 to 181.52   M5, M7
+north ``sym_data``                       144    183.57 to 234.38   M5, M7
+north ``rst_sym_n``                      1      197.58             M5
+north ``clk_sym``, ``tap_load``          2      204.01, 204.68     M5
+south ``trim_clk``                       1      36.40              M5
+south ``trim_data``                      64     42.83 to 54.03     M5, M7
+south ``smp_time``                       10     183.44 to 188.94   M5, M7
+south ``smp_data``                       12     189.42 to 198.25   M5, M7
+south ``clk_smp``, ``smp_valid``,        3      194.32, 196.62,    M5
+      ``rst_smp_n``                             199.31
+west  ``scan_in``                        16     1.26 to 59.44      M4, M6
+west  ``scan_out``                       16     15.56 to 17.94     M4, M6
+west  ``ahb_hwdata``                     32     20.11 to 43.31     M4, M6
+west  ``scan_en``, ``scan_mode``         2      35.53, 43.28       M4, M6
+west  ``rst_fab_n``, ``clk_fab``         2      44.46, 47.50       M4, M6
+west  ``ahb_haddr``, ``ahb_hsize``,      20     48.14 to 51.76     M4, M6
+      ``ahb_hresp``, ``ahb_hwrite``,
+      ``ahb_hsel``, ``ahb_hready``,
+      ``ahb_htrans[1]``
+west  ``ahb_hreadyout``, ``ahb_hrdata``, 34     53.26 to 59.53     M4, M6
+      ``ahb_htrans[0]``
+===== ================================== ====== ================== ==========
+
+The symbol, tap and clock pins lie over the centre region beside the history
+macros and the symbol tap, the trim pins over the west region beside the trim
+register, and the sampler pins over the centre region beside the ingest. The
+pin placer chooses the exact slots within those spans, so a new layout can move
+them. The LEF abstract of the hand-off gives the final positions, and the
+sampler's abstract is written from them.
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the M8 straps, 1.6 um wide at a pitch
+of 10.8 um, which run the whole length of the strip. Shapes of lower layers
+that reach the edge are not pins. The chip connects its M9 grid to the M8
+straps by vias along their length.
+
+=========== ====== ========== ========== ============ ===========================
+Layer       Dir    Width (um) Pitch (um) Extent       Connects
+=========== ====== ========== ========== ============ ===========================
+M1, M2      horiz  0.018      0.54       rows         cell rails
+M5          vert   0.120      10.8       core         rails, M6
+M5          vert   0.120      2.4        each macro   macro M4 supply pins, M6
+M6          horiz  0.288      5.4        core         M5, M7
+M7          vert   0.544      5.4        whole strip  M6, M8
+M8          horiz  1.600      10.8       whole strip  M7, the chip's grid
+=========== ====== ========== ========== ============ ===========================
+
+The static IR drop at the slow corner is 1.46% on VDD and 1.59% on VSS (9.2
+and 10.0 mV) against the specification's 3% of 0.63 V, with the M8 straps as
+the source. The worst points are macro clock buffers over the history and
+tile 3 macros. The drop of the chip's grid down to the M8 straps adds to it,
+so the chip's share of the 3% is what the block leaves, about 1.4%.
+
+The drop is computed from the power of the workload bench at SS, 102.3 mW.
+The macros' part of it comes from the kit's Liberty, which charges 1.345 pJ on
+every edge of a macro clock pin: about 6.0 mW for a history macro, 4.0 mW for
+an accumulator macro and 1.0 mW for the store, 82 mW in all. The
+specification's estimate of the same macros is 28.3 mW (1.8, 1.4 and 0.5 mW
+each). The figure is therefore an overestimate on the safe side, and no
+macro power is added to it.
 
 Clocks
 ======
 
-============ ============================= =========== ===================================================
+============ ============================= =========== ==================================================
 Clock        Provided by                   Period (ps) Notes
-============ ============================= =========== ===================================================
+============ ============================= =========== ==================================================
 clk_sym      lane TX PLL, north pin        677.6       insertion delay matched to the TX DSP's tree
 clk_half     divider inside the block      1355.2      nothing to provide
 clk_qtr      divider inside the block      2710.4      nothing to provide, forwarded as ``trim_clk``
 clk_smp      front end, south pin          3200        asynchronous to every other clock
 clk_fab      SoC fabric, west pin          2000        asynchronous to every other clock
-============ ============================= =========== ===================================================
+============ ============================= =========== ==================================================
 
 The block's clock trees are built to an insertion delay of 380 ps at the slow
 corner from each clock pin to every sink, the divided clocks included, which
-is the insertion delay of the TX DSP's tree. The symbol tap and tap budgets
-below are taken against the clock edge at the block's ``clk_sym`` pin with that
-delay on both sides. The chip must therefore bring clk_sym to the block's pin
-and to the TX DSP's clock pin with matched delay from a common point, or
-correct both budgets by the difference.
+is the insertion delay of the TX DSP's tree. The measured delays are the means
+over each clock's registers and macro clock pins on the routed block with
+extracted wires:
+
+========= ============ ============ ============ ============
+Clock     SS mean (ps) SS skew (ps) FF mean (ps) FF skew (ps)
+========= ============ ============ ============ ============
+clk_sym   398.8        46.3         250.2        7.8
+clk_half  365.3        37.3         242.0        40.6
+clk_qtr   386.7        22.7         249.1        22.0
+clk_smp   373.0        3.9          240.3        3.8
+clk_fab   386.6        10.3         248.1        14.9
+========= ============ ============ ============ ============
+
+The symbol tap and tap budgets below are taken against the clock edge at the
+block's ``clk_sym`` pin with that delay on both sides. The chip must therefore
+bring clk_sym to the block's pin and to the TX DSP's clock pin with matched
+delay from a common point, or correct both budgets by the difference. clk_sym
+stands 18.8 ps above 380 ps at SS, inside the specification's tolerance of
+19 ps, and the chip must count that difference against the tap budgets.
 
 clk_half and clk_qtr are divided from clk_sym inside the block and leave it
-only as ``trim_clk``. ``trim_data`` is launched on clk_qtr and changes after a
-rising edge of ``trim_clk``, and the front end captures it on the next rising
-edge. clk_sym and clk_smp must come from independent references, or from
-references with a deliberate offset, because the bins fill only through the
-frequency offset between them (see `Frequency offset`_).
+only as ``trim_clk``, which is clk_qtr taken from the clk_qtr tree to the
+``trim_clk`` pin. ``trim_data`` is launched on clk_qtr and changes after a
+rising edge of ``trim_clk``, and the front end captures it with ``trim_clk`` on
+the next rising edge. The constraints create ``trim_clk`` as a clock generated
+from clk_qtr at the port, so the trim budget counts from the edge at the pin.
+clk_sym and clk_smp must come from independent references, or from references
+with a deliberate offset, because the bins fill only through the frequency
+offset between them (see `Frequency offset`_).
 
-========== ========= =============================== ==============================================
-Ports      Clock     Budget at the block's pins (ns) Meaning
-========== ========= =============================== ==============================================
-``sym_*``  clk_sym   input 0.305                     data arrives at most 305 ps after the edge
-``tap_*``  clk_sym   output 0.27                     270 ps of the period is used in the TX DSP
-``smp_*``  clk_smp   input 0.2 min, 1.44 max         data changes 0.2 to 1.44 ns after the edge
-``trim_*`` trim_clk  output 1.08                     1.08 ns of the period is used in the front end
-``ahb_*``  clk_fab   input 1.1, output 1.1           1.1 ns of the period is used in the fabric
-========== ========= =============================== ==============================================
+Port timing
+===========
 
-Scan
-----
+In the functional mode the external delays count from the mean clock arrival
+at the block's registers, except the trims, which count from ``trim_clk`` at
+its pin. The block keeps the rest of the period less the setup uncertainty (3%
+of the period). Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output
+carries 5 fF.
 
-In scan (``scan_mode`` high) the dividers are bypassed and every reset
-synchronizer passes its reset pin straight through. The chip shifts the 16
-chains at 200 MHz with ``scan_en`` high and must drive all three clock pins
-(``clk_sym``, ``clk_smp`` and ``clk_fab``) at 5 ns from its test clock. The
-front end has no test clock, so the chip needs a mux ahead of the block's
-``clk_smp`` pin for scan. The chain list is delivered with the netlist.
-``scan_mode`` must be held low in functional mode, where ``scan_out`` reads low.
+========== ========= =================================== ============================================
+Ports      Clock     Outside the block (ns)              Meaning
+========== ========= =================================== ============================================
+``sym_*``  clk_sym   input 0.305                         data arrives at most 305 ps after the edge
+``tap_*``  clk_sym   output 0.27                         270 ps of the period is used in the TX DSP
+``smp_*``  clk_smp   input 0.2 min, 1.44 max             data changes 0.2 to 1.44 ns after the edge
+``trim_*`` trim_clk  output 1.08                         1.08 ns of the period is used in the front end
+``ahb_*``  clk_fab   input 1.1, output 1.1               1.1 ns of the period is used in the fabric
+========== ========= =================================== ============================================
+
+In scan shift every port has 2.5 ns of the 5 ns shift period outside the block,
+both for inputs and outputs, minimum 0, against clk_sym, clk_smp and clk_fab.
+The reset and mode pins are static in both modes.
 
 Resets
 ======
@@ -95,6 +192,35 @@ Reset         Effect seen from outside
 
 The interface's section "Resets seen at the ports" gives every output during
 and after each reset.
+
+Scan
+====
+
+The block has 16 scan chains of SDFH and SDFL flops, with ``scan_in[i]`` and
+``scan_out[i]`` on the west edge. ``scan_mode`` high bypasses the dividers, so
+clk_half and clk_qtr follow clk_sym, and every reset synchronizer passes its
+reset pin straight through. ``scan_en`` high selects the scan path. The tester
+shifts at 200 MHz and holds the three reset pins high while it shifts, so the
+chip drives all three clock pins (``clk_sym``, ``clk_smp`` and ``clk_fab``) at
+5 ns from its test clock. The front end has no test clock, so the chip needs a
+mux ahead of the block's ``clk_smp`` pin for scan. ``scan_mode`` must be held
+low in functional mode, where ``scan_out`` reads low.
+
+========= ============ ============================ =================
+Chains    Shift clock  Functional clock tree        Flops per chain
+========= ============ ============================ =================
+0         clk_fab      clk_fab                      102
+1         clk_smp      clk_smp                      423
+2         clk_sym      clk_sym                      514
+3 to 13   clk_sym      clk_half                     827 or 828
+14, 15    clk_sym      clk_qtr                      866
+========= ============ ============================ =================
+
+Each chain stays on one clock tree, so its flops shift on one skew budget.
+Two lockup latches (``scan_lockup_1`` and ``scan_lockup_2``, DLLx1) stand in
+chain 2, one where the chain passes from rising-edge to falling-edge flops
+of the symbol tap and one after the divider flops at the clk_sym root. The
+chain list, with the order of the flops, is handed over with the netlist.
 
 Programming
 ===========
@@ -245,62 +371,52 @@ created on the instance's ``clk_smp`` pin with a period of 3200 ps. The outputs
 are launched on the clock that the front end forwards, so their arcs start at
 that output pin. OpenSTA warns about such arcs (STA-1212 and STA-1214) and times
 them as written. The drive of ``clk_smp`` is not modelled, which is harmless
-over the 2 µm between the two blocks.
+over the 2 µm between the two blocks. The model has no trim inputs, because the
+testbench checks the trims at the block's ports.
 
-The LEF abstract is a CLASS BLOCK macro of 433.0 µm by 4.32 µm with no site,
-as wide as the block's outline. It is placed in R0 at the block's x origin,
-with its north edge 2 µm below the block's south edge. Each of its pins then
-faces the block pin of the same name across that channel, on the same layer,
-and connects by a straight wire. The signal pins are 0.384 µm long at the
-north edge, on M5 (0.024 µm wide) or M7 (0.032 µm wide). VSS and VDD are M8
-straps along the whole macro at y = 0.48 to 0.96 µm and 1.92 to 2.40 µm. M1 to
-M4 are obstructed over the whole macro and M5 to M7 up to y = 3.82 µm.
+The LEF abstract is a CLASS BLOCK macro of 355.86 µm by 4.32 µm with no site,
+as wide as the block. It is placed in R0 at the block's x origin, with its
+north edge 2 µm below the block's south edge. Each of its pins then faces the
+block pin of the same name across that channel, at the same x and on the same
+layer, and connects by a straight wire. ``make sampler-lef`` writes it from the
+block's south pins in the routed database, so it is written again whenever
+they move. The signal pins are 0.384 µm long at the north edge. VSS and VDD
+are M8 straps along the whole macro. M1 to M4 are obstructed over the whole
+macro and M5 to M7 up to y = 3.82 µm. ``rst_smp_n`` is not a pin of the
+front end. It is driven from the chip's reset logic through the channel.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
+Hand-off views
+==============
 
-   * - Pins, west to east
-     - Centre x (µm)
-     - Slots
-   * - ``trim_data[0]`` to ``[31]``, ``trim_clk``, ``trim_data[32]`` to ``[63]``
-     - 52.5
-     - 65
-   * - ``smp_time[0]`` to ``[9]``, ``smp_valid``, ``rst_smp_n``, ``clk_smp``,
-       ``smp_data[0]`` to ``[11]``
-     - 269.0
-     - 25
+``make handoff`` writes the views from the routed database into
+``build/handoff`` and checks that they agree with each other. Each corner is
+written in a session of its own, from the constraints without their
+``set_driving_cell`` lines.
 
-The slots are 0.96 µm apart, the clock pin stands in the middle slot of its
-group, and slot k from the middle lies at the centre plus 0.96 k µm, moved to
-the nearest track of its layer (M5 at 0.012 + 0.048 i µm, M7 at
-0.016 + 0.064 i µm). The clock pins and odd slots are on M7 and even slots on
-M5. The trim group lies in the block's west region, beside the trim register,
-and the sampler group in the centre region, beside the ingest. The
-``rst_smp_n`` slot is the block's pin alone. It is driven from the chip's reset
-logic through the channel, on M6. The block's south pins take exactly these
-positions and layers, and the LEF is regenerated if they move.
+====================================== ===================================================== ===========================================================
+File                                   Content                                               Limits
+====================================== ===================================================== ===========================================================
+``tqm.gds``                            the routed block                                      no memory layout, the 20 macros are empty cells
+``tqm.v``                              final netlist with taps and fill                      flat, with escaped names that hold ``/``
+``tqm_logical.v``                      final netlist without taps, fill and decap            tie cells kept
+``tqm_scan_chains.txt``                the 16 chains with the order of their flops
+``tqm.lef``                            LEF abstract, pins on their edges and layers          no antenna data, supply pins are the M8 straps
+``tqm_SS.lib``, ``tqm_FF.lib``         timing models of the functional mode                  scan ports have no arcs, macro timing is an estimate
+``tqm_SS.spef``, ``tqm_FF.spef``       parasitics of the routed block                        one set of extraction rules serves both corners
+``tqm_func.sdc``, ``tqm_shift.sdc``    constraints that stand alone                          port delays name the register that sets the mean arrival
+``sampler_model.sv``, ``sampler.lib``, the front end's model, Liberty and LEF                see `Sampler front end views`_
+``sampler.lef``
+====================================== ===================================================== ===========================================================
 
-Handover
-========
+The standalone constraints hold the same clocks, generated clocks and
+exceptions as the block's own. Their port delays carry the
+``-reference_pin`` of the register whose clock arrival stands at each clock's
+mean, as the block's constraints resolve it once the tree is built. A parent
+that reads the timing models instead of the netlist has no such pins, and
+takes the port timing from the models.
 
-================================== ===================================================
-Item                               Source
-================================== ===================================================
-GDS of ``tqm``                     built by ``make views``
-netlist of ``tqm`` and chain list  built by ``make views``
-SDC, functional and scan shift     ``constraints/tqm_func.sdc``,
-                                   ``constraints/tqm_shift.sdc``
-LEF abstract of ``tqm``            built by ``make views``
-Liberty of ``tqm``, SS and FF      built by ``make views``
-parasitics (SPEF)                  built by ``make views``
-front end model                    ``views/sampler/sampler_model.sv``
-front end Liberty and LEF          ``views/sampler/sampler.lib``,
-                                   ``views/sampler/sampler.lef``
-================================== ===================================================
-
-Known limitations
-=================
+Estimates and open items
+========================
 
 * The kit's SRAM views are abstract and typical-only and have no layout. The
   GDS contains no memory layout, and every figure that rests on the macros
@@ -317,3 +433,11 @@ Known limitations
 * A window that receives no samples stays open until ``rst_sym_n``. When the
   front end stops delivering samples under RUN, the block waits, and
   ``rst_sym_n`` recovers it.
+* Thin margins of run 015: clk_sym's insertion delay is 0.2 ps inside the
+  tolerance, the history macros' read clock leads their write clock by up to
+  51.7 ps at SS against the 60 ps limit, and hold at the fast corner has
+  0.4 ps to spare. The divided trees move by 10 to 30 ps from one placement to
+  another, so a layout change can move these figures either way.
+* The timing models hold the functional mode only. ``trim_clk`` has arcs to
+  itself and none from ``clk_sym``, since the block forwards it from its own
+  divider.
