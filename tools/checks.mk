@@ -2,9 +2,10 @@
 CHECKS ?= build/checks
 CHECK_CPUS ?= 8-11
 CHECK_TIMEOUT ?= 600
+CHECK_THREADS ?= 4
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEF = $$FLOW_HOME/platforms/asap7/lef/*.lef
-POPPY = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) poppy sim --threads 4 --timescale 1ns/1ps --seed 1
+POPPY = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
 
 RESET_NETLIST ?= $(SYNTH_DIR)/tqm.v
 FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/tqm.v
@@ -17,9 +18,12 @@ CLOCKS_DEF ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/6_groute/6_grou
   $(BUILD)/5_cts/5_cts.def) $(BUILD)/4_place/4_place.def)
 CLOCKS_SPEF ?=
 CLOCKS_EDIT ?=
+ROUTED_NETLIST ?= $(BUILD)/final.v
+ROUTED_DEF ?= $(BUILD)/final.def
+ROUTED_SDF ?= $(CHECKS)/routed
 
-.PHONY: checks reset-phase four-state scan-shift clocks cells checks-cases
-checks: reset-phase four-state scan-shift clocks cells
+.PHONY: checks reset-phase reset-phase-routed four-state scan-shift clocks cells checks-cases
+checks: reset-phase reset-phase-routed four-state scan-shift clocks cells
 
 # The kit models only the RVT cells. LVT and SLVT share their function, so
 # renamed copies stand in for them, outside the repository. The empty models
@@ -59,6 +63,50 @@ endef
 reset-phase: $(CHECKS)/cells.f
 	$(call simulate,$<,reset_phase_tb $(abspath tb/netlist/reset_phase_tb.sv),$(CHECKS)/reset_phase.log,RESET PHASE,$(RESET_NETLIST),+seed=3)
 
+# routed delays, one corner a session
+# The database is no prerequisite, so that a check never starts the layout
+# flow: the SDF is written again whenever the database is newer.
+$(ROUTED_SDF)/tqm_%.sdf: scripts/write_sdf.tcl $(SDC_FUNC) FORCE
+	@test -f $(ROUTED_DEF) || { echo "SDF FAIL: no database $(ROUTED_DEF)"; exit 1; }
+	@if [ -f $@ ] && [ $@ -nt $(ROUTED_DEF) ] && [ $@ -nt scripts/write_sdf.tcl ] && [ $@ -nt $(SDC_FUNC) ]; then exit 0; fi; \
+	mkdir -p $(dir $@); \
+	echo "SDF $*: $(ROUTED_DEF)"; \
+	SDF_DEF=$(ROUTED_DEF) SDF_CORNER=$* SDF_FILE=$@ SDC_FUNC=$(SDC_FUNC) timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/write_sdf.tcl > $(dir $@)sdf_$*.log 2>&1; status=$$?; \
+	grep '^SDF' $(dir $@)sdf_$*.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SDF PASS' $(dir $@)sdf_$*.log; then \
+	  rm -f $@; tail -n 3 $(dir $@)sdf_$*.log; echo "SDF FAIL: exit $$status, see $(dir $@)sdf_$*.log"; exit 1; \
+	fi
+
+# Rounded to the cells' own 10 ps precision, the SDF moved the clock arrival
+# at the clk_qtr reset flop by 37 ps, so every module runs at 1 ps. Timing
+# checks only report. A run fails unless the annotation took whole and every
+# violation lies on a stage that the constraints declare asynchronous, or on a
+# reset synchronizer's plain stage within a symbol period of a pin assertion.
+# arguments: corner, triple field
+define simulate_routed
+	@echo "RESET PHASE: $(ROUTED_NETLIST), $(2) delays of $(ROUTED_SDF)/tqm_$(1).sdf"
+	@rm -f $(CHECKS)/reset_phase_$(1)_violations.tsv
+	@$(POPPY) --timescale-override 1ns/1ps -f $(CHECKS)/cells.f $(ROUTED_NETLIST) -DFLAT_NETLIST -DLAYOUT_DELAYS \
+	  -sdf $(2):reset_phase_tb.dut=$(ROUTED_SDF)/tqm_$(1).sdf -tchk_report $(CHECKS)/reset_phase_$(1)_violations.tsv \
+	  --top reset_phase_tb $(abspath tb/netlist/reset_phase_tb.sv) +seed=3 > $(CHECKS)/reset_phase_$(1).log 2>&1; status=$$?; \
+	grep '^RESET PHASE' $(CHECKS)/reset_phase_$(1).log | tail -n 4; \
+	python3 tools/poppy_annotation.py --name 'RESET PHASE' --log $(CHECKS)/reset_phase_$(1).log \
+	  --sdf $(ROUTED_SDF)/tqm_$(1).sdf --report $(CHECKS)/reset_phase_$(1)_violations.tsv --sdc $(SDC_FUNC) \
+	  --scope reset_phase_tb.dut --assertion-stage 'u_clock_reset/u_*_reset.release_n*' --assertion-window 0.6776 \
+	  > $(CHECKS)/reset_phase_$(1)_annotation.log 2>&1; judged=$$?; \
+	cat $(CHECKS)/reset_phase_$(1)_annotation.log; \
+	if [ $$status -ne 0 ] || [ $$judged -ne 0 ] || grep -q 'RESET PHASE FAIL' $(CHECKS)/reset_phase_$(1).log || \
+	   ! grep -q '^RESET PHASE PASS' $(CHECKS)/reset_phase_$(1).log; then \
+	  tail -n 3 $(CHECKS)/reset_phase_$(1).log; echo "RESET PHASE FAIL $(1): exit $$status, see $(CHECKS)/reset_phase_$(1).log"; exit 1; \
+	fi
+endef
+
+reset-phase-routed: $(CHECKS)/cells.f $(ROUTED_SDF)/tqm_SS.sdf $(ROUTED_SDF)/tqm_FF.sdf
+	@test -f $(ROUTED_NETLIST) || { echo "RESET PHASE FAIL: no netlist $(ROUTED_NETLIST)"; exit 1; }
+	$(call simulate_routed,SS,max)
+	$(call simulate_routed,FF,min)
+
 four-state: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 	$(call simulate,$(CHECKS)/rtl.f,four_state_tb tb/netlist/four_state_tb.sv,$(CHECKS)/four_state_rtl.log,FOUR STATE,,)
 	$(call simulate,$<,four_state_tb $(abspath tb/netlist/four_state_tb.sv),$(CHECKS)/four_state_netlist.log,FOUR STATE,$(FOUR_STATE_NETLIST),)
@@ -84,7 +132,7 @@ clocks:
 # netlist case is a list of pin edits on a copy made here.
 checks-cases: $(CHECKS)/cells.f
 	@mkdir -p $(CHECKS)/cases
-	@for case in tests/cases/reset_phase_*.txt tests/cases/four_state_*.txt tests/cases/scan_shift_*.txt \
+	@for case in tests/cases/reset_phase_*.txt tests/cases/reset_routed_*.txt tests/cases/four_state_*.txt tests/cases/scan_shift_*.txt \
 	             tests/cases/cells_* tests/cases/clocks_*.tcl tests/cases/equivalence_*.txt; do \
 	  name=$$(basename $$case); name=$${name%.*}; \
 	  expect=$$(sed -n '1s/^\(#\|\/\/\) expect: //p' $$case); \
@@ -92,6 +140,7 @@ checks-cases: $(CHECKS)/cells.f
 	  if [ -z "$$expect" ]; then echo "$$case: no expected failure on its first line"; exit 1; fi; \
 	  case $$name in \
 	    reset_phase_*) netlist=$(RESET_NETLIST); target=reset-phase; variable=RESET_NETLIST ;; \
+	    reset_routed_*) netlist=$(ROUTED_NETLIST); target=reset-phase-routed; variable=ROUTED_NETLIST ;; \
 	    four_state_*) netlist=$(FOUR_STATE_NETLIST); target=four-state-netlist; variable=FOUR_STATE_NETLIST ;; \
 	    scan_shift_*) netlist=$(SCAN_NETLIST); target=scan-shift; variable=SCAN_NETLIST ;; \
 	    equivalence_*) netlist=$(BUILD)/4_place/4_place.v; target=equivalence; variable=LAST_LAYOUT ;; \
@@ -101,7 +150,7 @@ checks-cases: $(CHECKS)/cells.f
 	    python3 scripts/patch_netlist.py $$case $$netlist $(CHECKS)/cases/$$name.v --chains $(SCAN_CHAINS) > $$log 2>&1 || \
 	      { echo "$$case: the edit does not apply"; cat $$log; exit 1; }; \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $$variable=$(abspath $(CHECKS))/cases/$$name.v CHECKS=$(CHECKS)/cases/$$name \
-	      EQUIVALENCE=$(CHECKS)/cases/$$name/equivalence >> $$log 2>&1; \
+	      ROUTED_SDF=$(abspath $(ROUTED_SDF)) EQUIVALENCE=$(CHECKS)/cases/$$name/equivalence >> $$log 2>&1; \
 	  else \
 	    case $$case in \
 	      *.tcl) $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clocks CLOCKS_EDIT=$(CURDIR)/$$case CHECKS=$(CHECKS)/cases/$$name > $$log 2>&1 ;; \
