@@ -198,6 +198,7 @@ checks-ci:
 	$(MAKE) checks-cases
 	$(MAKE) cells
 	$(MAKE) reset-phase
+	$(MAKE) reset-phase-routed
 	$(MAKE) four-state
 	$(MAKE) scan-shift
 	$(MAKE) clocks || $(call listed,clocks)
