@@ -14,30 +14,32 @@ to 7.
 Checks
 ======
 
-=============== ================================================ ============================================= ==========================
-Target          Measures                                         Limit                                         Input
-=============== ================================================ ============================================= ==========================
-``reset-phase`` clk_sym edges from the release of                45 edges to clk_half, 47 to clk_qtr and       synthesized netlist
-                ``rst_sym_n`` to the first clk_half and clk_qtr  count 3 on edge 64, identical for 16 pulses;  (``RESET_NETLIST``)
-                rising edge after ``rst_half`` and ``rst_qtr``   every clk_qtr rise meets a clk_half rise
-                fall, and the divider count 64 edges after the
-                release
-``four-state``  control outputs (``tap_data``, ``tap_load``,      known from 64 clk_sym cycles after the        RTL and synthesized
-                ``trim_clk``, ``trim_data``, ``ahb_hreadyout``,   power-up release and through each later       netlist
-                ``ahb_hresp``, ``ahb_hrdata``) in four states     reset alone                                   (``FOUR_STATE_NETLIST``)
-``scan-shift``  a 48-bit pattern through each of the 16 chains    the pattern leaves after exactly the listed   placed netlist and chain
-                in shift, on its own shift clock                  length, inverted for an odd length            list (``SCAN_NETLIST``,
-                                                                                                                ``SCAN_CHAINS``)
-``clocks``      insertion delay per clock at the slow corner,     mean 380 ps within 19 ps; 60 ps; 120 ps       routed DEF, else the
-                skew within each clock and at every crossing                                                    latest with a clock tree
-                of clk_sym with clk_half or clk_qtr at both
-                corners, and the spread of the 16 stamp bits
-``cells``       SLVT share of the standard cells in the netlist   28%; 65%, with a note above the planned 62%   placed netlist and DEF
-                and the DEF, and cells, taps and macros over
-                the core
-=============== ================================================ ============================================= ==========================
+====================== ================================================ ============================================= ==========================
+Target                 Measures                                         Limit                                         Input
+====================== ================================================ ============================================= ==========================
+``reset-phase``        clk_sym edges from the end of the synchronized   42 edges to clk_half, 44 to clk_qtr and       synthesized netlist
+                       request to the first clk_half and clk_qtr        count 3 after edge 61, identical for 16       (``RESET_NETLIST``)
+                       rising edge after ``rst_half`` and ``rst_qtr``   pulses; every clk_qtr rise meets a clk_half
+                       fall, and the divider count 61 edges after it    rise within 169 ps
+``reset-phase-routed`` the same, with the routed delays at SS and at    44 edges to clk_half, 48 to clk_qtr, the      routed netlist and DEF
+                       FF, the annotation and the timing checks         rest as above; the whole SDF applied; timing  (``ROUTED_NETLIST``,
+                                                                        violations only on asynchronous stages        ``ROUTED_DEF``)
+``four-state``         control outputs (``tap_data``, ``tap_load``,      known from 64 clk_sym cycles after the        RTL and synthesized
+                       ``trim_clk``, ``trim_data``, ``ahb_hreadyout``,   power-up release and through each later       netlist
+                       ``ahb_hresp``, ``ahb_hrdata``) in four states     reset alone                                   (``FOUR_STATE_NETLIST``)
+``scan-shift``         a 48-bit pattern through each of the 16 chains    the pattern leaves after exactly the listed   placed netlist and chain
+                       in shift, on its own shift clock                  length, inverted for an odd length            list (``SCAN_NETLIST``,
+                                                                                                                       ``SCAN_CHAINS``)
+``clocks``             insertion delay per clock at the slow corner,     mean 380 ps within 19 ps; 60 ps; 120 ps       routed DEF, else the
+                       skew within each clock and at every crossing                                                    latest with a clock tree
+                       of clk_sym with clk_half or clk_qtr at both
+                       corners, and the spread of the 16 stamp bits
+``cells``              SLVT share of the standard cells in the netlist   28%; 65%, with a note above the planned 62%   placed netlist and DEF
+                       and the DEF, and cells, taps and macros over
+                       the core
+====================== ================================================ ============================================= ==========================
 
-``make checks`` runs all five.
+``make checks`` runs all six.
 
 Reset phase
 -----------
@@ -47,17 +49,55 @@ power-up reset and then 16 pulses. Each pulse starts and ends at a random
 offset within a clk_sym period, and is shorter than a period, a few periods,
 up to 40 periods or up to 400 periods long. The divided clocks are observed at
 the bypass mux outputs (``u_clock_reset/u_half_mux.u_mux/Y`` and
-``u_clock_reset/u_qtr_mux.u_mux/Y``) and the divided resets at their local
-flops. A netlist without the ``clock_reset`` module is read as the flat one of
-the layout.
+``u_clock_reset/u_qtr_mux.u_mux/Y``), the request at the last stage of the
+``rst_sym_n`` synchronizer and the divided resets at their local flops. A
+netlist without the ``clock_reset`` module is read as the flat one of the
+layout.
 
-The expected counts follow from the reset sequencer in the specification: the
-request ends on the third clk_sym edge after the release, and the divided
-resets are released 40 edges later on an edge into count 2. In zero-delay
-simulation a divided clock rises a delta after clk_sym, so each local reset
-flop takes the release on that same edge, and rst_half and rst_qtr fall on
-edge 43. The layout adds one divided period to both counts and changes no
-phase.
+Edges are counted from the edge on which the synchronized request ends,
+because the synchronizer takes the pin's release on either side of its clock
+arrival. In zero-delay simulation the request ends on the third edge after the
+release at the pin. With the routed delays it ends on the second edge for a
+release early in the period and on the third otherwise, both at SS and at FF.
+The expected counts are those of the specification's reset sequence, for a
+zero-delay netlist in ``reset-phase`` and for the layout in
+``reset-phase-routed``. The divider count is read half a clk_sym period after
+its edge, because the divided clocks leave their muxes about 110 ps after the
+edge at SS. A clk_qtr rise passes when a clk_half rise lies within a quarter
+symbol period (169 ps) of it. clk_half taken from bit 0 puts the nearest one a
+whole symbol period away.
+
+Routed delays
+~~~~~~~~~~~~~
+
+``reset-phase-routed`` reads the routed netlist (``build/flow/final.v``) with
+its fill, tap and decap cells, and an SDF for each corner that
+``scripts/write_sdf.tcl`` writes from ``build/flow/final.def`` in an OpenROAD
+session of its own. The session reads the kit's LEF and the Liberty of that
+corner, sets the cut resistances that sign-off sets, extracts the routing with
+the kit's RC rules, and reads the result back as a SPEF with '|' as its
+divider, since the flat instance names hold '/'. It refuses a database with
+unrouted nets or more than 1% of the drivers left without parasitics. The
+functional constraints are read with all clocks propagated, so that every
+clock pin has its real slew. The SDF and its log go to ``build/checks/routed``
+and are written again whenever the DEF is newer.
+
+The SS run takes the maximum values and the FF run the minimum values. The
+cell models have a time precision of 10 ps. Rounded to it, the SDF moved the
+SS clock arrival at the ``qtr_reset_local`` flop from 397 to 360 ps, which is
+more than half the skew limit, so the simulation runs every module at 1 ps.
+The timing checks of the cell models run and report without making any flop
+unknown. A run fails when the simulator's annotation summary shows fewer cells
+matched or entries applied than the SDF holds, or an empty delay field, or
+when a timing check fires elsewhere than on:
+
+* a stage on which a ``set_false_path -hold`` of the functional constraints
+  ends, that is the first stage of every synchronizer and the clearing stages
+  of the reset synchronizers;
+* the plain last stage of the ``rst_sym_n`` synchronizer within a symbol
+  period of an assertion at the pin. The assertion clears the stage before it
+  at once, so it arrives at any instant, but the input then stays low for two
+  more edges. The release must pass this stage without a violation.
 
 Four-state simulation
 ---------------------
@@ -167,16 +207,25 @@ netlist in ``build/checks/cases``. An edit that finds no instance or pin stops
 the case, so a case that no longer fits the netlist fails. A clock case is a
 script that edits the database after the check reads it (``CLOCKS_EDIT``).
 
-================================ =========== ==================================================
-Case                             Check       Fault
-================================ =========== ==================================================
-``reset_phase_free_divider``     reset-phase the divider hold is tied off
-``reset_phase_half_from_bit0``   reset-phase clk_half taken from bit 0, so clk_qtr rises on a
-                                             falling clk_half edge
-``four_state_unknown_tap_load``  four-state  the ``tap_load`` flop takes an unknown input
-``scan_shift_skipped_flops``     scan-shift  chain 5 skips its first two flops
-``cells_over_utilization``       cells       two flops fill a two-row core
-``cells_slvt_share``             cells       three of four cells are SLVT
-``clocks_delayed_stamp_bit``     clocks      four hold buffers ahead of the first stage of
-                                             rising-edge stamp bit 3
-================================ =========== ==================================================
+================================== ================== ==================================================
+Case                               Check              Fault
+================================== ================== ==================================================
+``reset_phase_free_divider``       reset-phase        the divider hold is tied off
+``reset_phase_half_from_bit0``     reset-phase        clk_half taken from bit 0, so clk_qtr rises on a
+                                                      falling clk_half edge
+``reset_routed_local_bypass``      reset-phase-routed both local divided reset flops take the
+                                                      sequencer's next state past its own flops
+``four_state_unknown_tap_load``    four-state         the ``tap_load`` flop takes an unknown input
+``scan_shift_skipped_flops``       scan-shift         chain 5 skips its first two flops
+``cells_over_utilization``         cells              two flops fill a two-row core
+``cells_slvt_share``               cells              three of four cells are SLVT
+``clocks_delayed_stamp_bit``       clocks             four hold buffers ahead of the first stage of
+                                                      rising-edge stamp bit 3
+================================== ================== ==================================================
+
+The routed case shows what only the delays can. Without them the edit changes
+nothing, because a divided clock rises a delta after clk_sym and the local
+flop took the sequencer's new value on the shared edge already. It passes
+``reset-phase`` with 42 and 44 edges. With the layout's delays each divided
+reset now ends one divided period early, and ``reset-phase-routed`` refuses it
+at SS with 42 and 44 edges against 44 and 48.

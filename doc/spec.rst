@@ -104,12 +104,15 @@ path: setup in one symbol period and hold on the same edge, with no exception.
 Its hold at the fast corner depends on the divided trees tracking the clk_sym
 tree, so they are built from the same buffer types.
 
-In zero-delay simulation a divided clock changes a delta after clk_sym, so on
-a shared edge a divided flop takes the new value of a clk_sym flop, where the
-layout gives the old one. The only clk_sym to divided paths are levels that
-hold for many cycles (the divided resets before their own flops, and
-``ring_filled``), so simulation acts on them one divided edge earlier than the
-layout and no result changes.
+On an edge that the clocks share, a divided flop takes the value that a
+clk_sym flop held before the edge, as for any path between balanced trees.
+Zero-delay simulation differs here. A divided clock there changes a delta
+after clk_sym, so the divided flop takes the new value, one divided edge
+earlier than the layout. The only clk_sym to divided paths are levels that hold
+for many cycles (the divided resets before their own flops, and
+``ring_filled``), so the difference moves them by one divided period and
+changes no phase. The reset sequence below gives the counts of both, and the
+layout's are the ones that the block must meet.
 
 Resets
 ======
@@ -143,8 +146,22 @@ ended:
 4. ``SEQ_CORE_RELEASE`` (40) symbol cycles after the request ended, on the
    edge into count 2 that is then due, the sequencer releases the divided
    resets, and ``rst_half`` and ``rst_qtr`` follow on the next edge of their
-   own clocks. The divided domains have seen six clk_qtr edges in reset, and
-   they always leave reset in the same phase to clk_sym.
+   own clocks. The divided domains have seen at least six clk_qtr edges in
+   reset, and they always leave reset in the same phase to clk_sym.
+
+The counts below are clk_sym edges from the edge on which the request ends.
+The layout's hold for the routed netlist with its delays at both corners.
+
+========================================= ====== ==================
+Event                                     Layout Zero-delay netlist
+========================================= ====== ==================
+sequencer releases the divided resets     40     40
+``rst_half`` falls                        42     40
+``rst_qtr`` falls                         44     40
+first clk_half rising edge after that     44     42
+first clk_qtr rising edge after that      48     44
+divider count after edge 61               3      3
+========================================= ====== ==================
 
 ``core_in_reset`` is a clk_sym flop that is high from the first edge of the
 request until the divided resets are released. The other domains take a

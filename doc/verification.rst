@@ -229,3 +229,53 @@ project's root with ``+period_ns=0.6776``. ``+verbose`` prints every transfer an
 every change of ``tap_data`` and ``trim_data``. The same files also run in the
 project's four-state simulator. Both modules declare their own time unit and
 precision, because a cell library read before them may set a coarser one.
+
+Reset phase on the layout
+=========================
+
+The reset phase bench (see the project checks) also runs on the routed
+netlist of run 015 (``build/flow/final.v``, with scan flops, clock trees,
+repair and ECO cells, flat) with the delays of its routed database
+(``build/flow/final.def``, 51,452 signal nets, all routed). OpenROAD extracts
+the routing with the kit's RC rules and writes one SDF per corner from the SS
+or FF Liberty. The SS run takes the maximum delays and the FF run the minimum.
+Both SDF files were applied whole: 47,390 cells, 614,162 (SS) and 615,146 (FF)
+IOPATH entries, 145,882 INTERCONNECT entries and 457,195 timing checks.
+
+======================================= ========== ========== ==================
+Figure (clk_sym edges after request)    SS, delays FF, delays zero-delay netlist
+======================================= ========== ========== ==================
+request end after the pin's release     2 or 3     2 or 3     3
+first clk_half edge after ``rst_half``  44         44         42
+first clk_qtr edge after ``rst_qtr``    48         48         44
+divider count after edge 61             3          3          3
+pulses alike                            16 of 16   16 of 16   16 of 16
+======================================= ========== ========== ==================
+
+The zero-delay column holds for the synthesized and for the routed netlist.
+The differences (2 edges for clk_half, 4 for clk_qtr) are the one divided
+period that the specification's reset sequence gives for the layout, and the
+phase to clk_sym is the same in all three. With seed 3 the request ended on
+the second edge for 8 of the 16 releases at SS and 5 at FF, because the
+synchronizer's clock arrives well after the pin's edge (407 ps at SS) and a
+release early in the period is taken on that edge.
+
+The simulated clock arrivals agree with static timing on the same extraction.
+At SS, with the on-chip variation taken out, OpenROAD gives 407 ps at the
+clk_sym flop ``half_reset``, 371 ps at ``half_reset_local`` and 398 ps at
+``qtr_reset_local``. The simulation gives 410, 369 and 397 ps. The divided
+flops are therefore clocked 36 and 9 ps ahead of the clk_sym flop whose output
+they take, and take its old value on the shared edge.
+
+Timing checks fired only where the bench accepts them. At SS there were 42
+violations, 40 on synchronizer first stages (the clk_smp stamp synchronizers
+and the clearing stages of the ``rst_sym_n`` synchronizer) and 2 on its plain
+stage 126 ps after a pin assertion. At FF there were 26, all on first stages
+(the stamp, ``smp_in_reset`` and ``core_in_reset`` synchronizers). The bad
+case ``reset_routed_local_bypass`` passes the zero-delay check and fails the
+routed one.
+
+What was not simulated: the typical corner, on-chip variation, a crosstalk
+delta in the SDF, and the macros' own timing beyond the typical Liberty. The
+simulator reported 11,833 timing checks with negative limits that it could
+not honour, and these were not judged.
