@@ -81,8 +81,9 @@ $(ROUTED_SDF)/tqm_%.sdf: scripts/write_sdf.tcl $(SDC_FUNC) FORCE
 # Rounded to the cells' own 10 ps precision, the SDF moved the clock arrival
 # at the clk_qtr reset flop by 37 ps, so every module runs at 1 ps. Timing
 # checks only report. A run fails unless the annotation took whole and every
-# violation lies on a stage that the constraints declare asynchronous, or on a
-# reset synchronizer's plain stage within a symbol period of a pin assertion.
+# violation lies on a stage that the constraints declare asynchronous, or on the
+# plain stage of the rst_sym_n synchronizer within a symbol period of an
+# assertion.
 # arguments: corner, triple field
 define simulate_routed
 	@echo "RESET PHASE: $(ROUTED_NETLIST), $(2) delays of $(ROUTED_SDF)/tqm_$(1).sdf"
@@ -93,7 +94,7 @@ define simulate_routed
 	grep '^RESET PHASE' $(CHECKS)/reset_phase_$(1).log | tail -n 4; \
 	python3 tools/poppy_annotation.py --name 'RESET PHASE' --log $(CHECKS)/reset_phase_$(1).log \
 	  --sdf $(ROUTED_SDF)/tqm_$(1).sdf --report $(CHECKS)/reset_phase_$(1)_violations.tsv --sdc $(SDC_FUNC) \
-	  --scope reset_phase_tb.dut --assertion-stage 'u_clock_reset/u_*_reset.release_n*' --assertion-window 0.6776 \
+	  --scope reset_phase_tb.dut --assertion-stage 'u_clock_reset/u_sym_reset.release_n*' --assertion-window 0.6776 \
 	  > $(CHECKS)/reset_phase_$(1)_annotation.log 2>&1; judged=$$?; \
 	cat $(CHECKS)/reset_phase_$(1)_annotation.log; \
 	if [ $$status -ne 0 ] || [ $$judged -ne 0 ] || grep -q 'RESET PHASE FAIL' $(CHECKS)/reset_phase_$(1).log || \
