@@ -85,7 +85,8 @@
       "+test=taps",
       "+test=stamps",
       "+test=solver",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=fabric_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -154,8 +154,9 @@ unmapped
 rst_sym_n during a core access                 ERROR ends the access; HSTAT.core_in_reset is set; accesses to
                                                core addresses give ERROR until it clears
 rst_fab_n during a core access                 the core drops its side; the host holds ``ahb_hreadyout`` low
-                                               after reset until request and acknowledge are both idle; the
-                                               next access acts once
+                                               after reset until request and acknowledge are both idle, then
+                                               ends the access with ERROR (see below); the next access acts
+                                               once
 rst_smp_n during traffic                       samples stop; the FIFO empties on both sides; the window unit
                                                sees no sample from the reset interval
 ============================================== ================================================================
@@ -174,9 +175,42 @@ Reset           What the ports show
                 ring has filled (128 cycles).
 ``rst_smp_n``   No port changes. Samples offered from the clk_smp edge on which the synchronized reset
                 takes effect until it ends are not stored, and the core counts nothing for them.
-``rst_fab_n``   ``ahb_hreadyout`` low, ``ahb_hresp`` low and ``ahb_hrdata`` zero during the reset and until
-                the handshake is idle, about seven clk_fab cycles after release. The core keeps running.
+``rst_fab_n``   ``ahb_hreadyout`` low, ``ahb_hresp`` low and ``ahb_hrdata`` zero from the second clk_fab edge
+                after assertion until the handshake is idle, about seven clk_fab cycles after release.
+                Then one transfer is held or answered as the next section says. The core keeps running.
 =============== ====================================================================================
+
+Transfers around rst_fab_n
+==========================
+
+The host is in reset from the first clk_fab edge after ``rst_fab_n`` falls until
+the fifth edge after it rises. The host performs no transfer in that time, and
+it never completes a data phase with OKAY without performing the transfer.
+Where ``ahb_hready`` is the block's own ``ahb_hreadyout``, a transfer presented
+during the reset is not accepted, because ``ahb_hready`` stays low, so the
+master keeps presenting it until the host is ready. Where ``ahb_hready`` comes
+from another slave's data phase, the fabric can complete the address phase of a
+transfer to this block while the host is in reset. The host then takes the
+transfer and holds its data phase with ``ahb_hreadyout`` low.
+
+================================================== =============================================================
+Transfer                                           Outcome
+================================================== =============================================================
+address phase on the edge at which the host enters held through the reset and performed once after it, with its
+reset, or during the reset, and the reset ends      normal response
+within eight clk_fab cycles after it
+the same, with a longer reset                      the two-cycle ERROR response after the reset; nothing is written
+data phase already under way when the host enters  the two-cycle ERROR response after the reset; a write may have
+reset                                              been performed, because the core can take the request before
+                                                   it sees the host's reset
+address phase after the reset ends                 held until the handshake is idle, then performed once
+================================================== =============================================================
+
+When the host leaves reset and holds no transfer, it ends its wait with one
+two-cycle ERROR response. That response closes a data phase that the reset cut
+short, and a master with no data phase open on this block ignores it. A
+``rst_fab_n`` pulse of up to 6 ns keeps the host in reset for at most eight
+cycles, so a transfer in the same cycle as such a pulse is always performed.
 
 Scan
 ====

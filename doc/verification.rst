@@ -20,6 +20,8 @@ clocks and resets     ``tb/tqm_tb.sv``                     clk_sym from ``+perio
 symbol source         ``tb/tqm_tb.sv``                     72 random symbols a cycle, recorded by cycle in the model
 sampler front end     ``views/sampler/sampler_model.sv``   clk_smp, ``smp_valid``, ``smp_data`` and ``smp_time``
 AHB-Lite master       ``tb/tqm_tb.sv``                     one transfer at a time, checks the two-cycle ERROR response
+multi-slave fabric    ``tb/tqm_tb.sv``                     ``fabric_reset`` only: a pipelined master, a second slave
+                                                           with wait states and the ``ahb_hready`` multiplexer
 reference model       ``tb/tqm_model.sv``                  package ``tqm_model``, class ``reference``
 output monitors       ``tb/tqm_tb.sv``                     ``tap_data``, ``tap_load``, ``trim_data`` and ``trim_clk``
 watchdog              ``tb/tqm_tb.sv``                     80 us of simulated time, 60 us for the workload, 120 us for stamps
@@ -148,58 +150,82 @@ accepted, set aside, stale or lost exactly once, and KEPT is 2W per window.
 Runs
 ====
 
-Each run is selected with ``+test=NAME``. Together they take about 6 s of
+Each run is selected with ``+test=NAME``. Together they take about 8 s of
 Verilator time.
 
-============== =====================================================================================
-Run            Stimulus and checks
-============== =====================================================================================
-``workload``   Sampler at 3.2 ns without a gap, RUN and SOLVE set, W = 1024, random gains and a
-               step bound of 2, three windows. Checks the sample accounting, KEPT = 3 x 2048,
-               ACCEPTED = KEPT, no stale or lost sample. Prints both figures.
-``resets``     A burst at 48 UI with no window open, six samples for every pop, so that each FIFO
-               entry carries a lost count of 4 to 6. LOST plus SET_ASIDE must equal the samples
-               offered.
-               ``rst_smp_n`` alone while samples are set aside, then inside a window (nothing from
-               the reset interval is accumulated); ``rst_fab_n`` alone inside a window with a core
-               read cut short, a read in the first clk_fab cycle after release, and the window
-               compared with the model; ``rst_sym_n`` alone with a window half filled and taps
-               loaded, with the taps, trims and ``trim_clk`` checked against the interface, an
-               access just after release (ERROR) and just after ``HSTAT`` clears, then a window of
-               one sample per bank compared word by word with the half-filled window's words.
-               Last, ``rst_sym_n`` in the middle of an ACC_DATA read (ERROR), then ACC_DATA read
-               until the core answers, and the first OKAY must give the swept zero.
-``line_delay`` Latency of 40 cycles and 17.3 UI, a 3 ps skew on phase 2, W = 512. The correlation
-               over all bins is largest at lag 0, and the timing error of phase 2 is the largest.
-``same_word``  Bursts at 170 UI that outrun the bank, so that samples of one bank meet the same
-               words four clk_half cycles apart between others. All touched words and counts.
-``bins``       Exactly 340 UI (one bin, flagged, no update), 1 ppm (flagged) and 20 ppm with a
-               skew on phase 1 and a gain on phase 3 (every bin filled, update), each against the
-               model.
-``host``       Reset value and access type of every register, wrong size, misaligned and unmapped
-               accesses (ERROR, nothing written), half-word store writes, a 0.5 ns ``rst_fab_n``
-               pulse during a read followed at once by reads of other registers, a write across
-               1 us of ``rst_sym_n`` (ERROR, not applied), ACC_DATA during a window and while the
-               solver is busy, store access while busy (ERROR), START while a window runs
-               (ignored), APPLY while busy (performed after the settling time), CLEAR.
-``taps``       ``scan_mode`` high with the resets inactive for 64 clk_sym edges, in which
-               ``trim_clk`` must follow clk_sym on every edge, then all three resets again. A
-               solver update and two APPLY commands, the last one inverting every tap and trim
-               bit. One ``tap_load`` per load, all 120 bits on one edge with a ``trim_clk`` rising
-               edge, trims at the same instant, values from the model.
-``stamps``     STAMP at 0, 255, 256, 300, 511, 512, 700, 767, 768 and 1023, with samples 1 and
-               2 ps either side of both stamp changes and eight between. Counts, lag 0 to 3
-               accumulators, KEPT and the eight OCTANT counters against the model.
-``solver``     Two windows with random gains up to 0.75 in Q16 and parameters set so that the step,
-               the maximum and the minimum all clamp. Store, results and outputs after each window.
-``sequence``   Sixteen windows of one sample per bank. Four STATUS reads start after each window's
-               first sample, 1.75 ns later in each window than in the one before.
-               The earliest read that shows the solver busy must start at least 18 clk_half
-               cycles after the latest read that shows the window open. banks_full rises 24
-               clk_half cycles after the window fills, the core takes each read up to a clk_qtr
-               period after it starts, and one clk_half cycle is left for the registers behind
-               the two bits. TURNAROUND after every window.
-============== =====================================================================================
+================ =====================================================================================
+Run              Stimulus and checks
+================ =====================================================================================
+``workload``     Sampler at 3.2 ns without a gap, RUN and SOLVE set, W = 1024, random gains and a
+                 step bound of 2, three windows. Checks the sample accounting, KEPT = 3 x 2048,
+                 ACCEPTED = KEPT, no stale or lost sample. Prints both figures.
+``resets``       A burst at 48 UI with no window open, six samples for every pop, so that each FIFO
+                 entry carries a lost count of 4 to 6. LOST plus SET_ASIDE must equal the samples
+                 offered.
+                 ``rst_smp_n`` alone while samples are set aside, then inside a window (nothing from
+                 the reset interval is accumulated); ``rst_fab_n`` alone inside a window with a core
+                 read cut short, a read in the first clk_fab cycle after release, and the window
+                 compared with the model; ``rst_sym_n`` alone with a window half filled and taps
+                 loaded, with the taps, trims and ``trim_clk`` checked against the interface, an
+                 access just after release (ERROR) and just after ``HSTAT`` clears, then a window of
+                 one sample per bank compared word by word with the half-filled window's words.
+                 Last, ``rst_sym_n`` in the middle of an ACC_DATA read (ERROR), then ACC_DATA read
+                 until the core answers, and the first OKAY must give the swept zero.
+``line_delay``   Latency of 40 cycles and 17.3 UI, a 3 ps skew on phase 2, W = 512. The correlation
+                 over all bins is largest at lag 0, and the timing error of phase 2 is the largest.
+``same_word``    Bursts at 170 UI that outrun the bank, so that samples of one bank meet the same
+                 words four clk_half cycles apart between others. All touched words and counts.
+``bins``         Exactly 340 UI (one bin, flagged, no update), 1 ppm (flagged) and 20 ppm with a
+                 skew on phase 1 and a gain on phase 3 (every bin filled, update), each against the
+                 model.
+``host``         Reset value and access type of every register, wrong size, misaligned and unmapped
+                 accesses (ERROR, nothing written), half-word store writes, a 0.5 ns ``rst_fab_n``
+                 pulse during a read followed at once by reads of other registers, a write across
+                 1 us of ``rst_sym_n`` (ERROR, not applied), ACC_DATA during a window and while the
+                 solver is busy, store access while busy (ERROR), START while a window runs
+                 (ignored), APPLY while busy (performed after the settling time), CLEAR.
+``taps``         ``scan_mode`` high with the resets inactive for 64 clk_sym edges, in which
+                 ``trim_clk`` must follow clk_sym on every edge, then all three resets again. A
+                 solver update and two APPLY commands, the last one inverting every tap and trim
+                 bit. One ``tap_load`` per load, all 120 bits on one edge with a ``trim_clk`` rising
+                 edge, trims at the same instant, values from the model.
+``stamps``       STAMP at 0, 255, 256, 300, 511, 512, 700, 767, 768 and 1023, with samples 1 and
+                 2 ps either side of both stamp changes and eight between. Counts, lag 0 to 3
+                 accumulators, KEPT and the eight OCTANT counters against the model.
+``solver``       Two windows with random gains up to 0.75 in Q16 and parameters set so that the step,
+                 the maximum and the minimum all clamp. Store, results and outputs after each window.
+``sequence``     Sixteen windows of one sample per bank. Four STATUS reads start after each window's
+                 first sample, 1.75 ns later in each window than in the one before.
+                 The earliest read that shows the solver busy must start at least 18 clk_half
+                 cycles after the latest read that shows the window open. banks_full rises 24
+                 clk_half cycles after the window fills, the core takes each read up to a clk_qtr
+                 period after it starts, and one clk_half cycle is left for the registers behind
+                 the two bits. TURNAROUND after every window.
+``fabric_reset`` A pipelined master on a multi-slave fabric presents a SETTLE write or a WINDOW
+                 read behind an older access in its data phase (none, a second slave with two wait
+                 states, an ID read, a MIN_COUNT read). One edge of a ``rst_fab_n`` pulse is swept
+                 in 0.1 ns steps across the cycle in which the transfer is presented and the next
+                 one: the falling edge of pulses of 0.5, 6 and 16 ns, and the rising edge of a 6 ns
+                 pulse (1,280 trials). Every transfer must end with OKAY and its effect, or with
+                 ERROR, and ``ahb_hreadyout`` must be low from the third edge after the fall to the
+                 sixth after the rise. A transfer whose address cycle holds the falling edge of a
+                 pulse of up to 6 ns must be performed.
+================ =====================================================================================
+
+Transfers around rst_fab_n
+--------------------------
+
+The ``fabric_reset`` run fails on the current RTL, in 720 of 1,280 trials. In
+every miss the host answers a data phase with OKAY after the reset without
+performing it, so a read returns zero and a write is lost. Three cases miss:
+
+* the older MIN_COUNT read, whose data phase the pulse cuts, in every trial;
+* the transfer under test when the pulse starts in its data phase;
+* the transfer under test when the pulse is 16 ns long, because the host keeps
+  its record of a transfer taken in reset for eight cycles only.
+
+Release edges never miss. The unit bench had seen the second case once in 60
+trials.
 
 Figures
 -------

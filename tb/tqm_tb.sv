@@ -43,6 +43,39 @@ module tqm_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // A multi-slave fabric is modelled in the fabric_reset run: ahb_hready then comes from
+  // the slave that owns the data phase, which may be a second slave on the same bus.
+  localparam int OWNER_NONE = 0;
+  localparam int OWNER_TQM = 1;
+  localparam int OWNER_OTHER = 2;
+
+  bit   fabric_multi = 0;
+  logic other_hsel;
+  int   other_wait_states;
+  int   other_waits;
+  int   data_owner;
+  logic fabric_hready;
+
+  assign fabric_hready = !fabric_multi ? ahb_hreadyout
+                       : data_owner == OWNER_TQM ? ahb_hreadyout
+                       : data_owner == OWNER_OTHER ? (other_waits == 0)
+                       : 1'b1;
+
+  always @(posedge clk_fab) begin
+    if (fabric_hready === 1'b1) begin
+      if (ahb_htrans[1] === 1'b1 && ahb_hsel === 1'b1) begin
+        data_owner <= OWNER_TQM;
+      end else if (ahb_htrans[1] === 1'b1 && other_hsel === 1'b1) begin
+        data_owner <= OWNER_OTHER;
+        other_waits <= other_wait_states;
+      end else begin
+        data_owner <= OWNER_NONE;
+      end
+    end else if (data_owner == OWNER_OTHER && other_waits != 0) begin
+      other_waits <= other_waits - 1;
+    end
+  end
+
   tqm dut (
     .clk_sym       (clk_sym),
     .rst_sym_n     (rst_sym_n),
@@ -64,7 +97,7 @@ module tqm_tb;
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (fabric_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
@@ -252,6 +285,7 @@ module tqm_tb;
 
   task automatic ahb_idle();
     ahb_hsel <= 1'b0;
+    other_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 1'b0;
     ahb_hsize <= 3'b010;
@@ -1205,7 +1239,7 @@ module tqm_tb;
       begin
         repeat (6) begin
           @(posedge clk_fab);
-          if (ahb_hreadyout === 1'b0) check(ahb_hresp === 1'b0 && ahb_hrdata === '0, "hresp or hrdata set while the host recovers");
+          if (ahb_hreadyout === 1'b0) check(ahb_hrdata === '0, "hrdata set while the host recovers");
         end
       end
       expect_value(REG_MIN_COUNT, 32'h456, "first read after the rst_fab_n pulse");
@@ -1459,6 +1493,263 @@ module tqm_tb;
     check(turnaround_checks == 15, "TURNAROUND not checked after every window");
   endtask
 
+  // ahb_hreadyout and ahb_hresp must read low at every clk_fab edge from the third after
+  // rst_fab_n falls to the sixth after it rises: the synchronized reset takes one edge and
+  // the port registers one more
+  bit fabric_watch;
+  int fab_fall_edges;
+  int fab_rise_edges;
+
+  always @(negedge rst_fab_n) begin
+    fab_fall_edges = 0;
+    fab_rise_edges = -1;
+  end
+
+  always @(posedge rst_fab_n) fab_rise_edges = 0;
+
+  always @(posedge clk_fab) begin
+    fab_fall_edges++;
+    if (fab_rise_edges >= 0) fab_rise_edges++;
+    if (fabric_watch && fab_fall_edges >= 3 && fab_rise_edges <= 6) begin
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0) begin
+        fail($sformatf("hreadyout %b hresp %b hrdata 0x%08h at clk_fab edge %0d after rst_fab_n fell",
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata, fab_fall_edges));
+      end
+    end
+  end
+
+  // transfers of one fabric trial, in the order in which they are presented
+  typedef struct {
+    int          owner;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    bit          done;
+    bit          error;
+    bit          error_first;
+    logic [31:0] rdata;
+  } fabric_transfer_t;
+
+  // driven 0.1 ns after the edge, so that no process at the edge can see the new values
+  task automatic fabric_present(fabric_transfer_t transfer);
+    ahb_hsel = transfer.owner == OWNER_TQM;
+    other_hsel = transfer.owner == OWNER_OTHER;
+    ahb_htrans = 2'b10;
+    ahb_haddr = transfer.address;
+    ahb_hwrite = transfer.write;
+    ahb_hsize = 3'b010;
+  endtask
+
+  // a pipelined master: each transfer is presented until its address phase completes, and
+  // the next one is presented in its data phase
+  task automatic fabric_run(ref fabric_transfer_t transfers [$], input int lead, output string miss);
+    int presented;
+    int active;
+    int cycles;
+    miss = "";
+    presented = 0;
+    active = -1;
+    repeat (lead) @(posedge clk_fab);
+    #0.1;
+    fabric_present(transfers[0]);
+    for (cycles = 0; cycles < 400; cycles++) begin
+      bit ready;
+      logic response;
+      logic [31:0] rdata;
+      @(posedge clk_fab);
+      ready = fabric_hready === 1'b1;
+      response = ahb_hresp;
+      rdata = ahb_hrdata;
+      #0.1;
+      if (!ready) begin
+        if (active >= 0 && transfers[active].owner == OWNER_TQM && response === 1'b1) transfers[active].error_first = 1;
+        continue;
+      end
+      if (active >= 0) begin
+        transfers[active].done = 1;
+        if (transfers[active].owner == OWNER_TQM) begin
+          transfers[active].error = response === 1'b1;
+          transfers[active].rdata = rdata;
+        end
+      end
+      active = presented < transfers.size() ? presented : -1;
+      if (active >= 0) begin
+        presented++;
+        ahb_hwdata = transfers[active].write ? transfers[active].wdata : 32'h0;
+      end
+      if (presented < transfers.size()) begin
+        fabric_present(transfers[presented]);
+      end else begin
+        ahb_idle();
+      end
+      if (active < 0) break;
+    end
+    ahb_idle();
+    foreach (transfers[i]) begin
+      if (!transfers[i].done) begin
+        miss = $sformatf("transfer %0d to 0x%03h never completed", i, transfers[i].address);
+        return;
+      end
+      if (transfers[i].error && !transfers[i].error_first) begin
+        miss = $sformatf("ERROR for transfer %0d without its first cycle", i);
+        return;
+      end
+      if (transfers[i].error && transfers[i].rdata !== '0) begin
+        miss = $sformatf("read data not zero with ERROR for transfer %0d", i);
+        return;
+      end
+    end
+  endtask
+
+  // One transfer under test, behind an older access that is in its data phase (none, a
+  // second slave with two wait states, an ID read or a core read of this block), with an
+  // edge of a rst_fab_n pulse in the cycle in which it is presented or in the next one.
+  // Every transfer must end with OKAY and its effect, or with ERROR. A write whose data
+  // phase the reset cut may have reached the core, so ERROR allows the old or new value.
+  localparam int OLDER_NONE = 0;
+  localparam int OLDER_OTHER = 1;
+  localparam int OLDER_ID = 2;
+  localparam int OLDER_CORE = 3;
+
+  localparam logic [31:0] FABRIC_WINDOW = 32'h155;
+  localparam logic [31:0] FABRIC_MIN_COUNT = 32'h1_2345;
+
+  int fabric_trials;
+  int fabric_errors;
+  int fabric_misses;
+  int fabric_written;
+  logic [31:0] fabric_settle;
+
+  task automatic fabric_trial(bit release_edge, real width, real offset, int older, bit write);
+    fabric_transfer_t transfers [$];
+    fabric_transfer_t transfer;
+    string miss;
+    string what;
+    logic [31:0] data;
+    logic [31:0] value;
+    real start;
+    real reference;
+    real fall;
+    int lead;
+    int under_test;
+
+    fabric_trials++;
+    value = 32'h1000 + 32'(fabric_trials);
+    what = $sformatf("%s edge %0.2f ns into the cycle, %0.1f ns pulse, older %s, %s", release_edge ? "release" : "assertion",
+                     offset, width, older == OLDER_NONE ? "none" : older == OLDER_OTHER ? "other slave" :
+                     older == OLDER_ID ? "ID read" : "core read", write ? "SETTLE write" : "WINDOW read");
+
+    // the older access, then the transfer under test
+    transfer = '{owner: OWNER_TQM, write: 0, address: REG_ID, wdata: '0, done: 0, error: 0, error_first: 0, rdata: '0};
+    case (older)
+      OLDER_OTHER: begin
+        transfer.owner = OWNER_OTHER;
+        transfers.push_back(transfer);
+      end
+      OLDER_ID: transfers.push_back(transfer);
+      OLDER_CORE: begin
+        transfer.address = REG_MIN_COUNT;
+        transfers.push_back(transfer);
+      end
+      default: begin
+      end
+    endcase
+    under_test = transfers.size();
+    transfer.owner = OWNER_TQM;
+    transfer.write = write;
+    transfer.address = write ? REG_SETTLE : REG_WINDOW;
+    transfer.wdata = value;
+    transfers.push_back(transfer);
+
+    // the cycle of the pulse edge ends on the edge where the transfer under test would
+    // complete its address phase with no reset
+    lead = 8;
+    @(posedge clk_fab);
+    start = $realtime;
+    reference = start + 2.0 * real'(lead);
+    if (older == OLDER_OTHER) reference += 6.0;
+    if (older == OLDER_ID || older == OLDER_CORE) reference += 2.0;
+    fall = reference - 2.0 + offset - (release_edge ? width : 0.0);
+    fork
+      begin
+        #(fall - $realtime);
+        rst_fab_n = 1'b0;
+        #(width);
+        rst_fab_n = 1'b1;
+      end
+    join_none
+    fabric_multi = 1;
+    other_wait_states = 2;
+    fabric_run(transfers, lead - 1, miss);
+    wait (rst_fab_n === 1'b1);
+    repeat (2) @(posedge clk_fab);
+    wait (data_owner == OWNER_NONE);
+    fabric_multi = 0;
+
+    // outcome
+    if (miss == "") begin
+      if (older == OLDER_ID && !transfers[0].error && transfers[0].rdata !== ID_BASE + LANES) begin
+        miss = $sformatf("older ID read OKAY with 0x%08h", transfers[0].rdata);
+      end else if (older == OLDER_CORE && !transfers[0].error && transfers[0].rdata !== FABRIC_MIN_COUNT) begin
+        miss = $sformatf("older MIN_COUNT read OKAY with 0x%08h", transfers[0].rdata);
+      end
+    end
+    if (miss == "") begin
+      if (write) begin
+        reg_read(REG_SETTLE, data);
+        if (!transfers[under_test].error && data !== value) begin
+          miss = $sformatf("SETTLE write answered OKAY, but SETTLE reads 0x%08h", data);
+        end else if (transfers[under_test].error && data !== fabric_settle && data !== value) begin
+          miss = $sformatf("SETTLE write answered ERROR, and SETTLE reads 0x%08h", data);
+        end
+        if (transfers[under_test].error && data === value) fabric_written++;
+        fabric_settle = data;
+      end else if (!transfers[under_test].error && transfers[under_test].rdata !== FABRIC_WINDOW) begin
+        miss = $sformatf("WINDOW read OKAY with 0x%08h", transfers[under_test].rdata);
+      end
+    end
+    if (miss == "" && !release_edge && width <= 6.0 && offset < 2.0 && transfers[under_test].error) begin
+      miss = "answered ERROR, though a pulse of up to 6 ns in its address cycle must not refuse it";
+    end
+    foreach (transfers[i]) if (transfers[i].error) fabric_errors++;
+    if (verbose || miss != "") begin
+      $display("fabric_reset: %s: %s%s", what, miss == "" ? "passed" : "MISS ", miss);
+    end
+    if (miss != "") fabric_misses++;
+  endtask
+
+  task automatic test_fabric_reset();
+    real widths [3] = '{0.5, 6.0, 16.0};
+    set_window(int'(FABRIC_WINDOW) + 1);
+    set_min_count(int'(FABRIC_MIN_COUNT));
+    reg_write(REG_SETTLE, 32'h1000);
+    fabric_settle = 32'h1000;
+    fabric_trials = 0;
+    fabric_errors = 0;
+    fabric_misses = 0;
+    fabric_written = 0;
+    fabric_watch = 1;
+
+    // assertion edges with the shortest pulse, the longest one after which a transfer is
+    // still performed and a longer one, then release edges, 0.1 ns apart across two clk_fab
+    // periods
+    for (int older = OLDER_NONE; older <= OLDER_CORE; older++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int step = 0; step < 40; step++) begin
+          real offset;
+          offset = 0.05 + 0.1 * real'(step);
+          foreach (widths[i]) fabric_trial(0, widths[i], offset, older, write);
+          fabric_trial(1, widths[1], offset, older, write);
+        end
+      end
+    end
+    fabric_watch = 0;
+    $display("fabric_reset: %0d trials, %0d ERROR responses, %0d writes answered ERROR that took effect, %0d misses",
+             fabric_trials, fabric_errors, fabric_written, fabric_misses);
+    check(fabric_misses == 0, $sformatf("%0d of %0d trials lost or altered a transfer around rst_fab_n", fabric_misses,
+                                        fabric_trials));
+  endtask
+
   // main
   real watchdog_ns;
 
@@ -1505,6 +1796,13 @@ module tqm_tb;
     ahb_abandon = 0;
     bus_busy = 0;
     ahb_hwdata = '0;
+    fabric_multi = 0;
+    data_owner = OWNER_NONE;
+    other_waits = 0;
+    other_wait_states = 0;
+    fabric_watch = 0;
+    fab_fall_edges = 1000;
+    fab_rise_edges = 1000;
     ahb_idle();
     scan_mode = 1'b0;
     scan_en = 1'b0;
@@ -1514,6 +1812,7 @@ module tqm_tb;
     case (test)
       "workload": watchdog_ns = 60000.0;
       "stamps": watchdog_ns = 120000.0;
+      "fabric_reset": watchdog_ns = 200000.0;
       default: watchdog_ns = 80000.0;
     endcase
     fork
@@ -1535,6 +1834,7 @@ module tqm_tb;
       "stamps": test_stamps();
       "solver": test_solver();
       "sequence": test_sequence();
+      "fabric_reset": test_fabric_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("BENCH PASS");
