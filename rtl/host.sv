@@ -69,6 +69,7 @@ module host
   logic ack_sync;
   logic waiting;
   logic [2:0] guard_count;
+  logic reset_answer;
   logic handshake_idle;
   logic ready_next;
   logic resp_next;
@@ -117,6 +118,18 @@ module host
       end else if (guard_count == 3'd0 && handshake_idle) begin
         waiting <= 1'b0;
       end
+    end
+  end
+
+  // A data phase that the reset cut short, or a transfer held longer than the
+  // record lasts, is still open on the fabric. The first response after any
+  // reset is therefore ERROR unless a held transfer is performed; a master
+  // with no data phase open here ignores it.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      reset_answer <= 1'b1;
+    end else if (!waiting) begin
+      reset_answer <= 1'b0;
     end
   end
 
@@ -182,6 +195,10 @@ module host
         if (accept) begin
           state_next = STATE_HOLD;
           ready_next = 1'b0;
+        end else if (reset_answer && !waiting) begin
+          state_next = STATE_ERROR;
+          ready_next = 1'b0;
+          resp_next = 1'b1;
         end
       end
 
