@@ -215,17 +215,33 @@ Run              Stimulus and checks
 Transfers around rst_fab_n
 --------------------------
 
-The ``fabric_reset`` run fails on the current RTL, in 720 of 1,280 trials. In
-every miss the host answers a data phase with OKAY after the reset without
-performing it, so a read returns zero and a write is lost. Three cases miss:
+The ``fabric_reset`` run first failed in 720 of 1,280 trials. In every miss
+the host answered a data phase with OKAY after the reset without performing
+it, so a read returned zero and a write was lost. Three cases missed:
 
-* the older MIN_COUNT read, whose data phase the pulse cuts, in every trial;
-* the transfer under test when the pulse starts in its data phase;
-* the transfer under test when the pulse is 16 ns long, because the host keeps
+* the older MIN_COUNT read, whose data phase the pulse cut, in every trial;
+* the transfer under test when the pulse started in its data phase;
+* the transfer under test when the pulse was 16 ns long, because the host keeps
   its record of a transfer taken in reset for eight cycles only.
 
-Release edges never miss. The unit bench had seen the second case once in 60
-trials.
+Release edges never missed. The unit bench had seen the second case once in
+60 trials. The cause was that the host left reset in its idle state, which
+raises ``ahb_hreadyout`` with OKAY, whenever its record held no transfer. The
+host now ends its wait after every reset with one two-cycle ERROR response
+unless it performs a held transfer, as the interface document states.
+
+============================== ============ ==========
+Trials (1,280)                 before       after
+============================== ============ ==========
+misses                         720          0
+ERROR responses                0            720
+writes answered ERROR, applied 0            0
+============================== ============ ==========
+
+The other ten runs pass unchanged. Only the host's sweep is covered here. A
+transfer that a single-slave fabric presents during the reset is covered by the
+``resets`` and ``host`` runs, where the master also abandons the access that the
+reset cuts.
 
 Figures
 -------
