@@ -119,17 +119,31 @@ module bank_rmw (
   assign bus_valid = data_bus;
   assign bus_data = data;
 
+  // Assertions wait until the domain's own reset has been asserted on four
+  // edges in a row. A start from random state can show the reset for a single
+  // edge before the reset pins have reached this domain.
+  logic [2:0] half_reset_edges = '0;
+  logic half_reset_seen;
+
+  always_ff @(posedge clk_half) begin
+    if (!half_reset_seen) begin
+      half_reset_edges <= rst_half ? half_reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign half_reset_seen = half_reset_edges == 3'd4;
+
   // a word is read again no sooner than four operations later, so no read
   // meets a write to its word that the macro cannot yet return
-  hazard_window: assert property (@(posedge clk_half) disable iff (rst_half)
+  hazard_window: assert property (@(posedge clk_half) disable iff (rst_half || !half_reset_seen)
     read_op |-> !(macro_op && macro_word == read_word)
              && !(data_op && data_word == read_word)
              && !(write_enable && write_word == read_word));
 
-  sweep_alone: assert property (@(posedge clk_half) disable iff (rst_half)
+  sweep_alone: assert property (@(posedge clk_half) disable iff (rst_half || !half_reset_seen)
     sweep_write |-> !data_op && !op_valid && !bus_read);
 
-  bus_alone: assert property (@(posedge clk_half) disable iff (rst_half)
+  bus_alone: assert property (@(posedge clk_half) disable iff (rst_half || !half_reset_seen)
     bus_read |-> !op_valid && !read_op && !macro_op && !data_op && !write_enable);
 
 endmodule

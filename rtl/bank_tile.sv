@@ -69,6 +69,20 @@ module bank_tile #(
   // passes over the tile's four lags when lanes are shared
   assign pass_live[0] = hop_valid;
 
+  // Assertions wait until the domain's own reset has been asserted on four
+  // edges in a row. A start from random state can show the reset for a single
+  // edge before the reset pins have reached this domain.
+  logic [2:0] half_reset_edges = '0;
+  logic half_reset_seen;
+
+  always_ff @(posedge clk_half) begin
+    if (!half_reset_seen) begin
+      half_reset_edges <= rst_half ? half_reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign half_reset_seen = half_reset_edges == 3'd4;
+
   for (genvar q = 1; q < PASSES; q++) begin : g_pass
     always_ff @(posedge clk_half) begin
       if (rst_half) begin
@@ -79,7 +93,7 @@ module bank_tile #(
     end
 
     // the hop register must hold until the last pass has read it
-    passes_done: assert property (@(posedge clk_half) disable iff (rst_half)
+    passes_done: assert property (@(posedge clk_half) disable iff (rst_half || !half_reset_seen)
       sample_valid |-> !pass_live[q-1]);
   end
 
@@ -133,7 +147,7 @@ module bank_tile #(
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_spacing
-    bank_spacing: assert property (@(posedge clk_half) disable iff (rst_half)
+    bank_spacing: assert property (@(posedge clk_half) disable iff (rst_half || !half_reset_seen)
       hop_valid && hop_bank == b[0] |-> op_slot[b][2:0] == '0);
   end
 

@@ -131,8 +131,22 @@ module banks #(
     .read_data    (count_data)
   );
 
+  // Assertions wait until the domain's own reset has been asserted on four
+  // edges in a row. A start from random state can show the reset for a single
+  // edge before the reset pins have reached this domain.
+  logic [2:0] half_reset_edges = '0;
+  logic half_reset_seen;
+
+  always_ff @(posedge clk_half) begin
+    if (!half_reset_seen) begin
+      half_reset_edges <= rst_half ? half_reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign half_reset_seen = half_reset_edges == 3'd4;
+
   // reads come only while the banks are idle or full
-  count_read_alone: assert property (@(posedge clk_half) disable iff (rst_half)
+  count_read_alone: assert property (@(posedge clk_half) disable iff (rst_half || !half_reset_seen)
     count_read[2] |-> !centre_valid && !sweeping);
 
   // read reply

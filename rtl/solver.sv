@@ -716,8 +716,22 @@ module solver
 
   assign unused_inputs = scan_mode;
 
-  read_while_idle : assert property (@(posedge clk_qtr) disable iff (rst_qtr) bus_valid |-> state == COLLECT || state == HOST_ACC);
-  one_store_access : assert property (@(posedge clk_qtr) disable iff (rst_qtr)
+  // Assertions wait until the domain's own reset has been asserted on four
+  // edges in a row. A start from random state can show the reset for a single
+  // edge before the reset pins have reached this domain.
+  logic [2:0] qtr_reset_edges = '0;
+  logic qtr_reset_seen;
+
+  always_ff @(posedge clk_qtr) begin
+    if (!qtr_reset_seen) begin
+      qtr_reset_edges <= rst_qtr ? qtr_reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign qtr_reset_seen = qtr_reset_edges == 3'd4;
+
+  read_while_idle : assert property (@(posedge clk_qtr) disable iff (rst_qtr || !qtr_reset_seen) bus_valid |-> state == COLLECT || state == HOST_ACC);
+  one_store_access : assert property (@(posedge clk_qtr) disable iff (rst_qtr || !qtr_reset_seen)
     $onehot0({store_start, host_write, profile_write, error_write, result_write, gain_read, param_read, param_write, apply_read}));
 
 endmodule

@@ -86,6 +86,20 @@ module solver_divider (
     end
   end
 
-  start_while_busy : assert property (@(posedge clk_qtr) disable iff (rst_qtr) start |-> !active || done);
+  // Assertions wait until the domain's own reset has been asserted on four
+  // edges in a row. A start from random state can show the reset for a single
+  // edge before the reset pins have reached this domain.
+  logic [2:0] qtr_reset_edges = '0;
+  logic qtr_reset_seen;
+
+  always_ff @(posedge clk_qtr) begin
+    if (!qtr_reset_seen) begin
+      qtr_reset_edges <= rst_qtr ? qtr_reset_edges + 3'd1 : 3'd0;
+    end
+  end
+
+  assign qtr_reset_seen = qtr_reset_edges == 3'd4;
+
+  start_while_busy : assert property (@(posedge clk_qtr) disable iff (rst_qtr || !qtr_reset_seen) start |-> !active || done);
 
 endmodule
