@@ -18,7 +18,7 @@ CLOCKS_DEF ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/6_groute/6_grou
 CLOCKS_SPEF ?=
 CLOCKS_EDIT ?=
 
-.PHONY: checks reset-phase four-state scan-shift clocks cells checks-cases
+.PHONY: checks reset-phase four-state scan-shift clocks cells checks-cases random-start
 checks: reset-phase four-state scan-shift clocks cells
 
 # The kit models only the RVT cells. LVT and SLVT share their function, so
@@ -65,6 +65,27 @@ four-state: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 scan-shift: $(CHECKS)/cells.f
 	$(call simulate,$<,scan_shift_tb $(abspath tb/netlist/scan_shift_tb.sv),$(CHECKS)/scan_shift.log,SCAN SHIFT,$(SCAN_NETLIST),+chains=$(SCAN_CHAINS))
 
+# The host run of the testbench from random states of every flop and memory of
+# the block, two-state, with every RTL assertion enabled. Seed 16 made the
+# banks' assertions fire before they waited for their own reset.
+RANDOM_SEEDS ?= 13 14 15 16 17 18 19 20
+RANDOM_RTL ?= $(CHECKS)/rtl.f
+BENCH_FILES = views/sampler/sampler_model.sv tb/tqm_model.sv tb/tqm_tb.sv
+
+random-start: $(CHECKS)/rtl.f
+	@mkdir -p $(CHECKS)/random_start
+	@for seed in $(RANDOM_SEEDS); do \
+	  log=$(CHECKS)/random_start/seed_$$seed.log; \
+	  $(POPPY) -f $(RANDOM_RTL) $(BENCH_FILES) --top tqm_tb --two-state=random:$$seed --two-state-module tqm \
+	    +test=host +period_ns=0.6776 > $$log 2>&1; status=$$?; \
+	  fired=$$(sed -n 's/^ERROR: \([^ ]*\): \[ProcAssertFail\].*/\1/p' $$log | head -n 1); fired=$${fired##*/}; \
+	  if [ -n "$$fired" ]; then echo "RANDOM START FAIL seed $$seed: an assertion fired at $$fired, see $$log"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	    tail -n 3 $$log; echo "RANDOM START FAIL seed $$seed: exit $$status, see $$log"; exit 1; \
+	  fi; \
+	done; \
+	echo "RANDOM START PASS $(words $(RANDOM_SEEDS)) random starts of the host run"
+
 cells:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/check_cells.py --netlist $(CELLS_NETLIST) --def $(CELLS_DEF) --lef '$(KIT_LEF)' > $(CHECKS)/cells.log 2>&1; \
@@ -81,10 +102,12 @@ clocks:
 
 # Each bad case must fail with the message that its first line names. A
 # netlist case is a list of pin edits on a copy made here.
-checks-cases: $(CHECKS)/cells.f
+CASES ?= tests/cases/reset_phase_*.txt tests/cases/four_state_*.txt tests/cases/scan_shift_*.txt \
+  tests/cases/cells_* tests/cases/clocks_*.tcl tests/cases/equivalence_*.txt tests/cases/random_start_*.txt
+
+checks-cases: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 	@mkdir -p $(CHECKS)/cases
-	@for case in tests/cases/reset_phase_*.txt tests/cases/four_state_*.txt tests/cases/scan_shift_*.txt \
-	             tests/cases/cells_* tests/cases/clocks_*.tcl tests/cases/equivalence_*.txt; do \
+	@for case in $(CASES); do \
 	  name=$$(basename $$case); name=$${name%.*}; \
 	  expect=$$(sed -n '1s/^\(#\|\/\/\) expect: //p' $$case); \
 	  log=$(CHECKS)/cases/$$name.log; \
@@ -94,7 +117,7 @@ checks-cases: $(CHECKS)/cells.f
 	    four_state_*) netlist=$(FOUR_STATE_NETLIST); target=four-state-netlist; variable=FOUR_STATE_NETLIST ;; \
 	    scan_shift_*) netlist=$(SCAN_NETLIST); target=scan-shift; variable=SCAN_NETLIST ;; \
 	    equivalence_*) netlist=$(BUILD)/4_place/4_place.v; target=equivalence; variable=LAST_LAYOUT ;; \
-	    cells_* | clocks_*) netlist= ;; \
+	    cells_* | clocks_* | random_start_*) netlist= ;; \
 	  esac; \
 	  if [ -n "$$netlist" ]; then \
 	    python3 scripts/patch_netlist.py $$case $$netlist $(CHECKS)/cases/$$name.v --chains $(SCAN_CHAINS) > $$log 2>&1 || \
@@ -103,6 +126,9 @@ checks-cases: $(CHECKS)/cells.f
 	      EQUIVALENCE=$(CHECKS)/cases/$$name/equivalence >> $$log 2>&1; \
 	  else \
 	    case $$case in \
+	      */random_start_*) python3 scripts/edit_rtl.py $$case $(CHECKS)/rtl.f $(CHECKS)/cases/$$name > $$log 2>&1 && \
+	        $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory random-start RANDOM_RTL=$(CHECKS)/cases/$$name/edited.f \
+	          CHECKS=$(CHECKS)/cases/$$name >> $$log 2>&1 ;; \
 	      *.tcl) $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clocks CLOCKS_EDIT=$(CURDIR)/$$case CHECKS=$(CHECKS)/cases/$$name > $$log 2>&1 ;; \
 	      *.def) python3 scripts/check_cells.py --netlist $(CELLS_NETLIST) --def $$case --lef '$(KIT_LEF)' > $$log 2>&1 ;; \
 	      *) python3 scripts/check_cells.py --netlist $$case --def $(CELLS_DEF) --lef '$(KIT_LEF)' > $$log 2>&1 ;; \
