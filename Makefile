@@ -189,6 +189,7 @@ function:
 # a check that fails is accepted only while signoff/pending lists it
 checks-ci:
 	$(MAKE) checks-cases
+	$(MAKE) random-start
 	$(MAKE) cells
 	$(MAKE) reset-phase
 	$(MAKE) four-state

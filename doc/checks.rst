@@ -14,30 +14,34 @@ to 7.
 Checks
 ======
 
-=============== ================================================ ============================================= ==========================
-Target          Measures                                         Limit                                         Input
-=============== ================================================ ============================================= ==========================
-``reset-phase`` clk_sym edges from the release of                45 edges to clk_half, 47 to clk_qtr and       synthesized netlist
-                ``rst_sym_n`` to the first clk_half and clk_qtr  count 3 on edge 64, identical for 16 pulses;  (``RESET_NETLIST``)
-                rising edge after ``rst_half`` and ``rst_qtr``   every clk_qtr rise meets a clk_half rise
-                fall, and the divider count 64 edges after the
-                release
-``four-state``  control outputs (``tap_data``, ``tap_load``,      known from 64 clk_sym cycles after the        RTL and synthesized
-                ``trim_clk``, ``trim_data``, ``ahb_hreadyout``,   power-up release and through each later       netlist
-                ``ahb_hresp``, ``ahb_hrdata``) in four states     reset alone                                   (``FOUR_STATE_NETLIST``)
-``scan-shift``  a 48-bit pattern through each of the 16 chains    the pattern leaves after exactly the listed   placed netlist and chain
-                in shift, on its own shift clock                  length, inverted for an odd length            list (``SCAN_NETLIST``,
-                                                                                                                ``SCAN_CHAINS``)
-``clocks``      insertion delay per clock at the slow corner,     mean 380 ps within 19 ps; 60 ps; 120 ps       routed DEF, else the
-                skew within each clock and at every crossing                                                    latest with a clock tree
-                of clk_sym with clk_half or clk_qtr at both
-                corners, and the spread of the 16 stamp bits
-``cells``       SLVT share of the standard cells in the netlist   28%; 65%, with a note above the planned 62%   placed netlist and DEF
-                and the DEF, and cells, taps and macros over
-                the core
-=============== ================================================ ============================================= ==========================
+================= ================================================ ============================================= ==========================
+Target            Measures                                         Limit                                         Input
+================= ================================================ ============================================= ==========================
+``reset-phase``   clk_sym edges from the release of                45 edges to clk_half, 47 to clk_qtr and       synthesized netlist
+                  ``rst_sym_n`` to the first clk_half and clk_qtr  count 3 on edge 64, identical for 16 pulses;  (``RESET_NETLIST``)
+                  rising edge after ``rst_half`` and ``rst_qtr``   every clk_qtr rise meets a clk_half rise
+                  fall, and the divider count 64 edges after the
+                  release
+``four-state``    control outputs (``tap_data``, ``tap_load``,      known from 64 clk_sym cycles after the        RTL and synthesized
+                  ``trim_clk``, ``trim_data``, ``ahb_hreadyout``,   power-up release and through each later       netlist
+                  ``ahb_hresp``, ``ahb_hrdata``) in four states     reset alone                                   (``FOUR_STATE_NETLIST``)
+``scan-shift``    a 48-bit pattern through each of the 16 chains    the pattern leaves after exactly the listed   placed netlist and chain
+                  in shift, on its own shift clock                  length, inverted for an odd length            list (``SCAN_NETLIST``,
+                                                                                                                  ``SCAN_CHAINS``)
+``clocks``        insertion delay per clock at the slow corner,     mean 380 ps within 19 ps; 60 ps; 120 ps       routed DEF, else the
+                  skew within each clock and at every crossing                                                    latest with a clock tree
+                  of clk_sym with clk_half or clk_qtr at both
+                  corners, and the spread of the 16 stamp bits
+``cells``         SLVT share of the standard cells in the netlist   28%; 65%, with a note above the planned 62%   placed netlist and DEF
+                  and the DEF, and cells, taps and macros over
+                  the core
+``random-start``  the testbench's ``host`` run from random         no assertion fires and the run passes, for    RTL (``RANDOM_RTL``)
+                  two-state values of every flop and memory of     each of 8 seeds (13 to 20)
+                  the block, with every RTL assertion enabled
+================= ================================================ ============================================= ==========================
 
-``make checks`` runs all five.
+``make checks`` runs the first five. ``make test`` also runs ``random-start``,
+which takes about 10 s.
 
 Reset phase
 -----------
@@ -165,18 +169,23 @@ fails unless each one fails with the message on its first line. A netlist case
 lists pin edits, which ``scripts/patch_netlist.py`` applies to a copy of the
 netlist in ``build/checks/cases``. An edit that finds no instance or pin stops
 the case, so a case that no longer fits the netlist fails. A clock case is a
-script that edits the database after the check reads it (``CLOCKS_EDIT``).
+script that edits the database after the check reads it (``CLOCKS_EDIT``). An
+RTL case names a file and pairs of text to replace, which
+``scripts/edit_rtl.py`` applies to a copy in ``build/checks/cases``. Text that
+is not found exactly once stops the case.
 
-================================ =========== ==================================================
-Case                             Check       Fault
-================================ =========== ==================================================
-``reset_phase_free_divider``     reset-phase the divider hold is tied off
-``reset_phase_half_from_bit0``   reset-phase clk_half taken from bit 0, so clk_qtr rises on a
-                                             falling clk_half edge
-``four_state_unknown_tap_load``  four-state  the ``tap_load`` flop takes an unknown input
-``scan_shift_skipped_flops``     scan-shift  chain 5 skips its first two flops
-``cells_over_utilization``       cells       two flops fill a two-row core
-``cells_slvt_share``             cells       three of four cells are SLVT
-``clocks_delayed_stamp_bit``     clocks      four hold buffers ahead of the first stage of
-                                             rising-edge stamp bit 3
-================================ =========== ==================================================
+==================================== ============ ==================================================
+Case                                 Check        Fault
+==================================== ============ ==================================================
+``reset_phase_free_divider``         reset-phase  the divider hold is tied off
+``reset_phase_half_from_bit0``       reset-phase  clk_half taken from bit 0, so clk_qtr rises on a
+                                                  falling clk_half edge
+``four_state_unknown_tap_load``      four-state   the ``tap_load`` flop takes an unknown input
+``scan_shift_skipped_flops``         scan-shift   chain 5 skips its first two flops
+``cells_over_utilization``           cells        two flops fill a two-row core
+``cells_slvt_share``                 cells        three of four cells are SLVT
+``clocks_delayed_stamp_bit``         clocks       four hold buffers ahead of the first stage of
+                                                  rising-edge stamp bit 3
+``random_start_armed_on_first_edge`` random-start the bank's assertions arm after one edge of
+                                                  ``rst_half``
+==================================== ============ ==================================================

@@ -243,8 +243,24 @@ transfer that a single-slave fabric presents during the reset is covered by the
 ``resets`` and ``host`` runs, where the master also abandons the access that the
 reset cuts.
 
-Figures
--------
+Assertions from a random start
+------------------------------
+
+Every clocked assertion in the RTL waits until its own domain's reset has been
+asserted on four edges in a row. The count stands beside the assertions of
+each module and is read by nothing else, so synthesis drops it. A count of
+one edge is not enough, because the divided resets can show asserted for a
+single edge from random state, before the reset pins have reached them. The
+parameter check of ``core_regs`` needs no state and is not held off.
+
+The project check ``random-start`` (see the project checks) runs the ``host``
+run from eight random states of the block's flops and memories in the
+simulator's two-state mode, with every assertion on. Before the change, seed 16
+fired ``sweep_alone``, ``bus_alone`` and ``bank_spacing`` at the first clk_half
+edge. With the count at one edge it still fired them, and with two or four
+edges 40 seeds pass. The bad case ``random_start_armed_on_first_edge`` sets
+the count of the bank's assertions back to one edge and must fail.
+
 
 The workload run prints two figures.
 
