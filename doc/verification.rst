@@ -261,6 +261,52 @@ edge. With the count at one edge it still fired them, and with two or four
 edges 40 seeds pass. The bad case ``random_start_armed_on_first_edge`` sets
 the count of the bank's assertions back to one edge and must fail.
 
+Surviving mutant
+----------------
+
+Sign-off's mutants check leaves one control mutant alive: the reset of
+``acc_rd_valid`` in ``banks`` is lost, so that the flag takes
+``reply_valid[3]`` on every clk_half edge, in reset too. It is equivalent at
+every port, because the only cycle in which it differs is never taken by the
+flag's one reader, ``bus_valid`` in the solver.
+
+Both divided resets come from one clk_sym flop, ``core_reset_next`` registered
+as ``half_reset`` and ``qtr_reset``, and each is taken once more on its own
+clock. Let H0 be the first clk_half edge after that flop rises, so that
+``rst_half`` is high from H0, and H1, H2 the clk_half edges after it. Every
+clk_qtr edge is also a clk_half edge, so ``rst_qtr`` rises on H0 or on H1. The
+divider runs for twelve clk_sym cycles after the request, so H0 to H5 all
+occur.
+
+======================== ========================================== ==========================================
+Signal                   Original                                   Mutant
+======================== ========================================== ==========================================
+``acc_rd_valid`` on H1   ``rst_half`` high, becomes 0               becomes ``reply_valid[3]``, which can be 1
+                                                                    when a bank read was in flight
+``reply_valid`` on H1    ``rst_half`` high, becomes 0               the same
+``acc_rd_valid`` on H2   0                                          ``reply_valid[3]``, now 0, so equal again
+``bus_valid``, case A    ``rst_qtr`` rises on H0, so the solver is  the same, because the solver samples the
+                         in reset on H2, the next clk_qtr edge,     mutant's value on H2 only, and its reset
+                         and ``bus_valid`` becomes 0                makes ``bus_valid`` 0
+``bus_valid``, case B    ``rst_qtr`` rises on H1, so the clk_qtr    the same, because the mutant's value lasts
+                         edges are H1 and H3, and ``bus_valid``     from H1 to H2 and no clk_qtr edge samples
+                         takes the values from before H1 and after  it
+                         H2
+======================== ========================================== ==========================================
+
+In scan mode both resets are ``rst_sym`` and both clocks are clk_sym, which is
+case A. ``reply_valid`` stays 0 for the rest of the reset, because it is reset
+itself and the solver's reset holds ``acc_rd_req`` low, so the two designs stay
+equal through the release. ``bus_valid`` is therefore the same on every edge,
+and so is everything that it feeds (``acc_reply``, ``take_result`` and the
+ports behind them). The difference never reaches the solver, so no ERROR from
+the host is needed to hide it. Sign-off's proof does not settle the mutant
+within its time and no test can show it, so it stays a survivor within the
+bar. Of the other 50 mutants drawn, 49 were caught and one was proved
+equivalent.
+
+Figures
+-------
 
 The workload run prints two figures.
 
