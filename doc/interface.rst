@@ -197,7 +197,7 @@ transfer and holds its data phase with ``ahb_hreadyout`` low.
 Transfer                                           Outcome
 ================================================== =============================================================
 address phase on the edge at which the host enters held through the reset and performed once after it, with its
-reset, or during the reset, and the reset ends      normal response
+reset, or during the reset, and the reset ends     normal response
 within eight clk_fab cycles after it
 the same, with a longer reset                      the two-cycle ERROR response after the reset; nothing is written
 data phase already under way when the host enters  the two-cycle ERROR response after the reset; a write may have
@@ -210,7 +210,8 @@ When the host leaves reset and holds no transfer, it ends its wait with one
 two-cycle ERROR response. That response closes a data phase that the reset cut
 short, and a master with no data phase open on this block ignores it. A
 ``rst_fab_n`` pulse of up to 6 ns keeps the host in reset for at most eight
-cycles, so a transfer in the same cycle as such a pulse is always performed.
+cycles, so a transfer presented in the cycle in which such a pulse starts is
+always performed.
 
 Scan
 ====
