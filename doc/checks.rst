@@ -37,9 +37,13 @@ Target                 Measures                                         Limit   
 ``cells``              SLVT share of the standard cells in the netlist   28%; 65%, with a note above the planned 62%   placed netlist and DEF
                        and the DEF, and cells, taps and macros over
                        the core
+``random-start``       the testbench's ``host`` run from random         no assertion fires and the run passes, for    RTL (``RANDOM_RTL``)
+                       two-state values of every flop and memory of     each of 8 seeds (13 to 20)
+                       the block, with every RTL assertion enabled
 ====================== ================================================ ============================================= ==========================
 
-``make checks`` runs all six.
+``make checks`` runs the first six. ``make test`` also runs ``random-start``,
+which takes about 10 s.
 
 Reset phase
 -----------
@@ -250,23 +254,30 @@ fails unless each one fails with the message on its first line. A netlist case
 lists pin edits, which ``scripts/patch_netlist.py`` applies to a copy of the
 netlist in ``build/checks/cases``. An edit that finds no instance or pin stops
 the case, so a case that no longer fits the netlist fails. A clock case is a
-script that edits the database after the check reads it (``CLOCKS_EDIT``).
+script that edits the database after the check reads it (``CLOCKS_EDIT``). An
+RTL case names a file and pairs of text to replace, which
+``scripts/edit_rtl.py`` applies to a copy in ``build/checks/cases``. Text that
+is not found exactly once stops the case.
 
-================================== ================== ==================================================
-Case                               Check              Fault
-================================== ================== ==================================================
-``reset_phase_free_divider``       reset-phase        the divider hold is tied off
-``reset_phase_half_from_bit0``     reset-phase        clk_half taken from bit 0, so clk_qtr rises on a
-                                                      falling clk_half edge
-``reset_routed_local_bypass``      reset-phase-routed both local divided reset flops take the
-                                                      sequencer's next state past its own flops
-``four_state_unknown_tap_load``    four-state         the ``tap_load`` flop takes an unknown input
-``scan_shift_skipped_flops``       scan-shift         chain 5 skips its first two flops
-``cells_over_utilization``         cells              two flops fill a two-row core
-``cells_slvt_share``               cells              three of four cells are SLVT
-``clocks_delayed_stamp_bit``       clocks             four hold buffers ahead of the first stage of
-                                                      rising-edge stamp bit 3
-================================== ================== ==================================================
+==================================== ================== ==================================================
+Case                                 Check              Fault
+==================================== ================== ==================================================
+``reset_phase_free_divider``         reset-phase        the divider hold is tied off
+``reset_phase_half_from_bit0``       reset-phase        clk_half taken from bit 0, so clk_qtr rises on a
+                                                        falling clk_half edge
+``reset_routed_local_bypass``        reset-phase-routed both local divided reset flops take the
+                                                        sequencer's next state past its own flops
+``four_state_unknown_tap_load``      four-state         the ``tap_load`` flop takes an unknown input
+``scan_shift_skipped_flops``         scan-shift         chain 5 skips its first two flops
+``cells_over_utilization``           cells              two flops fill a two-row core
+``cells_slvt_share``                 cells              three of four cells are SLVT
+``clocks_delayed_stamp_bit``         clocks             four hold buffers ahead of the first stage of
+                                                        rising-edge stamp bit 3
+``clocks_delayed_tap_register``      clocks             four hold buffers ahead of the clock pin of tap
+                                                        register bit 7
+``random_start_armed_on_first_edge`` random-start       the bank's assertions arm after one edge of
+                                                        ``rst_half``
+==================================== ================== ==================================================
 
 The routed case shows what only the delays can. Without them the edit changes
 nothing, because a divided clock rises a delta after clk_sym and the local

@@ -20,6 +20,8 @@ clocks and resets     ``tb/tqm_tb.sv``                     clk_sym from ``+perio
 symbol source         ``tb/tqm_tb.sv``                     72 random symbols a cycle, recorded by cycle in the model
 sampler front end     ``views/sampler/sampler_model.sv``   clk_smp, ``smp_valid``, ``smp_data`` and ``smp_time``
 AHB-Lite master       ``tb/tqm_tb.sv``                     one transfer at a time, checks the two-cycle ERROR response
+multi-slave fabric    ``tb/tqm_tb.sv``                     ``fabric_reset`` only: a pipelined master, a second slave
+                                                           with wait states and the ``ahb_hready`` multiplexer
 reference model       ``tb/tqm_model.sv``                  package ``tqm_model``, class ``reference``
 output monitors       ``tb/tqm_tb.sv``                     ``tap_data``, ``tap_load``, ``trim_data`` and ``trim_clk``
 watchdog              ``tb/tqm_tb.sv``                     80 us of simulated time, 60 us for the workload, 120 us for stamps
@@ -148,58 +150,160 @@ accepted, set aside, stale or lost exactly once, and KEPT is 2W per window.
 Runs
 ====
 
-Each run is selected with ``+test=NAME``. Together they take about 6 s of
+Each run is selected with ``+test=NAME``. Together they take about 8 s of
 Verilator time.
 
-============== =====================================================================================
-Run            Stimulus and checks
-============== =====================================================================================
-``workload``   Sampler at 3.2 ns without a gap, RUN and SOLVE set, W = 1024, random gains and a
-               step bound of 2, three windows. Checks the sample accounting, KEPT = 3 x 2048,
-               ACCEPTED = KEPT, no stale or lost sample. Prints both figures.
-``resets``     A burst at 48 UI with no window open, six samples for every pop, so that each FIFO
-               entry carries a lost count of 4 to 6. LOST plus SET_ASIDE must equal the samples
-               offered.
-               ``rst_smp_n`` alone while samples are set aside, then inside a window (nothing from
-               the reset interval is accumulated); ``rst_fab_n`` alone inside a window with a core
-               read cut short, a read in the first clk_fab cycle after release, and the window
-               compared with the model; ``rst_sym_n`` alone with a window half filled and taps
-               loaded, with the taps, trims and ``trim_clk`` checked against the interface, an
-               access just after release (ERROR) and just after ``HSTAT`` clears, then a window of
-               one sample per bank compared word by word with the half-filled window's words.
-               Last, ``rst_sym_n`` in the middle of an ACC_DATA read (ERROR), then ACC_DATA read
-               until the core answers, and the first OKAY must give the swept zero.
-``line_delay`` Latency of 40 cycles and 17.3 UI, a 3 ps skew on phase 2, W = 512. The correlation
-               over all bins is largest at lag 0, and the timing error of phase 2 is the largest.
-``same_word``  Bursts at 170 UI that outrun the bank, so that samples of one bank meet the same
-               words four clk_half cycles apart between others. All touched words and counts.
-``bins``       Exactly 340 UI (one bin, flagged, no update), 1 ppm (flagged) and 20 ppm with a
-               skew on phase 1 and a gain on phase 3 (every bin filled, update), each against the
-               model.
-``host``       Reset value and access type of every register, wrong size, misaligned and unmapped
-               accesses (ERROR, nothing written), half-word store writes, a 0.5 ns ``rst_fab_n``
-               pulse during a read followed at once by reads of other registers, a write across
-               1 us of ``rst_sym_n`` (ERROR, not applied), ACC_DATA during a window and while the
-               solver is busy, store access while busy (ERROR), START while a window runs
-               (ignored), APPLY while busy (performed after the settling time), CLEAR.
-``taps``       ``scan_mode`` high with the resets inactive for 64 clk_sym edges, in which
-               ``trim_clk`` must follow clk_sym on every edge, then all three resets again. A
-               solver update and two APPLY commands, the last one inverting every tap and trim
-               bit. One ``tap_load`` per load, all 120 bits on one edge with a ``trim_clk`` rising
-               edge, trims at the same instant, values from the model.
-``stamps``     STAMP at 0, 255, 256, 300, 511, 512, 700, 767, 768 and 1023, with samples 1 and
-               2 ps either side of both stamp changes and eight between. Counts, lag 0 to 3
-               accumulators, KEPT and the eight OCTANT counters against the model.
-``solver``     Two windows with random gains up to 0.75 in Q16 and parameters set so that the step,
-               the maximum and the minimum all clamp. Store, results and outputs after each window.
-``sequence``   Sixteen windows of one sample per bank. Four STATUS reads start after each window's
-               first sample, 1.75 ns later in each window than in the one before.
-               The earliest read that shows the solver busy must start at least 18 clk_half
-               cycles after the latest read that shows the window open. banks_full rises 24
-               clk_half cycles after the window fills, the core takes each read up to a clk_qtr
-               period after it starts, and one clk_half cycle is left for the registers behind
-               the two bits. TURNAROUND after every window.
-============== =====================================================================================
+================ =====================================================================================
+Run              Stimulus and checks
+================ =====================================================================================
+``workload``     Sampler at 3.2 ns without a gap, RUN and SOLVE set, W = 1024, random gains and a
+                 step bound of 2, three windows. Checks the sample accounting, KEPT = 3 x 2048,
+                 ACCEPTED = KEPT, no stale or lost sample. Prints both figures.
+``resets``       A burst at 48 UI with no window open, six samples for every pop, so that each FIFO
+                 entry carries a lost count of 4 to 6. LOST plus SET_ASIDE must equal the samples
+                 offered.
+                 ``rst_smp_n`` alone while samples are set aside, then inside a window (nothing from
+                 the reset interval is accumulated); ``rst_fab_n`` alone inside a window with a core
+                 read cut short, a read in the first clk_fab cycle after release, and the window
+                 compared with the model; ``rst_sym_n`` alone with a window half filled and taps
+                 loaded, with the taps, trims and ``trim_clk`` checked against the interface, an
+                 access just after release (ERROR) and just after ``HSTAT`` clears, then a window of
+                 one sample per bank compared word by word with the half-filled window's words.
+                 Last, ``rst_sym_n`` in the middle of an ACC_DATA read (ERROR), then ACC_DATA read
+                 until the core answers, and the first OKAY must give the swept zero.
+``line_delay``   Latency of 40 cycles and 17.3 UI, a 3 ps skew on phase 2, W = 512. The correlation
+                 over all bins is largest at lag 0, and the timing error of phase 2 is the largest.
+``same_word``    Bursts at 170 UI that outrun the bank, so that samples of one bank meet the same
+                 words four clk_half cycles apart between others. All touched words and counts.
+``bins``         Exactly 340 UI (one bin, flagged, no update), 1 ppm (flagged) and 20 ppm with a
+                 skew on phase 1 and a gain on phase 3 (every bin filled, update), each against the
+                 model.
+``host``         Reset value and access type of every register, wrong size, misaligned and unmapped
+                 accesses (ERROR, nothing written), half-word store writes, a 0.5 ns ``rst_fab_n``
+                 pulse during a read followed at once by reads of other registers, a write across
+                 1 us of ``rst_sym_n`` (ERROR, not applied), ACC_DATA during a window and while the
+                 solver is busy, store access while busy (ERROR), START while a window runs
+                 (ignored), APPLY while busy (performed after the settling time), CLEAR.
+``taps``         ``scan_mode`` high with the resets inactive for 64 clk_sym edges, in which
+                 ``trim_clk`` must follow clk_sym on every edge, then all three resets again. A
+                 solver update and two APPLY commands, the last one inverting every tap and trim
+                 bit. One ``tap_load`` per load, all 120 bits on one edge with a ``trim_clk`` rising
+                 edge, trims at the same instant, values from the model.
+``stamps``       STAMP at 0, 255, 256, 300, 511, 512, 700, 767, 768 and 1023, with samples 1 and
+                 2 ps either side of both stamp changes and eight between. Counts, lag 0 to 3
+                 accumulators, KEPT and the eight OCTANT counters against the model.
+``solver``       Two windows with random gains up to 0.75 in Q16 and parameters set so that the step,
+                 the maximum and the minimum all clamp. Store, results and outputs after each window.
+``sequence``     Sixteen windows of one sample per bank. Four STATUS reads start after each window's
+                 first sample, 1.75 ns later in each window than in the one before.
+                 The earliest read that shows the solver busy must start at least 18 clk_half
+                 cycles after the latest read that shows the window open. banks_full rises 24
+                 clk_half cycles after the window fills, the core takes each read up to a clk_qtr
+                 period after it starts, and one clk_half cycle is left for the registers behind
+                 the two bits. TURNAROUND after every window.
+``fabric_reset`` A pipelined master on a multi-slave fabric presents a SETTLE write or a WINDOW
+                 read behind an older access in its data phase (none, a second slave with two wait
+                 states, an ID read, a MIN_COUNT read). One edge of a ``rst_fab_n`` pulse is swept
+                 in 0.1 ns steps across the cycle in which the transfer is presented and the next
+                 one: the falling edge of pulses of 0.5, 6 and 16 ns, and the rising edge of a 6 ns
+                 pulse (1,280 trials). Every transfer must end with OKAY and its effect, or with
+                 ERROR, and ``ahb_hreadyout`` must be low from the third edge after the fall to the
+                 sixth after the rise. A transfer whose address cycle holds the falling edge of a
+                 pulse of up to 6 ns must be performed.
+================ =====================================================================================
+
+Transfers around rst_fab_n
+--------------------------
+
+The ``fabric_reset`` run first failed in 720 of 1,280 trials. In every miss
+the host answered a data phase with OKAY after the reset without performing
+it, so a read returned zero and a write was lost. Three cases missed:
+
+* the older MIN_COUNT read, whose data phase the pulse cut, in every trial;
+* the transfer under test when the pulse started in its data phase;
+* the transfer under test when the pulse was 16 ns long, because the host keeps
+  its record of a transfer taken in reset for eight cycles only.
+
+Release edges never missed. The unit bench had seen the second case once in
+60 trials. The cause was that the host left reset in its idle state, which
+raises ``ahb_hreadyout`` with OKAY, whenever its record held no transfer. The
+host now ends its wait after every reset with one two-cycle ERROR response
+unless it performs a held transfer, as the interface document states.
+
+============================== ============ ==========
+Trials (1,280)                 before       after
+============================== ============ ==========
+misses                         720          0
+ERROR responses                0            720
+writes answered ERROR, applied 0            0
+============================== ============ ==========
+
+The other ten runs pass unchanged. Only the host's sweep is covered here. A
+transfer that a single-slave fabric presents during the reset is covered by the
+``resets`` and ``host`` runs, where the master also abandons the access that the
+reset cuts.
+
+Assertions from a random start
+------------------------------
+
+Every clocked assertion in the RTL waits until its own domain's reset has been
+asserted on four edges in a row. The count stands beside the assertions of
+each module and is read by nothing else, so synthesis drops it. A count of
+one edge is not enough, because the divided resets can show asserted for a
+single edge from random state, before the reset pins have reached them. The
+parameter check of ``core_regs`` needs no state and is not held off.
+
+The project check ``random-start`` (see the project checks) runs the ``host``
+run from eight random states of the block's flops and memories in the
+simulator's two-state mode, with every assertion on. Before the change, seed 16
+fired ``sweep_alone``, ``bus_alone`` and ``bank_spacing`` at the first clk_half
+edge. With the count at one edge it still fired them, and with two or four
+edges 40 seeds pass. The bad case ``random_start_armed_on_first_edge`` sets
+the count of the bank's assertions back to one edge and must fail.
+
+Surviving mutant
+----------------
+
+Sign-off's mutants check leaves one control mutant alive: the reset of
+``acc_rd_valid`` in ``banks`` is lost, so that the flag takes
+``reply_valid[3]`` on every clk_half edge, in reset too. It is equivalent at
+every port, because the only cycle in which it differs is never taken by the
+flag's one reader, ``bus_valid`` in the solver.
+
+Both divided resets come from one clk_sym flop, ``core_reset_next`` registered
+as ``half_reset`` and ``qtr_reset``, and each is taken once more on its own
+clock. Let H0 be the first clk_half edge after that flop rises, so that
+``rst_half`` is high from H0, and H1, H2 the clk_half edges after it. Every
+clk_qtr edge is also a clk_half edge, so ``rst_qtr`` rises on H0 or on H1. The
+divider runs for twelve clk_sym cycles after the request, so H0 to H5 all
+occur.
+
+======================== ========================================== ==========================================
+Signal                   Original                                   Mutant
+======================== ========================================== ==========================================
+``acc_rd_valid`` on H1   ``rst_half`` high, becomes 0               becomes ``reply_valid[3]``, which can be 1
+                                                                    when a bank read was in flight
+``reply_valid`` on H1    ``rst_half`` high, becomes 0               the same
+``acc_rd_valid`` on H2   0                                          ``reply_valid[3]``, now 0, so equal again
+``bus_valid``, case A    ``rst_qtr`` rises on H0, so the solver is  the same, because the solver samples the
+                         in reset on H2, the next clk_qtr edge,     mutant's value on H2 only, and its reset
+                         and ``bus_valid`` becomes 0                makes ``bus_valid`` 0
+``bus_valid``, case B    ``rst_qtr`` rises on H1, so the clk_qtr    the same, because the mutant's value lasts
+                         edges are H1 and H3, and ``bus_valid``     from H1 to H2 and no clk_qtr edge samples
+                         takes the values from before H1 and after  it
+                         H2
+======================== ========================================== ==========================================
+
+In scan mode both resets are ``rst_sym`` and both clocks are clk_sym, which is
+case A. ``reply_valid`` stays 0 for the rest of the reset, because it is reset
+itself and the solver's reset holds ``acc_rd_req`` low, so the two designs stay
+equal through the release. ``bus_valid`` is therefore the same on every edge,
+and so is everything that it feeds (``acc_reply``, ``take_result`` and the
+ports behind them). The difference never reaches the solver, so no ERROR from
+the host is needed to hide it. Sign-off's proof does not settle the mutant
+within its time and no test can show it, so it stays a survivor within the
+bar. Of the other 50 mutants drawn, 49 were caught and one was proved
+equivalent.
 
 Figures
 -------
