@@ -125,9 +125,10 @@ set clock_branch_step 20.0
 set balanced_clocks {}
 # Root padding aims on the estimate of the tree stage. On sign-off's extraction the routed trees
 # of run 012 came out later than that estimate (clk_sym 16 ps, clk_half 25, clk_qtr 21, clk_smp
-# 1, clk_fab -1), and each aim is 380 ps less that amount. clk_sym aims at the unpadded clk_half
-# instead, which padding can't move, so that the crossings see the same insertion on both sides.
-set clock_aims {clk_sym 373.0 clk_half 355.0 clk_qtr 359.0 clk_smp 379.0 clk_fab 381.0}
+# 1, clk_fab -1), and each aim is 380 ps less that amount. In run 015 clk_sym came out 23.7 ps
+# late, at 398.8 ps, and its write clock pins of the history ring 52 ps after their clk_half
+# read clock pins, so its aim is 380 ps less that amount.
+set clock_aims {clk_sym 357.0 clk_half 355.0 clk_qtr 359.0 clk_smp 379.0 clk_fab 381.0}
 
 # routing
 # The kit's RC script gives the cut resistances in kilohms, and the extractor takes the value on
@@ -150,7 +151,9 @@ foreach flavour $vt_flavours {
 # placement
 set place_density 0.68
 set setup_margin 0.0
-set hold_margin 5.0
+# The repair after routing ends about 4 ps short of its margin at FF, and sign-off read another
+# 1.5 ps less (run 016, -0.3 ps into a history macro's data pins), so the margin is 8 ps.
+set hold_margin 8.0
 set port_buffer BUFx4_ASAP7_75t_R
 set tie_separation 0.5
 # longest stretch of the scan_en and scan_mode trees that one buffer drives
