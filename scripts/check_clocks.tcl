@@ -72,23 +72,8 @@ proc finish {} {
   exit [expr {$::failures > 0}]
 }
 
-# kit at one corner
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour $vt_flavours {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_lef $platform_dir/lef/fakeram_256x64.lef
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    # The kit holds a later FF view of the RVT simple cells beside the first. Only the first
-    # release of each library is read, as at sign-off, so that no cell has two views.
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${library_corner}_nldm_2*.lib*]] 0]
-  }
-}
-# The macros have a typical view only, read at both corners.
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+source $root/scripts/kit.tcl
+read_kit_corner $library_corner
 
 # database
 set def_file [env_or CLOCKS_DEF ""]
@@ -99,20 +84,7 @@ if {$def_file eq "" || ![file exists $def_file]} {
 read_def $def_file
 set block [ord::get_db_block]
 
-set signal_nets 0
-set routed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  incr signal_nets
-  if {[$net getWire] ne "NULL"} {
-    incr routed_nets
-  }
-}
+lassign [routed_net_count $block] routed_nets signal_nets
 puts "corner $corner: $library_corner Liberty, database $def_file, $routed_nets of $signal_nets signal nets routed"
 if {$routed_nets > 0 && $routed_nets < $signal_nets} {
   fail "database: only $routed_nets of $signal_nets signal nets are routed"
@@ -137,22 +109,9 @@ set spef [string map [list "{corner}" $library_corner] [env_or CLOCKS_SPEF ""]]
 # Extracted wires reach the timer only through a SPEF, as at sign-off, so a
 # routed database without one is extracted and read back.
 if {$spef eq "" && $routed_nets > 0} {
-  set rules $platform_dir/rcx_patterns.rules
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
   set spef [file normalize [file join [env_or CHECKS build/checks] clocks_$library_corner.spef]]
-  file mkdir [file dirname $spef]
-  write_spef $spef
-  # Instance names of the flat layout hold '/', so the file must name another
-  # divider, as sign-off's own SPEF does, or its nets find no instances.
-  set file [open $spef r]
-  set text [read $file]
-  close $file
-  regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
-  set file [open $spef w]
-  puts -nonewline $file $text
-  close $file
-  puts "parasitics: extracted from the routing with [file tail $rules], the same at both corners"
+  write_extracted_spef $spef
+  puts "parasitics: extracted from the routing with rcx_patterns.rules, the same at both corners"
 }
 
 if {$spef ne "" && [file exists $spef]} {

@@ -7,42 +7,15 @@ set views $::env(HANDOFF_WRITE)
 set out [file normalize $::env(HANDOFF)]
 file mkdir $out/logs
 
-# kit at one corner
-# With two corners loaded the fast view took the slow clock-to-output, so each corner has a session.
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour $vt_flavours {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_lef $platform_dir/lef/fakeram_256x64.lef
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    # first release of each library only, as at sign-off
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] 0]
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+source $root/scripts/kit.tcl
+read_kit_corner $corner
 
 read_def $::env(HANDOFF_DEF)
 
 # parasitics
-foreach {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
 if {"spef" in $views} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef $out/tqm_$corner.spef
-  write_spef $spef
-  # Instance names of the flat layout hold '/', so the file names '|' as its divider.
-  set file [open $spef r]
-  set text [read $file]
-  close $file
-  regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
-  set file [open $spef w]
-  puts -nonewline $file $text
-  close $file
+  write_extracted_spef $spef
 } else {
   set spef $::env(HANDOFF_SPEF)
 }

@@ -22,68 +22,23 @@ if {![file exists $def_file]} {
 set sdf_file [file normalize $::env(SDF_FILE)]
 file mkdir [file dirname $sdf_file]
 
-# kit at one corner
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour $vt_flavours {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_lef $platform_dir/lef/fakeram_256x64.lef
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    # Only the first release of each library is read, as at sign-off, because the kit
-    # holds a later FF view of the RVT simple cells beside the first.
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] 0]
-  }
-}
-# The macros have a typical view only, read at both corners.
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+source $root/scripts/kit.tcl
+read_kit_corner $corner
 
 read_def $def_file
 set block [ord::get_db_block]
 
-set signal_nets 0
-set routed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  incr signal_nets
-  if {[$net getWire] ne "NULL"} {
-    incr routed_nets
-  }
-}
+lassign [routed_net_count $block] routed_nets signal_nets
 puts "database: $def_file, $routed_nets of $signal_nets signal nets routed"
 if {$routed_nets == 0 || $routed_nets < $signal_nets} {
   fail "database: only $routed_nets of $signal_nets signal nets are routed"
 }
 
 # extraction
-# The kit's RC script gives the cuts a thousandth of their resistance, so the
-# values of the flow's settings are set first, as sign-off does.
-foreach {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef_file [file rootname $sdf_file].spef
-write_spef $spef_file
-
-# Instance names of the flat layout hold '/', so the SPEF must name another
-# divider, or its nets find no instances when it is read back.
-set file [open $spef_file r]
-set text [read $file]
-close $file
-if {![regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text]} {
+if {![write_extracted_spef $spef_file]} {
   fail "parasitics: $spef_file names no '/' divider to replace"
 }
-set file [open $spef_file w]
-puts -nonewline $file $text
-close $file
 
 # The reader matches SPEF names with the session's divider, not the file's own.
 sta::set_path_divider |
