@@ -129,5 +129,7 @@ set_max_delay 2000 -ignore_clock_latency -from [get_cells u_core_regs/hs_ack*] -
 set_false_path -hold -from [get_cells u_core_regs/hs_ack*] -to [get_cells u_host/u_ack_sync.meta*]
 # Read data and error are held while the acknowledge is high and are used two
 # clk_fab edges after it is seen.
-set_max_delay 2000 -ignore_clock_latency -from [get_cells {u_core_regs/hs_rdata* u_core_regs/hs_error*}] -to [get_clocks clk_fab]
-set_false_path -hold -from [get_cells {u_core_regs/hs_rdata* u_core_regs/hs_error*}] -to [get_clocks clk_fab]
+# The bound ends at the clk_fab registers, not at every clk_fab endpoint, because a scan chain
+# can end on one of these registers, and its scan_out path is no crossing.
+set_max_delay 2000 -ignore_clock_latency -from [get_cells {u_core_regs/hs_rdata* u_core_regs/hs_error*}] -to [all_registers -clock clk_fab]
+set_false_path -hold -from [get_cells {u_core_regs/hs_rdata* u_core_regs/hs_error*}] -to [all_registers -clock clk_fab]
