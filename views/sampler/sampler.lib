@@ -74,7 +74,7 @@ library (sampler_SS) {
   }
 
   cell (sampler) {
-    area : 1537.32;
+    area : 1537.08;
     dont_touch : true;
     dont_use : true;
     interface_timing : true;
