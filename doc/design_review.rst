@@ -245,9 +245,43 @@ and checks.
        60 um clusters fed by a chain along the strip.
      - sign-off electrical, parasitics and rtl checks, run 014
    * - DR-25
-     - The kit's macro views end their M4 supply stripes 24 nm from the signal
-       pins, so a wire into a pin breaks the M4 rules against the stripe.
+     - The kit's macro views end their M4 supply stripes 48 nm inside the pin
+       edge. The router, reading views with shorter stripes, put vias just
+       outside the edge, whose M4 pads broke the corner spacing to the stripe
+       ends (70 markers).
      - medium
-     - Open. The router reads views with shortened stripes, and sign-off
-       counts 70 markers against the kit's own views.
-     - sign-off routing check, runs 013 and 014
+     - V3 and V4 cuts are kept out of a strip at each pin edge while the
+       router runs, so the pins are entered on M4 from the channel.
+     - sign-off routing check, runs 013 to 015
+   * - DR-26
+     - The sampler front end's abstract was 433 um wide with its pins where the
+       438.6 um outline had them, so none of its 89 pins faced the 6:1 block.
+     - medium
+     - The abstract is written from the block's south pins in the routed
+       database (``make sampler-lef``).
+     - hand-off check, run 015
+   * - DR-27
+     - The history ring is written on clk_sym and read on clk_half inside each
+       macro, a crossing that the clock check did not judge. Its write clock
+       stood 52 ps after its read clock at SS, with clk_sym at 398.8 ps.
+     - medium
+     - The crossing report judges each history macro's clock pins, and
+       clk_sym's padding aims 23.7 ps lower.
+     - ``make crossings``, runs 015 and 016
+   * - DR-28
+     - A transfer presented as ``rst_fab_n`` asserts, or held through it, was
+       answered OKAY without effect, so a read returned zero and a write was
+       lost (720 of 1,280 trials).
+     - high
+     - After each reset the host ends its wait with one ERROR response unless
+       it performs the transfer that it held (interface, "Transfers around
+       rst_fab_n").
+     - bench ``fabric_reset``
+   * - DR-29
+     - The bound on the core's read data ran to every clk_fab endpoint. When a
+       scan chain ended on ``hs_rdata``, its ``scan_out`` path took the 2 ns
+       bound against a 2.5 ns output budget, and hold repair then took back
+       118 fixes.
+     - medium
+     - The bound ends at the clk_fab registers.
+     - sign-off slack, runs 019 and 020
