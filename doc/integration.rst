@@ -10,44 +10,51 @@ over AHB-Lite from the west. The front end is not part of the block. Its
 behavioural model, Liberty view and LEF abstract are handed over with it.
 
 The ports and registers are specified in the Ancenis-TQM interface, and the
-function in the Ancenis-TQM specification. Figures below come from run 015,
-the layout that the whole sign-off run passed, unless a row says otherwise.
+function in the Ancenis-TQM specification. Figures below come from run 020,
+the layout of the release, unless a row says otherwise.
 
 Outline and pins
 ================
 
-The block is 355.86 um wide and 60.48 um high (21,522 um\ :sup:`2`), with
+The block is 355.81 um wide and 60.48 um high (21,519 um\ :sup:`2`), with
 its origin at the south-west corner. Pins stand on the west, north and south
 edges, and none on the east edge. Horizontal edges carry pins on M5 and M7,
 and the west edge on M4 and M6. Pins keep 0.2 um clear of the power straps
 that reach the edges. The positions are the centres of the pins in the routed
 database, along the edge from the origin.
 
-===== ================================== ====== ================== ==========
-Edge  Ports                              Bits   Span (um)          Layers
-===== ================================== ====== ================== ==========
-north ``tap_data``                       120    171.28 to 181.52   M5, M7
-north ``sym_data``                       144    183.57 to 234.38   M5, M7
-north ``rst_sym_n``                      1      197.58             M5
-north ``clk_sym``, ``tap_load``          2      204.01, 204.68     M5
-south ``trim_clk``                       1      36.40              M5
-south ``trim_data``                      64     42.83 to 54.03     M5, M7
-south ``smp_time``                       10     183.44 to 188.94   M5, M7
-south ``smp_data``                       12     189.42 to 198.25   M5, M7
-south ``clk_smp``, ``smp_valid``,        3      194.32, 196.62,    M5
-      ``rst_smp_n``                             199.31
-west  ``scan_in``                        16     1.26 to 59.44      M4, M6
-west  ``scan_out``                       16     15.56 to 17.94     M4, M6
-west  ``ahb_hwdata``                     32     20.11 to 43.31     M4, M6
-west  ``scan_en``, ``scan_mode``         2      35.53, 43.28       M4, M6
-west  ``rst_fab_n``, ``clk_fab``         2      44.46, 47.50       M4, M6
-west  ``ahb_haddr``, ``ahb_hsize``,      20     48.14 to 51.76     M4, M6
-      ``ahb_hresp``, ``ahb_hwrite``,
-      ``ahb_hsel``, ``ahb_hready``,
-      ``ahb_htrans[1]``
-west  ``ahb_hreadyout``, ``ahb_hrdata``, 34     53.26 to 59.53     M4, M6
-      ``ahb_htrans[0]``
-===== ================================== ====== ================== ==========
+===== ================== ====== ================== ==========
+Edge  Ports              Bits   Position (um)      Layers
+===== ================== ====== ================== ==========
+north ``tap_data``       120    171.18 to 181.45   M5, M7
+north ``sym_data``       144    183.18 to 240.53   M5, M7
+north ``rst_sym_n``      1      199.95             M7
+north ``tap_load``       1      204.05             M7
+north ``clk_sym``        1      204.56             M7
+south ``trim_clk``       1      36.49              M5
+south ``trim_data``      64     42.77 to 53.96     M5, M7
+south ``smp_time``       10     183.44 to 191.25   M5, M7
+south ``smp_data``       12     183.47 to 196.62   M5, M7
+south ``clk_smp``        1      194.32             M5
+south ``smp_valid``      1      198.16             M7
+south ``rst_smp_n``      1      200.27             M5
+west  ``scan_in``        16     1.26 to 59.44      M4, M6
+west  ``ahb_hwdata``     32     14.80 to 28.30     M4, M6
+west  ``scan_out``       16     16.02 to 18.83     M4, M6
+west  ``scan_en``        1      34.96              M6
+west  ``clk_fab``        1      43.02              M4
+west  ``scan_mode``      1      43.31              M4
+west  ``rst_fab_n``      1      44.46              M4
+west  ``ahb_haddr``      12     47.72 to 48.68     M4, M6
+west  ``ahb_hsize``      3      49.93 to 50.06     M4, M6
+west  ``ahb_hrdata``     32     50.03 to 58.38     M4, M6
+west  ``ahb_hwrite``     1      51.22              M6
+west  ``ahb_hsel``       1      53.58              M4
+west  ``ahb_hready``     1      53.65              M6
+west  ``ahb_htrans``     2      53.68 to 59.53     M4
+west  ``ahb_hreadyout``  1      53.90              M6
+west  ``ahb_hresp``      1      55.40              M4
+===== ================== ====== ================== ==========
 
 The symbol, tap and clock pins lie over the centre region beside the history
 macros and the symbol tap, the trim pins over the west region beside the trim
@@ -75,11 +82,11 @@ M7          vert   0.544      5.4        whole strip  M6, M8
 M8          horiz  1.600      10.8       whole strip  M7, the chip's grid
 =========== ====== ========== ========== ============ ===========================
 
-The static IR drop at the slow corner is 1.46% on VDD and 1.59% on VSS (9.2
-and 10.0 mV) against the specification's 3% of 0.63 V, with the M8 straps as
-the source. The worst points are macro clock buffers over the history and
-tile 3 macros. The drop of the chip's grid down to the M8 straps adds to it,
-so the chip's share of the 3% is what the block leaves, about 1.4%.
+The static IR drop at the slow corner is 1.24% on VDD and 1.39% on VSS (7.8
+and 8.7 mV) against the specification's 3% of 0.63 V, with the M8 straps as
+the source. The worst point is a macro clock buffer over the tile 3 macros.
+The drop of the chip's grid down to the M8 straps adds to it, so the chip's
+share of the 3% is what the block leaves, about 1.6%.
 
 The drop is computed from the power of the workload bench at SS, 102.3 mW.
 The macros' part of it comes from the kit's Liberty, which charges 1.345 pJ on
@@ -111,18 +118,18 @@ extracted wires:
 ========= ============ ============ ============ ============
 Clock     SS mean (ps) SS skew (ps) FF mean (ps) FF skew (ps)
 ========= ============ ============ ============ ============
-clk_sym   398.8        46.3         250.2        7.8
-clk_half  365.3        37.3         242.0        40.6
-clk_qtr   386.7        22.7         249.1        22.0
-clk_smp   373.0        3.9          240.3        3.8
-clk_fab   386.6        10.3         248.1        14.9
+clk_sym   369.1        47.7         235.1        8.5
+clk_half  370.2        49.8         244.1        56.3
+clk_qtr   371.0        23.7         241.5        22.2
+clk_smp   372.1        4.0          239.9        4.2
+clk_fab   372.7        13.6         240.1        17.3
 ========= ============ ============ ============ ============
 
 The symbol tap and tap budgets below are taken against the clock edge at the
 block's ``clk_sym`` pin with that delay on both sides. The chip must therefore
 bring clk_sym to the block's pin and to the TX DSP's clock pin with matched
 delay from a common point, or correct both budgets by the difference. clk_sym
-stands 18.8 ps above 380 ps at SS, inside the specification's tolerance of
+stands 10.9 ps below 380 ps at SS, inside the specification's tolerance of
 19 ps, and the chip must count that difference against the tap budgets.
 
 clk_half and clk_qtr are divided from clk_sym inside the block and leave it
@@ -374,7 +381,7 @@ them as written. The drive of ``clk_smp`` is not modelled, which is harmless
 over the 2 µm between the two blocks. The model has no trim inputs, because the
 testbench checks the trims at the block's ports.
 
-The LEF abstract is a CLASS BLOCK macro of 355.86 µm by 4.32 µm with no site,
+The LEF abstract is a CLASS BLOCK macro of 355.81 µm by 4.32 µm with no site,
 as wide as the block. It is placed in R0 at the block's x origin, with its
 north edge 2 µm below the block's south edge. Each of its pins then faces the
 block pin of the same name across that channel, at the same x and on the same
@@ -433,11 +440,12 @@ Estimates and open items
 * A window that receives no samples stays open until ``rst_sym_n``. When the
   front end stops delivering samples under RUN, the block waits, and
   ``rst_sym_n`` recovers it.
-* Thin margins of run 015: clk_sym's insertion delay is 0.2 ps inside the
-  tolerance, the history macros' read clock leads their write clock by up to
-  51.7 ps at SS against the 60 ps limit, and hold at the fast corner has
-  0.4 ps to spare. The divided trees move by 10 to 30 ps from one placement to
-  another, so a layout change can move these figures either way.
+* Thin margins of run 020: hold at the fast corner has 1.2 ps to spare, at
+  an accumulator macro's data pin, the clk_half skew at FF is 56.3 ps against
+  60 ps, and the worst setup path, into the scan lockup latch after the
+  divider, borrows from the latch and reads 0 ps. The divided trees move by
+  10 to 30 ps from one placement to another, so a layout change can move the
+  clock figures either way.
 * The timing models hold the functional mode only. ``trim_clk`` has arcs to
   itself and none from ``clk_sym``, since the block forwards it from its own
   divider.
