@@ -26,6 +26,12 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 012   42,412    routed, 6:1 outline (try h)       not read   not read  not read      0        0     13,969
 013   42,412    detailed route, extraction failed none       none      none       0        1,176 13,951
 014   42,412    routed, ECO and GDS               +18.7      0         +0.2       0        0     13,959
+015   42,412    whole sign-off passed, recorded   +18.8      0         +0.4       0        0     as 014
+016   42,412    routed, FF hold missed            +68.2      0         -0.3       0        0     not read
+017   42,412    routed, clk_half missed           +72.0      0         +0.0       0        0     not read
+018   42,351    routed, port hold missed          -587       not read  -25.7      0        0     not read
+019   42,351    routed, port hold missed          -587       not read  -25.7      0        0     not read
+020   42,351    release run                       0.0        0         +1.2       0        0     13,784
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
