@@ -321,16 +321,23 @@ def references(fragment):
     return found
 
 
+# The writer lists the registers of an all_registers query one by one, and the check
+# cannot resolve the query, so it stands for any cell.
+REGISTERS = re.compile(r"\[all_registers\b[^\]]*\]")
+
+
 def option_references(line):
     # references grouped by the option that precedes them
     marks = [(match.start(), match.group(1)) for match in re.finditer(r"\s(-from|-to|-through|-source|-reference_pin)\s", line)]
     groups = collections.defaultdict(list)
-    for match in REFERENCE.finditer(line):
+    found = [(match.start(), references(match.group(0))) for match in REFERENCE.finditer(line)]
+    found += [(match.start(), [("cells", "*")]) for match in REGISTERS.finditer(line)]
+    for start, names in found:
         option = "object"
         for position, name in marks:
-            if position < match.start():
+            if position < start:
                 option = name
-        groups[option] += references(match.group(0))
+        groups[option] += names
     return groups
 
 
