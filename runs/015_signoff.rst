@@ -108,7 +108,10 @@ FF. The whole sign-off passed every check but ``record``: the setup figure fell
 from the recorded +18.8 ps to 0 ps, on the path from the divider flop
 ``sym_phase[1]`` into the scan lockup latch after it, which now borrows from
 the latch. The figures were recorded again in a run of their own, and the
-release run followed.
+release run followed::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tqm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's checks passed on the final layout (reset phase on the
 synthesized netlist and on the routed netlist with SDF at SS and FF, four
