@@ -8,7 +8,7 @@ read_fast_libraries
 read_constraints {slow fast}
 
 # timing on the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+time_routed_wires [stage_output 8_eco_start.spef]
 
 # repair, and route what it changed
 # The routed clock arrivals differ from the estimates that the tree stage repaired by, so some
@@ -41,8 +41,7 @@ write_def [stage_output final.def]
 write_verilog [stage_output final.v]
 
 # final timing at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [stage_output final.spef]
+time_routed_wires [stage_output final.spef]
 report_clock_slack [stage_output 8_eco_clocks.rpt] {slow fast}
 report_worst_paths [stage_output 8_eco_paths.rpt] {slow fast}
 report_clock_latency -digits 1 > [stage_output 8_eco_latency.rpt]

@@ -26,7 +26,7 @@ write_db [stage_output 7_route.odb]
 write_def [stage_output 7_route.def]
 
 # routed timing at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+time_routed_wires [stage_output 7_route.spef]
 report_clock_slack [stage_output 7_route_clocks.rpt] {slow fast}
 report_worst_paths [stage_output 7_route_paths.rpt] {slow fast}
 report_design_area

@@ -40,7 +40,7 @@ if {[env_or INPUT_DB ""] eq ""} {
 set slow_libs {}
 foreach flavour {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*]
+    lappend slow_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*]] 0]
   }
 }
 lappend slow_libs $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram_256x64.lib
@@ -102,17 +102,30 @@ proc release_macro_pin_cuts {obstructions} {
 }
 
 # fast corner, read only by the stages that repair hold
+# The kit holds two fast Liberty files of the RVT simple gates, of 211120 and 250407. Both
+# were read up to run 020, so that the later one gave their fast delays, where the platform's
+# lists and sign-off read the first. The first of each group is read, as in scripts/kit.tcl.
 proc read_fast_libraries {} {
   set ::fast_libs {}
   foreach flavour {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      lappend ::fast_libs {*}[glob $::lib_dir/asap7sc7p5t_${group}_${flavour}_FF_nldm_2*.lib*]
+      lappend ::fast_libs [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${flavour}_FF_nldm_2*.lib*]] 0]
     }
   }
   foreach lib $::fast_libs {
     read_liberty $lib
   }
   lappend ::fast_libs $::lib_dir/fakeregfile_128x64.lib $::lib_dir/fakeram_256x64.lib
+}
+
+# Routed wires reach the timer through a SPEF file: the extraction alone leaves the timer on
+# the wires that it estimated from the placement. The ECO up to run 020 repaired and reported on
+# those; on a trial layout of run 021 they read hold at an accumulator macro's data pin 9.2 ps
+# below the extracted wires at the fast corner.
+proc time_routed_wires {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 # constraints for both modes, at the slow corner or at both
