@@ -44,16 +44,16 @@ $(BUILD)/4_place/inputs.sum: $(BUILD)/3_pdn/3_pdn.odb $(SDC_FUNC) $(SDC_SHIFT) $
 $(BUILD)/5_cts/inputs.sum: $(BUILD)/4_place/4_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/clock.tcl flow/scan.tcl FORCE
 	$(content_sum)
 
-$(BUILD)/5_repair/inputs.sum: $(BUILD)/5_cts/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/clock_repair.tcl flow/scan.tcl FORCE
+$(BUILD)/5_repair/inputs.sum: $(BUILD)/5_cts/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/clock_repair.tcl flow/scan.tcl flow/hold.tcl FORCE
 	$(content_sum)
 
-$(BUILD)/6_groute/inputs.sum: $(BUILD)/5_repair/5_repair.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/route.tcl FORCE
+$(BUILD)/6_groute/inputs.sum: $(BUILD)/5_repair/5_repair.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/route.tcl flow/hold.tcl FORCE
 	$(content_sum)
 
 $(BUILD)/7_route/inputs.sum: $(BUILD)/6_groute/6_groute.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/finish.tcl FORCE
 	$(content_sum)
 
-$(BUILD)/8_eco/inputs.sum: $(BUILD)/7_route/7_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/eco.tcl flow/scan.tcl FORCE
+$(BUILD)/8_eco/inputs.sum: $(BUILD)/7_route/7_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/eco.tcl flow/scan.tcl flow/hold.tcl FORCE
 	$(content_sum)
 
 $(BUILD)/gds.sum: $(BUILD)/final.def scripts/make_gds.py FORCE

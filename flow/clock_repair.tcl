@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/hold.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -14,7 +15,7 @@ report_clock_slack [stage_output 5_tree_clocks.rpt] {slow fast}
 
 # setup and hold at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $block
 adopt_cells $block
 detailed_placement
 check_placement

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/hold.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_bottom_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -15,7 +16,7 @@ time_routed_wires [stage_output 8_eco_start.spef]
 # hold ends and the scan ports miss by up to 160 ps once the wires are extracted.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $block
 adopt_cells $block
 detailed_placement
 check_placement

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/hold.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_bottom_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -18,7 +19,7 @@ report_clock_slack [stage_output 6_groute_clocks.rpt] {slow fast}
 # repair on routed estimates
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $block
 adopt_cells $block
 detailed_placement
 global_route -start_incremental

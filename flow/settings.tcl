@@ -151,9 +151,11 @@ foreach flavour $vt_flavours {
 # placement
 set place_density 0.68
 set setup_margin 0.0
-# The repair after routing ends about 4 ps short of its margin at FF, and sign-off read another
-# 1.5 ps less (run 016, -0.3 ps into a history macro's data pins), so the margin is 8 ps.
-set hold_margin 8.0
+# Once the ECO reads the extracted wires and the fast corner's Liberty as sign-off does, and
+# reaches its margin at every end (flow/hold.tcl), sign-off read hold 1.4 to 1.5 ps below the
+# ECO's figure on the trial layouts of run 021; 5 ps leaves about 3.5 ps at sign-off. The 8 ps of
+# runs 017 to 020 covered an ECO that repaired on estimated wires and stopped short of its margin.
+set hold_margin 5.0
 set port_buffer BUFx4_ASAP7_75t_R
 set tie_separation 0.5
 # longest stretch of the scan_en and scan_mode trees that one buffer drives
