@@ -4,7 +4,9 @@ import re
 import sys
 
 
-# "instance NAME pin PIN net NET", with NAME spelled as in the netlist, or
+# "instance NAME pin PIN net NET", with NAME spelled as in the netlist,
+# "instance NAME pin PIN net-of OTHER pin PIN2" for the net on a pin of another
+# instance, which keeps a case free of the names that synthesis gives to nets, or
 # "chain C member M pin PIN net NET" for the Mth member (from 1) of a chain
 def edits_of(case_path, chains):
     edits = []
@@ -16,6 +18,8 @@ def edits_of(case_path, chains):
             words = line.split()
             if len(words) == 6 and words[0::2] == ["instance", "pin", "net"]:
                 edits.append((words[1], words[3], words[5]))
+            elif len(words) == 8 and words[0::2] == ["instance", "pin", "net-of", "pin"]:
+                edits.append((words[1], words[3], (words[5], words[7])))
             elif len(words) == 8 and words[0::2] == ["chain", "member", "pin", "net"]:
                 members = chains.get(int(words[1]), [])
                 if not 0 < int(words[3]) <= len(members):
@@ -44,6 +48,27 @@ def chains_of(path):
     return chains
 
 
+def instance_body(text, name, netlist):
+    # an escaped name ends at the first blank
+    spelled = re.escape(name) + (r"\s+" if name.startswith("\\") else r"\s*")
+    found = list(re.finditer(r"(?<=\s)" + spelled + r"\(", text))
+    if len(found) != 1:
+        sys.exit(f"patch: instance {name} found {len(found)} times in {netlist}")
+    start = found[0].end()
+    return start, text.index(");", start)
+
+
+def pin_connection(pin):
+    return re.compile(r"\." + re.escape(pin) + r"\s*\(([^()]*)\)")
+
+
+def pin_net(body, name, pin):
+    nets = pin_connection(pin).findall(body)
+    if len(nets) != 1 or not nets[0].strip():
+        sys.exit(f"patch: instance {name} has no single connected pin {pin}")
+    return nets[0].strip()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
@@ -55,15 +80,13 @@ def main():
         text = netlist.read()
 
     for name, pin, net in edits_of(options.case, chains_of(options.chains)):
-        # an escaped name ends at the first blank
-        spelled = re.escape(name) + (r"\s+" if name.startswith("\\") else r"\s*")
-        found = list(re.finditer(r"(?<=\s)" + spelled + r"\(", text))
-        if len(found) != 1:
-            sys.exit(f"patch: instance {name} found {len(found)} times in {options.netlist}")
-        start = found[0].end()
-        end = text.index(");", start)
+        if isinstance(net, tuple):
+            other, other_pin = net
+            other_start, other_end = instance_body(text, other, options.netlist)
+            net = pin_net(text[other_start:other_end], other, other_pin)
+        start, end = instance_body(text, name, options.netlist)
         body = text[start:end]
-        connection = re.compile(r"\." + re.escape(pin) + r"\s*\(([^()]*)\)")
+        connection = pin_connection(pin)
         if len(connection.findall(body)) != 1:
             sys.exit(f"patch: instance {name} has no single pin {pin}")
         body = connection.sub(lambda match: f".{pin}({net} )", body)
