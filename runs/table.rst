@@ -32,6 +32,10 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 018   42,351    routed, port hold missed          -587       not read  -25.7      0        0     not read
 019   42,351    routed, port hold missed          -587       not read  -25.7      0        0     not read
 020   42,351    release run                       0.0        0         +1.2       0        0     13,784
+021a  42,351    routed, FF hold missed            0.0        0         -4.0       0        0     13,784
+021b  42,351    routed, hold repair mended        0.0        0         +6.6       0        0     13,784
+021c  42,351    routed, margin 5 ps               0.0        0         +3.7       0        0     13,784
+022   42,351    release run                       0.0        0         +3.7       0        0     13,784
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
