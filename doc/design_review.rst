@@ -285,3 +285,23 @@ and checks.
      - medium
      - The bound ends at the clk_fab registers.
      - sign-off slack, runs 019 and 020
+   * - DR-30
+     - After routing, the flow timed on wires estimated from the placement,
+       since its extraction never reached the timer, and its fast corner read
+       both of the kit's Liberty files of the RVT simple gates. Its ECO read
+       hold at a macro data pin 9.2 ps away from the extracted wires, and
+       sign-off failed hold at FF by 4.0 ps where the flow read +1.1 ps.
+     - medium
+     - The routed stages read their extraction through a SPEF file, and the
+       fast corner reads one Liberty file of each group, as sign-off does.
+     - sign-off slack, runs 021 and 022 (flow and sign-off 1.5 ps apart)
+   * - DR-31
+     - Hold repair used BUFx2 and BUFx4 cells, since the bar on ``*xp*`` cells
+       also barred the kit's hold cells, padded ends that already met its
+       margin, and found no room for cells of a placement region once rows
+       filled. The final layout came to 65.004% of the core against 65%.
+     - medium
+     - The hold cells are freed for hold repair alone, which pads only the
+       ends that miss its margin and runs with the cells out of their regions;
+       the margin is 5 ps.
+     - ``make cells``, runs 021 and 022 (64.89%)
