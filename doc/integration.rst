@@ -10,7 +10,7 @@ over AHB-Lite from the west. The front end is not part of the block. Its
 behavioural model, Liberty view and LEF abstract are handed over with it.
 
 The ports and registers are specified in the Ancenis-TQM interface, and the
-function in the Ancenis-TQM specification. Figures below come from run 020,
+function in the Ancenis-TQM specification. Figures below come from run 022,
 the layout of the release, unless a row says otherwise.
 
 Outline and pins
@@ -82,13 +82,14 @@ M7          vert   0.544      5.4        whole strip  M6, M8
 M8          horiz  1.600      10.8       whole strip  M7, the chip's grid
 =========== ====== ========== ========== ============ ===========================
 
-The static IR drop at the slow corner is 1.24% on VDD and 1.39% on VSS (7.8
-and 8.7 mV) against the specification's 3% of 0.63 V, with the M8 straps as
-the source. The worst point is a macro clock buffer over the tile 3 macros.
+The static IR drop at the slow corner is 1.23% on VDD and 1.28% on VSS (7.7
+and 8.0 mV) against the specification's 3% of 0.63 V, with the M8 straps as
+the source. The worst points are a clk_half tree buffer in tile 6 (VDD) and a
+macro clock buffer over the tile 3 macros (VSS).
 The drop of the chip's grid down to the M8 straps adds to it, so the chip's
 share of the 3% is what the block leaves, about 1.6%.
 
-The drop is computed from the power of the workload bench at SS, 102.3 mW.
+The drop is computed from the power of the workload bench at SS, 102.2 mW.
 The macros' part of it comes from the kit's Liberty, which charges 1.345 pJ on
 every edge of a macro clock pin: about 6.0 mW for a history macro, 4.0 mW for
 an accumulator macro and 1.0 mW for the store, 82 mW in all. The
@@ -118,11 +119,11 @@ extracted wires:
 ========= ============ ============ ============ ============
 Clock     SS mean (ps) SS skew (ps) FF mean (ps) FF skew (ps)
 ========= ============ ============ ============ ============
-clk_sym   369.1        47.7         235.1        8.5
-clk_half  370.2        49.8         244.1        56.3
-clk_qtr   371.0        23.7         241.5        22.2
-clk_smp   372.1        4.0          239.9        4.2
-clk_fab   372.7        13.6         240.1        17.3
+clk_sym   368.6        47.9         234.9        8.6
+clk_half  374.7        46.6         248.4        53.1
+clk_qtr   371.6        25.9         242.2        24.4
+clk_smp   372.4        4.0          240.1        4.3
+clk_fab   372.5        14.4         240.0        18.0
 ========= ============ ============ ============ ============
 
 The symbol tap and tap budgets below are taken against the clock edge at the
@@ -440,12 +441,12 @@ Estimates and open items
 * A window that receives no samples stays open until ``rst_sym_n``. When the
   front end stops delivering samples under RUN, the block waits, and
   ``rst_sym_n`` recovers it.
-* Thin margins of run 020: hold at the fast corner has 1.2 ps to spare, at
-  an accumulator macro's data pin, the clk_half skew at FF is 56.3 ps against
-  60 ps, and the worst setup path, into the scan lockup latch after the
-  divider, borrows from the latch and reads 0 ps. The divided trees move by
-  10 to 30 ps from one placement to another, so a layout change can move the
-  clock figures either way.
+* Thin margins of run 022: hold at the fast corner has 3.7 ps to spare, at an
+  accumulator macro's write address pin, the clk_half skew at FF is 53.1 ps
+  against 60 ps, and the worst setup path, into the scan lockup latch after
+  the divider, borrows from the latch and reads 0 ps. The divided trees move
+  by 10 to 30 ps from one placement to another, so a layout change can move
+  the clock figures either way.
 * The timing models hold the functional mode only. ``trim_clk`` has arcs to
   itself and none from ``clk_sym``, since the block forwards it from its own
   divider.
