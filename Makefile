@@ -25,7 +25,7 @@ all: place
 # a stage runs again only when the content of its inputs changes
 define content_sum
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(SUM_EXTRA)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -38,6 +38,10 @@ $(BUILD)/2_floorplan/inputs.sum: $(NETLIST) $(SETUP) $(MACROS:%=$(VIEWS)/%.lef) 
 $(BUILD)/3_pdn/inputs.sum: $(BUILD)/2_floorplan/2_floorplan.odb $(SETUP) flow/pdn.tcl FORCE
 	$(content_sum)
 
+# the placer's seed (flow/settings.tcl); another seed gives a second placement of the same netlist
+PLACE_SEED ?= 1
+export PLACE_SEED
+$(BUILD)/4_place/inputs.sum: private SUM_EXTRA = place seed $(PLACE_SEED)
 $(BUILD)/4_place/inputs.sum: $(BUILD)/3_pdn/3_pdn.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/place.tcl flow/scan.tcl FORCE
 	$(content_sum)
 

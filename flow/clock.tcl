@@ -62,7 +62,8 @@ foreach net [lsort -unique $clock_path_nets] {
   set loads {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![info exists clock_path([$inst getName])] && [lsearch -exact $clock_muxes [$inst getName]] < 0} {
+    if {[$iterm isInputSignal] && ![info exists clock_path([$inst getName])] && [lsearch -exact $clock_muxes [$inst getName]] < 0
+        && [[$inst getMaster] getName] ne $lockup_cell} {
       lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
   }
@@ -72,6 +73,24 @@ foreach net [lsort -unique $clock_path_nets] {
   set buffer [insert_buffer -buffer_cell $divider_delay_buffer -load_pins $loads \
     -buffer_name divider_data -net_name divider_data]
   lappend divider_buffers $buffer
+}
+
+# A divider flop's lockup latch is clocked at the root with the divider, not one insertion
+# delay later, so it takes one buffer of its own. Behind the chain below its data came 81 ps
+# after the latch opened and borrowed 96 ps at SS (run 022). The buffer stands beside the
+# divider, so that the wire to the latch stays off the divided clock's path.
+set units [$block getDbUnitsPerMicron]
+foreach name [array names root_flop] {
+  set divider [$block findInst $name]
+  lassign [$divider getLocation] x y
+  foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+    set latch [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$latch getMaster] getName] eq $lockup_cell} {
+      set_dont_touch [insert_buffer -buffer_cell $divider_delay_buffer -load_pins [get_pins [$latch getName]/D] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name divider_latch -net_name divider_latch]
+    }
+  }
 }
 
 # The logic behind the divider is clocked one insertion delay after it, so each data buffer
@@ -134,7 +153,7 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-  -distance_between_buffers $clock_buffer_distance -apply_ndr none
+  -distance_between_buffers $clock_buffer_distance -apply_ndr $clock_ndr
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # first placement, for the scan order
-global_placement -density $place_density -skip_io
+global_placement -density $place_density -skip_io -random_seed $place_seed
 
 # scan chains and the trees of scan_en and scan_mode
 # Repair leaves scan_mode alone, since both modes hold it constant, and its 16 output gates
@@ -52,7 +52,8 @@ foreach buffer $enable_buffers {
 }
 
 # timing-driven placement at the slow corner
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 -skip_initial_place
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 -skip_initial_place \
+  -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
 adopt_cells $block

@@ -119,6 +119,12 @@ set divider_delay_buffer BUFx4_ASAP7_75t_SL
 set divider_delay_buffers 14
 set clock_cluster_size 24
 set clock_max_skew 20
+# The builder put the root buffer of clk_half 159 um from its east branch, so the east tiles
+# carried 60 ps of wire against 10 ps in the west, made up there by cells. Cells scale from
+# corner to corner and wire does not, so the east was 40 ps late at SS and 49 ps at FF (run
+# 022). The root nets take the builder's non-default rule of double spacing, whose smaller
+# coupling shortens that wire (clk_half skew 41.3 ps at SS and 48.2 ps at FF, run 023d).
+set clock_ndr root_only
 set clock_buffer_distance 60
 set clock_branch_level 2
 set clock_branch_step 20.0
@@ -127,8 +133,9 @@ set balanced_clocks {}
 # of run 012 came out later than that estimate (clk_sym 16 ps, clk_half 25, clk_qtr 21, clk_smp
 # 1, clk_fab -1), and each aim is 380 ps less that amount. In run 015 clk_sym came out 23.7 ps
 # late, at 398.8 ps, and its write clock pins of the history ring 52 ps after their clk_half
-# read clock pins, so its aim is 380 ps less that amount.
-set clock_aims {clk_sym 357.0 clk_half 355.0 clk_qtr 359.0 clk_smp 379.0 clk_fab 381.0}
+# read clock pins, so its aim is 380 ps less that amount. With the rule on the root nets the
+# divided trees came out 5 ps (clk_half) and 10 ps (clk_qtr) above their estimate (run 023c).
+set clock_aims {clk_sym 357.0 clk_half 375.0 clk_qtr 370.0 clk_smp 379.0 clk_fab 381.0}
 
 # routing
 # The kit's RC script gives the cut resistances in kilohms, and the extractor takes the value on
@@ -150,6 +157,12 @@ foreach flavour $vt_flavours {
 
 # placement
 set place_density 0.68
+# A second seed gives a second placement of the same netlist, to show that the clock figures
+# are set by the flow and not by one placement.
+set place_seed 1
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set place_seed $::env(PLACE_SEED)
+}
 set setup_margin 0.0
 # Once the ECO reads the extracted wires and the fast corner's Liberty as sign-off does, and
 # reaches its margin at every end (flow/hold.tcl), sign-off read hold 1.4 to 1.5 ps below the
