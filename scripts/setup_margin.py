@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Worst setup slack per path group at one corner, with latch endpoints set apart.
-
-Reads the setup reports that the sign-off run leaves in its timing folder (five paths per
-path group) and prints, for each mode, the worst slack of each group among the paths that
-end at a flip-flop, a macro or a port, and each path that ends at a latch with its borrow.
-"""
 import argparse
 import pathlib
 import re
