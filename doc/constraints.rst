@@ -115,6 +115,32 @@ well under 169 ps. The spread itself is measured on the routed layout.
 The staging-to-tap path from clk_qtr to clk_sym is an ordinary single-cycle
 path with hold on the same edge, and has no exception.
 
+Scan lockup latches
+-------------------
+
+The layout flow puts a lockup latch (``DLLx1``, transparent while its clock is
+low) behind the last flop of a chain segment wherever the next flop of the
+chain is clocked later, among them the latch behind the divider flop
+``sym_phase[1]`` that leads into the first clk_sym flop of its chain. In the
+functional mode the latch still stores whatever its D input carries, so its
+setup and hold checks are timed like those of any register, although its
+output reaches only a scan input, which ``scan_en`` at 0 keeps from every
+functional path. No exception removes these checks, because the same latch
+must pass them in the shift mode.
+
+The divider flop and its latch hang on the same root buffer of clk_sym, so the
+latch opens half a clk_sym period after the flop launches. In run 022 the
+latch took its data through the 14-buffer hold chain that delays the divider
+outputs for the logic clocked one insertion delay later, which brought the
+data 81 ps after the latch opened. The path then borrowed 96 ps from the
+latch (329.9 ps could have been borrowed) and gave the worst setup slack of
+the block as 0 ps. The layout flow now gives the latch one buffer of its own
+beside the divider, and the path meets the latch's opening edge without
+borrowing.
+
+The worst setup slack of each clock, with paths that end at a latch set apart,
+is taken from the sign-off run's setup reports by ``scripts/setup_margin.py``.
+
 Names
 -----
 
