@@ -172,6 +172,12 @@ crossings: clocks
 	@test $$(grep -c '^PASS crossing class' $(CHECKS)/crossings.rpt) -gt 0 || { echo "CROSSINGS FAIL: no class in $(CHECKS)/clocks.log"; exit 1; }
 	@cat $(CHECKS)/crossings.rpt
 
+# worst setup slack of each clock at SS, latch endpoints apart, from the sign-off run's reports
+SIGNOFF_OUT ?= build/signoff/tqm
+.PHONY: setup-margin
+setup-margin:
+	@python3 scripts/setup_margin.py $(SIGNOFF_OUT)/timing
+
 # hand-off views from the routed database
 # The views are written afresh on every call and never rebuild the database, so BUILD can
 # name another checkout's routed layout. Each corner is a session of its own.
