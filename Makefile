@@ -170,7 +170,8 @@ crossings: clocks
 
 # hand-off views from the routed database
 # The views are written afresh on every call and never rebuild the database, so BUILD can
-# name another checkout's routed layout. Each corner is a session of its own.
+# name another checkout's routed layout. Each corner and mode is a session of its own, two at a
+# time, and the shift sessions read the parasitics that the functional ones extracted.
 HANDOFF ?= build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_TIMEOUT ?= 1800
@@ -191,13 +192,17 @@ handoff:
 	cp views/sampler/sampler_model.sv views/sampler/sampler.lib views/sampler/sampler.lef $(HANDOFF)/; \
 	HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FUNC) HANDOFF_WRITE="spef lib sdc lef verilog" \
 	  $(HANDOFF_SESSION) > $(HANDOFF)/logs/SS_func.log 2>&1 & slow=$$!; \
-	HANDOFF_CORNER=FF HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FUNC) HANDOFF_WRITE="spef lib" \
+	HANDOFF_CORNER=FF HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FUNC) HANDOFF_WRITE="spef lib sdc" \
 	  $(HANDOFF_SESSION) > $(HANDOFF)/logs/FF_func.log 2>&1 & fast=$$!; \
-	wait $$slow || { echo "HANDOFF FAIL: SS session, see $(HANDOFF)/logs/SS_func.log"; exit 1; }; \
+	wait $$slow || { echo "HANDOFF FAIL: SS func session, see $(HANDOFF)/logs/SS_func.log"; exit 1; }; \
+	wait $$fast || { echo "HANDOFF FAIL: FF func session, see $(HANDOFF)/logs/FF_func.log"; exit 1; }; \
 	HANDOFF_CORNER=SS HANDOFF_MODE=shift HANDOFF_SDC=$(SDC_SHIFT) HANDOFF_SPEF=$(abspath $(HANDOFF))/tqm_SS.spef \
-	  HANDOFF_WRITE="sdc" $(HANDOFF_SESSION) > $(HANDOFF)/logs/SS_shift.log 2>&1 || \
-	  { echo "HANDOFF FAIL: shift session, see $(HANDOFF)/logs/SS_shift.log"; exit 1; }; \
-	wait $$fast || { echo "HANDOFF FAIL: FF session, see $(HANDOFF)/logs/FF_func.log"; exit 1; }; \
+	  HANDOFF_WRITE="lib sdc" $(HANDOFF_SESSION) > $(HANDOFF)/logs/SS_shift.log 2>&1 & slow=$$!; \
+	HANDOFF_CORNER=FF HANDOFF_MODE=shift HANDOFF_SDC=$(SDC_SHIFT) HANDOFF_SPEF=$(abspath $(HANDOFF))/tqm_FF.spef \
+	  HANDOFF_WRITE="lib sdc" $(HANDOFF_SESSION) > $(HANDOFF)/logs/FF_shift.log 2>&1 & fast=$$!; \
+	wait $$slow || { echo "HANDOFF FAIL: SS shift session, see $(HANDOFF)/logs/SS_shift.log"; exit 1; }; \
+	wait $$fast || { echo "HANDOFF FAIL: FF shift session, see $(HANDOFF)/logs/FF_shift.log"; exit 1; }; \
+	grep -h '^insertion \|^trim_clk ' $(HANDOFF)/logs/*.log; \
 	grep -h '^views ' $(HANDOFF)/logs/*.log; \
 	echo "handoff: views written in $$(( $$(date +%s) - start )) s"
 	$(MAKE) --no-print-directory handoff-check

@@ -4,10 +4,19 @@ import collections
 import os
 import re
 import shutil
+import subprocess
 import sys
 
-VIEWS = ["tqm.gds", "tqm.v", "tqm_logical.v", "tqm.lef", "tqm_SS.lib", "tqm_FF.lib", "tqm_SS.spef",
-         "tqm_FF.spef", "tqm_func.sdc", "tqm_shift.sdc", "sampler.lef", "sampler.lib", "sampler_model.sv"]
+MODES = ("func", "shift")
+CORNERS = ("SS", "FF")
+MODELS = [f"tqm_{mode}_{corner}" for mode in MODES for corner in CORNERS]
+VIEWS = ["tqm.gds", "tqm.v", "tqm_logical.v", "tqm.lef", "tqm_SS.spef", "tqm_FF.spef"] + \
+        [f"{model}{suffix}" for model in MODELS for suffix in (".lib", "_min.lib", ".sdc")] + \
+        ["sampler.lef", "sampler.lib", "sampler_model.sv"]
+# The block's port delays count from the register that at_mean_arrival picks, the standalone
+# files from the mean itself. That register stands within 1 ps of the mean at either edge.
+BUDGET_TOLERANCE = 2.0
+MODEL_TIMEOUT = 600
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TIE = re.compile(r"^TIE(HI|LO)")
 OPPOSITE = {"input": "output", "output": "input"}
@@ -257,6 +266,10 @@ def liberty_groups(text):
     return root["children"][0]
 
 
+def liberty_name(text):
+    return liberty_groups(text)["name"]
+
+
 def liberty_cell(text, name):
     library = liberty_groups(text)
     types = {group["name"]: group["attributes"] for group in library["children"] if group["type"] == "type"}
@@ -367,25 +380,151 @@ def sdc_summary(text):
     return summary
 
 
-def exception_differences(source, written):
+def clock_definitions(text):
+    # {name: options of its create_clock or create_generated_clock}
+    found = {}
+    for line in sdc_commands(text):
+        command = line.split()[0]
+        if command not in ("create_clock", "create_generated_clock"):
+            continue
+        name = re.search(r"-name\s+(\S+)", line)
+        objects = references(line[line.rfind("["):])
+        source = re.search(r"-source\s+\[get_(ports|pins)\s+\{?([^}\]\s]+)\}?\]", line)
+        master = re.search(r"-master_clock\s+(?:\[get_clocks\s+\{?([^}\]\s]+)\}?\]|(\w+))", line)
+        edges = re.search(r"-edges\s+\{([^}]*)\}", line)
+        divide = re.search(r"-divide_by\s+(\d+)", line)
+        period = re.search(r"-period\s+([\d.]+)", line)
+        found[name.group(1) if name else "?"] = {
+            "command": command, "object": objects[0] if len(objects) == 1 else None,
+            "source": source.groups() if source else None, "master": master and (master.group(1) or master.group(2)),
+            "edges": tuple(int(edge) for edge in edges.group(1).split()) if edges else None,
+            "divide_by": int(divide.group(1)) if divide else None, "period": float(period.group(1)) if period else None,
+            "invert": "-invert" in line}
+    return found
+
+
+def clock_origin(definitions, name, depth=0):
+    # (clock port, edges of that port's clock or None for the clock itself), or None
+    clock = definitions.get(name)
+    if clock is None or depth > 4:
+        return None
+    if clock["command"] == "create_clock":
+        return (clock["object"][1], None) if clock["object"] and clock["object"][0] == "ports" else None
+    master = clock["master"]
+    if master is None and clock["source"] and clock["source"][0] == "ports":
+        master = next((other for other, options in definitions.items() if options["command"] == "create_clock"
+                       and options["object"] == ("ports", clock["source"][1])), None)
+    parent = clock_origin(definitions, master, depth + 1)
+    if parent is None or clock["invert"]:
+        return None
+    if clock["divide_by"] == 1:
+        return parent
+    if clock["edges"] and parent[1] is None:
+        return parent[0], clock["edges"]
+    return None
+
+
+def port_exceptions(summary):
+    # exceptions that start at ports, by command, flags and ports, and the count of the others
+    kept = collections.Counter()
+    inner = 0
+    for (command, flags, _), groups in summary["exceptions"]:
+        objects = [item for found in groups.values() for item in found]
+        starts = groups.get("-from", [])
+        if not starts or any(kind not in ("ports", "clocks") for kind, _ in starts):
+            inner += 1
+            continue
+        flags = tuple(flag for flag in flags if flag != "-ignore_clock_latency")
+        ends = tuple(sorted(name for kind, name in groups.get("-to", []) if kind in ("ports", "clocks")))
+        if any(kind not in ("ports", "clocks") for kind, _ in objects):
+            ends = ()
+        kept[(command, flags, tuple(sorted(name for _, name in starts)), ends)] += 1
+    return kept, inner
+
+
+# exceptions that the hand-off adds: trim_clk's data leaves on the edges of the clock that it is
+# divided from
+ADDED_EXCEPTIONS = [("set_multicycle_path", ("-setup", "-start"), ("clk_sym",), ("trim_clk",)),
+                    ("set_multicycle_path", ("-hold", "-start"), ("clk_sym",), ("trim_clk",))]
+
+
+# budgets
+
+def wrapper_top(ports):
+    names = sorted(ports)
+    lines = [f"module handoff_top ({', '.join(names)});"]
+    for name in names:
+        direction, width = ports[name]
+        lines.append(f"  {direction} {f'[{width - 1}:0] ' if width > 1 else ''}{name};")
+    lines.append(f"  tqm model ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def budget_table(text):
+    table = {}
+    for line in text.splitlines():
+        words = line.split()
+        if len(words) != 5 or words[2] not in ("timed", "clock", "constant"):
+            raise Unreadable(f"budget line '{line}' not understood")
+        table[words[0]] = tuple(words[2:])
+    return table
+
+
+def time_model(folder, model, ports, scratch):
+    # the standalone constraints timed on the model alone, in a top that instantiates it
+    os.makedirs(scratch, exist_ok=True)
+    top = os.path.join(scratch, f"{model}_top.v")
+    with open(top, "w") as file:
+        file.write(wrapper_top(ports))
+    budgets = os.path.join(scratch, f"{model}_budgets.txt")
+    if os.path.exists(budgets):
+        os.remove(budgets)
+    environment = dict(os.environ, MODEL_MAX=os.path.join(folder, f"{model}.lib"),
+                       MODEL_MIN=os.path.join(folder, f"{model}_min.lib"), MODEL_TOP=top,
+                       MODEL_SDC=os.path.join(folder, f"{model}.sdc"), MODEL_BUDGETS=budgets)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "time_model.tcl")
+    try:
+        result = subprocess.run(["sta", "-no_splash", "-exit", script], env=environment, capture_output=True,
+                                text=True, timeout=MODEL_TIMEOUT)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Unreadable(f"{model}: the timer did not run: {error}")
+    log = result.stdout + result.stderr
+    with open(os.path.join(scratch, f"{model}_timing.log"), "w") as file:
+        file.write(log)
+    problems = [line.strip() for line in log.splitlines() if re.match(r"^\s*(Error|Warning)\b", line)]
+    if result.returncode != 0 or "MODEL TIMED" not in log or not os.path.exists(budgets):
+        problems.append(f"the timer stopped with exit {result.returncode}, see {scratch}/{model}_timing.log")
+        return None, problems
+    return parse(budget_table, budgets), problems
+
+
+def budget_differences(block, model, names):
     problems = []
-    unused = list(source)
-    for key, groups in written:
-        for index, (source_key, patterns) in enumerate(unused):
-            if source_key != key:
-                continue
-            covered = all(any(kind == pattern_kind and glob_regex(pattern).match(name)
-                              for pattern_kind, pattern in patterns.get(option, []))
-                          for option in ("-from", "-to", "-through") for kind, name in groups.get(option, []))
-            if covered and all(bool(groups.get(option)) == bool(patterns.get(option)) for option in ("-from", "-to", "-through")):
-                del unused[index]
-                break
-        else:
-            problems.append(f"{key[0]} {' '.join(key[1])} {' '.join(map(str, key[2]))} is not among the block's exceptions")
-    for key, patterns in unused:
-        endpoints = " ".join(name for option in ("-from", "-to") for _, name in patterns.get(option, []))
-        problems.append(f"{key[0]} {' '.join(key[1])} {' '.join(map(str, key[2]))} ({endpoints}) is missing")
-    return problems
+    untimed = []
+    worst = {"setup": (0.0, "none"), "hold": (0.0, "none")}
+    for name in sorted(names):
+        if name not in block or name not in model:
+            problems.append(f"{name} is missing from the {'block' if name not in block else 'model'}'s budgets")
+            continue
+        if block[name][0] != model[name][0]:
+            problems.append(f"{name} is {model[name][0]} with the model, {block[name][0]} in the block")
+            continue
+        if block[name][0] != "timed":
+            continue
+        for index, check in ((1, "setup"), (2, "hold")):
+            ours, theirs = model[name][index], block[name][index]
+            if ours == "none" and theirs == "none":
+                untimed.append(f"{name} {check}")
+            elif ours == "none" or theirs == "none":
+                problems.append(f"{name} {check} has a path only {'in the block' if ours == 'none' else 'with the model'}")
+            else:
+                difference = float(ours) - float(theirs)
+                if abs(difference) > abs(worst[check][0]):
+                    worst[check] = (difference, name)
+                if abs(difference) > BUDGET_TOLERANCE:
+                    problems.append(f"{name} {check} slack {float(ours):.1f} ps with the model, {float(theirs):.1f} ps in the block")
+    return problems, untimed, worst
 
 
 # checks
@@ -408,12 +547,13 @@ def check(args):
     lef_size, lef_pins = parse(lef_macro, os.path.join(folder, "tqm.lef"), "tqm")
     lef_bits = {name: pin["direction"] for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
     lef_ports, lef_problems = bus_ports(lef_bits)
-    libraries = {corner: parse(liberty_cell, os.path.join(folder, f"tqm_{corner}.lib"), "tqm") for corner in ("SS", "FF")}
+    libraries = {f"{model}{suffix}": parse(liberty_cell, os.path.join(folder, f"{model}{suffix}.lib"), "tqm")
+                 for model in MODELS for suffix in ("", "_min")}
     verdict(port_differences(interface, netlist_ports), f"ports tqm.v: {len(netlist_ports)} ports")
     verdict(port_differences(interface, logical_ports), f"ports tqm_logical.v: {len(logical_ports)} ports")
     verdict(lef_problems + port_differences(interface, lef_ports), f"ports tqm.lef: {len(lef_ports)} ports")
-    for corner, (ports, _, _, _) in libraries.items():
-        verdict(port_differences(interface, ports), f"ports tqm_{corner}.lib: {len(ports)} ports")
+    for library, (ports, _, _, _) in libraries.items():
+        verdict(port_differences(interface, ports), f"ports {library}.lib: {len(ports)} ports")
 
     # the logical netlist is the full one less taps, fill and decap
     physical = sum(count for master, count in full_masters.items() if PHYSICAL.match(master))
@@ -451,61 +591,117 @@ def check(args):
                 problems.append(f"{name} not on the {interface_edges[base]} edge of the interface")
     verdict(problems, f"pins tqm.lef: {len(lef_bits)} signal pins on their edges and layers, {width} x {height} um")
 
-    # outline against the models' area
-    for corner, (_, _, supplies, area) in libraries.items():
+    # outline against the models' area, and each model named by its file
+    for library, (_, _, supplies, area) in libraries.items():
         problems = []
         if abs(area - width * height) > 0.01 * width * height:
             problems.append(f"area {area} um2, the LEF outline is {width * height:.1f} um2")
         if supplies != {"VDD", "VSS"}:
             problems.append(f"supply pins {sorted(supplies)}, expected VDD and VSS")
-        verdict(problems, f"model tqm_{corner}.lib: area and supply pins")
+        name = parse(liberty_name, os.path.join(folder, f"{library}.lib"))
+        if name != library:
+            problems.append(f"library {name}, expected {library}")
+        verdict(problems, f"model {library}.lib: name, area and supply pins")
 
-    # constraints as handed over
+    # standalone constraints, which must resolve against the model alone
+    model_bits = {name: interface[re.sub(r"\[\d+\]$", "", name)][0] for name in bits(interface)}
     clock_ports = set()
-    for mode in ("func", "shift"):
-        written = parse(sdc_summary, os.path.join(folder, f"tqm_{mode}.sdc"))
-        source = parse(sdc_summary, os.path.join(args.constraints, f"tqm_{mode}.sdc"))
-        port_bits = {name: netlist_ports[re.sub(r"\[\d+\]$", "", name)][0]
-                     for name in bits(netlist_ports)}
+    for model in MODELS:
+        mode, corner = model.split("_")[1:]
+        text = read(os.path.join(folder, f"{model}.sdc"))
+        written = sdc_summary(text)
+        source_text = read(os.path.join(args.constraints, f"tqm_{mode}.sdc"))
+        source = sdc_summary(source_text)
         problems = []
+        first = text.splitlines()[0]
+        if not re.match(rf"^#.*\b{mode} mode\b.*\b{corner} corner\b", first):
+            problems.append(f"the first line does not name the {mode} mode and the {corner} corner")
         if written["sources"]:
             problems.append(f"{written['sources']} source commands")
+        if "-reference_pin" in text:
+            problems.append(f"{text.count('-reference_pin')} port delays with -reference_pin")
+        for found in sorted(set(re.findall(r"\[(get_lib_cells|get_lib_pins|all_registers|all_clocks|get_nets)\b", text))):
+            problems.append(f"{found} does not resolve against the model alone")
         for command, option, kind, name in written["references"]:
-            if kind == "ports" and name not in port_bits and name not in netlist_ports:
-                problems.append(f"{command} names port {name}, which the netlist lacks")
-            if kind == "pins":
-                instance, _, pin = name.rpartition("/")
-                if pin not in instances.get(instance, ()):
-                    problems.append(f"{command} names pin {name}, which the netlist lacks")
-            if kind == "cells" and name not in instances:
-                problems.append(f"{command} names cell {name}, which the netlist lacks")
+            if kind in ("pins", "cells", "nets"):
+                problems.append(f"{command} names {kind[:-1]} {name}, which the model lacks")
+            elif kind == "ports" and name not in model_bits and name not in interface:
+                problems.append(f"{command} names port {name}, which the model lacks")
+            elif kind == "clocks" and name not in written["clocks"]:
+                problems.append(f"{command} names clock {name}, which the file does not create")
         for command, name in written["delays"]:
             expected = "input" if command == "set_input_delay" else "output"
-            direction = port_bits.get(name) or netlist_ports.get(name, ("?",))[0]
+            direction = model_bits.get(name) or interface.get(name, ("?",))[0]
             if direction != expected:
                 problems.append(f"{command} on {name}, an {direction} port")
-        verdict(problems, f"references tqm_{mode}.sdc: {len(written['references'])} objects of the netlist, no source")
+        verdict(problems, f"references {model}.sdc: {len(written['references'])} objects of the model, "
+                          f"no reference pin, no source")
 
+        # Clocks of the block's pins stay as they are, and trim_clk keeps its relation to the
+        # clock port that it is divided from. The divided clocks of inner pins are left out.
+        ours = clock_definitions(text)
+        theirs = clock_definitions(source_text)
         problems = []
-        for name in sorted(set(source["clocks"]) | set(written["clocks"])):
-            if name not in written["clocks"]:
-                problems.append(f"clock {name} is missing")
-            elif name not in source["clocks"]:
+        left_out = []
+        for name in sorted(set(ours) | set(theirs)):
+            if name not in theirs:
                 problems.append(f"clock {name} is not in the block's constraints")
-            elif written["clocks"][name] != source["clocks"][name]:
-                problems.append(f"clock {name} is {written['clocks'][name]}, the block has {source['clocks'][name]}")
+            elif theirs[name]["object"] is None or theirs[name]["object"][0] != "ports":
+                if name in ours:
+                    problems.append(f"clock {name} of an inner pin is defined")
+                else:
+                    left_out.append(name)
+            elif name not in ours:
+                problems.append(f"clock {name} is missing")
+            elif ours[name]["object"] != theirs[name]["object"]:
+                problems.append(f"clock {name} is on {ours[name]['object']}, the block has {theirs[name]['object']}")
+            elif clock_origin(ours, name) is None or clock_origin(ours, name) != clock_origin(theirs, name):
+                problems.append(f"clock {name} comes from {clock_origin(ours, name)}, the block's from {clock_origin(theirs, name)}")
+            elif ours[name]["command"] == "create_clock" and ours[name]["period"] != theirs[name]["period"]:
+                problems.append(f"clock {name} has a period of {ours[name]['period']}, the block's {theirs[name]['period']}")
+            elif ours[name]["command"] == "create_generated_clock" and \
+                    len(re.findall(rf"^set_clock_latency -source -(early|late) \S+ \[get_clocks \{{{name}\}}\]", text, re.M)) != 2:
+                problems.append(f"clock {name} has no early and late source latency")
         if mode == "func":
-            clock_ports = {name for command, option, kind, name in written["references"]
-                           if command == "create_clock" and option == "object"}
-        verdict(problems, f"clocks tqm_{mode}.sdc: {', '.join(sorted(written['clocks']))}")
-        verdict(exception_differences(source["exceptions"], written["exceptions"]),
-                f"exceptions tqm_{mode}.sdc: {len(written['exceptions'])} as in the block's constraints")
+            clock_ports = {options["object"][1] for options in ours.values() if options["command"] == "create_clock"}
+        verdict(problems, f"clocks {model}.sdc: {', '.join(sorted(ours))}, {', '.join(left_out) or 'none'} left to the model")
+
+        # Exceptions from the block's pins stay, those between its own registers are left to the model.
+        kept, _ = port_exceptions(written)
+        expected, inner = port_exceptions(source)
+        problems = []
+        for command, flags, starts, ends in sorted(set(expected) - set(kept)):
+            problems.append(f"{command} {' '.join(flags)} from {' '.join(starts)} is missing")
+        for command, flags, starts, ends in sorted(set(kept) - set(expected) - set(ADDED_EXCEPTIONS)):
+            problems.append(f"{command} {' '.join(flags)} from {' '.join(starts)} is not among the block's exceptions")
+        verdict(problems, f"exceptions {model}.sdc: {sum(kept.values())} from the block's pins, "
+                          f"{inner} between its registers left to the model")
 
     # the models' clock pins are the clock ports of the functional mode
-    for corner, (_, clocks, _, _) in libraries.items():
+    for library, (_, clocks, _, _) in libraries.items():
         problems = [f"clock pin {name} has no create_clock" for name in sorted(clocks - clock_ports)]
         problems += [f"clock port {name} is no clock pin" for name in sorted(clock_ports - clocks)]
-        verdict(problems, f"clocks tqm_{corner}.lib: {', '.join(sorted(clocks))}")
+        verdict(problems, f"clocks {library}.lib: {', '.join(sorted(clocks))}")
+
+    # Each port's worst setup and hold slack with the model and the standalone constraints, against
+    # the block's own constraints on the routed netlist and its parasitics at the same corner.
+    scratch = os.path.join(folder, "check")
+    for model in MODELS:
+        block = parse(budget_table, os.path.join(folder, "logs", f"ports_{model[4:]}.txt"))
+        ports = libraries[model][0]
+        table, problems = time_model(folder, model, ports, scratch)
+        untimed = []
+        worst = {"setup": (0.0, "none"), "hold": (0.0, "none")}
+        if table is not None:
+            differences, untimed, worst = budget_differences(block, table, bits(interface))
+            problems += differences
+        if problems:
+            verdict(problems, f"budgets {model}")
+        else:
+            print(f"PASS budgets {model}: every port within {BUDGET_TOLERANCE:g} ps of the block, worst setup "
+                  f"{worst['setup'][0]:+.2f} ps at {worst['setup'][1]}, hold {worst['hold'][0]:+.2f} ps at "
+                  f"{worst['hold'][1]}, no path in either at {len(untimed)} checks ({', '.join(untimed[:6])}"
+                  f"{', ...' if len(untimed) > 6 else ''})")
 
     # parasitics
     for corner in ("SS", "FF"):
@@ -608,14 +804,15 @@ def check(args):
 
 
 def apply_case(case, folder, scratch):
-    # a case names a view and regular expression edits, applied to a copy of the folder
+    # a case names a view and regular expression edits, applied to a copy of the folder; an
+    # edit adds a number to the first group of each match or replaces the match
     lines = read(case).splitlines()
     shutil.rmtree(scratch, ignore_errors=True)
     os.makedirs(scratch)
     for view in os.listdir(folder):
-        if os.path.isfile(os.path.join(folder, view)):
+        if os.path.isfile(os.path.join(folder, view)) or view == "logs":
             os.symlink(os.path.abspath(os.path.join(folder, view)), os.path.join(scratch, view))
-    edits = [line.split(": ", 1) for line in lines if re.match(r"^(view|find|replace|remove): ", line)]
+    edits = [line.split(": ", 1) for line in lines if re.match(r"^(view|find|replace|add|remove): ", line)]
     if not edits:
         raise Unreadable(f"{case}: no edit")
     view = None
@@ -631,7 +828,16 @@ def apply_case(case, folder, scratch):
         elif key == "find":
             pattern = value
         else:
-            text, count = re.subn(pattern, value.replace("\\n", "\n"), text, flags=re.M)
+            if key == "add":
+                # the number that the pattern's first group holds, moved by the value
+                def moved(match):
+                    offset = match.start(1) - match.start(0)
+                    number = f"{float(match.group(1)) + float(value):.4f}"
+                    return match.group(0)[:offset] + number + match.group(0)[offset + len(match.group(1)):]
+                replacement = moved
+            else:
+                replacement = value.replace("\\n", "\n")
+            text, count = re.subn(pattern, replacement, text, flags=re.M)
             if count == 0:
                 raise Unreadable(f"{case}: '{pattern}' matches nothing in {view}")
             with open(os.path.join(scratch, view), "w") as file:
