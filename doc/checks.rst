@@ -210,19 +210,27 @@ rebuilding them, and then runs ``make handoff-check``. The check
 (``scripts/check_handoff.py``) fails on a missing, empty or unreadable view and
 on any of these disagreements:
 
-* the ports of both netlists, the LEF abstract and both timing models, by
+* the ports of both netlists, the LEF abstract and the eight timing models, by
   name, direction and width, against the port table of the interface;
 * a logical cell that differs in count between the two netlists, or a tap,
   fill or decap cell left in the logical one;
 * a LEF pin on another edge or layer than the floorplan's pin table and the
   interface give, or a supply pin off M8;
-* a timing model whose area is not the LEF outline, or without VDD and VSS as
-  supply pins;
-* a ``source`` command in either SDC, a port, pin or cell that the netlist
-  lacks, or an input delay on an output;
-* a clock, generated clock or exception that differs from the block's own
-  constraints of that mode, or a clock pin of the models that is no clock port
-  of ``func``;
+* a timing model whose library is not named after its file, whose area is not
+  the LEF outline, or without VDD and VSS as supply pins;
+* a standalone SDC whose first line does not name its mode and corner, or
+  that holds a ``source`` command, a ``-reference_pin``, a pin, cell, net or
+  library cell, a port that the model lacks, a clock that it does not create,
+  or an input delay on an output;
+* a clock of the block's pins that is missing or has another period, a clock
+  of an inner pin that is defined, a generated clock that comes from another
+  clock port or edges than in the block's constraints, or one without an early
+  and a late source latency;
+* an exception from the block's pins that is missing, or one that is neither
+  the block's nor the multicycle path of the trims that the hand-off adds (see
+  the integration notes, section "Standalone constraints");
+* a clock pin of the models that is no clock port of ``func``;
+* a port whose budget differs between the model and the block (below);
 * a SPEF of another design, without the ``|`` divider, or with other ports
   than the netlist;
 * a GDS whose top cell is not ``tqm`` or whose extent leaves the outline by
@@ -231,19 +239,58 @@ on any of these disagreements:
   aside) with the opposite direction, or a sampler LEF pin that does not face
   the block pin of its name on the same layer.
 
+Port budgets
+------------
+
+Each writing session records the worst setup and hold slack at every port
+under the block's own constraints, on the routed netlist with the parasitics
+of that corner and the tree built (``build/handoff/logs/ports_*.txt``). The
+check then times each standalone SDC on its model alone, in a top that
+instantiates the model with the same ports, with the late model and its min
+library, in OpenSTA, and records the same two slacks. A port passes when
+both are within 2 ps of the block's. The block's port delays count from the
+register that sign-off picks nearest each clock's mean arrival, and the
+standalone ones from the mean itself, and that register stands within 1 ps of
+the mean at either edge. A port with a path on one side only fails, and the
+checks without a path on either side (the reset pins' hold, scan ports held
+by case analysis) are listed. A clock port or a port held constant must be so
+on both sides. A timer that stops, does not finish, or prints an error or a
+warning fails the mode and corner.
+
+The shift sessions time ``scan_en``, which the block's own shift constraints
+hold at 1, as the integration notes describe, and the block's side of the
+comparison uses the same constraints.
+
+On the layout of run 022 every port passed. The differences below are the
+model's slack less the block's. The four sessions ran two at a time on cores
+8 to 11 and took 852 s.
+
+========== =========== ==================== ========== ==================
+Model      Setup (ps)  Port                 Hold (ps)  Port
+========== =========== ==================== ========== ==================
+func, SS   -0.88       ``sym_data[101]``    -0.59      ``tap_data[12]``
+func, FF   +0.10       ``ahb_haddr[6]``     -0.33      ``sym_data[101]``
+shift, SS  -0.26       ``sym_data[0]``      +0.25      ``tap_data[114]``
+shift, FF  +0.10       ``ahb_hwdata[22]``   -0.07      ``scan_out[3]``
+========== =========== ==================== ========== ==================
+
 ``make handoff-cases`` applies the edits of each ``tests/cases/handoff_*.txt``
 to a copy of ``build/handoff`` and fails unless the check refuses the copy
-with the message on the case's first line.
+with the message on the case's first line. An edit replaces a match or adds a
+number to it.
 
 ================================ ==================================================
 Case                             Fault
 ================================ ==================================================
 ``handoff_renamed_pin``          the abstract names ``smp_valid`` differently
 ``handoff_moved_pin``            ``trim_clk`` leaves the abstract by the west edge
-``handoff_narrow_bus``           the FF model's ``smp_time`` has 9 bits
-``handoff_missing_clock_pin``    the shift SDC forwards ``trim_clk`` from a missing pin
+``handoff_narrow_bus``           the FF functional model's ``smp_time`` has 9 bits
+``handoff_missing_clock_pin``    the SS shift SDC generates ``trim_clk`` from an
+                                 inner pin
 ``handoff_missing_spef``         the FF parasitics are missing
-``handoff_truncated_model``      the SS model ends inside its cell
+``handoff_truncated_model``      the SS functional model ends inside its cell
+``handoff_port_delay_off``       the SS functional SDC gives ``sym_data[5]`` 10 ps
+                                 more outside the block
 ================================ ==================================================
 
 Bad cases

@@ -397,31 +397,155 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the routed database into
-``build/handoff`` and checks that they agree with each other. Each corner is
-written in a session of its own, from the constraints without their
-``set_driving_cell`` lines.
+``build/handoff`` and checks that they agree with each other. Each mode and
+corner is written in an OpenROAD session of its own, with the parasitics of
+sign-off's extraction and from the constraints without their
+``set_driving_cell`` lines, because a driving cell on a clock port would enter
+every arc of the models.
 
-====================================== ===================================================== ===========================================================
-File                                   Content                                               Limits
-====================================== ===================================================== ===========================================================
-``tqm.gds``                            the routed block                                      no memory layout, the 20 macros are empty cells
-``tqm.v``                              final netlist with taps and fill                      flat, with escaped names that hold ``/``
-``tqm_logical.v``                      final netlist without taps, fill and decap            tie cells kept
-``tqm_scan_chains.txt``                the 16 chains with the order of their flops
-``tqm.lef``                            LEF abstract, pins on their edges and layers          no antenna data, supply pins are the M8 straps
-``tqm_SS.lib``, ``tqm_FF.lib``         timing models of the functional mode                  scan ports have no arcs, macro timing is an estimate
-``tqm_SS.spef``, ``tqm_FF.spef``       parasitics of the routed block                        one set of extraction rules serves both corners
-``tqm_func.sdc``, ``tqm_shift.sdc``    constraints that stand alone                          port delays name the register that sets the mean arrival
-``sampler_model.sv``, ``sampler.lib``, the front end's model, Liberty and LEF                see `Sampler front end views`_
+=========================================== ===================================================== ===========================================================
+File                                        Content                                               Limits
+=========================================== ===================================================== ===========================================================
+``tqm.gds``                                 the routed block                                      no memory layout, the 20 macros are empty cells
+``tqm.v``                                   final netlist with taps and fill                      flat, with escaped names that hold ``/``
+``tqm_logical.v``                           final netlist without taps, fill and decap            tie cells kept
+``tqm_scan_chains.txt``                     the 16 chains with the order of their flops
+``tqm.lef``                                 LEF abstract, pins on their edges and layers          no antenna data, supply pins are the M8 straps
+``tqm_func_SS.lib``, ``tqm_func_FF.lib``    timing models of the functional mode, late edges      macro timing is an estimate
+``tqm_shift_SS.lib``, ``tqm_shift_FF.lib``  timing models of the shift mode, late edges           macro timing is an estimate
+``tqm_func_SS_min.lib`` and the other three the same models with the early output edges           read as the min library of their model
+``tqm_SS.spef``, ``tqm_FF.spef``            parasitics of the routed block                        one set of extraction rules serves both corners
+``tqm_func_SS.sdc``, ``tqm_func_FF.sdc``,   constraints of each mode and corner that stand alone  see `Standalone constraints`_
+``tqm_shift_SS.sdc``, ``tqm_shift_FF.sdc``
+``sampler_model.sv``, ``sampler.lib``,      the front end's model, Liberty and LEF                see `Sampler front end views`_
 ``sampler.lef``
-====================================== ===================================================== ===========================================================
+=========================================== ===================================================== ===========================================================
 
-The standalone constraints hold the same clocks, generated clocks and
-exceptions as the block's own. Their port delays carry the
-``-reference_pin`` of the register whose clock arrival stands at each clock's
-mean, as the block's constraints resolve it once the tree is built. A parent
-that reads the timing models instead of the netlist has no such pins, and
-takes the port timing from the models.
+Timing models
+-------------
+
+Each model is one cell, ``tqm``, in a library named after its mode and corner
+(``tqm_func_SS`` for example), in ps and fF. The writer writes the mode whose
+constraints are in force, and Liberty has no modes, so each mode has models of
+its own. Every arc counts from the clock edge at the block's pin, with the
+clock tree inside the block, its 5% derate and the macros' 10% already in
+it. A parent therefore sets a derate of 1.0 on the ``tqm`` instance.
+
+The setup and hold arcs of an input are those of its worst path in the block's
+own timing: the data delay and setup time less the clock arrival at the
+register, and the clock arrival and hold time less the data delay. An output's
+arcs are its arrival after the clock edge, measured on the block at external
+loads of 1.44, 5, 11.52, 23.04 and 46.08 fF with the parasitics read again at
+each load. They include the block's wire to the pin, so an output pin has no
+capacitance of its own. A Liberty arc holds one delay, so the late edges stand
+in the model and the early ones in its min library (``_min``), which a timer
+reads beside it (``read_liberty -min`` in OpenSTA). Hold at the outputs must
+be timed with both.
+
+The models leave out the clock tree path arcs of the writer and the arcs
+between ``trim_clk`` and itself that the writer derives from the generated
+clock on that port. ``trim_data`` is launched on clk_qtr, a clock divided
+inside the block, for which the writer gives no arc. Its arcs in both modes are
+measured like the others, from ``clk_sym``, whose edge the clk_qtr edge
+follows.
+
+================================ ============================================================ ==================================
+Chip-level analysis              Models                                                       Constraints
+================================ ============================================================ ==================================
+functional setup                 ``tqm_func_SS.lib`` with ``tqm_func_SS_min.lib``               ``tqm_func_SS.sdc``
+functional hold                  ``tqm_func_FF.lib`` with ``tqm_func_FF_min.lib``, and the      ``tqm_func_FF.sdc``, ``tqm_func_SS.sdc``
+                                 SS pair
+scan shift setup                 ``tqm_shift_SS.lib`` with ``tqm_shift_SS_min.lib``             ``tqm_shift_SS.sdc``
+scan shift hold                  ``tqm_shift_FF.lib`` with ``tqm_shift_FF_min.lib``, and the    ``tqm_shift_FF.sdc``, ``tqm_shift_SS.sdc``
+                                 SS pair
+================================ ============================================================ ==================================
+
+In the shift models the scan ports have arcs on the shift clocks with the
+dividers bypassed: ``scan_in`` has setup and hold arcs and ``scan_out`` clock
+to output arcs on the clock of its chain (see `Scan`_), and ``scan_en`` has
+setup and hold arcs on each of the three shift clocks. The block's own shift
+constraints hold ``scan_en`` at 1, so its sign-off does not time it. The shift
+sessions release it and give it the budget of the other shift ports (2.5 ns
+maximum, 0 minimum, against all three clocks), so its arcs are measured
+figures with no sign-off limit behind them. ``scan_mode`` stays at 1 in the
+shift models and has no arc. It selects the mode itself, and released it would
+reach every register's asynchronous reset through the synchronizer bypass.
+The chip must therefore set it before the first shift edge and hold it through
+the test.
+
+Standalone constraints
+----------------------
+
+The standalone constraints give numbers where the block's own constraints
+name internal objects, so that every object in them resolves against the
+model alone. They hold the clocks of the block's pins with their periods and
+uncertainties, the case analysis and loads of the ports, and the port delays,
+and their first line names the mode and the corner.
+
+The block's port delays count from the register whose clock arrival stands
+at each clock's mean (see `Port timing`_). The standalone delays count from
+the clock edge at the block's pin, so each carries the mean insertion delay
+of its clock at that corner, at the late edge for a maximum and at the early
+edge for a minimum, added to an input delay and subtracted from an output
+delay. The means are taken over the registers of each tree at their active
+edge, with macros, clock gates and dividers aside, as sign-off takes them, and
+so stand below the figures of `Clocks`_, which include the macro clock pins. The
+hand-off of the layout of run 022 wrote:
+
+=============== =========== ========= ========= =========== ========= =========
+Clock           SS mean     SS early  SS late   FF mean     FF early  FF late
+=============== =========== ========= ========= =========== ========= =========
+clk_sym, func   350.3       328.5     372.0     226.2       212.7     239.7
+clk_sym, shift  372.7       347.7     397.8     251.2       235.1     267.2
+clk_smp         368.5       345.5     391.4     238.1       224.0     252.2
+clk_fab         368.4       345.9     391.0     238.0       224.0     252.0
+=============== =========== ========= ========= =========== ========= =========
+
+For example, the symbol tap's 305 ps becomes an input delay of 677.0 ps at SS
+(305 + 372.0) and its minimum of 0 becomes 328.5 ps. In the shift mode the
+bypass muxes put the divided trees on clk_sym, so its mean covers 11,356
+registers against 518 in the functional mode.
+
+``trim_clk`` is generated on its port from ``clk_sym``, on edges 1, 5 and 9
+in the functional mode (clk_qtr forwarded) and divided by 1 in the shift mode,
+with its arrival at the pin as source latency. ``trim_data`` and ``trim_clk``
+share the clock path up to the clock mux driver, and the block's timing
+removes the pessimism of that shared part, so the source latency is the early
+arrival at the pin plus that part's spread and the late arrival less it. At
+SS in the functional mode trim_clk arrives 175.9 to 201.6 ps after the
+clk_sym edge, the shared part spreads by 18.4 ps, and the source latency is
+194.3 ps early and 183.2 ps late (FF: 123.5 to 140.4 ps, 10.8 ps, 134.3 and
+129.7 ps, and in the shift mode 199.0 and 189.4 ps at SS, 141.4 and 137.4 ps
+at FF). In the functional mode ``trim_data`` changes only on every fourth
+clk_sym edge, so a multicycle path of 4 (setup) and 3 (hold) from clk_sym to
+trim_clk puts its launch on the clk_sym edge that starts the trim_clk period.
+
+A parent does not need an arc from ``clk_sym`` to ``trim_clk``. The front end
+captures ``trim_data`` on ``trim_clk``, both from the block, so the trim
+budget rests on the two arrivals at the pins, and the source latency gives
+trim_clk's arrival wherever a parent relates it to other clocks. The writer
+relates an output only to the clock port whose edge launches it. In the
+functional mode trim_clk comes through the divider flop and rises on every
+fourth clk_sym edge only, so the writer cannot give the arc. In the shift mode
+it would give one only with trim_clk left undefined, which would also lose
+the trim budget at the pin. The arc is not written in either mode.
+
+The standalone files leave out:
+
+* the divided clocks clk_half and clk_qtr, which are generated on the bypass
+  mux pins inside the block and reach no port but ``trim_clk``;
+* the crossing bounds between the block's own registers, which act inside the
+  model only and are met at the block's sign-off;
+* the derates, which the arcs already hold;
+* ``set_propagated_clock``, which the block's sessions set and the parent
+  decides for itself.
+
+Each reset pin keeps its bound and its hold false path from the pin. The
+block bounds the pin to the first stages of its synchronizer without clock
+latency, and the model's arc holds the clock arrival at that stage, so the
+standalone bound is the block's less that arrival (677.6 ps becomes 351.7 ps
+for ``rst_sym_n`` at SS). The bound still ignores clock latency, so that it
+takes no clock uncertainty, as in the block.
 
 Estimates and open items
 ========================
@@ -447,6 +571,6 @@ Estimates and open items
   the divider, borrows from the latch and reads 0 ps. The divided trees move
   by 10 to 30 ps from one placement to another, so a layout change can move
   the clock figures either way.
-* The timing models hold the functional mode only. ``trim_clk`` has arcs to
-  itself and none from ``clk_sym``, since the block forwards it from its own
-  divider.
+* The models give ``trim_clk`` no arc from ``clk_sym`` (see `Standalone
+  constraints`_). The arcs of ``scan_en`` in the shift models rest on the
+  hand-off's own budget for it, and ``scan_mode`` has none.
