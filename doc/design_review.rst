@@ -305,3 +305,24 @@ and checks.
        ends that miss its margin and runs with the cells out of their regions;
        the margin is 5 ps.
      - ``make cells``, runs 021 and 022 (64.89%)
+   * - DR-32
+     - The divider's scan lockup latch took its data through the 14-buffer
+       hold chain of the logic clocked one insertion delay later, and borrowed
+       96 ps, which sign-off read as a worst setup slack of 0 ps and which hid
+       the setup margin of every clock.
+     - low
+     - The latch has one buffer of its own beside the divider (constraints,
+       "Scan lockup latches").
+     - sign-off slack, ``make setup-margin``, runs 023 and 024
+   * - DR-33
+     - The tree builder placed the root buffer of clk_half 159 um from its east
+       branch. The east tiles carried 65 ps of wire delay against 10 ps in the
+       west, where cells made up the difference, so the east end was late by
+       28 ps at SS and 37 ps at FF, and the clk_half skew at FF read 53.1 ps.
+       The divided trees also came out near or above their aims before any
+       root padding, so the placement rather than the flow set them.
+     - medium
+     - The root nets take the builder's double-spaced rule, the divided trees
+       aim on their measured estimate-to-routed offsets, and a second placement
+       seed shows that the flow sets every insertion delay.
+     - ``make clocks``, runs 023 and 024
