@@ -10,7 +10,7 @@ over AHB-Lite from the west. The front end is not part of the block. Its
 behavioural model, Liberty view and LEF abstract are handed over with it.
 
 The ports and registers are specified in the Ancenis-TQM interface, and the
-function in the Ancenis-TQM specification. Figures below come from run 022,
+function in the Ancenis-TQM specification. Figures below come from run 024,
 the layout of the release, unless a row says otherwise.
 
 Outline and pins
@@ -83,9 +83,9 @@ M8          horiz  1.600      10.8       whole strip  M7, the chip's grid
 =========== ====== ========== ========== ============ ===========================
 
 The static IR drop at the slow corner is 1.23% on VDD and 1.28% on VSS (7.7
-and 8.0 mV) against the specification's 3% of 0.63 V, with the M8 straps as
-the source. The worst points are a clk_half tree buffer in tile 6 (VDD) and a
-macro clock buffer over the tile 3 macros (VSS).
+and 8.1 mV) against the specification's 3% of 0.63 V, with the M8 straps as
+the source. The worst points are a cell of tile 6 (VDD) and a macro clock
+buffer over the tile 3 macros (VSS).
 The drop of the chip's grid down to the M8 straps adds to it, so the chip's
 share of the 3% is what the block leaves, about 1.6%.
 
@@ -119,18 +119,18 @@ extracted wires:
 ========= ============ ============ ============ ============
 Clock     SS mean (ps) SS skew (ps) FF mean (ps) FF skew (ps)
 ========= ============ ============ ============ ============
-clk_sym   368.6        47.9         234.9        8.6
-clk_half  374.7        46.6         248.4        53.1
-clk_qtr   371.6        25.9         242.2        24.4
-clk_smp   372.4        4.0          240.1        4.3
-clk_fab   372.5        14.4         240.0        18.0
+clk_sym   369.6        47.6         235.4        8.6
+clk_half  385.8        41.3         252.7        48.2
+clk_qtr   386.1        27.5         251.7        25.6
+clk_smp   372.8        4.0          240.6        4.4
+clk_fab   373.5        15.4         240.9        18.9
 ========= ============ ============ ============ ============
 
 The symbol tap and tap budgets below are taken against the clock edge at the
 block's ``clk_sym`` pin with that delay on both sides. The chip must therefore
 bring clk_sym to the block's pin and to the TX DSP's clock pin with matched
 delay from a common point, or correct both budgets by the difference. clk_sym
-stands 10.9 ps below 380 ps at SS, inside the specification's tolerance of
+stands 10.4 ps below 380 ps at SS, inside the specification's tolerance of
 19 ps, and the chip must count that difference against the tap budgets.
 
 clk_half and clk_qtr are divided from clk_sym inside the block and leave it
@@ -490,19 +490,19 @@ edge for a minimum, added to an input delay and subtracted from an output
 delay. The means are taken over the registers of each tree at their active
 edge, with macros, clock gates and dividers aside, as sign-off takes them, and
 so stand below the figures of `Clocks`_, which include the macro clock pins. The
-hand-off of the layout of run 022 wrote:
+hand-off of the layout of run 024 wrote:
 
 =============== =========== ========= ========= =========== ========= =========
 Clock           SS mean     SS early  SS late   FF mean     FF early  FF late
 =============== =========== ========= ========= =========== ========= =========
-clk_sym, func   350.3       328.5     372.0     226.2       212.7     239.7
-clk_sym, shift  372.7       347.7     397.8     251.2       235.1     267.2
-clk_smp         368.5       345.5     391.4     238.1       224.0     252.2
-clk_fab         368.4       345.9     391.0     238.0       224.0     252.0
+clk_sym, func   350.3       328.5     372.1     226.3       212.8     239.8
+clk_sym, shift  382.5       356.7     408.3     255.5       239.1     271.8
+clk_smp         368.8       345.8     391.9     238.6       224.4     252.8
+clk_fab         369.5       346.8     392.1     238.9       224.9     253.0
 =============== =========== ========= ========= =========== ========= =========
 
-For example, the symbol tap's 305 ps becomes an input delay of 677.0 ps at SS
-(305 + 372.0) and its minimum of 0 becomes 328.5 ps. In the shift mode the
+For example, the symbol tap's 305 ps becomes an input delay of 677.1 ps at SS
+(305 + 372.1) and its minimum of 0 becomes 328.5 ps. In the shift mode the
 bypass muxes put the divided trees on clk_sym, so its mean covers 11,356
 registers against 518 in the functional mode.
 
@@ -512,10 +512,10 @@ with its arrival at the pin as source latency. ``trim_data`` and ``trim_clk``
 share the clock path up to the clock mux driver, and the block's timing
 removes the pessimism of that shared part, so the source latency is the early
 arrival at the pin plus that part's spread and the late arrival less it. At
-SS in the functional mode trim_clk arrives 175.9 to 201.6 ps after the
-clk_sym edge, the shared part spreads by 18.4 ps, and the source latency is
-194.3 ps early and 183.2 ps late (FF: 123.5 to 140.4 ps, 10.8 ps, 134.3 and
-129.7 ps, and in the shift mode 199.0 and 189.4 ps at SS, 141.4 and 137.4 ps
+SS in the functional mode trim_clk arrives 188.3 to 215.1 ps after the
+clk_sym edge, the shared part spreads by 19.9 ps, and the source latency is
+208.2 ps early and 195.2 ps late (FF: 130.9 to 148.6 ps, 11.8 ps, 142.7 and
+136.7 ps, and in the shift mode 213.8 and 202.6 ps at SS, 150.1 and 144.8 ps
 at FF). In the functional mode ``trim_data`` changes only on every fourth
 clk_sym edge, so a multicycle path of 4 (setup) and 3 (hold) from clk_sym to
 trim_clk puts its launch on the clk_sym edge that starts the trim_clk period.
@@ -565,12 +565,9 @@ Estimates and open items
 * A window that receives no samples stays open until ``rst_sym_n``. When the
   front end stops delivering samples under RUN, the block waits, and
   ``rst_sym_n`` recovers it.
-* Thin margins of run 022: hold at the fast corner has 3.7 ps to spare, at an
-  accumulator macro's write address pin, the clk_half skew at FF is 53.1 ps
-  against 60 ps, and the worst setup path, into the scan lockup latch after
-  the divider, borrows from the latch and reads 0 ps. The divided trees move
-  by 10 to 30 ps from one placement to another, so a layout change can move
-  the clock figures either way.
+* Thin margins of run 024: hold at the fast corner has 3.7 ps to spare, at an
+  accumulator macro's write address pin in tile 5, the final utilization
+  0.13% of the core, and the clk_half skew at FF is 48.2 ps against 60 ps.
 * The models give ``trim_clk`` no arc from ``clk_sym`` (see `Standalone
   constraints`_). The arcs of ``scan_en`` in the shift models rest on the
   hand-off's own budget for it, and ``scan_mode`` has none.
