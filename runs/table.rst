@@ -36,6 +36,13 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 021b  42,351    routed, hold repair mended        0.0        0         +6.6       0        0     13,784
 021c  42,351    routed, margin 5 ps               0.0        0         +3.7       0        0     13,784
 022   42,351    release run                       0.0        0         +3.7       0        0     13,784
+023a  42,351    routed, clk_half skew missed      not read   not read  not read   0        0     not read
+023b  42,351    tree stage, no change             none       none      none       none     none  as 023a
+023c  42,351    routed, clock check passed        not read   not read  not read   0        0     not read
+023d  42,351    routed, slack and clocks passed   +66.6      0         +3.7       0        0     13,784
+023e  42,351    routed, not kept                  not read   not read  not read   0        0     not read
+023f  42,351    routed, seed 2, clocks passed     not read   not read  not read   0        0     not read
+024   42,351    release run                       +66.6      0         +3.7       0        0     13,784
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
