@@ -113,3 +113,28 @@ tree now starts below its aim by 10 to 35 ps before its root is padded
 (clk_half 339.8 and 358.8 ps, clk_qtr 356.8 and 360.2 ps on the two
 placements), so the flow sets its insertion delay to within half a root
 buffer (about 9 ps) of the aim.
+
+Release run (run 024)
+=====================
+
+``make signoff`` at commit aeee1a7 rebuilt the block from synthesis. The
+synthesized netlist and the final DEF came out byte for byte those of trial
+023d. Global routing left no edge over its real capacity, and the router's
+report after the ECO stage holds no violation. The whole sign-off passed every
+check but ``record``, which had recorded the setup figure of 0 ps::
+
+   fail setup_slack_ns: 0.066642, recorded as 0 (within 0.0136)
+
+The figures were recorded again in a run of their own, and the release run
+followed::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tqm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks passed on the final layout: reset phase on the
+synthesized netlist and on the routed netlist with SDF at SS and FF (16 of 16
+pulses each), four states, scan shift through the 16 chains, clocks, crossings
+(37.8 ps at SS, 38.3 ps at FF), cells (64.87%, SLVT 10.4%), random start,
+equivalence in both modes, every bad case of the checks, and the hand-off
+(every port of the four standalone constraint files within 0.71 ps of the
+block, and its seven bad cases refused). The hand-off took 11 minutes.
