@@ -43,8 +43,12 @@ set lanes 32
 if {[info exists env(LANES)]} {
     set lanes $env(LANES)
 }
-set sources [list $root/rtl/tqm_pkg.sv]
-foreach file [lsort [glob $root/rtl/*.sv]] {
+set rtl $root/rtl
+if {[info exists env(RTL_DIR)]} {
+    set rtl [file normalize $env(RTL_DIR)]
+}
+set sources [list $rtl/tqm_pkg.sv]
+foreach file [lsort [glob $rtl/*.sv]] {
     if {$file ni $sources} {
         lappend sources $file
     }
