@@ -275,3 +275,5 @@ signoff:
 	$(SIGNOFF) run signoff/tqm.toml
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/final.v CELLS_NETLIST=$(BUILD)/final.v CELLS_DEF=$(BUILD)/final.def
 	$(MAKE) equivalence
+
+include eco/eco.mk
