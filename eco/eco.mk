@@ -53,3 +53,75 @@ $(ECO_TB)/tqm_tb.sv: $(ECO)/tb.sum
 
 .PHONY: eco-tb
 eco-tb: $(ECO_TB)/tqm_tb.sv
+
+# The base's folder holds final.odb, final.def and scan_chains.txt. By default it is the base
+# rebuilt from the committed netlist; ECO_BASE names another, such as the release's own.
+ECO_BASE ?= $(BASE_BUILD)
+ECO_STAGE_ENV = SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) FLOW_HOOKS=$(abspath $(FLOW_HOOKS))
+ECO_STAGE_FILES = $(SETUP) flow/eco_settings.tcl flow/eco_common.tcl flow/scan.tcl flow/hold.tcl
+ECO_SCAN_SWAP = $(shell echo 'source flow/settings.tcl; puts $$scan_swap' | FLOW_HOME=$(FLOW_HOME) tclsh)
+ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
+
+$(BASE_BUILD)/final.odb: $(BASE_NETLIST)
+	$(MAKE) --no-print-directory route NETLIST=$(BASE_NETLIST) BUILD=$(BASE_BUILD)
+
+$(BASE_BUILD)/scan_chains.txt: $(BASE_BUILD)/final.odb
+	cp $(BASE_BUILD)/4_place/scan_chains.txt $@
+
+# area recovery on the base
+$(ECO)/9_area/inputs.sum: $(ECO_BASE)/final.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_STAGE_FILES) flow/eco_area.tcl FORCE
+	$(content_sum)
+
+$(ECO)/9_area/9_area.odb: $(ECO)/9_area/inputs.sum
+	$(ECO_STAGE_ENV) INPUT_DB=$(abspath $(ECO_BASE)/final.odb) STAGE_DIR=$(dir $@) \
+	  $(PNR) $(PNR_LOG) $(dir $@)area.log flow/eco_area.tcl > /dev/null
+
+# the patch: the difference of the new netlist against the recovered layout
+$(ECO)/dump/layout.txt: $(ECO)/9_area/9_area.odb scripts/netlist_dump.tcl
+	@mkdir -p $(dir $@)
+	DUMP_DEF=$(ECO)/9_area/9_area.def DUMP_FILE=$@ $(OPENROAD) -no_splash -exit -threads 4 scripts/netlist_dump.tcl \
+	  > $(ECO)/dump/layout.log 2>&1
+
+$(ECO)/dump/new.txt: $(ECO_SYNTH)/tqm.v scripts/netlist_dump.tcl
+	@mkdir -p $(dir $@)
+	DUMP_NETLIST=$(ECO_SYNTH)/tqm.v DUMP_FILE=$@ $(OPENROAD) -no_splash -exit -threads 4 scripts/netlist_dump.tcl \
+	  > $(ECO)/dump/new.log 2>&1
+
+$(ECO)/patch.txt: $(ECO)/dump/layout.txt $(ECO)/dump/new.txt $(ECO_BASE)/scan_chains.txt scripts/eco_diff.py
+	python3 scripts/eco_diff.py --layout $(ECO)/dump/layout.txt --new $(ECO)/dump/new.txt --liberty '$(ECO_LIBERTY)' \
+	  --chains $(ECO_BASE)/scan_chains.txt --scan-swap "$(ECO_SCAN_SWAP)" --inserted 'scan_out*' \
+	  --patch $@ --chains-out $(ECO)/patch_chains.txt > $(ECO)/diff.log
+	@grep '^eco_diff' $(ECO)/diff.log
+
+$(ECO)/9_patch/inputs.sum: $(ECO)/9_area/9_area.odb $(ECO)/patch.txt $(ECO_STAGE_FILES) flow/eco_patch.tcl FORCE
+	$(content_sum)
+
+$(ECO)/9_patch/9_patch.odb: $(ECO)/9_patch/inputs.sum
+	$(ECO_STAGE_ENV) INPUT_DB=$(abspath $(ECO)/9_area/9_area.odb) ECO_PATCH=$(abspath $(ECO)/patch.txt) \
+	  ECO_CHAINS=$(abspath $(ECO)/patch_chains.txt) STAGE_DIR=$(dir $@) \
+	  $(PNR) $(PNR_LOG) $(dir $@)patch.log flow/eco_patch.tcl > /dev/null
+
+# repair on the extracted wires, fill and the final database
+$(ECO)/9_eco/inputs.sum: $(ECO)/9_patch/9_patch.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_STAGE_FILES) flow/eco_timing.tcl FORCE
+	$(content_sum)
+
+$(ECO)/final.def: $(ECO)/9_eco/inputs.sum
+	$(ECO_STAGE_ENV) INPUT_DB=$(abspath $(ECO)/9_patch/9_patch.odb) STAGE_DIR=$(ECO)/9_eco/ \
+	  $(PNR) $(PNR_LOG) $(ECO)/9_eco/eco.log flow/eco_timing.tcl > /dev/null
+	cp $(ECO)/9_eco/final.odb $(ECO)/final.odb
+	cp $(ECO)/9_eco/final.v $(ECO)/final.v
+	cp $(ECO)/9_eco/final.spef $(ECO)/final.spef
+	cp $(ECO)/9_patch/scan_chains.txt $(ECO)/scan_chains.txt
+	cp $(ECO)/9_eco/final.def $@
+
+$(ECO)/gds.sum: $(ECO)/final.def scripts/make_gds.py FORCE
+	$(content_sum)
+
+$(ECO)/final.gds: $(ECO)/gds.sum
+	klayout -b -r scripts/make_gds.py -rd def_file=$(ECO)/final.def -rd gds_file=$@ -rd root=$(CURDIR) > $(ECO)/gds.log 2>&1
+
+.PHONY: eco-area eco-patch eco eco-gds
+eco-area: $(ECO)/9_area/9_area.odb
+eco-patch: $(ECO)/9_patch/9_patch.odb
+eco: $(ECO)/final.def
+eco-gds: $(ECO)/final.gds
