@@ -125,3 +125,46 @@ eco-area: $(ECO)/9_area/9_area.odb
 eco-patch: $(ECO)/9_patch/9_patch.odb
 eco: $(ECO)/final.def
 eco-gds: $(ECO)/final.gds
+
+# the project's checks on the ECO's layout, and its equivalence with the patched RTL
+ECO_CHECKS = $(ECO)/checks
+
+.PHONY: eco-checks eco-equivalence eco-route-check
+eco-checks: $(ECO)/final.def
+	$(MAKE) --no-print-directory cells CELLS_NETLIST=$(ECO)/final.v CELLS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory clocks CLOCKS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_CHAINS=$(ECO)/scan_chains.txt CHECKS=$(ECO_CHECKS)
+
+$(ECO)/views/%.lef: scripts/macro_views.py
+	@mkdir -p $(dir $@)
+	python3 scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@ --clearance 0.144
+
+eco-route-check: $(ECO)/final.def $(MACROS:%=$(ECO)/views/%.lef)
+	MACRO_VIEWS=$(abspath $(ECO)/views) CHECK_DEF=$(ECO)/final.def CHECK_DRC=$(ECO)/9_eco/9_eco_drc.rpt CHECK_SLACK=$(ECO)/9_eco/9_eco_clocks.rpt \
+	  $(OPENROAD) -no_splash -exit scripts/check_route.tcl
+
+eco-equivalence: $(ECO)/final.def
+	RTL_DIR=$(ECO_RTL) taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/run.tcl $(ECO)/final.v $(ECO)/equivalence $(ECO_SYNTH)/stages
+
+# sign-off of the ECO: its own configuration, with the patched RTL and bench in its design file
+ECO_SIGNOFF ?= $(ECO)/signoff
+ECO_ONLY ?=
+
+$(ECO)/design.json: design.json $(ECO_RTL)/tqm.sv $(ECO_TB)/tqm_tb.sv
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  move = lambda p: "$(ECO)/" + p if p.startswith(("rtl/", "tb/")) else p; \
+	  d["files"] = [move(p) for p in d["files"]]; d["bench"]["files"] = [move(p) for p in d["bench"]["files"]]; \
+	  d["model"] = move(d["model"]); json.dump(d, sys.stdout, indent=2)' > $@
+
+.PHONY: eco-signoff
+eco-signoff: $(ECO)/design.json $(ECO)/final.gds
+	$(SIGNOFF) run signoff/tqm_eco.toml -D layout=$(ECO) -D netlist=$(ECO_SYNTH)/tqm.v -D base=$(ECO_BASE) \
+	  --out $(ECO_SIGNOFF) $(if $(ECO_ONLY),--only $(ECO_ONLY))
+
+# figures of the ECO against the base: cells, nets, wire, hold cells and clock trees
+.PHONY: eco-report
+eco-report: $(ECO)/final.def
+	$(MAKE) --no-print-directory clocks CLOCKS_DEF=$(ECO_BASE)/final.def CHECKS=$(ECO)/checks_base > /dev/null
+	@test -f $(ECO_CHECKS)/clocks.log || $(MAKE) --no-print-directory clocks CLOCKS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS)
+	python3 scripts/eco_report.py --base $(ECO_BASE)/final.def --eco $(ECO)/final.def \
+	  --base-clocks $(ECO)/checks_base/clocks.log --eco-clocks $(ECO_CHECKS)/clocks.log | tee $(ECO)/report.txt
