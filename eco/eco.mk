@@ -165,6 +165,6 @@ eco-signoff: $(ECO)/design.json $(ECO)/final.gds
 .PHONY: eco-report
 eco-report: $(ECO)/final.def
 	$(MAKE) --no-print-directory clocks CLOCKS_DEF=$(ECO_BASE)/final.def CHECKS=$(ECO)/checks_base > /dev/null
-	@test -f $(ECO_CHECKS)/clocks.log || $(MAKE) --no-print-directory clocks CLOCKS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory clocks CLOCKS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS) > /dev/null
 	python3 scripts/eco_report.py --base $(ECO_BASE)/final.def --eco $(ECO)/final.def \
 	  --base-clocks $(ECO)/checks_base/clocks.log --eco-clocks $(ECO_CHECKS)/clocks.log | tee $(ECO)/report.txt
