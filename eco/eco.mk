@@ -168,3 +168,15 @@ eco-report: $(ECO)/final.def
 	$(MAKE) --no-print-directory clocks CLOCKS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS) > /dev/null
 	python3 scripts/eco_report.py --base $(ECO_BASE)/final.def --eco $(ECO)/final.def \
 	  --base-clocks $(ECO)/checks_base/clocks.log --eco-clocks $(ECO_CHECKS)/clocks.log | tee $(ECO)/report.txt
+
+# The checker holds inputs only, and WINDOW_TIMEOUT is a register that the host writes. A copy
+# of the ECO's netlist holds it at zero instead, with the new flops at the values that they then
+# keep from reset on, and is compared with the base's netlist register by register.
+ECO_HELD = u_core_regs/cfg_window_timeout*=0 u_window/open_count*=0 u_window/window_timed_out*=0 \
+  u_banks/u_bank_control.timed_out*=0 u_window/u_stats.stat_timeouts*=0 u_window/u_stats.timeout_seen*=0
+
+.PHONY: eco-held
+eco-held: $(ECO)/final.def
+	@mkdir -p $(ECO)/held
+	python3 scripts/hold_registers.py $(ECO)/final.v $(ECO)/held/tqm_held.v --hold $(ECO_HELD)
+	-taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/pair.tcl $(ECO_BASE)/final.v $(ECO)/held/tqm_held.v $(ECO)/held/job
