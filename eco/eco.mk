@@ -175,8 +175,15 @@ eco-report: $(ECO)/final.def
 ECO_HELD = u_core_regs/cfg_window_timeout*=0 u_window/open_count*=0 u_window/window_timed_out*=0 \
   u_banks/u_bank_control.timed_out*=0 u_window/u_stats.stat_timeouts*=0 u_window/u_stats.timeout_seen*=0
 
+# The one point that may differ is the error answer at the two addresses that the change maps.
+ECO_HELD_DIFFERS = u_core_regs/hs_error$$_DFFE_PP_:data
+
 .PHONY: eco-held
 eco-held: $(ECO)/final.def
 	@mkdir -p $(ECO)/held
 	python3 scripts/hold_registers.py $(ECO)/final.v $(ECO)/held/tqm_held.v --hold $(ECO_HELD)
-	-taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/pair.tcl $(ECO_BASE)/final.v $(ECO)/held/tqm_held.v $(ECO)/held/job
+	@taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/pair.tcl $(ECO_BASE)/final.v $(ECO)/held/tqm_held.v $(ECO)/held/job \
+	  > $(ECO)/held/pair.log 2>&1; status=$$?; cat $(ECO)/held/pair.log; \
+	if [ $$status -eq 1 ] && grep -qF 'differ, with registers paired by name or behaviour (1): $(ECO_HELD_DIFFERS)' $(ECO)/held/pair.log; then \
+	  echo 'HELD PASS: with WINDOW_TIMEOUT at zero only $(ECO_HELD_DIFFERS) differs from the base'; \
+	else echo "HELD FAIL: exit $$status, see $(ECO)/held/pair.log"; exit 1; fi
