@@ -36,6 +36,7 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 021b  42,351    routed, hold repair mended        0.0        0         +6.6       0        0     13,784
 021c  42,351    routed, margin 5 ps               0.0        0         +3.7       0        0     13,784
 022   42,351    release run                       0.0        0         +3.7       0        0     13,784
+024   42,817    window time-out ECO, routed       +15.7      0         +5.2       none     0     not read
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
