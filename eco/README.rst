@@ -19,7 +19,8 @@ File                           Content
 ``window_timeout_rtl.patch``   the RTL change, applied to a copy of ``rtl/``
 ``window_timeout_tb.patch``    the testbench change, applied to a copy of ``tb/``; it is
                                added once the bench is final, and until then the copy is the
-                               unchanged bench
+                               unchanged bench. With it, the ECO's sign-off also runs the
+                               bench's ``timeout`` test
 ``eco.mk``                     the make rules, included by the top-level ``Makefile``
 ============================== ===============================================================
 

@@ -150,11 +150,15 @@ eco-equivalence: $(ECO)/final.def
 ECO_SIGNOFF ?= $(ECO)/signoff
 ECO_ONLY ?=
 
+# The bench's time-out run joins the runs of the sign-off with the bench patch.
+ECO_BENCH_RUNS = $(if $(wildcard $(ECO_TB_PATCH)),+test=timeout)
+
 $(ECO)/design.json: design.json $(ECO_RTL)/tqm.sv $(ECO_TB)/tqm_tb.sv
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  move = lambda p: "$(ECO)/" + p if p.startswith(("rtl/", "tb/")) else p; \
 	  d["files"] = [move(p) for p in d["files"]]; d["bench"]["files"] = [move(p) for p in d["bench"]["files"]]; \
-	  d["model"] = move(d["model"]); json.dump(d, sys.stdout, indent=2)' > $@
+	  d["model"] = move(d["model"]); d["bench"]["plusargs"] += "$(ECO_BENCH_RUNS)".split(); \
+	  json.dump(d, sys.stdout, indent=2)' > $@
 
 .PHONY: eco-signoff
 eco-signoff: $(ECO)/design.json $(ECO)/final.gds
