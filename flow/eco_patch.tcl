@@ -46,6 +46,14 @@ foreach line $lines {
 }
 foreach line $lines {
   set words [regexp -inline -all {\S+} $line]
+  if {[lindex $words 0] eq "port"} {
+    lassign $words - name kind value
+    set port [found port [$block findBTerm $name] $name]
+    $port disconnect
+    $port connect [found net [$block findNet $value] $value]
+    incr connected
+    continue
+  }
   if {[lindex $words 0] ne "connect"} {
     continue
   }
