@@ -203,6 +203,9 @@ LAYOUTS = $(wildcard $(BUILD)/final.v $(BUILD)/6_groute/6_groute.def $(BUILD)/5_
 LAST_LAYOUT ?= $(or $(firstword $(if $(LAYOUTS),$(shell ls -t $(LAYOUTS)))),$(BUILD)/4_place/4_place.v)
 EQUIVALENCE ?= build/equivalence
 EQUIVALENCE_CPUS ?= 8-14
+# netlist against the RTL (RTL_DIR names another RTL folder), and netlist against netlist
+EQUIVALENCE_RUN = taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/run.tcl
+EQUIVALENCE_PAIR = taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/pair.tcl
 
 .PHONY: equivalence
 equivalence:
