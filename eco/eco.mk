@@ -144,7 +144,7 @@ eco-route-check: $(ECO)/final.def $(MACROS:%=$(ECO)/views/%.lef)
 	  $(OPENROAD) -no_splash -exit scripts/check_route.tcl
 
 eco-equivalence: $(ECO)/final.def
-	RTL_DIR=$(ECO_RTL) taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/run.tcl $(ECO)/final.v $(ECO)/equivalence $(ECO_SYNTH)/stages
+	RTL_DIR=$(ECO_RTL) $(EQUIVALENCE_RUN) $(ECO)/final.v $(ECO)/equivalence $(ECO_SYNTH)/stages
 
 # sign-off of the ECO: its own configuration, with the patched RTL and bench in its design file
 ECO_SIGNOFF ?= $(ECO)/signoff
@@ -186,7 +186,7 @@ ECO_HELD_DIFFERS = u_core_regs/hs_error$$_DFFE_PP_:data
 eco-held: $(ECO)/final.def
 	@mkdir -p $(ECO)/held
 	python3 scripts/hold_registers.py $(ECO)/final.v $(ECO)/held/tqm_held.v --hold $(ECO_HELD)
-	@taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/pair.tcl $(ECO_BASE)/final.v $(ECO)/held/tqm_held.v $(ECO)/held/job \
+	@$(EQUIVALENCE_PAIR) $(ECO_BASE)/final.v $(ECO)/held/tqm_held.v $(ECO)/held/job \
 	  > $(ECO)/held/pair.log 2>&1; status=$$?; cat $(ECO)/held/pair.log; \
 	if [ $$status -eq 1 ] && grep -qF 'differ, with registers paired by name or behaviour (1): $(ECO_HELD_DIFFERS)' $(ECO)/held/pair.log; then \
 	  echo 'HELD PASS: with WINDOW_TIMEOUT at zero only $(ECO_HELD_DIFFERS) differs from the base'; \

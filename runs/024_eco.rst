@@ -56,10 +56,10 @@ The base's cells and taps use 7,920 um\ :sup:`2`, 28 um\ :sup:`2` under the
 65% limit of 13,987 um\ :sup:`2` less the macros, and the patch adds
 58 um\ :sup:`2` before its own repair. The change could not be placed within
 the limit, so the area came back first in a stage of its own
-(``flow/eco_area.tcl``)::
+(``flow/eco_area.tcl``). It resized 2,155 cells, 1,900 of them to a smaller
+size::
 
    eco area: 94 of 765 hold cells taken out, cell area 7911.9 um2
-   [INFO RSZ-0051] Resized 2155 instances: 255 up, 0 up match, 1900 down, 0 VT
    eco area: cell area 7850.8 um2, 68.7 um2 recovered
 
 A hold cell goes where its output has more hold slack, in every mode and
@@ -75,10 +75,10 @@ The patch stage places each new cell at the mean place of the cells that it
 meets, takes every signal that repair had buffered along a long wire from the
 copy nearest to it, and legalizes with every unchanged cell locked. The rows
 of the west region are full near the core registers, so some new cells went
-further than their seeds::
+further than their seeds: the legalizer moved 291 new cells over 12 rows, the
+farthest ``u_window/open_count[8]`` by 24.3 um::
 
    eco: 913 cells added, 488 removed, 4032 pins connected, 488 empty nets destroyed
-   [WARNING DPL-9537] On the routed layout 291 cell(s) moved over 12 rows, u_window/open_count\[8\]$_SDFFE_PP0P_ by 24.3 um, since no place was free nearer.
    eco: 1975 nets touched, the wires of 1062 of them destroyed
 
 The 75 new flops took the scan twin of their flop, the scan enable of the
@@ -222,9 +222,10 @@ Failed attempts
   routing).
 * The router's own netlist update, given the new synthesized netlist, found
   192 inputs with another signal, 201 new gates and 2,377 nets proven equal,
-  and stopped at a divider net under dont_touch (ECO-0017). With the holds
-  lifted it turned all 11,878 scan flops back into plain flops and removed the
-  chains and the enable trees, so it is not used.
+  and stopped at a divider net under dont_touch. With the holds lifted it
+  turned all 11,878 scan flops back into plain flops and removed the chains
+  and the enable trees, so it is not used (the tools' notes give its
+  messages).
 
 Not checked
 ===========
