@@ -22,6 +22,13 @@ and the result equals the base::
 
 The router ran on 4 threads, where the flow's default is 8.
 
+A fresh clone of the branch, with nothing built, ran ``make eco-gds`` with the
+base taken from its own rebuild. Both databases came out as those of this
+run::
+
+   856f194fe44999f1e3dc326ae38b29f4  build/base_flow/final.def
+   e7c71eca46bf73fac4db7394abd34d7a  build/eco/final.def
+
 The change
 ==========
 
