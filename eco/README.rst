@@ -83,7 +83,8 @@ Checks
 ===================== ==========================================================
 Target                Check
 ===================== ==========================================================
-``eco-checks``        cells, clocks and scan shift on the ECO's final layout
+``eco-checks``        cells, clocks, scan shift and the routed reset phase on
+                      the ECO's final layout
 ``eco-route-check``   unrouted nets, router markers and the clock slack report
 ``eco-equivalence``   the final netlist against the patched RTL, both modes
 ``eco-report``        cells added, removed, resized and moved, nets rerouted,

@@ -134,6 +134,8 @@ eco-checks: $(ECO)/final.def
 	$(MAKE) --no-print-directory cells CELLS_NETLIST=$(ECO)/final.v CELLS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS)
 	$(MAKE) --no-print-directory clocks CLOCKS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_CHAINS=$(ECO)/scan_chains.txt CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory reset-phase-routed ROUTED_NETLIST=$(ECO)/final.v ROUTED_DEF=$(ECO)/final.def \
+	  CHECKS=$(ECO_CHECKS) ROUTED_SDF=$(ECO_CHECKS)/routed
 
 $(ECO)/views/%.lef: scripts/macro_views.py
 	@mkdir -p $(dir $@)

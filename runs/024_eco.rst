@@ -138,8 +138,12 @@ clk_fab, FF       107 / 107             240.9 / 240.2         18.9 / 15.4
 
 Each pair is base / ECO. The new flops hang on leaves of the trees (55 on
 clk_half, 20 on clk_qtr), and every tree stays within 1 ps of its insertion
-delay and 1.2 ps of its skew. ``make eco-checks`` passed: cells, clocks and
-the scan shift through all 16 chains.
+delay and 1.2 ps of its skew. ``make eco-checks`` passed: cells, clocks, the
+scan shift through all 16 chains, and the reset phase of the routed netlist
+with the SDF of each corner::
+
+   RESET PHASE PASS 16 pulses
+   RESET PHASE timing checks: 23 asynchronous first stage, 2 reset assertion, 0 elsewhere
 
 Equivalence
 ===========
@@ -239,5 +243,6 @@ Not checked
 
 The testbench change is not final, so the ECO's bench is the unchanged one:
 the bench, coverage, mutant and gate-level runs of the sign-off exercise no
-time-out. The reset phase on the routed netlist with SDF delays, the four-state
-run and the hand-off views were not run on the ECO's layout.
+time-out. The four-state run, the random-start run and the hand-off views were
+not run on the ECO; the four-state and random-start checks read the RTL list of
+``design.json``, which names the unpatched RTL.
