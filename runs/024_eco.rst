@@ -61,8 +61,13 @@ Area
 
 The base's cells and taps use 7,920 um\ :sup:`2`, 28 um\ :sup:`2` under the
 65% limit of 13,987 um\ :sup:`2` less the macros, and the patch adds
-58 um\ :sup:`2` before its own repair. The change could not be placed within
-the limit, so the area came back first in a stage of its own
+57 um\ :sup:`2` before its own repair. Applied to the base itself (fill taken
+out), the patch legalized, but the cells check failed before any repair::
+
+   CELLS utilization 65.1% of a 21519 um2 core in build/eco/trial_noarea/9_patch.def (cells and taps 7977 um2, macros 6039 um2), plan 62%, limit 65%
+   CELLS FAIL utilization 65.1% above 65%
+
+The area therefore came back first, in a stage of its own
 (``flow/eco_area.tcl``). It resized 2,155 cells, 1,900 of them to a smaller
 size::
 
@@ -111,7 +116,7 @@ Nets rerouted, sign-off        none         7,302        frozen
 Wire length (um)               490,060      488,287      DEF compare
 Hold cells                     799          706          DEF compare
 Cells and taps (um2)           7,920        7,909        ``make cells``
-Utilization                    64.87%       64.8%        ``make cells``
+Utilization                    64.87%       64.82%       ``make cells``
 Setup, worst (ps), flow        not read     +15.7        ECO stage
 Hold, worst at FF (ps), flow   not read     +5.2         ECO stage
 ============================== ============ ============ =====================
