@@ -121,8 +121,12 @@ Setup, worst (ps), flow        not read     +15.7        ECO stage
 Hold, worst at FF (ps), flow   not read     +5.2         ECO stage
 ============================== ============ ============ =====================
 
-The largest move is a buffer that the area stage upsized; no unchanged cell
-moved. The 5,803 rerouted nets are those whose wires changed; the area stage
+The patch stage moved no cell of the base. 116 of the 117 moves are in the
+area stage, where 93 resized cells and 23 unresized neighbours gave way to the
+cells that the shrinking upsized (the largest, 1.89 um, is the unresized
+``u_banks/rebuffer17823``); the last is a cell that the repair stage resized
+(0.054 um). With every unresized cell locked through the shrinking, the
+resizer changed no cell at all, so the neighbours stay free to give way. The 5,803 rerouted nets are those whose wires changed; the area stage
 alone touched 4,333. The wire length is the sum over the
 routed signal nets of the DEF.
 
