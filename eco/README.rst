@@ -43,23 +43,23 @@ such as the release's own database, is named on the command line::
 Stages
 ======
 
-=============== ================================ ============================================
-Target          Output                           Step
-=============== ================================ ============================================
-``eco-synth``   ``build/eco/synth/tqm.v``        the patched RTL copy in ``build/eco/rtl``,
-                                                 synthesized by ``tools/synth.tcl``
-``eco-area``    ``build/eco/9_area/9_area.odb``  hold cells that hold no longer needs are
-                                                 taken out, then cells with setup slack are
-                                                 shrunk; the touched nets are rerouted
-``eco-patch``   ``build/eco/9_patch/9_patch.odb`` the difference from ``build/eco/patch.txt``:
-                                                 new cells at their seeds, old logic that
-                                                 drives nothing removed, the base locked
-                                                 while the new cells are legalized, and only
-                                                 the touched nets rerouted
-``eco``         ``build/eco/final.def``          limits, setup and hold repaired on the
-                                                 extracted wires, fill, the final database
-``eco-gds``     ``build/eco/final.gds``          the stream-out, as for the release
-=============== ================================ ============================================
+=============== ==================================== ============================================
+Target          Output                               Step
+=============== ==================================== ============================================
+``eco-synth``   ``build/eco/synth/tqm.v``            the patched RTL copy in ``build/eco/rtl``,
+                                                     synthesized by ``tools/synth.tcl``
+``eco-area``    ``build/eco/9_area/9_area.odb``      hold cells that hold no longer needs are
+                                                     taken out, then cells with setup slack are
+                                                     shrunk; the touched nets are rerouted
+``eco-patch``   ``build/eco/9_patch/9_patch.odb``    the difference from ``build/eco/patch.txt``:
+                                                     new cells at their seeds, old logic that
+                                                     drives nothing removed, the base locked
+                                                     while the new cells are legalized, and only
+                                                     the touched nets rerouted
+``eco``         ``build/eco/final.def``              limits, setup and hold repaired on the
+                                                     extracted wires, fill, the final database
+``eco-gds``     ``build/eco/final.gds``              the stream-out, as for the release
+=============== ==================================== ============================================
 
 The patch compares the new synthesized netlist with the recovered base by
 simulation on the same weighted random values of every register, macro output

@@ -105,21 +105,21 @@ Figures
 
 ``make eco-report`` against the base, and sign-off's own count:
 
-============================== ============ ============ =====================
-Figure                         Base         ECO          Run
-============================== ============ ============ =====================
-Cells added / removed          none         920 / 582    DEF compare, frozen
-Cells resized                  none         1,980        DEF compare, frozen
-Cells moved (largest)          none         117 (1.89 um) DEF compare, frozen
-Nets rerouted                  none         5,803 + 920  DEF compare
-Nets rerouted, sign-off        none         7,302        frozen
-Wire length (um)               490,060      488,287      DEF compare
-Hold cells                     799          706          DEF compare
-Cells and taps (um2)           7,920        7,909        ``make cells``
-Utilization                    64.87%       64.82%       ``make cells``
-Setup, worst (ps), flow        not read     +15.7        ECO stage
-Hold, worst at FF (ps), flow   not read     +5.2         ECO stage
-============================== ============ ============ =====================
+============================== ============ ============== =====================
+Figure                         Base         ECO            Run
+============================== ============ ============== =====================
+Cells added / removed          none         920 / 582      DEF compare, frozen
+Cells resized                  none         1,980          DEF compare, frozen
+Cells moved (largest)          none         117 (1.89 um)  DEF compare, frozen
+Nets rerouted                  none         5,803 + 920    DEF compare
+Nets rerouted, sign-off        none         7,302          frozen
+Wire length (um)               490,060      488,287        DEF compare
+Hold cells                     799          706            DEF compare
+Cells and taps (um2)           7,920        7,909          ``make cells``
+Utilization                    64.87%       64.82%         ``make cells``
+Setup, worst (ps), flow        not read     +15.7          ECO stage
+Hold, worst at FF (ps), flow   not read     +5.2           ECO stage
+============================== ============ ============== =====================
 
 The patch stage moved no cell of the base. 116 of the 117 moves are in the
 area stage, where 93 resized cells and 23 unresized neighbours gave way to the
