@@ -7,7 +7,7 @@ TIMEOUTS at 0x07C) reached the block after it was routed. It is applied to the
 routed database of release 1.2 as a functional ECO, with the frozen design's
 RTL and scripts unchanged. The base is the release's stand-in folder
 (``ECO_BASE=/var/cache/tqm/eco_base``), which the rebuild below reproduces.
-Every layout tool ran on cores 8 to 11 with 4 threads. Clock figures come from
+Every tool ran on cores 8 to 11, the router with 4 threads. Clock figures come from
 ``make clocks`` with sign-off's extraction.
 
 Base
