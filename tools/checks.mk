@@ -40,9 +40,10 @@ $(CHECKS)/cells.f: $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty
 	@echo $(abspath models/fakeregfile_128x64.v) >> $@
 	@echo $(abspath models/fakeram_256x64.v) >> $@
 
-$(CHECKS)/rtl.f: design.json
+DESIGN_JSON ?= design.json
+$(CHECKS)/rtl.f: $(DESIGN_JSON)
 	@mkdir -p $(CHECKS)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $@
 	@echo $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v >> $@
 	@echo models/fakeregfile_128x64.v >> $@
 	@echo models/fakeram_256x64.v >> $@
@@ -120,7 +121,8 @@ scan-shift: $(CHECKS)/cells.f
 # banks' assertions fire before they waited for their own reset.
 RANDOM_SEEDS ?= 13 14 15 16 17 18 19 20
 RANDOM_RTL ?= $(CHECKS)/rtl.f
-BENCH_FILES = views/sampler/sampler_model.sv tb/tqm_model.sv tb/tqm_tb.sv
+BENCH_DIR ?= tb
+BENCH_FILES = views/sampler/sampler_model.sv $(BENCH_DIR)/tqm_model.sv $(BENCH_DIR)/tqm_tb.sv
 
 random-start: $(CHECKS)/rtl.f
 	@mkdir -p $(CHECKS)/random_start
