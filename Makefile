@@ -277,10 +277,21 @@ checks-ci:
 	$(MAKE) clocks || $(call listed,clocks)
 	$(MAKE) equivalence || $(call listed,equivalence)
 
-# the whole sign-off: the block rebuilt to GDS, the sign-off command and the
-# project's own checks on the final layout
-.PHONY: signoff
+# the whole sign-off of release 1.3: the base rebuilt from its committed netlist, the window
+# time-out applied to it as an ECO, the sign-off command and the project's own checks on the
+# ECO's final layout
+.PHONY: signoff signoff-base
 signoff:
+	$(MAKE) base
+	$(MAKE) check BUILD=$(BASE_BUILD)
+	$(MAKE) eco-gds
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
+	$(MAKE) eco-equivalence
+	$(MAKE) eco-held
+
+# the whole sign-off of the frozen design (release 1.2) rebuilt from synthesis
+signoff-base:
 	$(MAKE) synth
 	$(MAKE) gds
 	$(SIGNOFF) run signoff/tqm.toml

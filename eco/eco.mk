@@ -38,8 +38,7 @@ $(ECO_SYNTH)/tqm.v: $(ECO_SYNTH)/inputs.sum $(ECO_RTL)/tqm.sv
 eco-rtl: $(ECO_RTL)/tqm.sv
 eco-synth: $(ECO_SYNTH)/tqm.v
 
-# The testbench change joins as eco/window_timeout_tb.patch once it is final; until then the
-# copy in build/eco/tb is the unchanged bench.
+# the testbench change, applied to a copy of tb/
 ECO_TB = $(ECO)/tb
 ECO_TB_PATCH = eco/window_timeout_tb.patch
 
@@ -130,9 +129,12 @@ eco-gds: $(ECO)/final.gds
 ECO_CHECKS = $(ECO)/checks
 
 .PHONY: eco-checks eco-equivalence eco-route-check
-eco-checks: $(ECO)/final.def
+eco-checks: $(ECO)/final.def $(ECO)/design.json
 	$(MAKE) --no-print-directory cells CELLS_NETLIST=$(ECO)/final.v CELLS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS)
-	$(MAKE) --no-print-directory clocks CLOCKS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory crossings CLOCKS_DEF=$(ECO)/final.def CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory reset-phase RESET_NETLIST=$(ECO_SYNTH)/tqm.v CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(ECO_SYNTH)/tqm.v DESIGN_JSON=$(ECO)/design.json CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory random-start DESIGN_JSON=$(ECO)/design.json BENCH_DIR=$(ECO_TB) CHECKS=$(ECO_CHECKS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_CHAINS=$(ECO)/scan_chains.txt CHECKS=$(ECO_CHECKS)
 	$(MAKE) --no-print-directory reset-phase-routed ROUTED_NETLIST=$(ECO)/final.v ROUTED_DEF=$(ECO)/final.def \
 	  CHECKS=$(ECO_CHECKS) ROUTED_SDF=$(ECO_CHECKS)/routed
