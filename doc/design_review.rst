@@ -326,3 +326,15 @@ and checks.
        aim on their measured estimate-to-routed offsets, and a second placement
        seed shows that the flow sets every insertion delay.
      - ``make clocks``, runs 023 and 024
+   * - DR-34
+     - A window that received no samples stayed open until ``rst_sym_n``, so
+       a front end that stopped under RUN held the block until a reset.
+     - medium
+     - WINDOW_TIMEOUT closes a window that has not filled after T clk_half
+       cycles, with no solver pass, a sticky STATUS bit and a count in
+       TIMEOUTS. The W-th sample in cycle T closes it as filled. With RUN
+       cleared the banks go idle after either close. No pass is in flight at
+       a time-out, since a window opens only after ``solver_ack`` falls, and
+       an APPLY load in flight completes unchanged ("Window time-out").
+     - ``timeout``, with T = 1, a stopped sampler under RUN and after RUN is
+       cleared, the W-th sample in cycle T, an APPLY in flight, and CLEAR

@@ -249,11 +249,12 @@ section "Registers". After the resets it proceeds as follows:
 5. Find the line delay with a lag scan and write LINE_DELAY.
 6. Write CTRL with RUN and SOLVE set.
 
-WINDOW, LINE_DELAY and STAMP are written only while no window is open (STATUS
-bit 0 low). From then on windows follow one another, and each one that is not
-flagged moves the trims and taps by a bounded step. STATUS gives the count of
-completed windows and whether the last one was flagged or updated, and TRIM_LO,
-TRIM_HI and TAP0 to TAP3 show the values at the ports.
+WINDOW, LINE_DELAY, STAMP and WINDOW_TIMEOUT are written only while no window
+is open (STATUS bit 0 low). From then on windows follow one another, and each
+one that is not flagged moves the trims and taps by a bounded step. STATUS gives
+the count of completed windows, whether the last one was flagged or updated and
+whether a window has timed out, and TRIM_LO, TRIM_HI and TAP0 to TAP3 show the
+values at the ports.
 
 Gain matrix and bounds
 ----------------------
@@ -562,9 +563,12 @@ Estimates and open items
   front end and the ingest included, must stay below the ring's 128 cycles
   (86.7 ns). Older symbols are overwritten, and such samples are counted as
   STALE.
-* A window that receives no samples stays open until ``rst_sym_n``. When the
-  front end stops delivering samples under RUN, the block waits, and
-  ``rst_sym_n`` recovers it.
+* WINDOW_TIMEOUT is zero after reset, and a window that receives no samples
+  then stays open until ``rst_sym_n``. A time-out must exceed the time that a
+  window takes to fill, 2W x 32/LANES sampler periods when no sample is stale
+  (6.55 us, or 4,836 clk_half cycles, at W = 1024 and LANES = 32). A timed-out
+  window makes no update and the next one opens after its sweep, so a front
+  end that stops under RUN costs windows but needs no reset.
 * Thin margins of run 024: hold at the fast corner has 3.7 ps to spare, at an
   accumulator macro's write address pin in tile 5, the final utilization
   0.13% of the core, and the clk_half skew at FF is 48.2 ps against 60 ps.

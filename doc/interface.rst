@@ -86,48 +86,54 @@ Address Name     Type Fields
 Core registers (clk_qtr)
 ------------------------
 
-======= ============ ==== ========== ==============================================================
-Address Name         Type Reset      Fields
-======= ============ ==== ========== ==============================================================
-0x010   CTRL         RW   0          [0] RUN: windows follow one another; [1] SOLVE: update trims
-                                     and taps after each window
-0x014   CMD          WO   0          [0] START: one window, when idle and RUN is clear;
-                                     [1] APPLY: load trims and taps from the stored values;
-                                     [2] CLEAR: zero the statistics counters. Reads as zero.
-0x018   STATUS       RO              [0] window open; [1] sweeping; [2] solver busy; [3] banks idle;
-                                     [4] last window flagged; [5] last window updated;
-                                     [31:16] windows completed (wraps)
-0x020   WINDOW       RW   1023       [14:0] W - 1, kept samples per bank per window
-0x024   LINE_DELAY   RW   0          [6:0] Dc, cycles; [25:16] Du, eighths of a UI (a value above 575
-                                     is stored as 575). Dc must be at most 100, since about 24 symbol
-                                     cycles pass between the stamp and the ring read; above that the
-                                     samples read stale words
-0x028   STAMP        RW   0          [9:0] f0, the fine code at which stamp0 changes
-0x02C   MIN_COUNT    RW   1          [16:0] least samples in every lag-0 bin for an update
-0x030   SETTLE       RW   64         [15:0] clk_qtr cycles after a load before the next window
-0x040   OCTANT0..7   RO              samples with differing stamps in fine-code octant 0 to 7, at
-                                     0x040 to 0x05C
-0x060   ACCEPTED     RO              samples accumulated or decimated while a window was open
-0x064   SET_ASIDE    RO              samples popped while no window was open
-0x068   STALE        RO              samples set aside for a stale or unfilled ring
-0x06C   LOST         RO              samples lost to a full FIFO
-0x070   OPEN_CYCLES  RO              clk_half cycles with a window open
-0x074   TURNAROUND   RO              clk_half cycles from a window's last kept sample to the next
-                                     window's first
-0x078   KEPT         RO              samples accumulated
-0x080   TRIM_LO      RO              ``trim_data[31:0]``
-0x084   TRIM_HI      RO              ``trim_data[63:32]``
-0x088   TAP0..3      RO              ``tap_data`` [31:0], [63:32], [95:64], [119:96], at 0x088 to
-                                     0x094
-0x0A0   ACC_ADDR     RW   0          [6:0] word; [9:7] macro; [10] bank; [11] half (0 bits [31:0],
-                                     1 bits [63:32]); [12] kind (0 accumulator, 1 bin count at word
-                                     {p, e})
-0x0A4   ACC_DATA     RO              the word that ACC_ADDR selects
-0x800   STORE        RW              solver store: word haddr[10:3], half haddr[2], at 0x800 to
-                                     0xFFC
-======= ============ ==== ========== ==============================================================
+======= ============== ==== ========== ==============================================================
+Address Name           Type Reset      Fields
+======= ============== ==== ========== ==============================================================
+0x010   CTRL           RW   0          [0] RUN: windows follow one another; [1] SOLVE: update trims
+                                       and taps after each window
+0x014   CMD            WO   0          [0] START: one window, when idle and RUN is clear;
+                                       [1] APPLY: load trims and taps from the stored values;
+                                       [2] CLEAR: zero the statistics counters and STATUS timed out.
+                                       Reads as zero.
+0x018   STATUS         RO              [0] window open; [1] sweeping; [2] solver busy; [3] banks idle;
+                                       [4] last window flagged; [5] last window updated; [6] timed out:
+                                       a window has timed out since the last CLEAR or ``rst_sym_n``;
+                                       [31:16] windows completed (wraps)
+0x020   WINDOW         RW   1023       [14:0] W - 1, kept samples per bank per window
+0x024   LINE_DELAY     RW   0          [6:0] Dc, cycles; [25:16] Du, eighths of a UI (a value above 575
+                                       is stored as 575). Dc must be at most 100, since about 24 symbol
+                                       cycles pass between the stamp and the ring read; above that the
+                                       samples read stale words
+0x028   STAMP          RW   0          [9:0] f0, the fine code at which stamp0 changes
+0x02C   MIN_COUNT      RW   1          [16:0] least samples in every lag-0 bin for an update
+0x030   SETTLE         RW   64         [15:0] clk_qtr cycles after a load before the next window
+0x038   WINDOW_TIMEOUT RW   0          [19:0] T, clk_half cycles that a window stays open at most
+                                       without filling (1 to 1,048,575, which is 1.36 ns to 1.42 ms);
+                                       0 turns the time-out off
+0x040   OCTANT0..7     RO              samples with differing stamps in fine-code octant 0 to 7, at
+                                       0x040 to 0x05C
+0x060   ACCEPTED       RO              samples accumulated or decimated while a window was open
+0x064   SET_ASIDE      RO              samples popped while no window was open
+0x068   STALE          RO              samples set aside for a stale or unfilled ring
+0x06C   LOST           RO              samples lost to a full FIFO
+0x070   OPEN_CYCLES    RO              clk_half cycles with a window open
+0x074   TURNAROUND     RO              clk_half cycles from a window's last kept sample to the next
+                                       window's first
+0x078   KEPT           RO              samples accumulated
+0x07C   TIMEOUTS       RO              windows closed by the time-out
+0x080   TRIM_LO        RO              ``trim_data[31:0]``
+0x084   TRIM_HI        RO              ``trim_data[63:32]``
+0x088   TAP0..3        RO              ``tap_data`` [31:0], [63:32], [95:64], [119:96], at 0x088 to
+                                       0x094
+0x0A0   ACC_ADDR       RW   0          [6:0] word; [9:7] macro; [10] bank; [11] half (0 bits [31:0],
+                                       1 bits [63:32]); [12] kind (0 accumulator, 1 bin count at word
+                                       {p, e})
+0x0A4   ACC_DATA       RO              the word that ACC_ADDR selects
+0x800   STORE          RW              solver store: word haddr[10:3], half haddr[2], at 0x800 to
+                                       0xFFC
+======= ============== ==== ========== ==============================================================
 
-The statistics counters (0x040 to 0x078) are 32 bits, wrap, and are zeroed by
+The statistics counters (0x040 to 0x07C) are 32 bits, wrap, and are zeroed by
 ``rst_sym_n`` and by CLEAR. Writes to read-only registers are ignored and answered
 OKAY.
 
@@ -143,11 +149,11 @@ host write of half a store word                the other half is kept (the core 
 START while a window runs or RUN is set        ignored
 START and RUN together                         windows run as for RUN
 APPLY while the solver is busy                 performed when the solver is next idle
-CLEAR while counting                           counters read zero after the write; events of the same cycle are
-                                               lost
+CLEAR while counting                           counters and STATUS timed out read zero after the write; events of
+                                               the same cycle are lost
 register write against the core reading it     the new value is used from the clk_half cycle after the write;
-                                               WINDOW, LINE_DELAY and STAMP should be written while no window
-                                               is open, else the open window uses both values
+                                               WINDOW, LINE_DELAY, STAMP and WINDOW_TIMEOUT should be written
+                                               while no window is open, else the open window uses both values
 ACC_DATA while a window runs                   ERROR
 access of the wrong size, misaligned or        ERROR, nothing written
 unmapped

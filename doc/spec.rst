@@ -32,7 +32,7 @@ history      clk_sym,     ring of 128 words of 72 symbols                       
 ingest       clk_smp,     stamps each sample, Gray-pointer FIFO of 8 entries
              clk_half
 window       clk_half     stamp choice, line delay, ring read, alignment,
-                          sample accounting
+                          sample accounting, window time-out
 banks        clk_half     broadcast, 32 lanes, two banks of 2,048               16 x fakeregfile_128x64
                           accumulators, bin counts, zero sweep, window sequence
 solver       clk_qtr      profile, errors, bounded least-squares update         1 x fakeram_256x64
@@ -342,16 +342,18 @@ or kept, and restarts at zero when a window opens, so one sample in 32/LANES is
 kept. At LANES = 32 every sample that reaches the last row is kept.
 
 Kept samples alternate between bank 0 and bank 1, starting with bank 0 in each
-window. The window closes when bank 1 has received its W-th sample; samples
-still in stages 1 to 3 are then set aside. The unit also counts, for every
-popped entry, the lost count that it carries (LOST) and, when ``stamp0`` and
-``stamp1`` differ, the octant f[9:7] (OCTANT0 to OCTANT7). The two stamps
-differ by one exactly when f lies between f0 and f1, so the four octants with
-high counts show the host where f0 lies.
+window. The window closes when bank 1 has received its W-th sample, or when it
+times out (see "Window time-out"). Samples still in stages 1 to 3 are set aside
+at either close. The unit also counts, for every popped entry, the lost count
+that it carries (LOST) and, when ``stamp0`` and ``stamp1`` differ, the octant
+f[9:7] (OCTANT0 to OCTANT7). The two stamps differ by one exactly when f lies
+between f0 and f1, so the four octants with high counts show the host where f0
+lies.
 
 OPEN_CYCLES counts clk_half cycles with a window open. TURNAROUND is the number
 of clk_half cycles from the last kept sample of a window to the first kept
-sample of the next, updated at each window's first kept sample.
+sample of the next window that keeps one, updated at that sample. TIMEOUTS
+counts the windows that timed out.
 
 Lanes and banks
 ===============
@@ -444,12 +446,47 @@ The bank control runs on clk_half:
    ``banks_full`` and counts the window. If RUN is still set it goes back to
    step 2, so the next sweep overlaps the solver's computation; otherwise it
    goes idle and the accumulators keep the window's sums for the host.
+5. When the window unit reports the window timed out instead of filled, it
+   waits the same 24 cycles and raises no ``banks_full``. If RUN is set at the
+   end of the wait it goes back to step 2, otherwise it goes idle and the
+   accumulators keep the timed-out window's sums.
 
 The next window therefore opens only after the trims and taps of the previous
 update have loaded and the programmed settling time has passed. A window
 receives no samples until it opens; samples that arrive meanwhile are set
-aside and counted. Clearing RUN lets the open window finish. A window that
-receives no samples stays open until ``rst_sym_n``.
+aside and counted. Clearing RUN lets the open window finish, when it fills or
+when it times out.
+
+Window time-out
+---------------
+
+A window that receives too few samples, for example because the front end
+stops delivering them under RUN, is closed by a time-out of T clk_half cycles
+(WINDOW_TIMEOUT). T = 0 turns the time-out off, and a window that receives no
+samples then stays open until ``rst_sym_n``.
+
+The window unit counts the cycles in which a window is open, starting at 1 in
+the first one. The window times out at the end of cycle T unless bank 1
+receives its W-th kept sample in that cycle, in which case it closes as filled
+and no time-out is counted. A timed-out window is therefore open for exactly T
+cycles, and OPEN_CYCLES grows by T. A window that fills is open up to and
+including the cycle of its W-th kept sample. A sample that reaches stage 4 in
+cycles 1 to T has the outcome that it has in any open window. The count is
+compared with T in every open cycle, so a T written while a window is open at
+or below the count already reached times that window out at the end of the
+first cycle that sees the new value.
+
+At a time-out the window unit sets the sticky STATUS bit timed out and adds one
+to TIMEOUTS. The timed-out window raises no ``banks_full``, so the solver makes
+no pass for it. The trims and taps, store words 128 to 140 (profile, errors and
+result), the STATUS bits last window flagged and last window updated, and the
+count of windows completed keep their values.
+
+No solver pass is in flight while a window is open, because a window opens only
+after ``solver_ack`` has fallen, and the solver drops it only at the end of its
+pass, after any load and the settling time. An APPLY load can be in flight at a
+time-out. It completes as it would in an open window, and the time-out neither
+waits for it nor changes the trims and taps that it loads.
 
 Solver
 ======
@@ -538,6 +575,12 @@ four-phase handshake with held data: the host raises a request with address,
 direction and write data, the core acts once and raises an acknowledge with
 read data and an error flag, and both return to idle. The configuration that
 the core reads while running is written only through this handshake.
+
+The core registers are clk_qtr flops. The window unit and the bank control
+read the configuration (WINDOW, LINE_DELAY, STAMP, WINDOW_TIMEOUT and RUN)
+directly on clk_half, and START and CLEAR reach clk_half as toggles, so each
+command acts once. The statistics counters and the STATUS bit timed out are
+clk_half flops that the core reads directly in the same way.
 
 Crossings
 =========

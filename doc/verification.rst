@@ -110,6 +110,10 @@ can predict and a copy of the solver store. It implements:
 * u, the line delay with its borrow, n and e;
 * the outcome of each popped sample, with decimation at LANES below 32, the
   bank order and the end of the window after the W-th sample of bank 1;
+* the window time-out: whether a window whose W-th bank 1 sample reaches
+  stage 4 in a given open cycle fills or times out first, the sums that a
+  timed-out window keeps, STATUS timed out, TIMEOUTS, and the cycles that each
+  time-out adds to OPEN_CYCLES;
 * the window of 32 symbols, both products per lag, the accumulator address map
   and 32-bit wrap, and the bin counts per bank;
 * the OCTANT counts;
@@ -147,6 +151,45 @@ slot.
 Sustained runs check the counters' invariants instead: every offered sample is
 accepted, set aside, stale or lost exactly once, and KEPT is 2W per window.
 
+Windows closed by the time-out
+------------------------------
+
+The open cycles are counted from an edge that the host cannot see, so a
+sample cannot be aimed at cycle T from the ports alone. The bench uses the
+fact that its clocks repeat together. clk_sym (678 ps) and clk_fab (2 ns)
+return to the same phase every 678 ns, which holds 1,000 clk_sym, 500 clk_half
+and 250 clk_qtr periods. The sampler runs at five clk_sym periods, locked once
+for the whole run 200 ps after a clk_sym edge, since a second lock can move it
+by one clk_sym period within the frame. A window that is started at the same
+point of this frame, with the block idle and the same transfers and samples
+after it, opens on the same clk_half edge and receives its samples in the same
+open cycles. The ``timeout`` run starts one such window of one sample per bank
+with these limits:
+
+================ ================================================================================
+T                Expected outcome
+================ ================================================================================
+0 (off)          fills. A filled window is open up to the cycle of its W-th sample, so the rise
+                 of OPEN_CYCLES gives N, the cycle of the bank 1 sample (96 in RTL simulation)
+N                fills in cycle T, with no time-out, and OPEN_CYCLES rises by N again
+N - 1            times out. OPEN_CYCLES rises by N - 1, and the bank 1 sample is set aside
+2^k + N/2        fills in cycle N, for each k from 12 to 19. A limit that lost bit k of T would
+                 time the window out at N/2
+================ ================================================================================
+
+The model predicts every outcome after the first from N. After every time-out
+the bench waits until TIMEOUTS has moved and the banks are idle, and compares
+with the model:
+
+* the window count, the flagged and updated bits and STATUS timed out;
+* store words 128 to 140, ``trim_data`` and ``tap_data``, and that no
+  ``tap_load`` came;
+* the bin counts and touched words that the window kept;
+* ACCEPTED, SET_ASIDE, KEPT and TIMEOUTS, STALE and LOST at zero, and
+  OPEN_CYCLES. OPEN_CYCLES is predicted exactly while every window since the
+  last CLEAR either timed out or was one of the timed windows above;
+* TURNAROUND as for any window, when the timed-out window kept a sample.
+
 Runs
 ====
 
@@ -156,9 +199,10 @@ Verilator time.
 ================ =====================================================================================
 Run              Stimulus and checks
 ================ =====================================================================================
-``workload``     Sampler at 3.2 ns without a gap, RUN and SOLVE set, W = 1024, random gains and a
-                 step bound of 2, three windows. Checks the sample accounting, KEPT = 3 x 2048,
-                 ACCEPTED = KEPT, no stale or lost sample. Prints both figures.
+``workload``     Sampler at 3.2 ns without a gap, RUN and SOLVE set, W = 1024, a time-out of 6,000
+                 clk_half cycles, random gains and a step bound of 2, three windows. Checks the
+                 sample accounting, KEPT = 3 x 2048, ACCEPTED = KEPT, no stale or lost sample and
+                 no time-out. Prints both figures.
 ``resets``       A burst at 48 UI with no window open, six samples for every pop, so that each FIFO
                  entry carries a lost count of 4 to 6. LOST plus SET_ASIDE must equal the samples
                  offered.
@@ -180,10 +224,11 @@ Run              Stimulus and checks
                  model.
 ``host``         Reset value and access type of every register, wrong size, misaligned and unmapped
                  accesses (ERROR, nothing written), half-word store writes, a 0.5 ns ``rst_fab_n``
-                 pulse during a read followed at once by reads of other registers, a write across
-                 1 us of ``rst_sym_n`` (ERROR, not applied), ACC_DATA during a window and while the
-                 solver is busy, store access while busy (ERROR), START while a window runs
-                 (ignored), APPLY while busy (performed after the settling time), CLEAR.
+                 pulse during a read followed at once by reads of other registers (WINDOW_TIMEOUT
+                 kept), a write across 1 us of ``rst_sym_n`` (ERROR, not applied, WINDOW_TIMEOUT
+                 back to zero), ACC_DATA during a window and while the solver is busy, store
+                 access while busy (ERROR), START while a window runs (ignored), APPLY while busy
+                 (performed after the settling time), CLEAR.
 ``taps``         ``scan_mode`` high with the resets inactive for 64 clk_sym edges, in which
                  ``trim_clk`` must follow clk_sym on every edge, then all three resets again. A
                  solver update and two APPLY commands, the last one inverting every tap and trim
@@ -210,7 +255,29 @@ Run              Stimulus and checks
                  ERROR, and ``ahb_hreadyout`` must be low from the third edge after the fall to the
                  sixth after the rise. A transfer whose address cycle holds the falling edge of a
                  pulse of up to 6 ns must be performed.
+``timeout``      The timed windows with T off, N and N - 1 (see "Windows closed by the time-out").
+                 T = 1 with no sample. The sampler stopped after 11 samples of W = 16 at
+                 T = 600, then a window of W = 4 that must start with bank 0, fill and leave
+                 STATUS timed out set, then CLEAR and the timed windows with the upper bits of
+                 T. An empty window with T = 0 for 2 us, and T = 5,000 written while it is open,
+                 which closes it at exactly 5,000 cycles. Under RUN, T = 400 and SETTLE = 500, the
+                 sampler stopped after 9 samples with an APPLY load in flight: the window times
+                 out while the solver is still busy, the next one opens and times out after RUN
+                 is cleared, and the APPLY load completes once. A window after the empty one
+                 (TURNAROUND from the last window that kept a sample), and ``rst_sym_n``, which
+                 clears STATUS timed out, TIMEOUTS and WINDOW_TIMEOUT.
 ================ =====================================================================================
+
+The longest time-out that expires is 5,000 clk_half cycles, so the open cycle
+count never reaches bit 13, and a count that lost one of bits 13 to 19 would
+pass. Reaching bit 19 takes 711 us of simulated time. A T written below the
+count that an open window has already reached is not run, because the
+interface gives no outcome for it.
+
+The run takes no figure for the cycles between a time-out and the next window
+under RUN, because the specification fixes none. A bank control that went
+idle for one clk_half cycle before the sweep would pass, since RUN starts a
+sweep from idle as well.
 
 Transfers around rst_fab_n
 --------------------------
