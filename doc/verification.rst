@@ -271,8 +271,8 @@ Run              Stimulus and checks
 The longest time-out that expires is 5,000 clk_half cycles, so the open cycle
 count never reaches bit 13, and a count that lost one of bits 13 to 19 would
 pass. Reaching bit 19 takes 711 us of simulated time. A T written below the
-count that an open window has already reached is not run, because the
-interface gives no outcome for it.
+count that an open window has already reached is not run, although the
+specification now gives its outcome.
 
 The run takes no figure for the cycles between a time-out and the next window
 under RUN, because the specification fixes none. A bank control that went
