@@ -17,10 +17,10 @@ File                           Content
 ``base_tqm.v.gz``              the synthesized netlist of release 1.2, from which the base is
                                rebuilt (gzip; its header names the commit and the script)
 ``window_timeout_rtl.patch``   the RTL change, applied to a copy of ``rtl/``
-``window_timeout_tb.patch``    the testbench change, applied to a copy of ``tb/``; it is
-                               added once the bench is final, and until then the copy is the
-                               unchanged bench. With it, the ECO's sign-off also runs the
-                               bench's ``timeout`` test
+``window_timeout_tb.patch``    the testbench change, applied to a copy of ``tb/``: the
+                               reference model of the time-out, the bench's ``timeout`` run,
+                               which the ECO's sign-off runs too, and the time-out checks of
+                               the ``host`` and ``workload`` runs
 ``eco.mk``                     the make rules, included by the top-level ``Makefile``
 ============================== ===============================================================
 
@@ -83,10 +83,14 @@ Checks
 ===================== ==========================================================
 Target                Check
 ===================== ==========================================================
-``eco-checks``        cells, clocks, scan shift and the routed reset phase on
-                      the ECO's final layout
+``eco-checks``        cells, clocks and crossings, scan shift and the routed
+                      reset phase on the ECO's final layout, and the reset
+                      phase, four states and random start on the patched RTL,
+                      its bench and its synthesized netlist
 ``eco-route-check``   unrouted nets, router markers and the clock slack report
 ``eco-equivalence``   the final netlist against the patched RTL, both modes
+``eco-held``          the final netlist with the time-out's flops held at their
+                      reset values against the base's netlist
 ``eco-report``        cells added, removed, resized and moved, nets rerouted,
                       wire length, hold cells and clock trees against the base
 ``eco-signoff``       ``signoff/tqm_eco.toml``, into ``build/eco/signoff``;
