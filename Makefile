@@ -283,7 +283,7 @@ checks-ci:
 .PHONY: signoff signoff-base
 signoff:
 	$(MAKE) base
-	$(MAKE) check BUILD=$(BASE_BUILD)
+	$(MAKE) check BUILD=$(BASE_BUILD) NETLIST=$(BASE_NETLIST)
 	$(MAKE) eco-gds
 	$(MAKE) eco-signoff
 	$(MAKE) eco-checks
