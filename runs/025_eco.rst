@@ -255,3 +255,31 @@ the bench, coverage, mutant and gate-level runs of the sign-off exercise no
 time-out. The four-state run, the random-start run and the hand-off views were
 not run on the ECO; the four-state and random-start checks read the RTL list of
 ``design.json``, which names the unpatched RTL.
+
+Release run (run 026)
+=====================
+
+The base of the release is release 1.2's own layout. ``make signoff`` on
+main rebuilt it from the committed netlist, with the final DEF of run 024 byte
+for byte, and applied the ECO, whose final DEF came out as that of the runs
+above (``e7c71eca46bf73fac4db7394abd34d7a``). The floorplan check of that run
+placed the base again from the synthesized netlist rather than the committed
+one (the two differ in their header only); the placement came out as run
+024's, and the check passed on it. ``make signoff`` now hands the check the
+committed netlist.
+
+The whole sign-off of the ECO passed every check but ``record``, which had no
+row yet::
+
+   SIGNOFF OPEN tqm_eco (not signed off): 29 passed; open: record; not applicable: antenna, rebuilt, levels, faults
+
+The bench ran its twelve runs, the ``timeout`` run among them, with coverage,
+mutants and the gate-level runs on the patched RTL. Setup at SS is +29.9 ps
+(``u_core_regs/hs_rdata[7]``, clk_qtr, through the rebuilt read-back
+multiplexer) and hold at FF +3.8 ps. The project's checks passed on the ECO's
+layout: cells (64.82%, SLVT 10.2%), clocks and crossings (38.5 ps at SS,
+38.6 ps at FF), reset phase on the patched RTL's netlist and on the routed
+netlist with SDF at SS and FF, four states, random start, scan shift through
+the 16 chains, equivalence in both modes, the held comparison with the base,
+and the hand-off (every port within 0.85 ps of the block, and its seven bad
+cases refused).

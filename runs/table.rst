@@ -43,7 +43,8 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 023e  42,351    routed, not kept                  not read   not read  not read   0        0     not read
 023f  42,351    routed, seed 2, clocks passed     not read   not read  not read   0        0     not read
 024   42,351    release run                       +66.6      0         +3.7       0        0     13,784
-025   42,817    window time-out ECO, routed       +15.7      0         +5.2       none     0     not read
+025   42,797    window time-out ECO, routed       +15.7      0         +5.2       none     0     not read
+026   42,797    release run of the ECO            +29.9      0         +3.8       none     0     not read
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
