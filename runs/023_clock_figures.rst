@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 023 and 024: the divider's latch, the clk_half trunk, seeds
-==========================================================
+===========================================================
 
 Release 1.1 (run 022) read a worst setup slack of 0 ps and a clk_half skew of
 53.1 ps at FF against 46.6 ps at SS. Trials 023a to 023f start from the
