@@ -283,3 +283,9 @@ netlist with SDF at SS and FF, four states, random start, scan shift through
 the 16 chains, equivalence in both modes, the held comparison with the base,
 and the hand-off (every port within 0.85 ps of the block, and its seven bad
 cases refused).
+
+The figures were recorded in a run of their own, the pending row came out, and
+the release run followed::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tqm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
