@@ -277,25 +277,13 @@ checks-ci:
 	$(MAKE) clocks || $(call listed,clocks)
 	$(MAKE) equivalence || $(call listed,equivalence)
 
-# the whole sign-off of release 1.3: the base rebuilt from its committed netlist, the window
-# time-out applied to it as an ECO, the sign-off command and the project's own checks on the
-# ECO's final layout
-.PHONY: signoff signoff-base
+# the whole sign-off: every stage from synthesis to GDS, the floorplan check, the sign-off
+# command and the project's own checks on the final layout, and equivalence
+.PHONY: signoff
 signoff:
-	$(MAKE) base
-	$(MAKE) check BUILD=$(BASE_BUILD) NETLIST=$(BASE_NETLIST)
-	$(MAKE) eco-gds
-	$(MAKE) eco-signoff
-	$(MAKE) eco-checks
-	$(MAKE) eco-equivalence
-	$(MAKE) eco-held
-
-# the whole sign-off of the frozen design (release 1.2) rebuilt from synthesis
-signoff-base:
 	$(MAKE) synth
 	$(MAKE) gds
+	$(MAKE) check
 	$(SIGNOFF) run signoff/tqm.toml
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/final.v CELLS_NETLIST=$(BUILD)/final.v CELLS_DEF=$(BUILD)/final.def
 	$(MAKE) equivalence
-
-include eco/eco.mk

@@ -86,7 +86,8 @@
       "+test=stamps",
       "+test=solver",
       "+test=sequence",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=timeout"
     ]
   },
   "spec": "doc/spec.rst",

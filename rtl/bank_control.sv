@@ -9,6 +9,7 @@ module bank_control
 
   output logic        window_go,
   input  logic        window_filled,
+  input  logic        window_timed_out,
   output logic        banks_full,
   input  logic        solver_ack,
 
@@ -34,6 +35,7 @@ module bank_control
   logic   start;
   logic   sweep_last;
   logic [4:0] drain_count;
+  logic   timed_out;
 
   // start and run are clk_qtr flops, timed into this domain
   always_ff @(posedge clk_half) begin
@@ -67,13 +69,17 @@ module bank_control
         end
       end
       OPEN: begin
-        if (window_filled) begin
+        if (window_filled || window_timed_out) begin
           state_next = DRAIN;
         end
       end
       DRAIN: begin
         if (drain_count == '0) begin
-          state_next = FULL;
+          if (timed_out) begin
+            state_next = cfg_run ? SWEEP : IDLE;
+          end else begin
+            state_next = FULL;
+          end
         end
       end
       FULL: begin
@@ -112,10 +118,11 @@ module bank_control
     end
   end
 
-  // drain wait after the last kept sample
+  // drain wait after the last kept sample or a time-out
   always_ff @(posedge clk_half) begin
     if (state == OPEN) begin
       drain_count <= 5'(BANK_DRAIN_CYCLES - 1);
+      timed_out <= window_timed_out;
     end else if (state == DRAIN) begin
       drain_count <= drain_count - 5'd1;
     end

@@ -21,6 +21,7 @@ module core_regs
   output logic [9:0]       cfg_stamp_change,
   output logic [16:0]      cfg_min_count,
   output logic [15:0]      cfg_settle,
+  output logic [19:0]      cfg_window_timeout,
   output logic             cmd_start_toggle,
   output logic             cmd_clear_toggle,
   output logic             cmd_apply,
@@ -30,6 +31,7 @@ module core_regs
   input  logic             solver_busy,
   input  logic             last_flagged,
   input  logic             last_updated,
+  input  logic             timeout_seen,
   input  logic [15:0]      windows_done,
   input  logic [31:0]      stat_accepted,
   input  logic [31:0]      stat_set_aside,
@@ -38,6 +40,7 @@ module core_regs
   input  logic [31:0]      stat_kept,
   input  logic [31:0]      stat_open_cycles,
   input  logic [31:0]      stat_turnaround,
+  input  logic [31:0]      stat_timeouts,
   input  logic [7:0][31:0] stat_octant,
   input  logic [63:0]      trim_data,
   input  logic [119:0]     tap_data,
@@ -215,13 +218,14 @@ module core_regs
       case (access_addr)
         ADDR_CTRL[11:2]: read_data = {30'd0, cfg_solve, cfg_run};
         ADDR_CMD[11:2]: read_data = '0;
-        ADDR_STATUS[11:2]: read_data = {windows_done, 10'd0, last_updated, last_flagged, bank_idle,
-                                        solver_busy, sweeping, win_open};
+        ADDR_STATUS[11:2]: read_data = {windows_done, 9'd0, timeout_seen, last_updated, last_flagged,
+                                        bank_idle, solver_busy, sweeping, win_open};
         ADDR_WINDOW[11:2]: read_data = {17'd0, cfg_window_m1};
         ADDR_LINE_DELAY[11:2]: read_data = {6'd0, cfg_delay_eighths, 9'd0, cfg_delay_cycles};
         ADDR_STAMP[11:2]: read_data = {22'd0, cfg_stamp_change};
         ADDR_MIN_COUNT[11:2]: read_data = {15'd0, cfg_min_count};
         ADDR_SETTLE[11:2]: read_data = {16'd0, cfg_settle};
+        ADDR_WINDOW_TIMEOUT[11:2]: read_data = {12'd0, cfg_window_timeout};
         ADDR_ACCEPTED[11:2]: read_data = stat_accepted;
         ADDR_SET_ASIDE[11:2]: read_data = stat_set_aside;
         ADDR_STALE[11:2]: read_data = stat_stale;
@@ -229,6 +233,7 @@ module core_regs
         ADDR_OPEN_CYCLES[11:2]: read_data = stat_open_cycles;
         ADDR_TURNAROUND[11:2]: read_data = stat_turnaround;
         ADDR_KEPT[11:2]: read_data = stat_kept;
+        ADDR_TIMEOUTS[11:2]: read_data = stat_timeouts;
         ADDR_TRIM_LO[11:2]: read_data = trim_data[31:0];
         ADDR_TRIM_HI[11:2]: read_data = trim_data[63:32];
         ADDR_TAP0[11:2]: read_data = tap_data[31:0];
@@ -255,6 +260,7 @@ module core_regs
       cfg_stamp_change <= '0;
       cfg_min_count <= 17'd1;
       cfg_settle <= 16'd64;
+      cfg_window_timeout <= '0;
       acc_addr <= '0;
     end else if (write_enable) begin
       case (access_addr)
@@ -286,6 +292,10 @@ module core_regs
 
         ADDR_SETTLE[11:2]: begin
           cfg_settle <= access_wdata[15:0];
+        end
+
+        ADDR_WINDOW_TIMEOUT[11:2]: begin
+          cfg_window_timeout <= access_wdata[19:0];
         end
 
         // the register holds kind in [12] and half in [11], the port the other way round

@@ -80,6 +80,7 @@ module tqm #(
   logic window_go;
   logic win_open;
   logic window_filled;
+  logic window_timed_out;
 
   // statistics
   logic [31:0] stat_accepted;
@@ -90,6 +91,8 @@ module tqm #(
   logic [31:0] stat_open_cycles;
   logic [31:0] stat_turnaround;
   logic [7:0][31:0] stat_octant;
+  logic [31:0] stat_timeouts;
+  logic timeout_seen;
 
   // configuration and commands
   logic cfg_run;
@@ -100,6 +103,7 @@ module tqm #(
   logic [9:0] cfg_stamp_change;
   logic [16:0] cfg_min_count;
   logic [15:0] cfg_settle;
+  logic [19:0] cfg_window_timeout;
   logic cmd_start_toggle;
   logic cmd_clear_toggle;
   logic cmd_apply;
@@ -236,10 +240,12 @@ module tqm #(
     .cfg_delay_cycles  (cfg_delay_cycles),
     .cfg_delay_eighths (cfg_delay_eighths),
     .cfg_stamp_change  (cfg_stamp_change),
+    .cfg_window_timeout (cfg_window_timeout),
     .cmd_clear_toggle  (cmd_clear_toggle),
     .window_go         (window_go),
     .win_open          (win_open),
     .window_filled     (window_filled),
+    .window_timed_out  (window_timed_out),
     .bc_valid          (bc_valid),
     .bc_bank           (bc_bank),
     .bc_sample         (bc_sample),
@@ -253,7 +259,9 @@ module tqm #(
     .stat_kept         (stat_kept),
     .stat_open_cycles  (stat_open_cycles),
     .stat_turnaround   (stat_turnaround),
-    .stat_octant       (stat_octant)
+    .stat_octant       (stat_octant),
+    .stat_timeouts     (stat_timeouts),
+    .timeout_seen      (timeout_seen)
   );
 
   banks #(
@@ -271,6 +279,7 @@ module tqm #(
     .cmd_start_toggle (cmd_start_toggle),
     .window_go        (window_go),
     .window_filled    (window_filled),
+    .window_timed_out (window_timed_out),
     .banks_full       (banks_full),
     .solver_ack       (solver_ack),
     .sweeping         (sweeping),
@@ -367,6 +376,7 @@ module tqm #(
     .cfg_stamp_change  (cfg_stamp_change),
     .cfg_min_count     (cfg_min_count),
     .cfg_settle        (cfg_settle),
+    .cfg_window_timeout (cfg_window_timeout),
     .cmd_start_toggle  (cmd_start_toggle),
     .cmd_clear_toggle  (cmd_clear_toggle),
     .cmd_apply         (cmd_apply),
@@ -376,6 +386,7 @@ module tqm #(
     .solver_busy       (solver_busy),
     .last_flagged      (last_flagged),
     .last_updated      (last_updated),
+    .timeout_seen      (timeout_seen),
     .windows_done      (windows_done),
     .stat_accepted     (stat_accepted),
     .stat_set_aside    (stat_set_aside),
@@ -384,6 +395,7 @@ module tqm #(
     .stat_kept         (stat_kept),
     .stat_open_cycles  (stat_open_cycles),
     .stat_turnaround   (stat_turnaround),
+    .stat_timeouts     (stat_timeouts),
     .stat_octant       (stat_octant),
     .trim_data         (trim_data),
     .tap_data          (tap_data),

@@ -20,10 +20,12 @@ module window
   input  logic [6:0]        cfg_delay_cycles,
   input  logic [9:0]        cfg_delay_eighths,
   input  logic [9:0]        cfg_stamp_change,
+  input  logic [19:0]       cfg_window_timeout,
   input  logic              cmd_clear_toggle,
   input  logic              window_go,
   output logic              win_open,
   output logic              window_filled,
+  output logic              window_timed_out,
   output logic              bc_valid,
   output logic              bc_bank,
   output logic [11:0]       bc_sample,
@@ -37,7 +39,9 @@ module window
   output logic [31:0]       stat_kept,
   output logic [31:0]       stat_open_cycles,
   output logic [31:0]       stat_turnaround,
-  output logic [7:0][31:0]  stat_octant
+  output logic [7:0][31:0]  stat_octant,
+  output logic [31:0]       stat_timeouts,
+  output logic              timeout_seen
 );
 
   localparam int DECIMATION = WINDOW_LAGS / LANES;
@@ -231,6 +235,8 @@ module window
   logic bank;
   logic [14:0] bank1_count;
   logic closing;
+  logic timing_out;
+  logic [19:0] open_count;
   logic first_pending;
 
   assign stale = !s3_filled || (s3_chunk_tag != s3_tag);
@@ -238,6 +244,9 @@ module window
   assign accepted = open_sample && !stale;
   assign kept = accepted && keep_slot;
   assign closing = kept && bank && (bank1_count == cfg_window_m1);
+
+  // the W-th sample of bank 1 wins over a time-out in the same cycle
+  assign timing_out = win_open && !closing && cfg_window_timeout != 20'd0 && open_count >= cfg_window_timeout;
 
   if (DECIMATION > 1) begin : g_decimation
     logic [$clog2(DECIMATION)-1:0] decimation_count;
@@ -260,13 +269,24 @@ module window
     if (rst_half) begin
       win_open <= 1'b0;
       window_filled <= 1'b0;
+      window_timed_out <= 1'b0;
     end else begin
       window_filled <= closing;
+      window_timed_out <= timing_out;
       if (window_go) begin
         win_open <= 1'b1;
-      end else if (closing) begin
+      end else if (closing || timing_out) begin
         win_open <= 1'b0;
       end
+    end
+  end
+
+  // cycles open, counted from 1 in the first
+  always_ff @(posedge clk_half) begin
+    if (window_go) begin
+      open_count <= 20'd1;
+    end else if (win_open) begin
+      open_count <= open_count + 20'd1;
     end
   end
 
@@ -355,6 +375,7 @@ module window
     .event_split      (event_split),
     .event_lost       (event_lost),
     .event_octant     (event_octant),
+    .event_timed_out  (window_timed_out),
     .stat_accepted    (stat_accepted),
     .stat_set_aside   (stat_set_aside),
     .stat_stale       (stat_stale),
@@ -362,7 +383,9 @@ module window
     .stat_kept        (stat_kept),
     .stat_open_cycles (stat_open_cycles),
     .stat_turnaround  (stat_turnaround),
-    .stat_octant      (stat_octant)
+    .stat_octant      (stat_octant),
+    .stat_timeouts    (stat_timeouts),
+    .timeout_seen     (timeout_seen)
   );
 
 endmodule

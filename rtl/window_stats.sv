@@ -12,6 +12,7 @@ module window_stats (
   input  logic             event_split,
   input  logic [2:0]       event_lost,
   input  logic [2:0]       event_octant,
+  input  logic             event_timed_out,
   output logic [31:0]      stat_accepted,
   output logic [31:0]      stat_set_aside,
   output logic [31:0]      stat_stale,
@@ -19,7 +20,9 @@ module window_stats (
   output logic [31:0]      stat_kept,
   output logic [31:0]      stat_open_cycles,
   output logic [31:0]      stat_turnaround,
-  output logic [7:0][31:0] stat_octant
+  output logic [7:0][31:0] stat_octant,
+  output logic [31:0]      stat_timeouts,
+  output logic             timeout_seen
 );
 
   // clear command, a toggle on clk_qtr
@@ -59,6 +62,17 @@ module window_stats (
       end else if (event_popped && event_split && event_octant == 3'(o)) begin
         stat_octant[o] <= stat_octant[o] + 32'd1;
       end
+    end
+  end
+
+  // window time-outs
+  always_ff @(posedge clk_half) begin
+    if (rst_half || clear) begin
+      stat_timeouts <= 32'd0;
+      timeout_seen <= 1'b0;
+    end else if (event_timed_out) begin
+      stat_timeouts <= stat_timeouts + 32'd1;
+      timeout_seen <= 1'b1;
     end
   end
 

@@ -11,6 +11,7 @@ package tqm_model;
   localparam logic [11:0] REG_STAMP = 12'h028;
   localparam logic [11:0] REG_MIN_COUNT = 12'h02C;
   localparam logic [11:0] REG_SETTLE = 12'h030;
+  localparam logic [11:0] REG_WINDOW_TIMEOUT = 12'h038;
   localparam logic [11:0] REG_OCTANT0 = 12'h040;
   localparam logic [11:0] REG_ACCEPTED = 12'h060;
   localparam logic [11:0] REG_SET_ASIDE = 12'h064;
@@ -19,6 +20,7 @@ package tqm_model;
   localparam logic [11:0] REG_OPEN_CYCLES = 12'h070;
   localparam logic [11:0] REG_TURNAROUND = 12'h074;
   localparam logic [11:0] REG_KEPT = 12'h078;
+  localparam logic [11:0] REG_TIMEOUTS = 12'h07C;
   localparam logic [11:0] REG_TRIM_LO = 12'h080;
   localparam logic [11:0] REG_TRIM_HI = 12'h084;
   localparam logic [11:0] REG_TAP0 = 12'h088;
@@ -40,6 +42,7 @@ package tqm_model;
   localparam int STATUS_IDLE = 3;
   localparam int STATUS_FLAGGED = 4;
   localparam int STATUS_UPDATED = 5;
+  localparam int STATUS_TIMED_OUT = 6;
 
   // store layout, 64-bit words
   localparam int STORE_GAIN = 0;
@@ -94,6 +97,7 @@ package tqm_model;
     int stamp_change;
     int min_count;
     bit solve_enabled;
+    int window_timeout;
 
     // symbols sent, by cycle
     logic [143:0] record [RECORD_CYCLES];
@@ -114,6 +118,12 @@ package tqm_model;
     longint accepted;
     longint kept;
     longint set_aside;
+    longint timeouts;
+    bit timed_out;
+
+    // OPEN_CYCLES as far as it follows from the time-outs and from the fill cycles that the
+    // bench has measured
+    longint open_cycles;
 
     // solver store and results
     bit [63:0] store [256];
@@ -133,6 +143,7 @@ package tqm_model;
       stamp_change = 0;
       min_count = 1;
       solve_enabled = 0;
+      window_timeout = 0;
       open = 0;
       decimation = 0;
       bank = 0;
@@ -143,6 +154,9 @@ package tqm_model;
       accepted = 0;
       kept = 0;
       set_aside = 0;
+      timeouts = 0;
+      timed_out = 0;
+      open_cycles = 0;
       step_clamps = 0;
       max_clamps = 0;
       min_clamps = 0;
@@ -169,6 +183,10 @@ package tqm_model;
     function void set_line_delay(int cycles, int eighths);
       delay_cycles = cycles & 8'h7F;
       delay_eighths = (eighths > 575) ? 575 : eighths;
+    endfunction
+
+    function void set_window_timeout(int cycles);
+      window_timeout = cycles & 32'h000F_FFFF;
     endfunction
 
     // ingest stamps of a sample in cycle k at fine code f
@@ -228,6 +246,9 @@ package tqm_model;
       accepted = 0;
       kept = 0;
       set_aside = 0;
+      timeouts = 0;
+      timed_out = 0;
+      open_cycles = 0;
     endfunction
 
     // window start: zero sweep, decimation and bank restart
@@ -283,6 +304,24 @@ package tqm_model;
       if (bank == 1 && bank_samples[1] == window_m1 + 1) open = 0;
       bank = 1 - bank;
       return 1;
+    endfunction
+
+    // a window whose W-th bank 1 sample reaches stage 4 in open cycle fill_cycle (counted from
+    // 1) times out first when the time-out is on and ends before that cycle
+    function bit times_out(longint fill_cycle);
+      return window_timeout != 0 && fill_cycle > window_timeout;
+    endfunction
+
+    // close by the time-out: no solver pass, and the banks keep the window's sums
+    function void time_out();
+      open = 0;
+      timeouts++;
+      timed_out = 1;
+      open_cycles += window_timeout;
+    endfunction
+
+    function void filled(longint fill_cycle);
+      open_cycles += fill_cycle;
     endfunction
 
     // ACC_ADDR view of the banks
