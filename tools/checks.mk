@@ -40,10 +40,9 @@ $(CHECKS)/cells.f: $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty
 	@echo $(abspath models/fakeregfile_128x64.v) >> $@
 	@echo $(abspath models/fakeram_256x64.v) >> $@
 
-DESIGN_JSON ?= design.json
-$(CHECKS)/rtl.f: $(DESIGN_JSON)
+$(CHECKS)/rtl.f: design.json
 	@mkdir -p $(CHECKS)
-	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $@
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
 	@echo $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v >> $@
 	@echo models/fakeregfile_128x64.v >> $@
 	@echo models/fakeram_256x64.v >> $@
@@ -121,8 +120,7 @@ scan-shift: $(CHECKS)/cells.f
 # banks' assertions fire before they waited for their own reset.
 RANDOM_SEEDS ?= 13 14 15 16 17 18 19 20
 RANDOM_RTL ?= $(CHECKS)/rtl.f
-BENCH_DIR ?= tb
-BENCH_FILES = views/sampler/sampler_model.sv $(BENCH_DIR)/tqm_model.sv $(BENCH_DIR)/tqm_tb.sv
+BENCH_FILES = views/sampler/sampler_model.sv tb/tqm_model.sv tb/tqm_tb.sv
 
 random-start: $(CHECKS)/rtl.f
 	@mkdir -p $(CHECKS)/random_start
@@ -205,9 +203,6 @@ LAYOUTS = $(wildcard $(BUILD)/final.v $(BUILD)/6_groute/6_groute.def $(BUILD)/5_
 LAST_LAYOUT ?= $(or $(firstword $(if $(LAYOUTS),$(shell ls -t $(LAYOUTS)))),$(BUILD)/4_place/4_place.v)
 EQUIVALENCE ?= build/equivalence
 EQUIVALENCE_CPUS ?= 8-14
-# netlist against the RTL (RTL_DIR names another RTL folder), and netlist against netlist
-EQUIVALENCE_RUN = taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/run.tcl
-EQUIVALENCE_PAIR = taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/pair.tcl
 
 .PHONY: equivalence
 equivalence:

@@ -24,11 +24,7 @@ set lanes 32
 if {[info exists env(LANES)]} {
     set lanes $env(LANES)
 }
-# RTL_DIR names another RTL folder, such as a patched copy
 set rtl $root/rtl
-if {[info exists env(RTL_DIR)]} {
-    set rtl [file normalize $env(RTL_DIR)]
-}
 set sources [list $rtl/tqm_pkg.sv]
 foreach file [lsort [glob $rtl/*.sv]] {
     if {$file ni $sources} {

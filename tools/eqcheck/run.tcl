@@ -44,9 +44,6 @@ if {[info exists env(LANES)]} {
     set lanes $env(LANES)
 }
 set rtl $root/rtl
-if {[info exists env(RTL_DIR)]} {
-    set rtl [file normalize $env(RTL_DIR)]
-}
 set sources [list $rtl/tqm_pkg.sv]
 foreach file [lsort [glob $rtl/*.sv]] {
     if {$file ni $sources} {
