@@ -332,19 +332,3 @@ flop took the sequencer's new value on the shared edge already. It passes
 ``reset-phase`` with 42 and 44 edges. With the layout's delays each divided
 reset now ends one divided period early, and ``reset-phase-routed`` refuses it
 at SS with 42 and 44 edges against 44 and 48.
-
-Held comparison of the ECO
-==========================
-
-``make eco-held`` shows that the window time-out reaches nothing else. The
-equivalence tool holds input ports only, and WINDOW_TIMEOUT is a register
-that the host writes, so ``scripts/hold_registers.py`` ties the register, the
-open count, the time-out flops and the TIMEOUTS count and its sticky bit of a
-copy of the ECO's final netlist to the values that they keep from reset when
-the time-out is zero. The tool then compares that copy with the base's final
-netlist register by register, and the check passes only when it names exactly
-one differing point, ``u_core_regs/hs_error``, which answers OKAY at the two
-newly mapped addresses where the base answered ERROR. Run on the release 1.3
-layout, it named that point alone. With the open count left free, the copy
-and the base were not proved equal and the check failed (``HELD FAIL: exit
-2``), which is its bad case; it has no file in ``tests/cases``.

@@ -114,6 +114,39 @@ for many cycles (the divided resets before their own flops, and
 changes no phase. The reset sequence below gives the counts of both, and the
 layout's are the ones that the block must meet.
 
+Clock gating
+------------
+
+Registers that hold their value for most cycles of the workload take their
+clock through a clock gate. Each gate is the wrapper ``tqm_clock_gate``
+around the kit's integrated clock gate, a latch that is transparent while the
+clock is low followed by an AND with the clock. The gated clock therefore
+carries whole high phases only. The gate is open when its enable or the test
+enable is high, and the test enable is ``scan_mode``, so every gate is open in
+scan shift and capture.
+
+A register group is gated when the workload shows its enable high in at most
+half of its clock's cycles, and the group holds at least 16 flops. Below that
+the gate's own clock pin and its share of the tree cost about what the group
+saves. The enable of a group is the condition on which any of its flops loads,
+including its synchronous reset or clear, so that a gated flop sees exactly
+the edges on which its value can change and a reset always reaches it. The
+enable is a flop output or logic of the gate's own clock, since the gate
+samples it before the rising edge. A group that is not gated keeps its
+multiplexer.
+
+The macros' clocks are gated in their wrappers where a macro is idle. The
+history macros take their read clock through a gate that opens on a read, and
+the solver store its clock through a gate that opens on an access. The
+accumulator macros are not gated, because they read and write on every
+clk_half cycle while a window is open.
+
+The clock trees are built through the gates. Each gate stands with its group,
+and the tree below it is balanced with the ungated sinks of its clock, so the
+insertion delay and skew targets hold for gated and ungated sinks alike. The
+gated groups, their enables and their measured duties are listed in the
+verification plan.
+
 Resets
 ======
 
