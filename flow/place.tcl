@@ -64,6 +64,42 @@ repair_timing -setup -setup_margin $setup_margin
 # macros' write masks and the reset synchronizers' set pins (5.6 ns at SS). Every load gets a
 # tie of its own, apart from it so that the net has a wire to extract.
 repair_tie_fanout -separation $tie_separation
+
+# A macro's write mask is 64 pins along one edge that all take the same value. One tie for
+# each macro and value serves them, where a tie a pin took 1,216 cells (53 um2, run 027).
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set tied {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      if {$tie ne $macro && [string match TIE* [[$tie getMaster] getName]]} {
+        lappend tied [list $iterm $tie $net [[$tie getMaster] getName]]
+      }
+    }
+  }
+  array unset kept
+  foreach entry $tied {
+    lassign $entry iterm tie net master
+    if {![info exists kept($master)]} {
+      set kept($master) $net
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $kept($master)
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
 adopt_cells $block
 detailed_placement
 check_placement
