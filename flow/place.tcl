@@ -9,10 +9,10 @@ global_placement -density $place_density -skip_io -random_seed $place_seed
 
 # scan chains and the trees of scan_en and scan_mode
 # Repair leaves scan_mode alone, since both modes hold it constant, and its 16 output gates
-# along the strip saw a 1.5 ns edge. It has too few pins for clusters of 24, so its leaves
+# along the strip saw a 1.5 ns edge. It has too few pins for clusters of scan_en's size, so its leaves
 # take 4 pins each.
 stitch_scan_chains $block [stage_output scan_chains.txt]
-set enable_buffers [build_enable_tree $block scan_en BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 24 $enable_tree_span]
+set enable_buffers [build_enable_tree $block scan_en BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R $enable_leaf_fanout $enable_tree_span]
 lappend enable_buffers {*}[build_enable_tree $block scan_mode BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 4 $enable_tree_span]
 read_constraints
 

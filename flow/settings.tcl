@@ -173,6 +173,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 set tie_separation 0.5
 # longest stretch of the scan_en and scan_mode trees that one buffer drives
 set enable_tree_span 60.0
+# scan_en pins for each leaf buffer of its tree
+set enable_leaf_fanout 48
 
 # scan
 set scan_chains 16
