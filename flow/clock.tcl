@@ -116,22 +116,41 @@ foreach net $clock_path_nets {
 # around them, so they leave the tree and get a buffer of their own beside the leaf buffer of
 # their nearest flop afterwards. On the leaf net itself their 25 fF per pin made that leaf and
 # the macro 60 to 140 ps late, which cost hold on every write pin and on the flops of the leaf.
+# A macro clock that comes through a clock gate of its wrapper is handled at the gate's clock
+# pin instead, and the gate drives the macro pin alone.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set macro_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
     continue
   }
   foreach pin $macro_clock_pins {
-    set iterm [$inst findITerm $pin]
+    set iterm [$macro findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
+    }
+    set inst $macro
+    set gate [driver_of [$iterm getNet]]
+    if {$gate ne "" && [string match $clock_gate_pattern [[$gate getMaster] getName]]} {
+      set inst $gate
+      set iterm [$gate findITerm CLK]
+      $gate swapMaster [master_named $macro_gate_cell]
     }
     set net [$iterm getNet]
     lassign [flop_location $inst] x y
     set nearest ""
     foreach other [$net getITerms] {
       set flop [$other getInst]
-      if {[[$flop getMaster] isBlock] || [[$other getMTerm] getName] ne "CLK"} {
+      if {[[$flop getMaster] isBlock] || [[$other getMTerm] getName] ne "CLK"
+          || [string match $clock_gate_pattern [[$flop getMaster] getName]]} {
         continue
       }
       lassign [flop_location $flop] fx fy
@@ -144,30 +163,97 @@ foreach inst [$block getInsts] {
     if {$nearest eq ""} {
       error "clock: no flop beside [$inst getName]/$pin"
     }
-    lappend macro_pins [list $iterm $nearest]
+    lappend macro_pins [list $iterm $nearest [expr {$inst eq $macro ? 0 : 1}]]
     $iterm disconnect
   }
 }
 
-# trees
-set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-  -distance_between_buffers $clock_buffer_distance -apply_ndr $clock_ndr
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# clock gates
+# A gate that drove its whole group put a tree of its own below it, and the tree builder then
+# balanced every other sink to that depth: clk_qtr came out at 443 ps and clk_half at 393 ps
+# before any padding (run 027). Each gate is copied so that every copy drives one cluster of
+# the tree's size, stands at the cluster's centre and takes the place of its leaf buffer.
+proc split_clock_gates {block} {
+  set span [expr {round($::clock_gate_span * [$block getDbUnitsPerMicron])}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      lappend gates $inst
     }
   }
-  return ""
+  set copies 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [flop_location [$iterm getInst]] x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {[llength $sinks] == 0 || [[[[lindex $sinks 0 2] getInst] getMaster] isBlock]} {
+      continue
+    }
+    $gate swapMaster [master_named $::clock_gate_cell]
+    set groups [group_enable_sinks $sinks $::clock_cluster_size $span 0]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set copy $gate
+        set net $output
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+        # the enable trees' nets are kept as built, so they open for the copy's pin
+        foreach pin {CLK ENA SE} {
+          set input [[$gate findITerm $pin] getNet]
+          set kept [$input isDoNotTouch]
+          $input setDoNotTouch 0
+          [$copy findITerm $pin] connect $input
+          $input setDoNotTouch $kept
+        }
+        set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] [llength $group]]
+      set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] [llength $group]]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "clock: [llength $gates] clock gates, $copies copies"
 }
+split_clock_gates $block
+adopt_cells $block
+detailed_placement
+
+# trees
+set_wire_rc -clock -layer $clock_wire_layer
+# The trees start at the clock ports and the muxes. Named so, the builder takes each gate's
+# clock pin as a sink and builds nothing below it; built from the clocks' sources, it put a
+# root buffer under every gate and so a level more into every tree (run 027).
+set tree_nets {}
+foreach {clock port} $clock_ports {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+foreach name $clock_muxes {
+  lappend tree_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+  -distance_between_buffers $clock_buffer_distance -apply_ndr $clock_ndr \
+  -clk_nets [lsort -unique $tree_nets]
 
 foreach entry $macro_pins {
-  lassign $entry iterm flop
+  lassign $entry iterm flop gated
   set net [[$flop findITerm CLK] getNet]
-  for {set level 0} {$level < $macro_clock_level} {incr level} {
+  for {set level 0} {$level < $macro_clock_level + $gated} {incr level} {
     set driver [driver_of $net]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
       break

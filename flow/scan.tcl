@@ -79,7 +79,7 @@ proc clock_roots {net} {
     if {[$master isBlock]} {
       continue
     }
-    if {[string match ICG* [$master getName]]} {
+    if {[string match $::clock_gate_pattern [$master getName]]} {
       set inputs [list [$inst findITerm CLK]]
     } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm CLK] ne ""} {
       continue
@@ -118,6 +118,11 @@ proc clock_tree_of {net} {
     }
     if {$driver eq ""} {
       break
+    }
+    # a clock gate's flops stay on the tree of its clock
+    if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if {[lsearch -exact $::clock_muxes [$driver getName]] >= 0 || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
       return [$driver getName]
@@ -357,6 +362,10 @@ proc on_port_clock {flop} {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
+    }
+    if {$driver ne "" && [string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
       return 0

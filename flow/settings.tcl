@@ -103,6 +103,12 @@ set clock_mux_bypass_pin B1
 set bypass_delay_buffers 3
 set clock_ports {clk_sym clk_sym clk_smp clk_smp clk_fab clk_fab}
 set macro_clock_pins {rclk wclk clk}
+set clock_gate_pattern ICG*
+# a macro's own clock gate drives its 25 fF clock pin like the macro's clock buffer
+set macro_gate_cell ICGx3_ASAP7_75t_SL
+# register clock gates and their copies, one for each cluster of the tree
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_gate_span 20.0
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set forwarded_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_level 2
