@@ -136,6 +136,22 @@ random-start: $(CHECKS)/rtl.f
 	done; \
 	echo "RANDOM START PASS $(words $(RANDOM_SEEDS)) random starts of the host run"
 
+# Enable duty of the candidate register groups on the workload run, the run
+# whose activity gives sign-off's power. The probe instantiates the bench and
+# reads the enables inside the block.
+DUTY_FILES = $(BENCH_FILES) scripts/enable_count.sv scripts/enable_duty.sv
+
+.PHONY: duty
+duty: $(CHECKS)/rtl.f
+	@$(POPPY) -f $(CHECKS)/rtl.f $(DUTY_FILES) --top enable_duty +test=workload +period_ns=0.6776 \
+	  > $(CHECKS)/duty.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(CHECKS)/duty.log || ! grep -q '^BENCH PASS' $(CHECKS)/duty.log || \
+	   ! grep -q '^DUTY' $(CHECKS)/duty.log; then \
+	  tail -n 3 $(CHECKS)/duty.log; echo "DUTY FAIL: exit $$status, see $(CHECKS)/duty.log"; exit 1; \
+	fi; \
+	printf '%8s %6s %9s %9s %6s  %s\n' clock flops cycles enabled duty group; \
+	sed -n 's/^DUTY //p' $(CHECKS)/duty.log
+
 cells:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/check_cells.py --netlist $(CELLS_NETLIST) --def $(CELLS_DEF) --lef '$(KIT_LEF)' > $(CHECKS)/cells.log 2>&1; \
