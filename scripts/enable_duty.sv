@@ -67,7 +67,7 @@ module enable_duty;
   enable_count #("bank control drain", "clk_half", 6) u_drain (clk_half,
     bench.dut.u_banks.u_bank_control.state == 3'd4 || bench.dut.u_banks.u_bank_control.state == 3'd5);
   enable_count #("bin count read data", "clk_half", 16) u_count_read (clk_half,
-    bench.dut.u_banks.count_read[2] || bench.dut.u_banks.reply_valid[3]);
+    bench.dut.u_banks.sweeping || bench.dut.u_banks.count_read[2] || bench.dut.u_banks.reply_valid[3]);
 
   // bin counters, one by one, by four and by eight
   wire [5:0] count_bin = bench.dut.u_banks.u_bank_counts.bin;
@@ -106,7 +106,7 @@ module enable_duty;
     end
 
     enable_count #($sformatf("tile %0d read data", g), "clk_half", 64) u_read_data (clk_half,
-      |bench.dut.u_banks.g_tile[g].u_tile.bus_valid || returned);
+      rst_half || |bench.dut.u_banks.g_tile[g].u_tile.bus_valid || returned);
   end
 
   // accumulator read-modify-write of tile 0, which also takes the solver's reads
@@ -164,8 +164,8 @@ module enable_duty;
     (bench.dut.u_solver.y_valid && bench.dut.u_solver.y_bin[2:0] == 3'd7) || bench.dut.u_solver.rotate_chain);
   enable_count #("solver gain high", "clk_qtr", 32) u_gain_high (clk_qtr, read_kind == 2'd2);
   enable_count #("solver operands", "clk_qtr", 66) u_operands (clk_qtr, bench.dut.u_solver.operand_load);
-  enable_count #("multiplier partial products", "clk_qtr", 99) u_partial (clk_qtr, bench.dut.u_solver.operand_valid);
-  enable_count #("multiplier product", "clk_qtr", 66) u_product (clk_qtr, bench.dut.u_solver.partial_valid);
+  enable_count #("multiplier partial products", "clk_qtr", 97) u_partial (clk_qtr, bench.dut.u_solver.operand_valid);
+  enable_count #("multiplier product", "clk_qtr", 64) u_product (clk_qtr, bench.dut.u_solver.partial_valid);
   enable_count #("solver accumulator", "clk_qtr", 64) u_accumulator (clk_qtr, bench.dut.u_solver.product_valid);
   enable_count #("solver parameter word", "clk_qtr", 64) u_param_word (clk_qtr, solver_state == 4'd6 && read_kind == 2'd3);
   enable_count #("solver step delta", "clk_qtr", 17) u_step_delta (clk_qtr, bench.dut.u_solver.accumulator_ready);
@@ -201,8 +201,17 @@ module enable_duty;
 
   // host
   enable_count #("host write data", "clk_fab", 32) u_host_wdata (clk_fab, bench.dut.u_host.state == 3'd2);
+  // read data is driven only as a data phase ends, and returns to zero in the next cycle
+  wire host_response = bench.dut.u_host.ready_next
+                    && (bench.dut.u_host.state != 3'd0 || bench.dut.u_host.start);
+  logic host_responded = 1'b0;
+
+  always @(posedge clk_fab) begin
+    host_responded <= host_response;
+  end
+
   enable_count #("host read data", "clk_fab", 32) u_host_rdata (clk_fab,
-    bench.dut.u_host.rst_fab || bench.dut.u_host.rdata_next != '0 || bench.dut.u_host.ahb_hrdata != '0);
+    bench.dut.u_host.rst_fab || host_response || host_responded);
   enable_count #("host address", "clk_fab", 13) u_host_address (clk_fab, bench.dut.u_host.accept);
 
 endmodule
