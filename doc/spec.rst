@@ -132,8 +132,10 @@ saves. The enable of a group is the condition on which any of its flops loads,
 including its synchronous reset or clear, so that a gated flop sees exactly
 the edges on which its value can change and a reset always reaches it. The
 enable is a flop output or logic of the gate's own clock, since the gate
-samples it before the rising edge. A group that is not gated keeps its
-multiplexer.
+samples it before the rising edge. A term from clk_qtr (CLEAR, ``solver_ack``
+and ``param_commit``) is allowed in a clk_half or clk_sym enable, because every
+clk_qtr edge is an edge of both and the path is timed like any other between
+them. A group that is not gated keeps its multiplexer.
 
 The macros' clocks are gated in their wrappers where a macro is idle. The
 history macros take their read clock through a gate that opens on a read, and
@@ -143,9 +145,102 @@ clk_half cycle while a window is open.
 
 The clock trees are built through the gates. Each gate stands with its group,
 and the tree below it is balanced with the ungated sinks of its clock, so the
-insertion delay and skew targets hold for gated and ungated sinks alike. The
-gated groups, their enables and their measured duties are listed in the
-verification plan.
+insertion delay and skew targets hold for gated and ungated sinks alike.
+
+The duty of a group is the share of its clock's rising edges at which the
+enable is high, over the whole workload run of the testbench, which is the run
+that gives the activity for power. The groups below are gated. A group listed
+as "8 x 41" has one gate for each of its eight parts. In all, 109 gates serve
+7,012 flops, and four more gate macro clocks.
+
+=============================================== ======== ========= ================================================== =============
+Group                                           Clock    Flops     Enable                                             Duty
+=============================================== ======== ========= ================================================== =============
+window ``head_*`` (popped entry)                clk_half 41        ``pop``                                            0.310
+window stage 1 (``s1_*``)                       clk_half 30        ``head_valid``                                     0.310
+window stage 2 (``s2_*``)                       clk_half 48        ``s1_valid``                                       0.310
+window stage 3 and ring data (``s3_*``)         clk_half 217       ``s2_valid``                                       0.310
+window broadcast (``bc_*``)                     clk_half 82        ``kept``                                           0.267
+window ``bank``, ``bank1_count``                clk_half 16        ``window_go`` or ``kept``                          0.267
+ACCEPTED, KEPT                                  clk_half 2 x 32    reset, CLEAR or a count                            0.267
+SET_ASIDE                                       clk_half 32        reset, CLEAR or a count                            0.044
+STALE, LOST                                     clk_half 2 x 32    reset, CLEAR or a count                            0.001
+OCTANT0 to OCTANT7                              clk_half 8 x 32    reset, CLEAR or a split entry in the octant        0.001 to 0.040
+TIMEOUTS and STATUS timed out                   clk_half 33        reset, CLEAR or a time-out                         0.001
+TURNAROUND                                      clk_half 32        reset, CLEAR or the first kept sample              0.001
+banks centre broadcast (``centre_*``)           clk_half 82        ``bc_valid``                                       0.267
+banks count read bins (``count_bin``)           clk_half 18        ``request_valid`` or ``reply_valid[1:0]``          0.034
+banks read reply (``acc_rd_data``)              clk_half 64        ``reply_valid[3]``                                 0.033
+bank control window count (``windows_done``)    clk_half 16        reset, or FULL with ``solver_ack``                 0.001
+bin count read data                             clk_half 16        sweep, a count read or the cycle after a read      0.056
+bin counts, by bank and phase                   clk_half 8 x 128   sweep, or a kept sample in the group's bins        0.056
+tile hop (``hop_*``), each tile                 clk_half 8 x 26    ``sample_valid``                                   0.267
+tile products and bin of a bank, each tile      clk_half 16 x 125  ``hop_valid`` of the bank                          0.133
+tile read data (``rd_data``)                    clk_half 8 x 64    reset, a read reply or the cycle after it          0.021 (tile 0), 0.001
+solver read bus data (``bus_data``)             clk_qtr  64        ``acc_rd_valid``                                   0.033
+solver host read data, store and bank           clk_qtr  2 x 32    ``store_reply``, ``acc_reply``                     0.017, 0.000
+solver bin sums and counts                      clk_qtr  32, 33,   ``take_result`` in its slot of four                0.008
+                                                         50, 17
+divider operands, each divider                  clk_qtr  2 x 20    ``start``                                          0.004
+divider steps, each divider                     clk_qtr  2 x 36    ``start`` or a step left                           0.033
+solver quotient (``y_value``)                   clk_qtr  16        ``divider_done``                                   0.008
+solver profile and phase sums                   clk_qtr  86        ``y_valid``                                        0.008
+solver amplitude and timing totals              clk_qtr  42        ``pass_start`` or the last bin of a phase          0.001
+solver error chain                              clk_qtr  160       the last bin of a phase or ``rotate_chain``        0.045
+solver gain high half                           clk_qtr  32        a gain word read                                   0.021
+solver multiplier operands                      clk_qtr  66        ``operand_load``                                   0.042
+multiplier partial products                     clk_qtr  97        ``operand_valid``                                  0.042
+multiplier product                              clk_qtr  64        ``partial_valid``                                  0.042
+solver accumulator                              clk_qtr  64        ``product_valid``                                  0.042
+solver parameter word                           clk_qtr  64        a parameter read in UPDATE                         0.005
+solver step delta, value sum                    clk_qtr  17, 18    ``accumulator_ready``, ``delta_valid``             0.005
+solver trim and tap parts                       clk_qtr  25        ``part_valid``                                     0.005
+solver store address and write data             clk_qtr  72        a store access in the next cycle                   0.069
+solver settling count                           clk_qtr  16        COMMIT, RESULT or a count above zero               0.009
+core registers (configuration)                  clk_qtr  110       reset or a register write                          0.001
+core access address and data                    clk_qtr  43        an access starts                                   0.029
+core read data and error                        clk_qtr  33        an access ends                                     0.029
+tap staging                                     clk_qtr  120       a tap part write                                   0.003
+trim staging                                    clk_qtr  64        a trim part write                                  0.002
+trim register                                   clk_qtr  64        reset or ``param_commit``                          0.001
+tap register                                    clk_sym  120       reset, ``core_in_reset`` or the load edge          0.002
+FIFO entries                                    clk_smp  8 x 41    a write to the entry                               0.091
+host write data                                 clk_fab  32        ISSUE                                              0.065
+host read data                                  clk_fab  32        reset, the end of a data phase or the cycle after  0.045
+history read clock, each macro                  clk_half 3 macros  ``hist_re``                                        0.310
+solver store clock                              clk_qtr  1 macro   ``ram_ce``                                         0.069
+=============================================== ======== ========= ================================================== =============
+
+The gates of the bin counts, of the tap and trim staging registers and of the
+core registers serve registers whose conditions differ. Behind these gates
+each register keeps its own condition: the bin of a counter, the part of a
+staging register and the address of a core register.
+
+The groups below keep their clock, either because their enable is high in more
+than half of the cycles or because they hold fewer than 16 flops.
+
+=============================================== ======== ========= ================================================== =============
+Group                                           Clock    Flops     Enable                                             Duty
+=============================================== ======== ========= ================================================== =============
+window sample events                            clk_half 7         ``head_valid``                                     0.310
+window open cycle count (``open_count``)        clk_half 20        ``window_go`` or ``win_open``                      0.629
+OPEN_CYCLES                                     clk_half 32        reset, CLEAR or ``win_open``                       0.629
+cycles since the last kept sample               clk_half 32        every cycle                                        1.000
+banks read request address                      clk_half 12        ``acc_rd_req``                                     0.033
+bank control drain count                        clk_half 6         OPEN or DRAIN                                      0.632
+read-modify-write pipelines, one per bank       clk_half 16 x 246  a sample or bus read in the stage                  0.542 to 0.556
+accumulator macros, read and write              clk_half 16 macros ``read_enable``, ``write_enable``                  0.542, 0.555
+solver bank read counters                       clk_qtr  2 x 8     ``pass_start`` or a request or result              0.035
+symbol register                                 clk_sym  144       every cycle                                        1.000
+ring write address and data                     clk_sym  199       ``hist_we``                                        0.999
+ingest input register, sample and fine code     clk_smp  22        ``smp_valid``                                      0.730
+host address phase                              clk_fab  13        ``accept``                                         0.022
+=============================================== ======== ========= ================================================== =============
+
+Eight gates for the OCTANT counters, one each, hold their duty at 0.040 or
+less, where one gate for all eight would give 0.156. The bin counts with a gate
+for each counter or for four counters would see 0.027 or 0.039 against 0.056
+for eight, which saves less clock power than the 56 or 8 further gates take.
 
 Resets
 ======
