@@ -44,6 +44,7 @@ $(CHECKS)/rtl.f: design.json
 	@mkdir -p $(CHECKS)
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
 	@echo $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v >> $@
+	@echo $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $@
 	@echo models/fakeregfile_128x64.v >> $@
 	@echo models/fakeram_256x64.v >> $@
 

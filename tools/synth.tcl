@@ -16,8 +16,10 @@ read_liberty $libraries
 
 # cells kept out
 # DFFHQx4 has no scan twin. The rest follows the platform: small cells that crowd
-# the routing, scan flops that the flow swaps in itself, and clock gates.
-set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# the routing, and scan flops that the flow swaps in itself. Clock gates are left
+# usable because the RTL instantiates them through its wrapper, and synthesis
+# infers none of its own.
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
 
 # design
 set lanes 32
