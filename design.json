@@ -5,6 +5,7 @@
     "rtl/tqm_sync.sv",
     "rtl/tqm_reset_sync.sv",
     "rtl/tqm_clock_mux.sv",
+    "rtl/tqm_clock_gate.sv",
     "rtl/tqm_regfile_128x64.sv",
     "rtl/tqm_ram_256x64.sv",
     "rtl/clock_reset.sv",

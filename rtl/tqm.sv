@@ -225,6 +225,7 @@ module tqm #(
   ) u_window (
     .clk_half          (clk_half),
     .rst_half          (rst_half),
+    .scan_mode         (scan_mode),
     .fifo_valid        (fifo_valid),
     .fifo_pop          (fifo_pop),
     .fifo_sample       (fifo_sample),

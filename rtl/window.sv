@@ -5,6 +5,7 @@ module window
 ) (
   input  logic              clk_half,
   input  logic              rst_half,
+  input  logic              scan_mode,
   input  logic              fifo_valid,
   output logic              fifo_pop,
   input  logic [11:0]       fifo_sample,
@@ -77,7 +78,16 @@ module window
     end
   end
 
-  always_ff @(posedge clk_half) begin
+  logic clk_head;
+
+  tqm_clock_gate u_gate_head (
+    .clk         (clk_half),
+    .enable      (pop),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_head)
+  );
+
+  always_ff @(posedge clk_head) begin
     head_sample <= fifo_sample;
     head_time <= fifo_time;
     head_stamp0 <= fifo_stamp0;
@@ -129,7 +139,16 @@ module window
     end
   end
 
-  always_ff @(posedge clk_half) begin
+  logic clk_stage1;
+
+  tqm_clock_gate u_gate_stage1 (
+    .clk         (clk_half),
+    .enable      (head_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_stage1)
+  );
+
+  always_ff @(posedge clk_stage1) begin
     s1_sample <= head_sample;
     s1_cycle <= delayed_cycle;
     s1_ui <= position[9:3];
@@ -172,7 +191,16 @@ module window
     end
   end
 
-  always_ff @(posedge clk_half) begin
+  logic clk_stage2;
+
+  tqm_clock_gate u_gate_stage2 (
+    .clk         (clk_half),
+    .enable      (s1_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_stage2)
+  );
+
+  always_ff @(posedge clk_stage2) begin
     s2_sample <= s1_sample;
     s2_tag <= word_cycle;
     s2_first_ui <= first_ui;
@@ -199,9 +227,18 @@ module window
     end
   end
 
+  logic clk_stage3;
+
+  tqm_clock_gate u_gate_stage3 (
+    .clk         (clk_half),
+    .enable      (s2_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_stage3)
+  );
+
   // ring_filled is taken on the read edge, so a filled ring was written
   // before the read
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_stage3) begin
     s3_filled <= ring_filled;
     s3_sample <= s2_sample;
     s3_tag <= s2_tag;
@@ -290,15 +327,22 @@ module window
     end
   end
 
-  always_ff @(posedge clk_half) begin
+  logic clk_bank;
+
+  tqm_clock_gate u_gate_bank (
+    .clk         (clk_half),
+    .enable      (window_go || kept),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_bank)
+  );
+
+  always_ff @(posedge clk_bank) begin
     if (window_go) begin
       bank <= 1'b0;
       bank1_count <= 15'd0;
-    end else if (kept) begin
+    end else begin
       bank <= !bank;
-      if (bank) begin
-        bank1_count <= bank1_count + 15'd1;
-      end
+      bank1_count <= bank1_count + 15'(bank);
     end
   end
 
@@ -321,7 +365,16 @@ module window
     end
   end
 
-  always_ff @(posedge clk_half) begin
+  logic clk_broadcast;
+
+  tqm_clock_gate u_gate_broadcast (
+    .clk         (clk_half),
+    .enable      (kept),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_broadcast)
+  );
+
+  always_ff @(posedge clk_broadcast) begin
     bc_bank <= bank;
     bc_sample <= s3_sample;
     bc_symbols <= symbols;
@@ -364,6 +417,7 @@ module window
   window_stats u_stats (
     .clk_half         (clk_half),
     .rst_half         (rst_half),
+    .scan_mode        (scan_mode),
     .cmd_clear_toggle (cmd_clear_toggle),
     .win_open         (win_open),
     .event_accepted   (event_accepted),
