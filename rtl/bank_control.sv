@@ -3,6 +3,7 @@ module bank_control
 (
   input  logic        clk_half,
   input  logic        rst_half,
+  input  logic        scan_mode,
 
   input  logic        cfg_run,
   input  logic        cmd_start_toggle,
@@ -128,12 +129,17 @@ module bank_control
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    if (rst_half) begin
-      windows_done <= '0;
-    end else if (state == FULL && solver_ack) begin
-      windows_done <= windows_done + 16'd1;
-    end
+  logic clk_windows;
+
+  tqm_clock_gate u_gate_windows (
+    .clk         (clk_half),
+    .enable      (rst_half || (state == FULL && solver_ack)),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_windows)
+  );
+
+  always_ff @(posedge clk_windows) begin
+    windows_done <= rst_half ? 16'd0 : windows_done + 16'd1;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module bank_rmw (
   input  logic               clk_half,
   input  logic               rst_half,
+  input  logic               scan_mode,
 
   input  logic               op_valid,
   input  logic [6:0]         op_word,
@@ -104,16 +105,21 @@ module bank_rmw (
   end
 
   // cycle 4: the macro writes, one edge before the earliest next read of
-  // the word, so every read returns the last write and nothing is forwarded
-  tqm_regfile_128x64 u_regfile (
-    .wclk  (clk_half),
-    .we    (write_enable),
-    .waddr (write_word),
-    .wdata (write_data),
-    .rclk  (clk_half),
-    .re    (read_enable),
-    .raddr (read_word),
-    .rdata (macro_data)
+  // the word, so every read returns the last write and nothing is forwarded.
+  // The macro is busy in most cycles of an open window, so its clocks are not
+  // gated.
+  tqm_regfile_128x64 #(
+    .READ_GATE (1'b0)
+  ) u_regfile (
+    .wclk      (clk_half),
+    .we        (write_enable),
+    .waddr     (write_word),
+    .wdata     (write_data),
+    .rclk      (clk_half),
+    .re        (read_enable),
+    .raddr     (read_word),
+    .rdata     (macro_data),
+    .scan_mode (scan_mode)
   );
 
   assign bus_valid = data_bus;

@@ -4,6 +4,7 @@ module bank_tile #(
 ) (
   input  logic        clk_half,
   input  logic        rst_half,
+  input  logic        scan_mode,
 
   input  logic        sample_valid,
   input  logic        sample_bank,
@@ -57,13 +58,23 @@ module bank_tile #(
     end else begin
       hop_valid <= sample_valid;
     end
-    if (sample_valid) begin
-      hop_bank <= sample_bank;
-      hop_sample <= sample;
-      hop_symbols <= symbols;
-      hop_phase <= phase;
-      hop_eighth <= eighth;
-    end
+  end
+
+  logic clk_hop;
+
+  tqm_clock_gate u_gate_hop (
+    .clk         (clk_half),
+    .enable      (sample_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_hop)
+  );
+
+  always_ff @(posedge clk_hop) begin
+    hop_bank <= sample_bank;
+    hop_sample <= sample;
+    hop_symbols <= symbols;
+    hop_phase <= phase;
+    hop_eighth <= eighth;
   end
 
   // passes over the tile's four lags when lanes are shared
@@ -117,18 +128,31 @@ module bank_tile #(
     );
   end
 
-  // stage 7: products held per bank until its operations have taken them
-  always_ff @(posedge clk_half) begin
-    for (int b = 0; b < 2; b++) begin
-      for (int t = 0; t < 4; t++) begin
-        if (pass_live[t / TILE_LANES] && hop_bank == b[0]) begin
-          slot_linear[b][t] <= lane_linear[t % TILE_LANES];
-          slot_squared[b][t] <= lane_squared[t % TILE_LANES];
+  // stage 7: products held per bank until its operations have taken them,
+  // one gate for each pass of the bank, the first also taking the bin
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar q = 0; q < PASSES; q++) begin : g_slots
+      logic clk_products;
+
+      tqm_clock_gate u_gate_products (
+        .clk         (clk_half),
+        .enable      (pass_live[q] && hop_bank == b[0]),
+        .test_enable (scan_mode),
+        .gated_clk   (clk_products)
+      );
+
+      always_ff @(posedge clk_products) begin
+        for (int l = 0; l < TILE_LANES; l++) begin
+          slot_linear[b][q * TILE_LANES + l] <= lane_linear[l];
+          slot_squared[b][q * TILE_LANES + l] <= lane_squared[l];
         end
       end
-      if (hop_valid && hop_bank == b[0]) begin
-        hold_phase[b] <= hop_phase;
-        hold_eighth[b] <= hop_eighth;
+
+      if (q == 0) begin : g_bin
+        always_ff @(posedge clk_products) begin
+          hold_phase[b] <= hop_phase;
+          hold_eighth[b] <= hop_eighth;
+        end
       end
     end
   end
@@ -175,6 +199,7 @@ module bank_tile #(
   bank_rmw u_rmw_bank0 (
     .clk_half    (clk_half),
     .rst_half    (rst_half),
+    .scan_mode   (scan_mode),
     .op_valid    (op_valid[0]),
     .op_word     (op_word[0]),
     .op_linear   (op_linear[0]),
@@ -190,6 +215,7 @@ module bank_tile #(
   bank_rmw u_rmw_bank1 (
     .clk_half    (clk_half),
     .rst_half    (rst_half),
+    .scan_mode   (scan_mode),
     .op_valid    (op_valid[1]),
     .op_word     (op_word[1]),
     .op_linear   (op_linear[1]),
@@ -202,8 +228,24 @@ module bank_tile #(
     .bus_data    (bus_data[1])
   );
 
-  // read return, one register per tile
+  // Read return, one register per tile. It is zero except in the cycle after
+  // a reply, so it is loaded on a reply and once more to return to zero, and
+  // in reset, which clears it from any power-up state.
+  logic read_returned;
+  logic clk_read_data;
+
   always_ff @(posedge clk_half) begin
+    read_returned <= |bus_valid;
+  end
+
+  tqm_clock_gate u_gate_read_data (
+    .clk         (clk_half),
+    .enable      (rst_half || |bus_valid || read_returned),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data) begin
     rd_data <= ({64{bus_valid[0]}} & bus_data[0]) | ({64{bus_valid[1]}} & bus_data[1]);
   end
 

@@ -3,6 +3,7 @@ module banks #(
 ) (
   input  logic        clk_half,
   input  logic        rst_half,
+  input  logic        scan_mode,
 
   input  logic        bc_valid,
   input  logic        bc_bank,
@@ -53,6 +54,18 @@ module banks #(
     end else begin
       centre_valid <= bc_valid;
     end
+  end
+
+  logic clk_centre;
+
+  tqm_clock_gate u_gate_centre (
+    .clk         (clk_half),
+    .enable      (bc_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_centre)
+  );
+
+  always_ff @(posedge clk_centre) begin
     centre_bank <= bc_bank;
     centre_sample <= bc_sample;
     centre_symbols <= bc_symbols;
@@ -63,6 +76,7 @@ module banks #(
   bank_control u_bank_control (
     .clk_half         (clk_half),
     .rst_half         (rst_half),
+    .scan_mode        (scan_mode),
     .cfg_run          (cfg_run),
     .cmd_start_toggle (cmd_start_toggle),
     .window_go        (window_go),
@@ -93,6 +107,7 @@ module banks #(
     ) u_tile (
       .clk_half     (clk_half),
       .rst_half     (rst_half),
+      .scan_mode    (scan_mode),
       .sample_valid (centre_valid),
       .sample_bank  (centre_bank),
       .sample       (centre_sample),
@@ -116,6 +131,20 @@ module banks #(
       reply_valid <= {reply_valid[2:0], request_valid};
       count_read <= {count_read[1:0], request_valid && request_addr[11]};
     end
+  end
+
+  // The bins shift only while a read is in the first three stages, which
+  // still moves each read's bin along with it.
+  logic clk_count_bin;
+
+  tqm_clock_gate u_gate_count_bin (
+    .clk         (clk_half),
+    .enable      (request_valid || reply_valid[0] || reply_valid[1]),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_count_bin)
+  );
+
+  always_ff @(posedge clk_count_bin) begin
     count_bin[0] <= {request_addr[10], request_addr[4:0]};
     count_bin[1] <= count_bin[0];
     count_bin[2] <= count_bin[1];
@@ -123,12 +152,14 @@ module banks #(
 
   bank_counts u_bank_counts (
     .clk_half     (clk_half),
+    .scan_mode    (scan_mode),
     .clear        (sweeping),
     .count_valid  (centre_valid),
     .count_bank   (centre_bank),
     .count_phase  (centre_phase),
     .count_eighth (centre_eighth),
     .read         (count_read[2]),
+    .read_done    (reply_valid[3]),
     .read_bin     (count_bin[2]),
     .read_data    (count_data)
   );
@@ -165,6 +196,18 @@ module banks #(
     end else begin
       acc_rd_valid <= reply_valid[3];
     end
+  end
+
+  logic clk_reply;
+
+  tqm_clock_gate u_gate_reply (
+    .clk         (clk_half),
+    .enable      (reply_valid[3]),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_reply)
+  );
+
+  always_ff @(posedge clk_reply) begin
     acc_rd_data <= reply_data;
   end
 

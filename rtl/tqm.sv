@@ -191,6 +191,7 @@ module tqm #(
   history u_history (
     .clk_sym         (clk_sym),
     .clk_half        (clk_half),
+    .scan_mode       (scan_mode),
     .we              (hist_we),
     .waddr           (hist_waddr),
     .wdata           (hist_wdata),
@@ -270,6 +271,7 @@ module tqm #(
   ) u_banks (
     .clk_half         (clk_half),
     .rst_half         (rst_half),
+    .scan_mode        (scan_mode),
     .bc_valid         (bc_valid),
     .bc_bank          (bc_bank),
     .bc_sample        (bc_sample),
