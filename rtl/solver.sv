@@ -190,12 +190,24 @@ module solver
   logic bus_valid;
   logic [63:0] bus_data;
 
+  logic clk_bus_data;
+
   always_ff @(posedge clk_qtr) begin
     if (rst_qtr) begin
       bus_valid <= 1'b0;
     end else begin
       bus_valid <= acc_rd_valid;
     end
+  end
+
+  tqm_clock_gate u_gate_bus_data (
+    .clk         (clk_qtr),
+    .enable      (acc_rd_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_bus_data)
+  );
+
+  always_ff @(posedge clk_bus_data) begin
     bus_data <= acc_rd_data;
   end
 
@@ -303,12 +315,21 @@ module solver
   end
 
   // a pass without a load closes at once
-  always_ff @(posedge clk_qtr) begin
+  logic clk_settle;
+
+  tqm_clock_gate u_gate_settle (
+    .clk         (clk_qtr),
+    .enable      (state == COMMIT || state == RESULT || settle_count != 16'd0),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_settle)
+  );
+
+  always_ff @(posedge clk_settle) begin
     if (state == COMMIT) begin
       settle_count <= cfg_settle;
     end else if (state == RESULT) begin
       settle_count <= 16'd0;
-    end else if (settle_count != 16'd0) begin
+    end else begin
       settle_count <= settle_count - 16'd1;
     end
   end
@@ -332,13 +353,29 @@ module solver
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    if (store_reply) begin
-      store_rdata <= store_addr[0] ? ram_rdata[63:32] : ram_rdata[31:0];
-    end
-    if (acc_reply) begin
-      acc_rdata <= acc_addr[12] ? bus_data[63:32] : bus_data[31:0];
-    end
+  logic clk_store_rdata;
+  logic clk_acc_rdata;
+
+  tqm_clock_gate u_gate_store_rdata (
+    .clk         (clk_qtr),
+    .enable      (store_reply),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_store_rdata)
+  );
+
+  always_ff @(posedge clk_store_rdata) begin
+    store_rdata <= store_addr[0] ? ram_rdata[63:32] : ram_rdata[31:0];
+  end
+
+  tqm_clock_gate u_gate_acc_rdata (
+    .clk         (clk_qtr),
+    .enable      (acc_reply),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_acc_rdata)
+  );
+
+  always_ff @(posedge clk_acc_rdata) begin
+    acc_rdata <= acc_addr[12] ? bus_data[63:32] : bus_data[31:0];
   end
 
   // bank read bus
@@ -385,25 +422,59 @@ module solver
   logic bin_ready;
   logic divider_select;
 
-  always_ff @(posedge clk_qtr) begin
-    if (take_result) begin
-      case (result_count[1:0])
-        2'd0: begin
-          linear_first <= bus_data[31:0];
-        end
-        2'd1: begin
-          linear_sum <= signed'({linear_first[31], linear_first}) + signed'({bus_data[31], bus_data[31:0]});
-        end
-        2'd2: begin
-          count_first <= bus_data[15:0];
-          magnitude <= linear_sum[32] ? 33'd0 - linear_sum : linear_sum;
-          negative <= linear_sum[32];
-        end
-        default: begin
-          bin_count <= {1'b0, count_first} + {1'b0, bus_data[15:0]};
-        end
-      endcase
-    end
+  // each of the four results of a bin loads its own registers
+  logic [3:0] result_slot;
+  logic clk_linear_first;
+  logic clk_linear_sum;
+  logic clk_magnitude;
+  logic clk_bin_count;
+
+  assign result_slot = take_result ? 4'b0001 << result_count[1:0] : 4'b0000;
+
+  tqm_clock_gate u_gate_linear_first (
+    .clk         (clk_qtr),
+    .enable      (result_slot[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_linear_first)
+  );
+
+  always_ff @(posedge clk_linear_first) begin
+    linear_first <= bus_data[31:0];
+  end
+
+  tqm_clock_gate u_gate_linear_sum (
+    .clk         (clk_qtr),
+    .enable      (result_slot[1]),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_linear_sum)
+  );
+
+  always_ff @(posedge clk_linear_sum) begin
+    linear_sum <= signed'({linear_first[31], linear_first}) + signed'({bus_data[31], bus_data[31:0]});
+  end
+
+  tqm_clock_gate u_gate_magnitude (
+    .clk         (clk_qtr),
+    .enable      (result_slot[2]),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_magnitude)
+  );
+
+  always_ff @(posedge clk_magnitude) begin
+    count_first <= bus_data[15:0];
+    magnitude <= linear_sum[32] ? 33'd0 - linear_sum : linear_sum;
+    negative <= linear_sum[32];
+  end
+
+  tqm_clock_gate u_gate_bin_count (
+    .clk         (clk_qtr),
+    .enable      (result_slot[3]),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_bin_count)
+  );
+
+  always_ff @(posedge clk_bin_count) begin
+    bin_count <= {1'b0, count_first} + {1'b0, bus_data[15:0]};
   end
 
   always_ff @(posedge clk_qtr) begin
@@ -434,6 +505,7 @@ module solver
     solver_divider u_divider (
       .clk_qtr   (clk_qtr),
       .rst_qtr   (rst_qtr),
+      .scan_mode (scan_mode),
       .start     (bin_ready && divider_select == d[0]),
       .magnitude (magnitude),
       .negative  (negative),
@@ -451,12 +523,17 @@ module solver
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    if (divider_done[0]) begin
-      y_value <= quotient[0];
-    end else if (divider_done[1]) begin
-      y_value <= quotient[1];
-    end
+  logic clk_quotient;
+
+  tqm_clock_gate u_gate_quotient (
+    .clk         (clk_qtr),
+    .enable      (|divider_done),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_quotient)
+  );
+
+  always_ff @(posedge clk_quotient) begin
+    y_value <= divider_done[0] ? quotient[0] : quotient[1];
   end
 
   // amplitude and timing per phase
@@ -464,20 +541,47 @@ module solver
   assign amplitude_next = (y_bin[2:0] == 3'd0 ? 19'sd0 : amplitude_sum) + y_wide;
   assign timing_next = (y_bin[2:0] == 3'd0 ? 19'sd0 : timing_sum) + (y_bin[2] ? y_wide : -y_wide);
 
+  logic phase_done;
+  logic clk_profile;
+  logic clk_totals;
+
+  assign phase_done = y_valid && y_bin[2:0] == 3'd7;
+
   always_ff @(posedge clk_qtr) begin
     if (pass_start) begin
       y_bin <= 5'd0;
-      amplitude_total <= 21'sd0;
-      timing_total <= 21'sd0;
     end else if (y_valid) begin
       y_bin <= y_bin + 5'd1;
-      profile_word <= {y_value, profile_word[47:16]};
-      amplitude_sum <= amplitude_next;
-      timing_sum <= timing_next;
-      if (y_bin[2:0] == 3'd7) begin
-        amplitude_total <= amplitude_total + 21'(amplitude_next);
-        timing_total <= timing_total + 21'(timing_next);
-      end
+    end
+  end
+
+  tqm_clock_gate u_gate_profile (
+    .clk         (clk_qtr),
+    .enable      (y_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_profile)
+  );
+
+  always_ff @(posedge clk_profile) begin
+    profile_word <= {y_value, profile_word[47:16]};
+    amplitude_sum <= amplitude_next;
+    timing_sum <= timing_next;
+  end
+
+  tqm_clock_gate u_gate_totals (
+    .clk         (clk_qtr),
+    .enable      (pass_start || phase_done),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_totals)
+  );
+
+  always_ff @(posedge clk_totals) begin
+    if (pass_start) begin
+      amplitude_total <= 21'sd0;
+      timing_total <= 21'sd0;
+    end else begin
+      amplitude_total <= amplitude_total + 21'(amplitude_next);
+      timing_total <= timing_total + 21'(timing_next);
     end
   end
 
@@ -486,15 +590,24 @@ module solver
   assign error_value = error_chain[0] - error_mean;
   assign rotate_chain = state == REMOVE_MEAN || operand_load;
 
-  always_ff @(posedge clk_qtr) begin
-    if (y_valid && y_bin[2:0] == 3'd7) begin
+  logic clk_error_chain;
+
+  tqm_clock_gate u_gate_error_chain (
+    .clk         (clk_qtr),
+    .enable      (phase_done || rotate_chain),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_error_chain)
+  );
+
+  always_ff @(posedge clk_error_chain) begin
+    if (phase_done) begin
       for (int k = 0; k < 3; k++) begin
         error_chain[k] <= error_chain[k + 1];
         error_chain[k + 4] <= error_chain[k + 5];
       end
       error_chain[3] <= 20'(timing_next);
       error_chain[7] <= 20'(amplitude_next);
-    end else if (rotate_chain) begin
+    end else begin
       for (int k = 0; k < ERRORS - 1; k++) begin
         error_chain[k] <= error_chain[k + 1];
       end
@@ -533,16 +646,35 @@ module solver
     end
   end
 
+  logic clk_gain_high;
+  logic clk_operands;
+
+  tqm_clock_gate u_gate_gain_high (
+    .clk         (clk_qtr),
+    .enable      (ram_kind_out == READ_GAIN),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_gain_high)
+  );
+
+  always_ff @(posedge clk_gain_high) begin
+    gain_high <= ram_rdata[63:32];
+  end
+
+  tqm_clock_gate u_gate_operands (
+    .clk         (clk_qtr),
+    .enable      (operand_load),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_operands)
+  );
+
+  always_ff @(posedge clk_operands) begin
+    operand_a <= high_pending ? gain_high : ram_rdata[31:0];
+    operand_b <= 32'(error_chain[0]);
+    operand_first <= operand_count == 3'd0;
+    operand_last <= operand_count == 3'd7;
+  end
+
   always_ff @(posedge clk_qtr) begin
-    if (ram_kind_out == READ_GAIN) begin
-      gain_high <= ram_rdata[63:32];
-    end
-    if (operand_load) begin
-      operand_a <= high_pending ? gain_high : ram_rdata[31:0];
-      operand_b <= 32'(error_chain[0]);
-      operand_first <= operand_count == 3'd0;
-      operand_last <= operand_count == 3'd7;
-    end
     partial_first <= operand_first;
     partial_last <= operand_last;
     product_first <= partial_first;
@@ -550,16 +682,26 @@ module solver
   end
 
   solver_multiplier u_multiplier (
-    .clk_qtr      (clk_qtr),
-    .multiplicand (operand_a),
-    .multiplier   (operand_b),
-    .product      (product)
+    .clk_qtr       (clk_qtr),
+    .scan_mode     (scan_mode),
+    .operand_valid (operand_valid),
+    .partial_valid (partial_valid),
+    .multiplicand  (operand_a),
+    .multiplier    (operand_b),
+    .product       (product)
   );
 
-  always_ff @(posedge clk_qtr) begin
-    if (product_valid) begin
-      accumulator <= product_first ? product : accumulator + product;
-    end
+  logic clk_accumulator;
+
+  tqm_clock_gate u_gate_accumulator (
+    .clk         (clk_qtr),
+    .enable      (product_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_accumulator)
+  );
+
+  always_ff @(posedge clk_accumulator) begin
+    accumulator <= product_first ? product : accumulator + product;
   end
 
   // bounded step and parameter limits
@@ -581,16 +723,41 @@ module solver
   assign below_maximum = value_sum > maximum_wide ? maximum_wide : value_sum;
   assign value_limited = below_maximum < minimum_wide ? param_word[31:16] : below_maximum[15:0];
 
-  always_ff @(posedge clk_qtr) begin
-    if (state == UPDATE && ram_kind_out == READ_PARAM) begin
-      param_word <= ram_rdata;
-    end
-    if (accumulator_ready) begin
-      step_delta <= delta_limited;
-    end
-    if (delta_valid) begin
-      value_sum <= 18'(signed'(param_word[15:0])) + 18'(step_delta);
-    end
+  logic clk_param_word;
+  logic clk_step_delta;
+  logic clk_value_sum;
+
+  tqm_clock_gate u_gate_param_word (
+    .clk         (clk_qtr),
+    .enable      (state == UPDATE && ram_kind_out == READ_PARAM),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_param_word)
+  );
+
+  always_ff @(posedge clk_param_word) begin
+    param_word <= ram_rdata;
+  end
+
+  tqm_clock_gate u_gate_step_delta (
+    .clk         (clk_qtr),
+    .enable      (accumulator_ready),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_step_delta)
+  );
+
+  always_ff @(posedge clk_step_delta) begin
+    step_delta <= delta_limited;
+  end
+
+  tqm_clock_gate u_gate_value_sum (
+    .clk         (clk_qtr),
+    .enable      (delta_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_value_sum)
+  );
+
+  always_ff @(posedge clk_value_sum) begin
+    value_sum <= 18'(signed'(param_word[15:0])) + 18'(step_delta);
   end
 
   // trim and tap parts
@@ -607,13 +774,20 @@ module solver
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    if (part_valid) begin
-      trim_part_index <= load_index[2:0];
-      trim_part_data <= part_value[7:0];
-      tap_part_index <= 4'(load_index - 5'(TRIMS));
-      tap_part_data <= part_value;
-    end
+  logic clk_parts;
+
+  tqm_clock_gate u_gate_parts (
+    .clk         (clk_qtr),
+    .enable      (part_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_parts)
+  );
+
+  always_ff @(posedge clk_parts) begin
+    trim_part_index <= load_index[2:0];
+    trim_part_data <= part_value[7:0];
+    tap_part_index <= 4'(load_index - 5'(TRIMS));
+    tap_part_data <= part_value;
   end
 
   // store port
@@ -697,24 +871,30 @@ module solver
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
+  // address and write data change only for an access
+  logic clk_store_port;
+
+  tqm_clock_gate u_gate_store_port (
+    .clk         (clk_qtr),
+    .enable      (ram_ce_next),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_store_port)
+  );
+
+  always_ff @(posedge clk_store_port) begin
     ram_addr <= ram_addr_next;
     ram_wdata <= ram_wdata_next;
   end
 
   tqm_ram_256x64 u_store (
-    .clk   (clk_qtr),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk       (clk_qtr),
+    .ce        (ram_ce),
+    .we        (ram_we),
+    .addr      (ram_addr),
+    .wdata     (ram_wdata),
+    .rdata     (ram_rdata),
+    .scan_mode (scan_mode)
   );
-
-  // scan_mode is not needed here
-  logic unused_inputs;
-
-  assign unused_inputs = scan_mode;
 
   // Assertions wait until the domain's own reset has been asserted on four
   // edges in a row. A start from random state can show the reset for a single

@@ -1,6 +1,7 @@
 module solver_divider (
   input  logic        clk_qtr,
   input  logic        rst_qtr,
+  input  logic        scan_mode,
   input  logic        start,
   input  logic [32:0] magnitude,
   input  logic        negative,
@@ -51,20 +52,37 @@ module solver_divider (
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    if (start) begin
-      pairs_left <= 3'd7;
-      remainder <= remainder_second;
-      shift <= {magnitude[13:0], bit_first, bit_second};
-      divisor_held <= divisor;
-      negative_held <= negative;
-      overflow <= magnitude[32:16] >= divisor;
-      zero <= divisor == 17'd0;
-    end else if (active && pairs_left != 3'd0) begin
-      pairs_left <= pairs_left - 3'd1;
-      remainder <= remainder_second;
-      shift <= {shift[13:0], bit_first, bit_second};
-    end
+  // operands, held for the whole division
+  logic clk_operands;
+
+  tqm_clock_gate u_gate_operands (
+    .clk         (clk_qtr),
+    .enable      (start),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_operands)
+  );
+
+  always_ff @(posedge clk_operands) begin
+    divisor_held <= divisor;
+    negative_held <= negative;
+    overflow <= magnitude[32:16] >= divisor;
+    zero <= divisor == 17'd0;
+  end
+
+  // steps
+  logic clk_steps;
+
+  tqm_clock_gate u_gate_steps (
+    .clk         (clk_qtr),
+    .enable      (start || (active && pairs_left != 3'd0)),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_steps)
+  );
+
+  always_ff @(posedge clk_steps) begin
+    pairs_left <= start ? 3'd7 : pairs_left - 3'd1;
+    remainder <= remainder_second;
+    shift <= start ? {magnitude[13:0], bit_first, bit_second} : {shift[13:0], bit_first, bit_second};
   end
 
   assign done = active && pairs_left == 3'd0;

@@ -1,5 +1,8 @@
 module solver_multiplier (
   input  logic        clk_qtr,
+  input  logic        scan_mode,
+  input  logic        operand_valid,
+  input  logic        partial_valid,
   input  logic [31:0] multiplicand,
   input  logic [31:0] multiplier,
   output logic [63:0] product
@@ -11,18 +14,35 @@ module solver_multiplier (
   logic signed [15:0] multiplier_high;
   logic signed [48:0] partial_low;
   logic signed [47:0] partial_high;
+  logic clk_partial;
 
   assign multiplicand_signed = signed'(multiplicand);
   assign multiplier_low = signed'({1'b0, multiplier[15:0]});
   assign multiplier_high = signed'(multiplier[31:16]);
 
-  always_ff @(posedge clk_qtr) begin
+  tqm_clock_gate u_gate_partial (
+    .clk         (clk_qtr),
+    .enable      (operand_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_partial)
+  );
+
+  always_ff @(posedge clk_partial) begin
     partial_low <= multiplicand_signed * multiplier_low;
     partial_high <= multiplicand_signed * multiplier_high;
   end
 
   // stage 2: join the halves
-  always_ff @(posedge clk_qtr) begin
+  logic clk_product;
+
+  tqm_clock_gate u_gate_product (
+    .clk         (clk_qtr),
+    .enable      (partial_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_product)
+  );
+
+  always_ff @(posedge clk_product) begin
     product <= {partial_high, 16'd0} + {{15{partial_low[48]}}, partial_low};
   end
 
