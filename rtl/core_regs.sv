@@ -5,6 +5,7 @@ module core_regs
 ) (
   input  logic             clk_qtr,
   input  logic             rst_qtr,
+  input  logic             scan_mode,
   input  logic             fab_in_reset,
   input  logic             hs_req,
   input  logic [9:0]       hs_addr,
@@ -128,12 +129,19 @@ module core_regs
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    if (start) begin
-      access_addr <= hs_addr;
-      access_write <= hs_write;
-      access_wdata <= hs_wdata;
-    end
+  logic clk_access;
+
+  tqm_clock_gate u_gate_access (
+    .clk         (clk_qtr),
+    .enable      (start),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_access)
+  );
+
+  always_ff @(posedge clk_access) begin
+    access_addr <= hs_addr;
+    access_write <= hs_write;
+    access_wdata <= hs_wdata;
   end
 
   // access sequence
@@ -195,14 +203,23 @@ module core_regs
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
+  logic clk_read_data;
+
+  tqm_clock_gate u_gate_read_data (
+    .clk         (clk_qtr),
+    .enable      (register_done || port_done),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data) begin
     if (register_done) begin
       hs_rdata <= read_data;
       hs_error <= !read_hit;
-    end else if (access == ACCESS_STORE && port_done) begin
+    end else if (access == ACCESS_STORE) begin
       hs_rdata <= store_rdata;
       hs_error <= store_error;
-    end else if (access == ACCESS_ACC && port_done) begin
+    end else begin
       hs_rdata <= acc_rdata;
       hs_error <= acc_error;
     end
@@ -247,10 +264,19 @@ module core_regs
     end
   end
 
-  // registers
+  // registers, one gate for all, each still decoding its own address
+  logic clk_registers;
+
   assign write_enable = register_done && access_write;
 
-  always_ff @(posedge clk_qtr) begin
+  tqm_clock_gate u_gate_registers (
+    .clk         (clk_qtr),
+    .enable      (rst_qtr || write_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_registers)
+  );
+
+  always_ff @(posedge clk_registers) begin
     if (rst_qtr) begin
       cfg_run <= 1'b0;
       cfg_solve <= 1'b0;
@@ -262,7 +288,7 @@ module core_regs
       cfg_settle <= 16'd64;
       cfg_window_timeout <= '0;
       acc_addr <= '0;
-    end else if (write_enable) begin
+    end else begin
       case (access_addr)
         ADDR_CTRL[11:2]: begin
           cfg_run <= access_wdata[0];

@@ -5,6 +5,7 @@ module host
 ) (
   input  logic        clk_fab,
   input  logic        rst_fab,
+  input  logic        scan_mode,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -281,21 +282,51 @@ module host
       hs_req <= 1'b0;
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
-      ahb_hrdata <= '0;
     end else begin
       state <= state_next;
       hs_req <= req_next;
       ahb_hreadyout <= ready_next;
       ahb_hresp <= resp_next;
-      ahb_hrdata <= rdata_next;
     end
   end
 
-  // write data is held by the master for the whole data phase
+  // Read data is driven only as a data phase ends, on a start or on the
+  // acknowledge in WAIT, and is zero otherwise, so it is loaded then and once
+  // more in the next cycle. The enable leaves out hs_error, which crosses from
+  // clk_qtr and is bounded only into registers.
+  logic phase_end;
+  logic phase_ended;
+  logic clk_read_data;
+
+  assign phase_end = start || (state == STATE_WAIT && ack_sync);
+
   always_ff @(posedge clk_fab) begin
-    if (state == STATE_ISSUE) begin
-      hs_wdata <= ahb_hwdata;
-    end
+    phase_ended <= phase_end;
+  end
+
+  tqm_clock_gate u_gate_read_data (
+    .clk         (clk_fab),
+    .enable      (rst_fab || phase_end || phase_ended),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data) begin
+    ahb_hrdata <= rst_fab ? '0 : rdata_next;
+  end
+
+  // write data is held by the master for the whole data phase
+  logic clk_write_data;
+
+  tqm_clock_gate u_gate_write_data (
+    .clk         (clk_fab),
+    .enable      (state == STATE_ISSUE),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_write_data)
+  );
+
+  always_ff @(posedge clk_write_data) begin
+    hs_wdata <= ahb_hwdata;
   end
 
 endmodule

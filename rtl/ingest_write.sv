@@ -1,6 +1,7 @@
 module ingest_write (
   input  logic           clk_smp,
   input  logic           rst_smp,
+  input  logic           scan_mode,
   input  logic           core_in_reset,
   input  logic           smp_valid,
   input  logic [11:0]    smp_data,
@@ -133,14 +134,23 @@ module ingest_write (
     end
   end
 
-  // fifo words
-  always_ff @(posedge clk_smp) begin
-    if (write) begin
-      entry_sample[write_pointer[2:0]] <= in_sample;
-      entry_time[write_pointer[2:0]] <= in_time;
-      entry_stamp0[write_pointer[2:0]] <= gray_to_binary(in_stamp0_gray);
-      entry_stamp1[write_pointer[2:0]] <= gray_to_binary(in_stamp1_gray);
-      entry_lost[write_pointer[2:0]] <= lost_count;
+  // fifo words, one gate for each entry
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    logic clk_entry;
+
+    tqm_clock_gate u_gate_entry (
+      .clk         (clk_smp),
+      .enable      (write && write_pointer[2:0] == 3'(k)),
+      .test_enable (scan_mode),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      entry_sample[k] <= in_sample;
+      entry_time[k] <= in_time;
+      entry_stamp0[k] <= gray_to_binary(in_stamp0_gray);
+      entry_stamp1[k] <= gray_to_binary(in_stamp1_gray);
+      entry_lost[k] <= lost_count;
     end
   end
 

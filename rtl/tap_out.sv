@@ -4,6 +4,7 @@ module tap_out
   input  logic         clk_qtr,
   input  logic         clk_sym,
   input  logic         rst_sym,
+  input  logic         scan_mode,
   input  logic         core_in_reset,
   input  logic [1:0]   sym_phase,
   input  logic         tap_part_we,
@@ -17,10 +18,19 @@ module tap_out
   logic [TAPS-1:0][9:0] staging;
   logic load_edge;
 
-  // staging, written in parts
-  always_ff @(posedge clk_qtr) begin
+  // staging, written in parts behind one gate
+  logic clk_staging;
+
+  tqm_clock_gate u_gate_staging (
+    .clk         (clk_qtr),
+    .enable      (tap_part_we),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_staging)
+  );
+
+  always_ff @(posedge clk_staging) begin
     for (int t = 0; t < TAPS; t++) begin
-      if (tap_part_we && tap_part_index == 4'(t)) begin
+      if (tap_part_index == 4'(t)) begin
         staging[t] <= tap_part_data;
       end
     end
@@ -32,16 +42,28 @@ module tap_out
 
   // The tap register stays in reset until the clk_qtr domain has left it,
   // because param_commit holds no defined value before its first clk_qtr edge.
+  logic tap_reset;
+  logic clk_taps;
+
+  assign tap_reset = rst_sym || core_in_reset;
+
   always_ff @(posedge clk_sym) begin
-    if (rst_sym || core_in_reset) begin
-      tap_data <= '0;
+    if (tap_reset) begin
       tap_load <= 1'b0;
     end else begin
       tap_load <= load_edge;
-      if (load_edge) begin
-        tap_data <= staging;
-      end
     end
+  end
+
+  tqm_clock_gate u_gate_taps (
+    .clk         (clk_sym),
+    .enable      (tap_reset || load_edge),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_taps)
+  );
+
+  always_ff @(posedge clk_taps) begin
+    tap_data <= tap_reset ? '0 : staging;
   end
 
 endmodule

@@ -203,6 +203,7 @@ module tqm #(
   ingest u_ingest (
     .clk_smp         (clk_smp),
     .rst_smp         (rst_smp),
+    .scan_mode       (scan_mode),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
     .smp_time        (smp_time),
@@ -337,6 +338,7 @@ module tqm #(
     .clk_qtr        (clk_qtr),
     .clk_sym        (clk_sym),
     .rst_sym        (rst_sym),
+    .scan_mode      (scan_mode),
     .core_in_reset  (core_in_reset),
     .sym_phase      (sym_phase),
     .tap_part_we    (tap_part_we),
@@ -350,6 +352,7 @@ module tqm #(
   trim_out u_trim_out (
     .clk_qtr         (clk_qtr),
     .rst_qtr         (rst_qtr),
+    .scan_mode       (scan_mode),
     .trim_part_we    (trim_part_we),
     .trim_part_index (trim_part_index),
     .trim_part_data  (trim_part_data),
@@ -363,6 +366,7 @@ module tqm #(
   ) u_core_regs (
     .clk_qtr           (clk_qtr),
     .rst_qtr           (rst_qtr),
+    .scan_mode         (scan_mode),
     .fab_in_reset      (fab_in_reset),
     .hs_req            (hs_req),
     .hs_addr           (hs_addr),
@@ -421,6 +425,7 @@ module tqm #(
   ) u_host (
     .clk_fab       (clk_fab),
     .rst_fab       (rst_fab),
+    .scan_mode     (scan_mode),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
