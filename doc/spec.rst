@@ -206,7 +206,7 @@ trim register                                   clk_qtr  64        reset or ``pa
 tap register                                    clk_sym  120       reset, ``core_in_reset`` or the load edge          0.002
 FIFO entries                                    clk_smp  8 x 41    a write to the entry                               0.091
 host write data                                 clk_fab  32        ISSUE                                              0.065
-host read data                                  clk_fab  32        reset, the end of a data phase or the cycle after  0.045
+host read data                                  clk_fab  32        reset, a start or acknowledge, or the cycle after  0.087
 history read clock, each macro                  clk_half 3 macros  ``hist_re``                                        0.310
 solver store clock                              clk_qtr  1 macro   ``ram_ce``                                         0.069
 =============================================== ======== ========= ================================================== =============

@@ -401,6 +401,26 @@ every change of ``tap_data`` and ``trim_data``. The same files also run in the
 project's four-state simulator. Both modules declare their own time unit and
 precision, because a cell library read before them may set a coarser one.
 
+Enable duties
+=============
+
+The duties in the clock gating tables of the specification come from the
+workload run, with a probe beside the bench (``scripts/enable_duty.sv``) that
+instantiates ``tqm_tb`` unchanged and reads the block's enables by
+hierarchical reference. For every register group it counts the rising edges of
+the group's clock over the whole run, and the edges at which the enable was
+high just before the edge, as the gate's latch holds it. An unknown enable, as
+before a register's first load, does not count. A gated group is read at its
+gate's enable pin, and a group left ungated at the condition on which its
+flops load. ``make duty`` runs the probe in the four-state simulator on the
+RTL and prints a row per group (clock, flops, cycles, cycles enabled, duty).
+
+The groups were first measured on the RTL without gates, from their load
+conditions written out in the probe, and again at the gates once they were in.
+Every duty came out the same, except that of the host read data, whose gate
+also opens on an acknowledge that ends in ERROR (0.045 before, 0.087 at the
+gate). The workload run gives the same figures with and without the gates.
+
 Reset phase on the layout
 =========================
 
