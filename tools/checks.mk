@@ -118,8 +118,10 @@ scan-shift: $(CHECKS)/cells.f
 
 # The host run of the testbench from random states of every flop and memory of
 # the block, two-state, with every RTL assertion enabled. Seed 16 made the
-# banks' assertions fire before they waited for their own reset.
-RANDOM_SEEDS ?= 13 14 15 16 17 18 19 20
+# banks' assertions fire before they waited for their own reset. With the clock
+# gates the random values fall on other flops, and of seeds 1 to 40 only 39
+# still shows that fault, so it is run as well.
+RANDOM_SEEDS ?= 13 14 15 16 17 18 19 20 39
 RANDOM_RTL ?= $(CHECKS)/rtl.f
 BENCH_FILES = views/sampler/sampler_model.sv tb/tqm_model.sv tb/tqm_tb.sv
 
