@@ -38,7 +38,7 @@ Target                 Measures                                         Limit   
                        and the DEF, and cells, taps and macros over
                        the core
 ``random-start``       the testbench's ``host`` run from random         no assertion fires and the run passes, for    RTL (``RANDOM_RTL``)
-                       two-state values of every flop and memory of     each of 8 seeds (13 to 20)
+                       two-state values of every flop and memory of     each of 9 seeds (13 to 20 and 39)
                        the block, with every RTL assertion enabled
 ====================== ================================================ ============================================= ==========================
 

@@ -321,12 +321,16 @@ single edge from random state, before the reset pins have reached them. The
 parameter check of ``core_regs`` needs no state and is not held off.
 
 The project check ``random-start`` (see the project checks) runs the ``host``
-run from eight random states of the block's flops and memories in the
+run from nine random states of the block's flops and memories in the
 simulator's two-state mode, with every assertion on. Before the change, seed 16
 fired ``sweep_alone``, ``bus_alone`` and ``bank_spacing`` at the first clk_half
 edge. With the count at one edge it still fired them, and with two or four
 edges 40 seeds pass. The bad case ``random_start_armed_on_first_edge`` sets
-the count of the bank's assertions back to one edge and must fail.
+the count of the bank's assertions back to one edge and must fail. The clock
+gates moved the random values to other flops, after which seed 16 no longer
+showed the fault and the bad case passed. Of seeds 1 to 40 only seed 39 then
+fired ``bus_alone`` with the count at one edge, so the check runs seeds
+13 to 20 and 39.
 
 Surviving mutant
 ----------------
