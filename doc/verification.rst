@@ -332,14 +332,15 @@ showed the fault and the bad case passed. Of seeds 1 to 40 only seed 39 then
 fired ``bus_alone`` with the count at one edge, so the check runs seeds
 13 to 20 and 39.
 
-Surviving mutant
-----------------
+Surviving mutants
+-----------------
 
-Sign-off's mutants check leaves one control mutant alive: the reset of
-``acc_rd_valid`` in ``banks`` is lost, so that the flag takes
-``reply_valid[3]`` on every clk_half edge, in reset too. It is equivalent at
-every port, because the only cycle in which it differs is never taken by the
-flag's one reader, ``bus_valid`` in the solver.
+Sign-off's mutants check leaves three control mutants alive, within its bar
+(17 of 20 caught). The first is the reset of ``acc_rd_valid`` in ``banks``,
+which is lost, so that the flag takes ``reply_valid[3]`` on every clk_half
+edge, in reset too. It is equivalent at every port, because the only cycle in
+which it differs is never taken by the flag's one reader, ``bus_valid`` in the
+solver.
 
 Both divided resets come from one clk_sym flop, ``core_reset_next`` registered
 as ``half_reset`` and ``qtr_reset``, and each is taken once more on its own
@@ -373,8 +374,23 @@ and so is everything that it feeds (``acc_reply``, ``take_result`` and the
 ports behind them). The difference never reaches the solver, so no ERROR from
 the host is needed to hide it. Sign-off's proof does not settle the mutant
 within its time and no test can show it, so it stays a survivor within the
-bar. Of the other 50 mutants drawn, 49 were caught and one was proved
-equivalent.
+bar.
+
+The second sets ``window_filled`` in reset. The bank control reads the flag
+only in its OPEN state, and it is itself in reset while the flag is high and in
+its first sweep on the edge after, when the flag takes ``closing`` again, so no
+port can see it.
+
+The third only changes the enable of a clock gate. In tile 3 the enable of the
+read return becomes ``!(rst_half || |bus_valid) || read_returned``, so the
+register misses the first cycle of each bus reply and is loaded in idle cycles
+instead. Every bus read lasts one clk_qtr cycle, so each reply holds the same
+data for two clk_half cycles, and the solver takes ``acc_rd_data`` on the
+clk_qtr edge that ends the second. The register also returns to zero on the
+first idle cycle, as before. The mutant is therefore equivalent at every port,
+and is left as it is.
+
+The other 47 mutants drawn were caught.
 
 Figures
 -------
