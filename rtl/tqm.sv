@@ -191,6 +191,7 @@ module tqm #(
   history u_history (
     .clk_sym         (clk_sym),
     .clk_half        (clk_half),
+    .scan_mode       (scan_mode),
     .we              (hist_we),
     .waddr           (hist_waddr),
     .wdata           (hist_wdata),
@@ -202,6 +203,7 @@ module tqm #(
   ingest u_ingest (
     .clk_smp         (clk_smp),
     .rst_smp         (rst_smp),
+    .scan_mode       (scan_mode),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
     .smp_time        (smp_time),
@@ -225,6 +227,7 @@ module tqm #(
   ) u_window (
     .clk_half          (clk_half),
     .rst_half          (rst_half),
+    .scan_mode         (scan_mode),
     .fifo_valid        (fifo_valid),
     .fifo_pop          (fifo_pop),
     .fifo_sample       (fifo_sample),
@@ -269,6 +272,7 @@ module tqm #(
   ) u_banks (
     .clk_half         (clk_half),
     .rst_half         (rst_half),
+    .scan_mode        (scan_mode),
     .bc_valid         (bc_valid),
     .bc_bank          (bc_bank),
     .bc_sample        (bc_sample),
@@ -334,6 +338,7 @@ module tqm #(
     .clk_qtr        (clk_qtr),
     .clk_sym        (clk_sym),
     .rst_sym        (rst_sym),
+    .scan_mode      (scan_mode),
     .core_in_reset  (core_in_reset),
     .sym_phase      (sym_phase),
     .tap_part_we    (tap_part_we),
@@ -347,6 +352,7 @@ module tqm #(
   trim_out u_trim_out (
     .clk_qtr         (clk_qtr),
     .rst_qtr         (rst_qtr),
+    .scan_mode       (scan_mode),
     .trim_part_we    (trim_part_we),
     .trim_part_index (trim_part_index),
     .trim_part_data  (trim_part_data),
@@ -360,6 +366,7 @@ module tqm #(
   ) u_core_regs (
     .clk_qtr           (clk_qtr),
     .rst_qtr           (rst_qtr),
+    .scan_mode         (scan_mode),
     .fab_in_reset      (fab_in_reset),
     .hs_req            (hs_req),
     .hs_addr           (hs_addr),
@@ -418,6 +425,7 @@ module tqm #(
   ) u_host (
     .clk_fab       (clk_fab),
     .rst_fab       (rst_fab),
+    .scan_mode     (scan_mode),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

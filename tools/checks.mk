@@ -44,6 +44,7 @@ $(CHECKS)/rtl.f: design.json
 	@mkdir -p $(CHECKS)
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
 	@echo $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v >> $@
+	@echo $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $@
 	@echo models/fakeregfile_128x64.v >> $@
 	@echo models/fakeram_256x64.v >> $@
 
@@ -117,8 +118,10 @@ scan-shift: $(CHECKS)/cells.f
 
 # The host run of the testbench from random states of every flop and memory of
 # the block, two-state, with every RTL assertion enabled. Seed 16 made the
-# banks' assertions fire before they waited for their own reset.
-RANDOM_SEEDS ?= 13 14 15 16 17 18 19 20
+# banks' assertions fire before they waited for their own reset. With the clock
+# gates the random values fall on other flops, and of seeds 1 to 40 only 39
+# still shows that fault, so it is run as well.
+RANDOM_SEEDS ?= 13 14 15 16 17 18 19 20 39
 RANDOM_RTL ?= $(CHECKS)/rtl.f
 BENCH_FILES = views/sampler/sampler_model.sv tb/tqm_model.sv tb/tqm_tb.sv
 
@@ -135,6 +138,22 @@ random-start: $(CHECKS)/rtl.f
 	  fi; \
 	done; \
 	echo "RANDOM START PASS $(words $(RANDOM_SEEDS)) random starts of the host run"
+
+# Enable duty of the candidate register groups on the workload run, the run
+# whose activity gives sign-off's power. The probe instantiates the bench and
+# reads the enables inside the block.
+DUTY_FILES = $(BENCH_FILES) scripts/enable_count.sv scripts/enable_duty.sv
+
+.PHONY: duty
+duty: $(CHECKS)/rtl.f
+	@$(POPPY) -f $(CHECKS)/rtl.f $(DUTY_FILES) --top enable_duty +test=workload +period_ns=0.6776 \
+	  > $(CHECKS)/duty.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(CHECKS)/duty.log || ! grep -q '^BENCH PASS' $(CHECKS)/duty.log || \
+	   ! grep -q '^DUTY' $(CHECKS)/duty.log; then \
+	  tail -n 3 $(CHECKS)/duty.log; echo "DUTY FAIL: exit $$status, see $(CHECKS)/duty.log"; exit 1; \
+	fi; \
+	printf '%8s %6s %9s %9s %6s  %s\n' clock flops cycles enabled duty group; \
+	sed -n 's/^DUTY //p' $(CHECKS)/duty.log
 
 cells:
 	@mkdir -p $(CHECKS)
