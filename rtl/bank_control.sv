@@ -3,7 +3,7 @@ module bank_control
 (
   input  logic        clk_half,
   input  logic        rst_half,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        cfg_run,
   input  logic        cmd_start_toggle,
@@ -134,7 +134,7 @@ module bank_control
   tqm_clock_gate u_gate_windows (
     .clk         (clk_half),
     .enable      (rst_half || (state == FULL && solver_ack)),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_windows)
   );
 

@@ -1,6 +1,6 @@
 module bank_counts (
   input  logic        clk_half,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        clear,
   input  logic        count_valid,
@@ -30,7 +30,7 @@ module bank_counts (
     tqm_clock_gate u_gate_counts (
       .clk         (clk_half),
       .enable      (clear || (count_valid && bin[5:3] == 3'(g))),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_group)
     );
 
@@ -57,7 +57,7 @@ module bank_counts (
   tqm_clock_gate u_gate_read_data (
     .clk         (clk_half),
     .enable      (clear || read || read_done),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_read)
   );
 

@@ -1,7 +1,7 @@
 module bank_rmw (
   input  logic               clk_half,
   input  logic               rst_half,
-  input  logic               scan_mode,
+  input  logic               scan_en,
 
   input  logic               op_valid,
   input  logic [6:0]         op_word,
@@ -119,7 +119,7 @@ module bank_rmw (
     .re        (read_enable),
     .raddr     (read_word),
     .rdata     (macro_data),
-    .scan_mode (scan_mode)
+    .scan_en (scan_en)
   );
 
   assign bus_valid = data_bus;

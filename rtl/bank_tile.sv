@@ -4,7 +4,7 @@ module bank_tile #(
 ) (
   input  logic        clk_half,
   input  logic        rst_half,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        sample_valid,
   input  logic        sample_bank,
@@ -65,7 +65,7 @@ module bank_tile #(
   tqm_clock_gate u_gate_hop (
     .clk         (clk_half),
     .enable      (sample_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_hop)
   );
 
@@ -137,7 +137,7 @@ module bank_tile #(
       tqm_clock_gate u_gate_products (
         .clk         (clk_half),
         .enable      (pass_live[q] && hop_bank == b[0]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (clk_products)
       );
 
@@ -199,7 +199,7 @@ module bank_tile #(
   bank_rmw u_rmw_bank0 (
     .clk_half    (clk_half),
     .rst_half    (rst_half),
-    .scan_mode   (scan_mode),
+    .scan_en   (scan_en),
     .op_valid    (op_valid[0]),
     .op_word     (op_word[0]),
     .op_linear   (op_linear[0]),
@@ -215,7 +215,7 @@ module bank_tile #(
   bank_rmw u_rmw_bank1 (
     .clk_half    (clk_half),
     .rst_half    (rst_half),
-    .scan_mode   (scan_mode),
+    .scan_en   (scan_en),
     .op_valid    (op_valid[1]),
     .op_word     (op_word[1]),
     .op_linear   (op_linear[1]),
@@ -241,7 +241,7 @@ module bank_tile #(
   tqm_clock_gate u_gate_read_data (
     .clk         (clk_half),
     .enable      (rst_half || |bus_valid || read_returned),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_read_data)
   );
 

@@ -3,7 +3,7 @@ module banks #(
 ) (
   input  logic        clk_half,
   input  logic        rst_half,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        bc_valid,
   input  logic        bc_bank,
@@ -61,7 +61,7 @@ module banks #(
   tqm_clock_gate u_gate_centre (
     .clk         (clk_half),
     .enable      (bc_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_centre)
   );
 
@@ -76,7 +76,7 @@ module banks #(
   bank_control u_bank_control (
     .clk_half         (clk_half),
     .rst_half         (rst_half),
-    .scan_mode        (scan_mode),
+    .scan_en        (scan_en),
     .cfg_run          (cfg_run),
     .cmd_start_toggle (cmd_start_toggle),
     .window_go        (window_go),
@@ -107,7 +107,7 @@ module banks #(
     ) u_tile (
       .clk_half     (clk_half),
       .rst_half     (rst_half),
-      .scan_mode    (scan_mode),
+      .scan_en    (scan_en),
       .sample_valid (centre_valid),
       .sample_bank  (centre_bank),
       .sample       (centre_sample),
@@ -140,7 +140,7 @@ module banks #(
   tqm_clock_gate u_gate_count_bin (
     .clk         (clk_half),
     .enable      (request_valid || reply_valid[0] || reply_valid[1]),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_count_bin)
   );
 
@@ -152,7 +152,7 @@ module banks #(
 
   bank_counts u_bank_counts (
     .clk_half     (clk_half),
-    .scan_mode    (scan_mode),
+    .scan_en    (scan_en),
     .clear        (sweeping),
     .count_valid  (centre_valid),
     .count_bank   (centre_bank),
@@ -203,7 +203,7 @@ module banks #(
   tqm_clock_gate u_gate_reply (
     .clk         (clk_half),
     .enable      (reply_valid[3]),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_reply)
   );
 

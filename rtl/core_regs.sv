@@ -5,7 +5,7 @@ module core_regs
 ) (
   input  logic             clk_qtr,
   input  logic             rst_qtr,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             fab_in_reset,
   input  logic             hs_req,
   input  logic [9:0]       hs_addr,
@@ -134,7 +134,7 @@ module core_regs
   tqm_clock_gate u_gate_access (
     .clk         (clk_qtr),
     .enable      (start),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_access)
   );
 
@@ -208,7 +208,7 @@ module core_regs
   tqm_clock_gate u_gate_read_data (
     .clk         (clk_qtr),
     .enable      (register_done || port_done),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_read_data)
   );
 
@@ -272,7 +272,7 @@ module core_regs
   tqm_clock_gate u_gate_registers (
     .clk         (clk_qtr),
     .enable      (rst_qtr || write_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_registers)
   );
 

@@ -1,7 +1,7 @@
 module history (
   input  logic             clk_sym,
   input  logic             clk_half,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             we,
   input  logic [6:0]       waddr,
   input  logic [2:0][63:0] wdata,
@@ -23,7 +23,7 @@ module history (
       .re        (re[m]),
       .raddr     (raddr[m]),
       .rdata     (rdata[m]),
-      .scan_mode (scan_mode)
+      .scan_en (scan_en)
     );
   end
 

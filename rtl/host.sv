@@ -5,7 +5,7 @@ module host
 ) (
   input  logic        clk_fab,
   input  logic        rst_fab,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -307,7 +307,7 @@ module host
   tqm_clock_gate u_gate_read_data (
     .clk         (clk_fab),
     .enable      (rst_fab || phase_end || phase_ended),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_read_data)
   );
 
@@ -321,7 +321,7 @@ module host
   tqm_clock_gate u_gate_write_data (
     .clk         (clk_fab),
     .enable      (state == STATE_ISSUE),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_write_data)
   );
 

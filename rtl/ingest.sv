@@ -1,7 +1,7 @@
 module ingest (
   input  logic        clk_smp,
   input  logic        rst_smp,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        smp_valid,
   input  logic [11:0] smp_data,
   input  logic [9:0]  smp_time,
@@ -31,7 +31,7 @@ module ingest (
   ingest_write u_write (
     .clk_smp            (clk_smp),
     .rst_smp            (rst_smp),
-    .scan_mode          (scan_mode),
+    .scan_en          (scan_en),
     .core_in_reset      (core_in_reset),
     .smp_valid          (smp_valid),
     .smp_data           (smp_data),

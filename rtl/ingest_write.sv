@@ -1,7 +1,7 @@
 module ingest_write (
   input  logic           clk_smp,
   input  logic           rst_smp,
-  input  logic           scan_mode,
+  input  logic           scan_en,
   input  logic           core_in_reset,
   input  logic           smp_valid,
   input  logic [11:0]    smp_data,
@@ -141,7 +141,7 @@ module ingest_write (
     tqm_clock_gate u_gate_entry (
       .clk         (clk_smp),
       .enable      (write && write_pointer[2:0] == 3'(k)),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
 

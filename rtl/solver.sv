@@ -3,7 +3,7 @@ module solver
 (
   input  logic        clk_qtr,
   input  logic        rst_qtr,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        cfg_solve,
   input  logic [16:0] cfg_min_count,
   input  logic [15:0] cfg_settle,
@@ -203,7 +203,7 @@ module solver
   tqm_clock_gate u_gate_bus_data (
     .clk         (clk_qtr),
     .enable      (acc_rd_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_bus_data)
   );
 
@@ -320,7 +320,7 @@ module solver
   tqm_clock_gate u_gate_settle (
     .clk         (clk_qtr),
     .enable      (state == COMMIT || state == RESULT || settle_count != 16'd0),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_settle)
   );
 
@@ -359,7 +359,7 @@ module solver
   tqm_clock_gate u_gate_store_rdata (
     .clk         (clk_qtr),
     .enable      (store_reply),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_store_rdata)
   );
 
@@ -370,7 +370,7 @@ module solver
   tqm_clock_gate u_gate_acc_rdata (
     .clk         (clk_qtr),
     .enable      (acc_reply),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_acc_rdata)
   );
 
@@ -434,7 +434,7 @@ module solver
   tqm_clock_gate u_gate_linear_first (
     .clk         (clk_qtr),
     .enable      (result_slot[0]),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_linear_first)
   );
 
@@ -445,7 +445,7 @@ module solver
   tqm_clock_gate u_gate_linear_sum (
     .clk         (clk_qtr),
     .enable      (result_slot[1]),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_linear_sum)
   );
 
@@ -456,7 +456,7 @@ module solver
   tqm_clock_gate u_gate_magnitude (
     .clk         (clk_qtr),
     .enable      (result_slot[2]),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_magnitude)
   );
 
@@ -469,7 +469,7 @@ module solver
   tqm_clock_gate u_gate_bin_count (
     .clk         (clk_qtr),
     .enable      (result_slot[3]),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_bin_count)
   );
 
@@ -505,7 +505,7 @@ module solver
     solver_divider u_divider (
       .clk_qtr   (clk_qtr),
       .rst_qtr   (rst_qtr),
-      .scan_mode (scan_mode),
+      .scan_en (scan_en),
       .start     (bin_ready && divider_select == d[0]),
       .magnitude (magnitude),
       .negative  (negative),
@@ -528,7 +528,7 @@ module solver
   tqm_clock_gate u_gate_quotient (
     .clk         (clk_qtr),
     .enable      (|divider_done),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_quotient)
   );
 
@@ -558,7 +558,7 @@ module solver
   tqm_clock_gate u_gate_profile (
     .clk         (clk_qtr),
     .enable      (y_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_profile)
   );
 
@@ -571,7 +571,7 @@ module solver
   tqm_clock_gate u_gate_totals (
     .clk         (clk_qtr),
     .enable      (pass_start || phase_done),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_totals)
   );
 
@@ -595,7 +595,7 @@ module solver
   tqm_clock_gate u_gate_error_chain (
     .clk         (clk_qtr),
     .enable      (phase_done || rotate_chain),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_error_chain)
   );
 
@@ -652,7 +652,7 @@ module solver
   tqm_clock_gate u_gate_gain_high (
     .clk         (clk_qtr),
     .enable      (ram_kind_out == READ_GAIN),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_gain_high)
   );
 
@@ -663,7 +663,7 @@ module solver
   tqm_clock_gate u_gate_operands (
     .clk         (clk_qtr),
     .enable      (operand_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_operands)
   );
 
@@ -683,7 +683,7 @@ module solver
 
   solver_multiplier u_multiplier (
     .clk_qtr       (clk_qtr),
-    .scan_mode     (scan_mode),
+    .scan_en     (scan_en),
     .operand_valid (operand_valid),
     .partial_valid (partial_valid),
     .multiplicand  (operand_a),
@@ -696,7 +696,7 @@ module solver
   tqm_clock_gate u_gate_accumulator (
     .clk         (clk_qtr),
     .enable      (product_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_accumulator)
   );
 
@@ -730,7 +730,7 @@ module solver
   tqm_clock_gate u_gate_param_word (
     .clk         (clk_qtr),
     .enable      (state == UPDATE && ram_kind_out == READ_PARAM),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_param_word)
   );
 
@@ -741,7 +741,7 @@ module solver
   tqm_clock_gate u_gate_step_delta (
     .clk         (clk_qtr),
     .enable      (accumulator_ready),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_step_delta)
   );
 
@@ -752,7 +752,7 @@ module solver
   tqm_clock_gate u_gate_value_sum (
     .clk         (clk_qtr),
     .enable      (delta_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_value_sum)
   );
 
@@ -779,7 +779,7 @@ module solver
   tqm_clock_gate u_gate_parts (
     .clk         (clk_qtr),
     .enable      (part_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_parts)
   );
 
@@ -877,7 +877,7 @@ module solver
   tqm_clock_gate u_gate_store_port (
     .clk         (clk_qtr),
     .enable      (ram_ce_next),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_store_port)
   );
 
@@ -893,7 +893,7 @@ module solver
     .addr      (ram_addr),
     .wdata     (ram_wdata),
     .rdata     (ram_rdata),
-    .scan_mode (scan_mode)
+    .scan_en (scan_en)
   );
 
   // Assertions wait until the domain's own reset has been asserted on four

@@ -1,7 +1,7 @@
 module solver_divider (
   input  logic        clk_qtr,
   input  logic        rst_qtr,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [32:0] magnitude,
   input  logic        negative,
@@ -58,7 +58,7 @@ module solver_divider (
   tqm_clock_gate u_gate_operands (
     .clk         (clk_qtr),
     .enable      (start),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_operands)
   );
 
@@ -75,7 +75,7 @@ module solver_divider (
   tqm_clock_gate u_gate_steps (
     .clk         (clk_qtr),
     .enable      (start || (active && pairs_left != 3'd0)),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_steps)
   );
 

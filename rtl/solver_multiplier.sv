@@ -1,6 +1,6 @@
 module solver_multiplier (
   input  logic        clk_qtr,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        operand_valid,
   input  logic        partial_valid,
   input  logic [31:0] multiplicand,
@@ -23,7 +23,7 @@ module solver_multiplier (
   tqm_clock_gate u_gate_partial (
     .clk         (clk_qtr),
     .enable      (operand_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_partial)
   );
 
@@ -38,7 +38,7 @@ module solver_multiplier (
   tqm_clock_gate u_gate_product (
     .clk         (clk_qtr),
     .enable      (partial_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_product)
   );
 

@@ -4,7 +4,7 @@ module tap_out
   input  logic         clk_qtr,
   input  logic         clk_sym,
   input  logic         rst_sym,
-  input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic         core_in_reset,
   input  logic [1:0]   sym_phase,
   input  logic         tap_part_we,
@@ -24,7 +24,7 @@ module tap_out
   tqm_clock_gate u_gate_staging (
     .clk         (clk_qtr),
     .enable      (tap_part_we),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_staging)
   );
 
@@ -37,8 +37,13 @@ module tap_out
   end
 
   // sym_phase is 1 in the last symbol cycle of each clk_qtr cycle, so the load
-  // lands on the clk_qtr edge that ends the commit cycle
-  assign load_edge = param_commit && sym_phase == 2'd1;
+  // lands on the clk_qtr edge that ends the commit cycle. param_commit only
+  // changes on that edge, so a flop that takes it one symbol cycle ahead holds
+  // the load for the whole last cycle. The gate's enable then comes from a
+  // register of its own tree rather than across from clk_qtr.
+  always_ff @(posedge clk_sym) begin
+    load_edge <= param_commit && sym_phase == 2'd0;
+  end
 
   // The tap register stays in reset until the clk_qtr domain has left it,
   // because param_commit holds no defined value before its first clk_qtr edge.
@@ -58,7 +63,7 @@ module tap_out
   tqm_clock_gate u_gate_taps (
     .clk         (clk_sym),
     .enable      (tap_reset || load_edge),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_taps)
   );
 

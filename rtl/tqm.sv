@@ -191,7 +191,7 @@ module tqm #(
   history u_history (
     .clk_sym         (clk_sym),
     .clk_half        (clk_half),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .we              (hist_we),
     .waddr           (hist_waddr),
     .wdata           (hist_wdata),
@@ -203,7 +203,7 @@ module tqm #(
   ingest u_ingest (
     .clk_smp         (clk_smp),
     .rst_smp         (rst_smp),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
     .smp_time        (smp_time),
@@ -227,7 +227,7 @@ module tqm #(
   ) u_window (
     .clk_half          (clk_half),
     .rst_half          (rst_half),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .fifo_valid        (fifo_valid),
     .fifo_pop          (fifo_pop),
     .fifo_sample       (fifo_sample),
@@ -272,7 +272,7 @@ module tqm #(
   ) u_banks (
     .clk_half         (clk_half),
     .rst_half         (rst_half),
-    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .bc_valid         (bc_valid),
     .bc_bank          (bc_bank),
     .bc_sample        (bc_sample),
@@ -298,7 +298,7 @@ module tqm #(
   solver u_solver (
     .clk_qtr         (clk_qtr),
     .rst_qtr         (rst_qtr),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .cfg_solve       (cfg_solve),
     .cfg_min_count   (cfg_min_count),
     .cfg_settle      (cfg_settle),
@@ -338,7 +338,7 @@ module tqm #(
     .clk_qtr        (clk_qtr),
     .clk_sym        (clk_sym),
     .rst_sym        (rst_sym),
-    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .core_in_reset  (core_in_reset),
     .sym_phase      (sym_phase),
     .tap_part_we    (tap_part_we),
@@ -352,7 +352,7 @@ module tqm #(
   trim_out u_trim_out (
     .clk_qtr         (clk_qtr),
     .rst_qtr         (rst_qtr),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .trim_part_we    (trim_part_we),
     .trim_part_index (trim_part_index),
     .trim_part_data  (trim_part_data),
@@ -366,7 +366,7 @@ module tqm #(
   ) u_core_regs (
     .clk_qtr           (clk_qtr),
     .rst_qtr           (rst_qtr),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .fab_in_reset      (fab_in_reset),
     .hs_req            (hs_req),
     .hs_addr           (hs_addr),
@@ -425,7 +425,7 @@ module tqm #(
   ) u_host (
     .clk_fab       (clk_fab),
     .rst_fab       (rst_fab),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

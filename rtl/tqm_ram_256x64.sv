@@ -5,7 +5,7 @@ module tqm_ram_256x64 (
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
   output logic [63:0] rdata,
-  input  logic        scan_mode
+  input  logic        scan_en
 );
 
   logic access_clk;
@@ -15,7 +15,7 @@ module tqm_ram_256x64 (
   tqm_clock_gate u_gate_access (
     .clk         (clk),
     .enable      (ce),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
 

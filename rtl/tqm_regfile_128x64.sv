@@ -9,7 +9,7 @@ module tqm_regfile_128x64 #(
   input  logic        re,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
-  input  logic        scan_mode
+  input  logic        scan_en
 );
 
   logic read_clk;
@@ -20,7 +20,7 @@ module tqm_regfile_128x64 #(
     tqm_clock_gate u_gate_read (
       .clk         (rclk),
       .enable      (re),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
   end else begin : g_read_clock

@@ -3,7 +3,7 @@ module trim_out
 (
   input  logic        clk_qtr,
   input  logic        rst_qtr,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        trim_part_we,
   input  logic [2:0]  trim_part_index,
   input  logic [7:0]  trim_part_data,
@@ -21,7 +21,7 @@ module trim_out
   tqm_clock_gate u_gate_staging (
     .clk         (clk_qtr),
     .enable      (trim_part_we),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_staging)
   );
 
@@ -37,7 +37,7 @@ module trim_out
   tqm_clock_gate u_gate_trims (
     .clk         (clk_qtr),
     .enable      (rst_qtr || param_commit),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_trims)
   );
 

@@ -5,7 +5,7 @@ module window
 ) (
   input  logic              clk_half,
   input  logic              rst_half,
-  input  logic              scan_mode,
+  input  logic              scan_en,
   input  logic              fifo_valid,
   output logic              fifo_pop,
   input  logic [11:0]       fifo_sample,
@@ -83,7 +83,7 @@ module window
   tqm_clock_gate u_gate_head (
     .clk         (clk_half),
     .enable      (pop),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_head)
   );
 
@@ -144,7 +144,7 @@ module window
   tqm_clock_gate u_gate_stage1 (
     .clk         (clk_half),
     .enable      (head_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_stage1)
   );
 
@@ -196,7 +196,7 @@ module window
   tqm_clock_gate u_gate_stage2 (
     .clk         (clk_half),
     .enable      (s1_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_stage2)
   );
 
@@ -232,7 +232,7 @@ module window
   tqm_clock_gate u_gate_stage3 (
     .clk         (clk_half),
     .enable      (s2_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_stage3)
   );
 
@@ -332,7 +332,7 @@ module window
   tqm_clock_gate u_gate_bank (
     .clk         (clk_half),
     .enable      (window_go || kept),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_bank)
   );
 
@@ -370,7 +370,7 @@ module window
   tqm_clock_gate u_gate_broadcast (
     .clk         (clk_half),
     .enable      (kept),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_broadcast)
   );
 
@@ -417,7 +417,7 @@ module window
   window_stats u_stats (
     .clk_half         (clk_half),
     .rst_half         (rst_half),
-    .scan_mode        (scan_mode),
+    .scan_en        (scan_en),
     .cmd_clear_toggle (cmd_clear_toggle),
     .win_open         (win_open),
     .event_accepted   (event_accepted),

@@ -1,7 +1,7 @@
 module window_stats (
   input  logic             clk_half,
   input  logic             rst_half,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             cmd_clear_toggle,
   input  logic             win_open,
   input  logic             event_accepted,
@@ -50,7 +50,7 @@ module window_stats (
   tqm_clock_gate u_gate_accepted (
     .clk         (clk_half),
     .enable      (restart || event_accepted),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_accepted)
   );
 
@@ -61,7 +61,7 @@ module window_stats (
   tqm_clock_gate u_gate_set_aside (
     .clk         (clk_half),
     .enable      (restart || event_set_aside),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_set_aside)
   );
 
@@ -72,7 +72,7 @@ module window_stats (
   tqm_clock_gate u_gate_stale (
     .clk         (clk_half),
     .enable      (restart || event_stale),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_stale)
   );
 
@@ -83,7 +83,7 @@ module window_stats (
   tqm_clock_gate u_gate_lost (
     .clk         (clk_half),
     .enable      (restart || (event_popped && event_lost != 3'd0)),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_lost)
   );
 
@@ -94,7 +94,7 @@ module window_stats (
   tqm_clock_gate u_gate_kept (
     .clk         (clk_half),
     .enable      (restart || event_kept),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_kept)
   );
 
@@ -118,7 +118,7 @@ module window_stats (
     tqm_clock_gate u_gate_octant (
       .clk         (clk_half),
       .enable      (restart || (event_popped && event_split && event_octant == 3'(o))),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_octant)
     );
 
@@ -133,7 +133,7 @@ module window_stats (
   tqm_clock_gate u_gate_timeouts (
     .clk         (clk_half),
     .enable      (restart || event_timed_out),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_timeouts)
   );
 
@@ -167,7 +167,7 @@ module window_stats (
   tqm_clock_gate u_gate_turnaround (
     .clk         (clk_half),
     .enable      (restart || (event_first_kept && kept_before)),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_turnaround)
   );
 
