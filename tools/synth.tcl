@@ -50,7 +50,7 @@ set_keep_registers
 
 set_thread_count 8
 read_sdc -read_dir /opt/signoff $root/constraints/tqm_func.sdc
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # netlist
 write_netlist $out/tqm.v
