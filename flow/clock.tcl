@@ -253,8 +253,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 foreach entry $macro_pins {
   lassign $entry iterm flop gated
   set net [[$flop findITerm CLK] getNet]
+  # the walk passes through a register clock gate without counting it
   for {set level 0} {$level < $macro_clock_level + $gated} {incr level} {
     set driver [driver_of $net]
+    while {$driver ne "" && [string match $clock_gate_pattern [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      set driver [driver_of $net]
+    }
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
       break
     }
@@ -365,6 +370,56 @@ proc balance_branches {clock} {
 set branch_buffers {}
 foreach clock $balanced_clocks {
   balance_branches $clock
+}
+foreach name $branch_buffers {
+  set_dont_touch [get_cells $name]
+}
+
+# gate balance
+# The builder takes a gate's clock pin as a sink due one gate delay early, and on the estimate
+# the gated registers still came out up to 45 ps ahead of the free ones of their clock, which
+# set the clk_half skew (run 027). A gate whose registers arrive early gets delay buffers
+# before its clock pin up to the mean of its clock's free registers.
+proc balance_gates {clock} {
+  set free {}
+  array set gated {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow_func] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "" && [string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+      lappend gated([$driver getName]) $latency
+    } else {
+      lappend free $latency
+    }
+  }
+  if {[llength $free] == 0 || [array size gated] == 0} {
+    return
+  }
+  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set added 0
+  set late 0
+  foreach name [array names gated] {
+    set mean [expr {[tcl::mathop::+ {*}$gated($name)] / [llength $gated($name)]}]
+    set count [expr {int(round(($target - $mean) / $::clock_branch_step))}]
+    if {$mean - $target > $::clock_branch_step} {
+      incr late
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend ::branch_buffers [get_name [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins $name/CLK] \
+        -buffer_name ${clock}_gate -net_name ${clock}_gate]]
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %s has %d gates, %d gate buffers, %d gates late, free registers at %.1f ps" \
+    $clock [array size gated] $added $late $target]
+}
+
+foreach clock {clk_sym clk_half clk_qtr clk_smp clk_fab} {
+  balance_gates $clock
 }
 foreach name $branch_buffers {
   set_dont_touch [get_cells $name]

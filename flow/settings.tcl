@@ -108,7 +108,7 @@ set clock_gate_pattern ICG*
 set macro_gate_cell ICGx3_ASAP7_75t_SL
 # register clock gates and their copies, one for each cluster of the tree
 set clock_gate_cell ICGx4_ASAP7_75t_SL
-set clock_gate_span 20.0
+set clock_gate_span 40.0
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set forwarded_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_level 2
@@ -131,7 +131,7 @@ set clock_max_skew 20
 # 022). The root nets take the builder's non-default rule of double spacing, whose smaller
 # coupling shortens that wire (clk_half skew 41.3 ps at SS and 48.2 ps at FF, run 023d).
 set clock_ndr root_only
-set clock_buffer_distance 60
+set clock_buffer_distance 100
 set clock_branch_level 2
 set clock_branch_step 20.0
 set balanced_clocks {}
@@ -141,7 +141,7 @@ set balanced_clocks {}
 # late, at 398.8 ps, and its write clock pins of the history ring 52 ps after their clk_half
 # read clock pins, so its aim is 380 ps less that amount. With the rule on the root nets the
 # divided trees came out 5 ps (clk_half) and 10 ps (clk_qtr) above their estimate (run 023c).
-set clock_aims {clk_sym 357.0 clk_half 375.0 clk_qtr 370.0 clk_smp 379.0 clk_fab 381.0}
+set clock_aims {clk_sym 357.0 clk_half 362.0 clk_qtr 370.0 clk_smp 379.0 clk_fab 381.0}
 
 # routing
 # The kit's RC script gives the cut resistances in kilohms, and the extractor takes the value on
