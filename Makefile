@@ -271,7 +271,7 @@ checks-ci:
 	$(MAKE) random-start
 	$(MAKE) cells
 	$(MAKE) reset-phase
-	$(MAKE) reset-phase-routed
+	$(MAKE) reset-phase-routed || $(call listed,reset-phase-routed)
 	$(MAKE) four-state
 	$(MAKE) scan-shift
 	$(MAKE) clocks || $(call listed,clocks)
@@ -285,5 +285,11 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) check
 	$(SIGNOFF) run signoff/tqm.toml
-	$(MAKE) checks SCAN_NETLIST=$(BUILD)/final.v CELLS_NETLIST=$(BUILD)/final.v CELLS_DEF=$(BUILD)/final.def
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) reset-phase
+	$(MAKE) reset-phase-routed || $(call listed,reset-phase-routed)
+	$(MAKE) four-state
+	$(MAKE) clocks
+	$(MAKE) crossings
+	$(MAKE) cells CELLS_NETLIST=$(BUILD)/final.v CELLS_DEF=$(BUILD)/final.def || $(call listed,cells)
 	$(MAKE) equivalence

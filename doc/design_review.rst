@@ -7,6 +7,9 @@ in ordinary operation, at limits, on errors and mode changes, and against the
 budgets, by working concrete cases through it (DR-1 to DR-15). A second reading
 of the plan and the requirements gave DR-16 to DR-19. The first synthesis gave
 DR-20, a change of the architecture, which was worked through in the same way.
+The clock gates of release 2.0 changed the clock structure, and their plan
+was reviewed the same way by a reviewer who had only the requirements and the
+plan (DR-35 to DR-40).
 Every fix stands in the Ancenis-TQM specification or the Ancenis-TQM interface,
 and the table names the section where one applies.
 
@@ -338,3 +341,61 @@ and checks.
        an APPLY load in flight completes unchanged ("Window time-out").
      - ``timeout``, with T = 1, a stopped sampler under RUN and after RUN is
        cleared, the W-th sample in cycle T, an APPLY in flight, and CLEAR
+   * - DR-35
+     - In zero-delay netlist simulation a gated flop is clocked at least one
+       delta after an ungated flop of its clock, so it could take the new value
+       on a shared edge (a read bus register one cycle early, gated and ungated
+       clk_half flops leaving reset on different edges).
+     - high
+     - The netlist simulations keep the layout's and the cell models' order:
+       sign-off's netlist runs use flop models that update after every clock
+       net has settled, and the project's runs with the kit's models were run
+       on the gated netlists. No fix in the design was needed.
+     - sign-off ``gatesim`` on the synthesized and final netlists;
+       ``reset-phase`` (zero delay, 16 of 16 with the counts of the
+       specification), ``four-state``, ``scan-shift``
+   * - DR-36
+     - A gate at the leaf level delays its registers by its own delay unless
+       the tree balances through it, which costs the 380 +/- 19 ps insertion
+       target and the skew at the tap crossing.
+     - medium
+     - Each gate is copied so that a copy drives one cluster of the tree in
+       place of its leaf buffer, the trees start at the clock ports and muxes,
+       and a copy whose registers arrive early gets delay buffers before its
+       clock pin ("Clock gating").
+     - ``make clocks`` and ``make crossings`` on the release layout, run 027
+   * - DR-37
+     - With the test enable on ``scan_mode`` every gate stood open in capture
+       as well, and the gated groups had lost their hold multiplexers, so an
+       enable stuck low escaped scan test.
+     - medium
+     - The test enable is ``scan_en``: every gate is open in shift, and in
+       capture each follows its functional enable.
+     - ``scan-shift`` through every chain; sign-off timing in ``shift``
+   * - DR-38
+     - An enable decoded from the divider, which is clocked at the tree root,
+       reached the gate one tree depth early, and the tap register's gate took
+       ``param_commit`` across from clk_qtr into a clk_sym gate.
+     - low
+     - The tap gate takes its enable from a clk_sym flop that samples
+       ``param_commit`` one symbol cycle ahead of the load, and the divider's
+       logic loads keep their delay chain.
+     - ``taps``; sign-off gating checks in ``func`` at SS and FF; ``make
+       crossings``
+   * - DR-39
+     - The plan gave no power budget. The macro gates count for nothing in a
+       logic power target, and two separate thresholds on duty and size admit
+       groups that save nothing once the gate's own clock pin is counted.
+     - medium
+     - The duties were measured on the workload before the groups were chosen
+       (``make duty``), the macro gates are reported apart from the logic
+       power, and the result is judged on sign-off's power of the release
+       layout.
+     - sign-off power, run 027
+   * - DR-40
+     - One gate for a group spread along the strip cannot stand with all of
+       it, and its tree then moves the common clock point toward the root.
+     - low
+     - Groups are gated per tile or per hop, and the layout copies each gate
+       for every cluster of its registers.
+     - ``make clocks`` on the release layout, run 027

@@ -122,8 +122,9 @@ clock through a clock gate. Each gate is the wrapper ``tqm_clock_gate``
 around the kit's integrated clock gate, a latch that is transparent while the
 clock is low followed by an AND with the clock. The gated clock therefore
 carries whole high phases only. The gate is open when its enable or the test
-enable is high, and the test enable is ``scan_mode``, so every gate is open in
-scan shift and capture.
+enable is high. The test enable is ``scan_en``, so every gate is open in scan
+shift, and in capture each gate follows its functional enable, which scan test
+therefore observes.
 
 A register group is gated when the workload shows its enable high in at most
 half of its clock's cycles, and the group holds at least 16 flops. Below that
@@ -132,10 +133,12 @@ saves. The enable of a group is the condition on which any of its flops loads,
 including its synchronous reset or clear, so that a gated flop sees exactly
 the edges on which its value can change and a reset always reaches it. The
 enable is a flop output or logic of the gate's own clock, since the gate
-samples it before the rising edge. A term from clk_qtr (CLEAR, ``solver_ack``
-and ``param_commit``) is allowed in a clk_half or clk_sym enable, because every
-clk_qtr edge is an edge of both and the path is timed like any other between
-them. A group that is not gated keeps its multiplexer.
+samples it before the rising edge. A term from clk_qtr (CLEAR and
+``solver_ack``) is allowed in a clk_half enable, because every clk_qtr edge is
+a clk_half edge and the path is timed like any other between them. The tap
+register's gate on clk_sym takes its enable from a clk_sym flop that samples
+``param_commit`` one symbol cycle ahead of the load, where ``param_commit``
+cannot change, so that no gate clock pin of clk_sym ends a path from clk_qtr. A group that is not gated keeps its multiplexer.
 
 The macros' clocks are gated in their wrappers where a macro is idle. The
 history macros take their read clock through a gate that opens on a read, and
@@ -143,9 +146,12 @@ the solver store its clock through a gate that opens on an access. The
 accumulator macros are not gated, because they read and write on every
 clk_half cycle while a window is open.
 
-The clock trees are built through the gates. Each gate stands with its group,
-and the tree below it is balanced with the ungated sinks of its clock, so the
-insertion delay and skew targets hold for gated and ungated sinks alike.
+The clock trees are built through the gates. Each gate is copied so that
+every copy drives at most one cluster of the tree (24 registers within 40 um)
+and stands at its centre, in place of a leaf buffer. A copy whose registers
+come out ahead of the ungated registers of its clock gets delay buffers before
+its clock pin. The insertion delay and skew targets hold for gated and ungated
+sinks alike (see the Ancenis-TQM floorplan).
 
 The duty of a group is the share of its clock's rising edges at which the
 enable is high, over the whole workload run of the testbench, which is the run
