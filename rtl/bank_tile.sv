@@ -36,10 +36,11 @@ module bank_tile #(
   logic signed [13:0] lane_linear [TILE_LANES];
   logic signed [15:0] lane_squared [TILE_LANES];
 
-  logic signed [13:0] slot_linear [2][4];
-  logic signed [15:0] slot_squared [2][4];
-  logic [1:0]  hold_phase [2];
-  logic [2:0]  hold_eighth [2];
+  // packed, so that the bits behind each pass's clock gate are plain registers
+  logic [1:0][3:0][13:0] slot_linear;
+  logic [1:0][3:0][15:0] slot_squared;
+  logic [1:0][1:0] hold_phase;
+  logic [1:0][2:0] hold_eighth;
   logic [3:0]  op_slot [2];
 
   logic [1:0]  op_valid;
