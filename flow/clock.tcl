@@ -173,8 +173,45 @@ foreach macro [$block getInsts] {
 # balanced every other sink to that depth: clk_qtr came out at 443 ps and clk_half at 393 ps
 # before any padding (run 027). Each gate is copied so that every copy drives one cluster of
 # the tree's size, stands at the cluster's centre and takes the place of its leaf buffer.
+# A copy's test enable comes from the scan_en leaf buffer nearest its cluster, not from the
+# leaf of the first gate, whose net then reached every copy over the whole strip (run 027).
+proc nearest_enable_leaf {leaves net group} {
+  set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] [llength $group]]
+  set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] [llength $group]]
+  # a leaf takes copies up to two pins over the tree's fanout: one leaf by the store took
+  # every copy of the solver's gates there and its pins saw 330 ps of slew (limit 320)
+  set best ""
+  foreach full {0 1} {
+    foreach leaf $leaves {
+      lassign $leaf leaf_x leaf_y leaf_net
+      if {!$full && [llength [$leaf_net getITerms]] > $::enable_leaf_fanout + 2} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set net $leaf_net
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  return $net
+}
+
 proc split_clock_gates {block} {
   set span [expr {round($::clock_gate_span * [$block getDbUnitsPerMicron])}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_en_tree_0_* [$inst getName]]} {
+      lassign [flop_location $inst] x y
+      lappend leaves [list $x $y [[$inst findITerm Y] getNet]]
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "clock: no leaf buffer of the scan_en tree"
+  }
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
@@ -201,11 +238,20 @@ proc split_clock_gates {block} {
       if {$index == 0} {
         set copy $gate
         set net $output
+        # The gate leaves its unit's fence for the one of its cluster: kept in the fence, the
+        # placer put one back at the fence's edge, 58 um from its registers (run 027).
+        set fence [$gate getRegion]
+        if {$fence ne "NULL" && $fence ne ""} {
+          $fence removeInst $gate
+        }
       } else {
         set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
         # the enable trees' nets are kept as built, so they open for the copy's pin
         foreach pin {CLK ENA SE} {
           set input [[$gate findITerm $pin] getNet]
+          if {$pin eq "SE"} {
+            set input [nearest_enable_leaf $leaves $input $group]
+          }
           set kept [$input isDoNotTouch]
           $input setDoNotTouch 0
           [$copy findITerm $pin] connect $input
@@ -230,6 +276,7 @@ proc split_clock_gates {block} {
   puts "clock: [llength $gates] clock gates, $copies copies"
 }
 split_clock_gates $block
+
 adopt_cells $block
 detailed_placement
 
@@ -245,10 +292,59 @@ foreach {clock port} $clock_ports {
 foreach name $clock_muxes {
   lappend tree_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
 }
+
+# local trees
+# clk_qtr's registers lie mostly in the west, and the builder put the tree's first buffer there,
+# 138 um from the mux in the centre; the tap staging registers beside the mux were fed back
+# over the same distance and came 64 ps after the tap registers of clk_sym at SS. The sinks of
+# a mux within the set distance get a tree of their own from a buffer beside the mux, which
+# joins the mux once the trees are built (on the mux net during the build, the builder took
+# it for a sink and the local tree came 115 ps late) and is padded to the rest of the clock.
+set local_roots {}
+foreach entry $local_trees {
+  lassign $entry clock name reach
+  set mux [$block findInst $name]
+  set mux_net [[$mux findITerm Y] getNet]
+  lassign [flop_location $mux] mux_x mux_y
+  set reach_dbu [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set near {}
+  foreach iterm [$mux_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [flop_location $inst] x y
+    if {abs($x - $mux_x) <= $reach_dbu} {
+      lappend near $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [master_named $clock_root_buffer] ${clock}_local_root]
+  set net [odb::dbNet_create $block ${clock}_local_clock]
+  [$buffer findITerm Y] connect $net
+  set local_sinks($clock) {}
+  foreach iterm $near {
+    $iterm disconnect
+    $iterm connect $net
+    lappend local_sinks($clock) [[$iterm getInst] getName]
+  }
+  $buffer setLocation $mux_x $mux_y
+  $buffer setPlacementStatus PLACED
+  lappend local_roots $clock ${clock}_local_root $mux_net
+  lappend tree_nets ${clock}_local_clock
+  puts "clock: $clock local tree of [llength $near] sinks within $reach um of $name"
+}
+if {[llength $local_roots]} {
+  adopt_cells $block
+  detailed_placement
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
   -distance_between_buffers $clock_buffer_distance -apply_ndr $clock_ndr \
   -clk_nets [lsort -unique $tree_nets]
+foreach {clock root mux_net} $local_roots {
+  [[$block findInst $root] findITerm A] connect $mux_net
+}
 
 foreach entry $macro_pins {
   lassign $entry iterm flop gated
@@ -418,7 +514,144 @@ proc balance_gates {clock} {
     $clock [array size gated] $added $late $target]
 }
 
+# far gates
+# The builder roots a tree at the centroid of its sinks: clk_qtr's first buffer stood in the west,
+# 138 um from its mux in the centre, and the tap staging gate beside the mux was fed back from
+# there over 130 um of wire. The estimate put it on time, but routed and extracted its registers
+# came 46 ps after the clock's mean at SS. A gate that stands far from its driver moves up to the
+# tree net whose driver stands nearest, and the gate balance below pads it to the mean with delay
+# buffers.
+proc tree_ancestors {net} {
+  set nets {}
+  for {set level 0} {$level < 16} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {[driver_of $net] eq ""} {
+      break
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc rehang_far_gates {clock} {
+  set free {}
+  array set gated {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow_func] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "" && [string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+      lappend gated([$driver getName]) $latency
+    } else {
+      lappend free $latency
+    }
+  }
+  if {[llength $free] == 0} {
+    return
+  }
+  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  foreach name [array names gated] {
+    set mean [expr {[tcl::mathop::+ {*}$gated($name)] / [llength $gated($name)]}]
+    set gate [[ord::get_db_block] findInst $name]
+    set pin [$gate findITerm CLK]
+    set net [$pin getNet]
+    lassign [flop_location $gate] x y
+    lassign [flop_location [driver_of $net]] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+    if {$distance <= $::far_gate_distance} {
+      continue
+    }
+    set best ""
+    foreach ancestor [tree_ancestors $net] {
+      lassign [flop_location [driver_of $ancestor]] ancestor_x ancestor_y
+      set away [expr {(abs($ancestor_x - $x) + abs($ancestor_y - $y)) / double($units)}]
+      if {$best eq "" || $away < $nearest} {
+        set best $ancestor
+        set nearest $away
+      }
+    }
+    if {$best eq "" || $nearest > $distance / 2} {
+      continue
+    }
+    # a delay buffer beside the gate takes the pin, so that the tree net keeps one new load
+    set block [ord::get_db_block]
+    set buffer_name "${clock}_far_gate$moved"
+    set buffer [odb::dbInst_create $block [master_named $::clock_delay_buffer] $buffer_name]
+    set buffer_net [odb::dbNet_create $block ${buffer_name}_clock]
+    set kept [$best isDoNotTouch]
+    $best setDoNotTouch 0
+    [$buffer findITerm A] connect $best
+    $best setDoNotTouch $kept
+    [$buffer findITerm Y] connect $buffer_net
+    $pin disconnect
+    $pin connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::branch_buffers $buffer_name
+    puts [format "clock: %s gate %s at %+.1f ps, %.0f um from its driver, moved to %s %.0f um away" \
+      $clock $name [expr {$mean - $target}] $distance [$best getName] $nearest]
+    incr moved
+  }
+  if {$moved > 0} {
+    adopt_cells [ord::get_db_block]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# A local tree gets delay buffers at its root buffer up to the mean of the rest of its clock's
+# free registers.
+proc pad_local_tree {clock root sinks} {
+  array set local {}
+  foreach name $sinks {
+    set local($name) 1
+  }
+  set inside {}
+  set outside {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow_func] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    set gated [expr {$driver ne "" && [string match $::clock_gate_pattern [[$driver getMaster] getName]]}]
+    if {[info exists local([$inst getName])] || ($gated && [info exists local([$driver getName])])} {
+      lappend inside $latency
+    } elseif {!$gated} {
+      lappend outside $latency
+    }
+  }
+  if {[llength $inside] == 0 || [llength $outside] == 0} {
+    error "clock: local tree of $clock has [llength $inside] registers, the rest [llength $outside]"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+  set target [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
+  set count [expr {max(0, int(round(($target - $mean) / $::clock_branch_step)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend ::branch_buffers [get_name [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins $root/A] \
+      -buffer_name ${clock}_local -net_name ${clock}_local]]
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %s local tree of %d registers at %.1f ps, the rest at %.1f ps, %d delay buffers" \
+    $clock [llength $inside] $mean $target $count]
+}
+
+foreach {clock root mux_net} $local_roots {
+  pad_local_tree $clock $root $local_sinks($clock)
+  set_dont_touch [get_cells $root]
+}
+
 foreach clock {clk_sym clk_half clk_qtr clk_smp clk_fab} {
+  rehang_far_gates $clock
   balance_gates $clock
 }
 foreach name $branch_buffers {

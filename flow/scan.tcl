@@ -533,8 +533,86 @@ proc group_enable_sinks {sinks fanout span axis} {
 # scan_en or scan_mode tree: a leaf buffer per cluster of pins and trunk buffers per cluster of
 # leaves, then a chain of trunk buffers out from the port along the long side of the core, one
 # a span, each driving the next and the tops of the trunks in its span
+# Buffers and inverter pairs that synthesis put on an enable are taken out, so that the tree
+# reaches every pin: behind one such pair the 113 clock gates' test enables and their copies
+# shared a net that no tree buffer drove, with a 5.1 ns edge (run 027).
+proc absorb_enable_buffers {block enable} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach iterm [$enable getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || [llength [$inst getITerms]] > 4} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[string match BUF* $cell]} {
+        set stages [list $inst]
+        set loads_net $output
+      } elseif {[string match INV* $cell]} {
+        # an inverter counts only when every load of its output is an inverter
+        set stages [list $inst]
+        set loads_net ""
+        foreach load [$output getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set second [$load getInst]
+          if {![string match INV* [[$second getMaster] getName]] || [llength [$output getBTerms]] > 0} {
+            set stages {}
+            break
+          }
+          lappend stages $second
+        }
+        if {[llength $stages] < 2} {
+          continue
+        }
+      } else {
+        continue
+      }
+      set nets {}
+      if {$loads_net ne ""} {
+        lappend nets $loads_net
+      } else {
+        foreach second [lrange $stages 1 end] {
+          lappend nets [[$second findITerm Y] getNet]
+        }
+      }
+      foreach net $nets {
+        if {[llength [$net getBTerms]] > 0} {
+          error "scan: [$net getName] behind the [$enable getName] buffers drives a port"
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $enable
+          }
+        }
+      }
+      foreach stage $stages {
+        odb::dbInst_destroy $stage
+        incr removed
+      }
+      foreach net [lsort -unique [concat $nets [list $output]]] {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      set again 1
+      break
+    }
+  }
+  return $removed
+}
+
 proc build_enable_tree {block port leaf_cell trunk_cell fanout span} {
   set enable [port_net $block $port]
+  set removed [absorb_enable_buffers $block $enable]
+  if {$removed > 0} {
+    puts "scan: $removed buffers of synthesis taken off $port"
+  }
   set span [expr {round($span * [$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
   set axis [expr {[$core dx] >= [$core dy] ? 0 : 1}]

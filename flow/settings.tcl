@@ -109,6 +109,9 @@ set macro_gate_cell ICGx3_ASAP7_75t_SL
 # register clock gates and their copies, one for each cluster of the tree
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_gate_span 40.0
+# copies of a gate on one enable buffer, and that buffer
+set gate_enable_fanout 4
+set gate_enable_buffer BUFx4_ASAP7_75t_R
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set forwarded_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_level 2
@@ -124,7 +127,9 @@ set clock_root_flavour SL
 set divider_delay_buffer BUFx4_ASAP7_75t_SL
 set divider_delay_buffers 14
 set clock_cluster_size 24
-set clock_max_skew 20
+# At 20 the builder left clk_half with a gradient along the strip (65.3 ps of skew at SS once the
+# gates stood with their clusters); at 15 it came out at 45.6 ps, the same tree as at 10.
+set clock_max_skew 15
 # The builder put the root buffer of clk_half 159 um from its east branch, so the east tiles
 # carried 60 ps of wire against 10 ps in the west, made up there by cells. Cells scale from
 # corner to corner and wire does not, so the east was 40 ps late at SS and 49 ps at FF (run
@@ -134,6 +139,10 @@ set clock_ndr root_only
 set clock_buffer_distance 100
 set clock_branch_level 2
 set clock_branch_step 20.0
+# a clock gate further than this from its tree driver moves up the tree (um)
+set far_gate_distance 60.0
+# {clock mux reach}: sinks of the mux within reach (um, along the strip) get a tree of their own
+set local_trees {{clk_qtr u_clock_reset/u_qtr_mux.u_mux 45.0}}
 set balanced_clocks {}
 # Root padding aims on the estimate of the tree stage. On sign-off's extraction the routed trees
 # of run 012 came out later than that estimate (clk_sym 16 ps, clk_half 25, clk_qtr 21, clk_smp
@@ -141,7 +150,9 @@ set balanced_clocks {}
 # late, at 398.8 ps, and its write clock pins of the history ring 52 ps after their clk_half
 # read clock pins, so its aim is 380 ps less that amount. With the rule on the root nets the
 # divided trees came out 5 ps (clk_half) and 10 ps (clk_qtr) above their estimate (run 023c).
-set clock_aims {clk_sym 357.0 clk_half 362.0 clk_qtr 370.0 clk_smp 379.0 clk_fab 381.0}
+# With the gates beside their registers clk_half came out 3 ps below its estimate of 363.4 ps,
+# at 360.4 ps, under the 361 ps floor (run 028), and aims at 372 ps.
+set clock_aims {clk_sym 357.0 clk_half 372.0 clk_qtr 370.0 clk_smp 379.0 clk_fab 381.0}
 
 # routing
 # The kit's RC script gives the cut resistances in kilohms, and the extractor takes the value on
