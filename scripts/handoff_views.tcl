@@ -33,6 +33,29 @@ proc clock_insertion {name} {
     [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$late] / $count}]]
 }
 
+# {early late} clock arrival in ps of clock name at one register clock pin, at its active edge
+proc reference_arrival {pin_name name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    handoff_fail "reference pin $pin_name: not in the design"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  set times {min {} max {}}
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+      if {[lindex $key 0] eq $name} {
+        dict lappend times $side $time
+      }
+    }
+  }
+  if {![llength [dict get $times min]] || ![llength [dict get $times max]]} {
+    handoff_fail "reference pin $pin_name: no arrival of $name"
+  }
+  list [sta::time_sta_ui [tcl::mathfunc::min {*}[dict get $times min]]] \
+    [sta::time_sta_ui [tcl::mathfunc::max {*}[dict get $times max]]]
+}
+
 # the common clock path pessimism that the timer removes on the worst path to the ports
 proc path_pessimism {ports side} {
   with_output_to_variable report [list report_checks -to $ports -path_delay $side -format full_clock -digits 4]
@@ -424,15 +447,19 @@ proc standalone_sdc {text mode corner origins insertion trim_latency reset_arriv
             || ![regexp {\-clock \[get_clocks \{(\S+)\}\]} $options -> clock]} {
           handoff_fail "standalone $mode $corner: cannot read '$line'"
         }
-        if {![regsub {\s*-reference_pin \[get_pins \{[^\}]*\}\]} $options "" options]} {
+        if {![regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $options -> reference]} {
           lappend lines $line
           continue
         }
+        regsub {\s*-reference_pin \[get_pins \{[^\}]*\}\]} $options "" options
         regsub {\-clock \[get_clocks \{\S+\}\]\s*} $options "" options
         if {![dict exists $insertion $clock]} {
           handoff_fail "standalone $mode $corner: no insertion delay of $clock for '$line'"
         }
-        lassign [dict get $insertion $clock] early late
+        # The block's delay counts from the clock edge at its reference register, which lies
+        # up to 2.4 ps from the clock's mean in shift mode (run 027), so that register's own
+        # arrival is added, early for -min and late for -max.
+        lassign [reference_arrival $reference $clock] early late
         set sides [regexp -all -inline {\-min|\-max} $options]
         if {![llength $sides]} {
           set sides {-min -max}
