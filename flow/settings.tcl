@@ -151,8 +151,10 @@ set balanced_clocks {}
 # read clock pins, so its aim is 380 ps less that amount. With the rule on the root nets the
 # divided trees came out 5 ps (clk_half) and 10 ps (clk_qtr) above their estimate (run 023c).
 # With the gates beside their registers clk_half came out 3 ps below its estimate of 363.4 ps,
-# at 360.4 ps, under the 361 ps floor (run 028), and aims at 372 ps.
-set clock_aims {clk_sym 357.0 clk_half 372.0 clk_qtr 370.0 clk_smp 379.0 clk_fab 381.0}
+# at 360.4 ps, under the 361 ps floor (run 028), and aims at 372 ps. On the second placement of
+# run 028 clk_qtr stopped one root buffer short at 361.0 ps and came out at 356.6 ps; it aims at
+# 378 ps, which leaves the release layout's clk_qtr (392.5 ps before padding) as it was.
+set clock_aims {clk_sym 357.0 clk_half 372.0 clk_qtr 378.0 clk_smp 379.0 clk_fab 381.0}
 
 # routing
 # The kit's RC script gives the cut resistances in kilohms, and the extractor takes the value on
