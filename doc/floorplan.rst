@@ -29,14 +29,15 @@ utilization of 62%, with the taps taking 0.108 um of every 25 um of row
 .. math::
 
    A = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.62 - 0.004}
-     = \frac{7{,}210 + 6{,}039\ \mathrm{um^2}}{0.616} = 21{,}508\ \mathrm{um^2}
+     = \frac{6{,}704 + 6{,}039\ \mathrm{um^2}}{0.616} = 20{,}687\ \mathrm{um^2}
 
-The height is that of a 6:1 strip, 59.9 um, rounded to a multiple of 2.16 um,
+for the netlist of release 2.0 (run 028; release 1.3 had 7,210 um2 of cells
+and 21,522 um2 of core). The height is that of a 6:1 strip, 58.7 um, rounded to a multiple of 2.16 um,
 which is a whole number of row pairs and of M4 tracks (0.048 um), so that the
 pins of the store, flush with the north edge, lie on M4 tracks. Off the tracks
-the router found no access point for any of them. The core is 60.48 um high
-(224 rows) and 355.86 um long: 21,522 um2, an aspect ratio of 5.88 and 62.1%
-at the start. The floorplan step stops if the outline would exceed 21,600 um2.
+the router found no access point for any of them. The core is 58.32 um high
+(216 rows) and 354.94 um long: 20,700 um2, an aspect ratio of 6.09 and 62.1%
+at the start (the floorplan check's figure). The floorplan step stops if the outline would exceed 21,600 um2.
 
 Regions
 =======

@@ -46,6 +46,7 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 025   42,797    window time-out ECO, routed       +15.7      0         +5.2       none     0     not read
 026   42,797    release run of the ECO            +29.9      0         +3.8       none     0     not read
 027   36,926    whole sign-off failed, recorded   +33.4      0         +2.6       0        0     13,468
+028   36,855    whole sign-off passed, recorded   +50.5      0         +3.9       0        0     13,542
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
