@@ -472,11 +472,10 @@ foreach name $branch_buffers {
 }
 
 # gate balance
-# The builder takes a gate's clock pin as a sink due one gate delay early, and on the estimate
-# the gated registers still came out up to 45 ps ahead of the free ones of their clock, which
-# set the clk_half skew (run 027). A gate whose registers arrive early gets delay buffers
-# before its clock pin up to the mean of its clock's free registers.
-proc balance_gates {clock} {
+# register_arrivals fills the caller's list of the slow arrivals of a clock's free registers
+# and its array of those behind each gate, by the gate's name
+proc register_arrivals {clock free_name gated_name} {
+  upvar $free_name free $gated_name gated
   set free {}
   array set gated {}
   dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow_func] {
@@ -491,6 +490,14 @@ proc balance_gates {clock} {
       lappend free $latency
     }
   }
+}
+
+# The builder takes a gate's clock pin as a sink due one gate delay early, and on the estimate
+# the gated registers still came out up to 45 ps ahead of the free ones of their clock, which
+# set the clk_half skew (run 027). A gate whose registers arrive early gets delay buffers
+# before its clock pin up to the mean of its clock's free registers.
+proc balance_gates {clock} {
+  register_arrivals $clock free gated
   if {[llength $free] == 0 || [array size gated] == 0} {
     return
   }
@@ -538,20 +545,7 @@ proc tree_ancestors {net} {
 }
 
 proc rehang_far_gates {clock} {
-  set free {}
-  array set gated {}
-  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow_func] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set driver [driver_of [$iterm getNet]]
-    if {$driver ne "" && [string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
-      lappend gated([$driver getName]) $latency
-    } else {
-      lappend free $latency
-    }
-  }
+  register_arrivals $clock free gated
   if {[llength $free] == 0} {
     return
   }
