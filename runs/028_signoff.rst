@@ -5,7 +5,8 @@ Run 028: sign-off of release 2.0's layout, and its cost
 Run 027 left sign-off failing on three items. This run mends them and
 records the whole sign-off of the result. The layout is that of commit
 2958063 (synthesis 36,855 cells, outline 354.94 x 58.32 um, 20,700 um2);
-commit 1829edd builds the same final DEF (compared byte for byte).
+commits 1829edd and c374c0a build the same final DEF (compared byte for
+byte).
 
 Fixes
 =====
@@ -63,6 +64,11 @@ The whole run with ``--record`` (``build/so_record``)::
 
    SIGNOFF PASS tqm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: setup_slack_ns=0.050476 hold_slack_ns=0.003938 power_mw=93.981 die_area_um2=20700
+
+The run with the release bars on the same layout (``--release``,
+``build/so_release``, a run of its own)::
+
+   SIGNOFF PASS tqm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Setup is +50.5 ps at SS (+33.4 in run 027, +29.9 in release 1.3) and hold
 +3.9 ps at FF (+2.6, +3.8). Static IR drop is 1.21% (VDD) and 1.14% (VSS).
