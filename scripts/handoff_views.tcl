@@ -15,30 +15,22 @@ proc clock_insertion {name} {
   set early {}
   set late {}
   dict for {pin corners} [dict get $all $name] {
-    set vertex [lindex [$pin vertices] 0]
-    set edge [::clock_arrival::active_edge $vertex]
-    set times {min {} max {}}
-    foreach side {min max} {
-      dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
-        if {[lindex $key 0] eq $name} {
-          dict lappend times $side $time
-        }
-      }
+    set arrival [pin_arrival $pin $name]
+    if {![llength $arrival]} {
+      handoff_fail "insertion: clock $name has no arrival at [get_full_name $pin]"
     }
-    lappend early [tcl::mathfunc::min {*}[dict get $times min]]
-    lappend late [tcl::mathfunc::max {*}[dict get $times max]]
+    lassign $arrival pin_early pin_late
+    lappend early $pin_early
+    lappend late $pin_late
   }
   set count [llength $early]
   list $count [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$early] / $count}]] \
     [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$late] / $count}]]
 }
 
-# {early late} clock arrival in ps of clock name at one register clock pin, at its active edge
-proc reference_arrival {pin_name name} {
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    handoff_fail "reference pin $pin_name: not in the design"
-  }
+# {early late} arrival of clock name at one register clock pin, at its active edge, in the
+# timer's units; empty where the clock does not reach the pin
+proc pin_arrival {pin name} {
   set vertex [lindex [$pin vertices] 0]
   set edge [::clock_arrival::active_edge $vertex]
   set times {min {} max {}}
@@ -50,10 +42,22 @@ proc reference_arrival {pin_name name} {
     }
   }
   if {![llength [dict get $times min]] || ![llength [dict get $times max]]} {
+    return {}
+  }
+  list [tcl::mathfunc::min {*}[dict get $times min]] [tcl::mathfunc::max {*}[dict get $times max]]
+}
+
+# {early late} clock arrival in ps of clock name at one register clock pin, at its active edge
+proc reference_arrival {pin_name name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    handoff_fail "reference pin $pin_name: not in the design"
+  }
+  set arrival [pin_arrival $pin $name]
+  if {![llength $arrival]} {
     handoff_fail "reference pin $pin_name: no arrival of $name"
   }
-  list [sta::time_sta_ui [tcl::mathfunc::min {*}[dict get $times min]]] \
-    [sta::time_sta_ui [tcl::mathfunc::max {*}[dict get $times max]]]
+  lmap time $arrival {sta::time_sta_ui $time}
 }
 
 # the common clock path pessimism that the timer removes on the worst path to the ports
