@@ -237,8 +237,19 @@ flops of each tree, with at least one chain a tree and no chain longer than
 1,000 flops. The flops of a tree are sorted from west to east and cut into
 stretches of equal length, one per chain. A chain runs east through the lower
 half of its stretch and returns west through the upper half. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``, and the flow lists the members of every
-chain in order in ``scan_chains.txt``.
+``scan_in[i]`` to ``scan_out[i]``.
+
+Once the clock trees stand, each chain is ordered again within its own
+members. Sorted by x across the height of its stretch, a chain of run 028
+passed from one leaf of its tree to another at 7,364 of its 11,436 links, and
+where the two leaves differ in arrival, as a gate copy's cluster and a free
+one do, the scan input took hold cells. Each run of plain rising-edge flops
+between the fixed members of a chain (lockup latches, falling-edge and divider
+flops, the flop ahead of each, and the last flop) is now walked leaf by leaf,
+nearest flop first. The chains keep their members, lengths and ends; links
+between leaves fall to about 870 and the scan input wiring to about half.
+The tree stage lists the members of every chain in their final order in
+``scan_chains.txt``, the list that the hand-off gives.
 
 ======== =========== ======================
 Chains   Tree        Flops in each

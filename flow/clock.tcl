@@ -759,6 +759,9 @@ adopt_cells $block
 detailed_placement
 check_placement
 
+restitch_chains_by_leaf $block [file join [file dirname $::env(INPUT_DB)] scan_chains.txt] \
+  [stage_output scan_chains.txt]
+
 run_hook clock
 report_clock_latency -digits 1 > [stage_output 5_cts_latency.rpt]
 report_clock_skew -digits 1 > [stage_output 5_cts_skew.rpt]

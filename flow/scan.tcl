@@ -724,3 +724,244 @@ proc adopt_cells {block} {
   }
   puts "place: $count new cells joined their regions"
 }
+
+# Chains are stitched by location at placement, before the trees stand, and a chain sorted by x
+# across the height of its stretch passed from one leaf of the tree to another at 7,364 of its
+# 11,436 links (run 028). Where the two leaves differ in arrival, as a gate copy's cluster and a
+# free one do, the scan input took hold cells: about 400 of the layout's 2,181. Once the trees
+# stand, each run of plain flops between the fixed members of a chain is ordered again, leaf by
+# leaf, so that most scan inputs take their bit from a flop on the same leaf net. The fixed
+# members are the lockup latches, the divider and falling-edge flops, the flop ahead of each of
+# them, and the last flop, which the placement stage chose. The chains keep their lengths, ends
+# and members, and the list is written again in the new order.
+proc chain_member_fixed {members index} {
+  set inst [lindex $members $index]
+  set next [lindex $members [expr {$index + 1}]]
+  if {![is_scan_flop $inst] || [is_falling $inst] || [info exists ::root_flop([$inst getName])]} {
+    return 1
+  }
+  if {$next eq "" || ![is_scan_flop $next] || [is_falling $next] \
+    || [info exists ::root_flop([$next getName])]} {
+    return 1
+  }
+  return 0
+}
+
+proc member_output {inst} {
+  foreach pin {QN Q Y} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq ""} {
+        set net [odb::dbNet_create $::block_for_chains "scan_q_[$inst getId]"]
+        $iterm connect $net
+      }
+      return $net
+    }
+  }
+  error "scan: [$inst getName] has no output for the chain"
+}
+
+proc member_input {inst} {
+  if {[is_scan_flop $inst]} {
+    return [$inst findITerm SI]
+  }
+  foreach pin {D A} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      return $iterm
+    }
+  }
+  error "scan: [$inst getName] has no input for the chain"
+}
+
+# nearest-neighbour order over the flops of a run, a whole leaf at a time
+proc order_run_by_leaf {flops x y} {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order {}
+  while {[dict size $leaves] > 0} {
+    set best ""
+    dict for {leaf members} $leaves {
+      foreach flop $members {
+        lassign [flop_location $flop] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf]
+        }
+      }
+    }
+    set leaf [lindex $best 1]
+    set left [dict get $leaves $leaf]
+    dict unset leaves $leaf
+    while {[llength $left] > 0} {
+      set nearest -1
+      set least -1
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [flop_location [lindex $left $index]] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$least < 0 || $distance < $least} {
+          set least $distance
+          set nearest $index
+        }
+      }
+      set flop [lindex $left $nearest]
+      set left [lreplace $left $nearest $nearest]
+      lappend order $flop
+      lassign [flop_location $flop] x y
+    }
+  }
+  return $order
+}
+
+proc restitch_chains_by_leaf {block chain_file_in chain_file_out} {
+  set ::block_for_chains $block
+  mark_root_flops $block
+  set file [open $chain_file_in r]
+  set chains {}
+  set header ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^chain } $line]} {
+      if {$header ne ""} {
+        lappend chains $header $members
+      }
+      set header $line
+      set members {}
+    } elseif {[regexp {^\s+(\S+)\s+(\S+)$} $line -> name master]} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+      if {$inst eq "NULL" || $inst eq ""} {
+        set inst [$block findInst $name]
+      }
+      if {$inst eq "NULL" || $inst eq ""} {
+        error "scan: chain member $name is not in the database"
+      }
+      lappend members $inst
+    } elseif {[string trim $line] ne ""} {
+      error "scan: unread line in $chain_file_in: $line"
+    }
+  }
+  if {$header ne ""} {
+    lappend chains $header $members
+  }
+  close $file
+
+  set out [open $chain_file_out w]
+  set left_nets {}
+  set before 0
+  set after 0
+  set index 0
+  foreach {header members} $chains {
+    if {![regexp {^chain (\d+) } $header -> chain]} {
+      error "scan: unread chain header $header"
+    }
+    # the output gate ends the list; the rest are flops and latches in chain order
+    set ordered {}
+    set run {}
+    set count [llength $members]
+    for {set position 0} {$position < $count} {incr position} {
+      set inst [lindex $members $position]
+      if {[chain_member_fixed $members $position]} {
+        if {[llength $run] > 1} {
+          if {[llength $ordered] > 0} {
+            lassign [flop_location [lindex $ordered end]] x y
+          } else {
+            lassign [flop_location [lindex $run 0]] x y
+          }
+          set run [order_run_by_leaf $run $x $y]
+        }
+        lappend ordered {*}$run $inst
+        set run {}
+      } else {
+        lappend run $inst
+      }
+    }
+    lappend ordered {*}$run
+    if {[lsort [lmap inst $ordered {$inst getName}]] ne [lsort [lmap inst $members {$inst getName}]]} {
+      error "scan: chain $chain lost or gained members in the new order"
+    }
+    # count links on one leaf, before and after
+    foreach list [list $members $ordered] var {before after} {
+      for {set position 1} {$position < [llength $list]} {incr position} {
+        set this [lindex $list $position]
+        set last [lindex $list [expr {$position - 1}]]
+        if {[is_scan_flop $this] && [is_scan_flop $last] && \
+          [[$this findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+          incr $var
+        }
+      }
+    }
+    # Stitch again from the scan input. A member whose predecessor stays keeps its input as it
+    # is, since the net may run through cells that the tree stage put there, such as the delay
+    # chain behind a divider flop, which also feeds the lockup latch behind it.
+    set predecessor [dict create]
+    set last ""
+    foreach inst $members {
+      dict set predecessor [$inst getName] $last
+      set last [$inst getName]
+    }
+    set previous [port_net $block "scan_in\[$chain\]"]
+    set last ""
+    foreach inst $ordered {
+      set input [member_input $inst]
+      set old [$input getNet]
+      set same [expr {[dict get $predecessor [$inst getName]] eq $last}]
+      set last [$inst getName]
+      if {!$same && $old ne $previous} {
+        # the divider's and the clock muxes' nets are kept as built, so they open for the pin
+        set kept {}
+        foreach net [list $old $previous] {
+          if {$net ne "NULL" && $net ne ""} {
+            lappend kept $net [$net isDoNotTouch]
+            $net setDoNotTouch 0
+          }
+        }
+        if {$old ne "NULL" && $old ne ""} {
+          lappend left_nets [$old getName]
+        }
+        $input disconnect
+        $input connect $previous
+        foreach {net flag} $kept {
+          $net setDoNotTouch $flag
+        }
+      }
+      if {[lindex $ordered end] ne $inst} {
+        set previous [member_output $inst]
+      }
+    }
+    puts $out $header
+    foreach inst $ordered {
+      puts $out "  [$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  close $out
+  # a buffer that repair put between a flop and the scan input it fed may now drive nothing
+  set removed 0
+  while {[llength $left_nets] > 0} {
+    set net [$block findNet [lindex $left_nets 0]]
+    set left_nets [lrange $left_nets 1 end]
+    if {$net eq "NULL" || $net eq "" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      if {$input ne "NULL" && $input ne ""} {
+        lappend left_nets [$input getName]
+      }
+      incr removed
+    }
+  }
+  puts "scan: chains ordered by leaf, links between leaves $before before, $after after, $removed buffers without load removed"
+}
