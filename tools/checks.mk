@@ -10,7 +10,7 @@ POPPY = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) poppy sim --threads $(
 RESET_NETLIST ?= $(SYNTH_DIR)/tqm.v
 FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/tqm.v
 SCAN_NETLIST ?= $(BUILD)/4_place/4_place.v
-SCAN_CHAINS ?= $(BUILD)/4_place/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/5_cts/scan_chains.txt
 CELLS_NETLIST ?= $(BUILD)/4_place/4_place.v
 CELLS_DEF ?= $(BUILD)/4_place/4_place.def
 # the routed database, else the latest one with a clock tree; placement alone fails the check
