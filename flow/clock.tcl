@@ -338,8 +338,12 @@ if {[llength $local_roots]} {
   detailed_placement
 }
 
+set leaf_option {}
+if {$clock_leaf_buffer ne ""} {
+  set leaf_option [list -sink_clustering_buffer $clock_leaf_buffer]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew {*}$leaf_option \
   -distance_between_buffers $clock_buffer_distance -apply_ndr $clock_ndr \
   -clk_nets [lsort -unique $tree_nets]
 foreach {clock root mux_net} $local_roots {
@@ -349,8 +353,15 @@ foreach {clock root mux_net} $local_roots {
 foreach entry $macro_pins {
   lassign $entry iterm flop gated
   set net [[$flop findITerm CLK] getNet]
+  set levels $macro_clock_level
+  foreach {pattern count} $macro_clock_levels {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      set levels $count
+      break
+    }
+  }
   # the walk passes through a register clock gate without counting it
-  for {set level 0} {$level < $macro_clock_level + $gated} {incr level} {
+  for {set level 0} {$level < $levels + $gated} {incr level} {
     set driver [driver_of $net]
     while {$driver ne "" && [string match $clock_gate_pattern [[$driver getMaster] getName]]} {
       set net [[$driver findITerm CLK] getNet]
@@ -368,6 +379,7 @@ foreach entry $macro_pins {
 # Each buffer stands in the channel beside its macro's clock pins. Left where the tool put it,
 # one stood 35 um away in the next tile, and its wire alone took 54 ps.
 set units [$block getDbUnitsPerMicron]
+set macro_pads {}
 foreach key [lsort [array names macro_loads]] {
   set macro [$block findInst [lindex $key 0]]
   set pin_box [[$macro findITerm [lindex [split [lindex $macro_loads($key) 0] /] end]] getBBox]
@@ -378,6 +390,12 @@ foreach key [lsort [array names macro_loads]] {
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $macro_loads($key)] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name macro_clock -net_name macro_clock]
+  foreach {pattern lead} $macro_clock_leads {
+    if {[string match $pattern [lindex $key 0]]} {
+      lappend macro_pads [get_name $buffer] [string map {\\ {}} $macro_loads($key)] $lead
+      break
+    }
+  }
   set_dont_touch $buffer
 }
 # forwarded clock
@@ -648,6 +666,68 @@ foreach clock {clk_sym clk_half clk_qtr clk_smp clk_fab} {
   rehang_far_gates $clock
   balance_gates $clock
 }
+
+# Macros that hang higher than their registers come early by however many tree levels lie
+# between, which differs from tile to tile. Each gets delay buffers ahead of its clock buffer up
+# to the mean arrival of the registers of its clock less its lead, one at a time, and the last
+# is taken back when it overshoots by more than it was short.
+proc macro_arrival {clock pins} {
+  set sinks [dict get [::clock_arrival::sinks $clock] slow_func]
+  set registers {}
+  set macro {}
+  dict for {pin latency} $sinks {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {[lsearch -exact $pins $name] >= 0} {
+      lappend macro $latency
+    } elseif {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend registers $latency
+    }
+  }
+  if {[llength $macro] == 0} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$macro] [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]]
+}
+proc pad_macro_clocks {} {
+  foreach {buffer pins lead} $::macro_pads {
+    set clock ""
+    foreach name {clk_sym clk_half clk_qtr clk_smp clk_fab} {
+      if {[llength [macro_arrival $name $pins]] > 0} {
+        set clock $name
+        break
+      }
+    }
+    if {$clock eq ""} {
+      error "clock: no clock reaches [lindex $pins 0]"
+    }
+    lassign [macro_arrival $clock $pins] start mean
+    set aim [expr {$mean - $lead}]
+    set now $start
+    set count 0
+    unset_dont_touch [get_cells $buffer]
+    while {$now < $aim} {
+      set delay [get_name [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins $buffer/A] \
+        -buffer_name macro_clock_delay -net_name macro_clock_delay]]
+      estimate_parasitics -placement
+      set next [lindex [macro_arrival $clock $pins] 0]
+      if {$next <= $now} {
+        error "clock: a delay buffer ahead of $buffer adds no delay"
+      }
+      if {$next - $aim > $aim - $now} {
+        take_back_buffer $delay
+        estimate_parasitics -placement
+        break
+      }
+      set_dont_touch [get_cells $delay]
+      set now $next
+      incr count
+    }
+    set_dont_touch [get_cells $buffer]
+    puts [format "clock: %s from %.1f ps, %d delay buffers, %.1f ps, aim %.1f ps (%s mean %.1f ps)" \
+      [lindex $pins 0] $start $count $now $aim $clock $mean]
+  }
+}
+
 foreach name $branch_buffers {
   set_dont_touch [get_cells $name]
 }
@@ -715,6 +795,9 @@ proc pad_root {clock net} {
   }
   puts [format "clock: %s from %.1f ps, %d root buffers, insertion %.1f ps, aim %.1f ps" $clock $start $count [insertion $clock] $aim]
 }
+
+estimate_parasitics -placement
+pad_macro_clocks
 
 set root_buffers {}
 foreach {clock port} $clock_ports {

@@ -115,6 +115,21 @@ set gate_enable_buffer BUFx4_ASAP7_75t_R
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set forwarded_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_level 2
+# {instance pattern, levels} for macros whose clock pins hang elsewhere. The accumulator macros'
+# write data and addresses come from registers on a leaf below the level of the macros' clock
+# buffer, and through it their clock came 7 ps after those registers at FF (run 028). Against the
+# macros' 50 ps hold each of their 1,009 data pins took a hold cell. Hung one level higher they
+# took none, but came up to 60 ps ahead of the registers at SS, which broke the clk_half skew
+# (86.8 ps), and more in the western tiles than in the eastern ones. The history ring and the
+# store stay at two levels: with them one level higher too, the clk_sym tree moved and the tap
+# outputs missed setup.
+set macro_clock_levels {u_banks/* 3}
+# {instance pattern, lead in ps}: a macro's clock gets delay buffers ahead of its clock buffer up
+# to the mean arrival of its clock's registers less the lead, on the estimate at the slow corner.
+# With a lead of 15 ps the accumulator macros kept clk_half within 57.5 ps of skew and took 365
+# hold cells on their data pins; at 10 ps the layout took more hold cells (1,206 against 1,145)
+# and the skew stayed where it was.
+set macro_clock_leads {u_banks/* 15.0}
 set clock_wire_layer M5
 # The clk_half tree spans the strip with over 9,000 sinks. In RVT it alone took 410 to 490 ps,
 # more than the whole insertion delay leaves for it behind the divider, so trees are SLVT.
@@ -127,6 +142,10 @@ set clock_root_flavour SL
 set divider_delay_buffer BUFx4_ASAP7_75t_SL
 set divider_delay_buffers 14
 set clock_cluster_size 24
+# The cell that drives each leaf cluster; empty lets the builder pick, and it picks BUFx12f for
+# most. BUFx8 took 0.5 mW of clock power off but spread clk_half to 65 ps of skew; BUFx10 spared
+# no area and left clk_half's insertion at 362 ps, a picosecond over the floor.
+set clock_leaf_buffer ""
 # At 20 the builder left clk_half with a gradient along the strip (65.3 ps of skew at SS once the
 # gates stood with their clusters); at 15 it came out at 45.6 ps, the same tree as at 10.
 set clock_max_skew 15
