@@ -43,13 +43,17 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # regions from west to east, each with the instance prefixes placed in it
+# The register file stands in the centre, beside the window statistics and the taps that its read
+# multiplexer reads. In the west their 632 bits ran 130 um to it, and most of the layout's 1,671
+# repair buffers stood on them (run 028); in the centre the layout took 1,252, and the workload's
+# logic power fell by 0.18 mW against the same flow with the register file in the west.
 set regions {
-  west   {u_host/ u_solver/ u_trim_out/ u_core_regs/}
+  west   {u_host/ u_solver/ u_trim_out/}
   tile0  {u_banks/g_tile[0]/}
   tile1  {u_banks/g_tile[1]/}
   tile2  {u_banks/g_tile[2]/}
   tile3  {u_banks/g_tile[3]/}
-  centre {u_sym_tap/ u_tap_out/ u_clock_reset/ u_ingest/ u_window/ u_history/ u_banks/u_bank_counts/ u_banks/u_bank_control/}
+  centre {u_core_regs/ u_sym_tap/ u_tap_out/ u_clock_reset/ u_ingest/ u_window/ u_history/ u_banks/u_bank_counts/ u_banks/u_bank_control/}
   tile4  {u_banks/g_tile[4]/}
   tile5  {u_banks/g_tile[5]/}
   tile6  {u_banks/g_tile[6]/}
