@@ -9,7 +9,7 @@ POPPY = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) poppy sim --threads $(
 
 RESET_NETLIST ?= $(SYNTH_DIR)/tqm.v
 FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/tqm.v
-SCAN_NETLIST ?= $(BUILD)/4_place/4_place.v
+SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_CHAINS ?= $(BUILD)/5_cts/scan_chains.txt
 CELLS_NETLIST ?= $(BUILD)/4_place/4_place.v
 CELLS_DEF ?= $(BUILD)/4_place/4_place.def
