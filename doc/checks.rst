@@ -27,8 +27,9 @@ Target                 Measures                                         Limit   
 ``four-state``         control outputs (``tap_data``, ``tap_load``,      known from 64 clk_sym cycles after the        RTL and synthesized
                        ``trim_clk``, ``trim_data``, ``ahb_hreadyout``,   power-up release and through each later       netlist
                        ``ahb_hresp``, ``ahb_hrdata``) in four states     reset alone                                   (``FOUR_STATE_NETLIST``)
-``scan-shift``         a 48-bit pattern through each of the 16 chains    the pattern leaves after exactly the listed   placed netlist and chain
-                       in shift, on its own shift clock                  length, inverted for an odd length            list (``SCAN_NETLIST``,
+``scan-shift``         a 48-bit pattern through each of the 16 chains    the pattern leaves after exactly the listed   routed netlist and the
+                       in shift, on its own shift clock                  length, inverted for an odd length            tree stage's chain list
+                                                                                                                       (``SCAN_NETLIST``,
                                                                                                                        ``SCAN_CHAINS``)
 ``clocks``             insertion delay per clock at the slow corner,     mean 380 ps within 19 ps; 60 ps; 120 ps       routed DEF, else the
                        skew within each clock and at every crossing                                                    latest with a clock tree
@@ -122,7 +123,9 @@ All three clock pins run at 5 ns with ``scan_mode`` and ``scan_en`` high and
 the resets inactive. The pattern (a walking one, alternating bits, and bits
 that no shift repeats) enters every chain at once, and each output is compared
 for 48 cycles after the chain's length. The lockup latch ahead of the
-falling-edge group counts as no stage.
+falling-edge group counts as no stage. The tree stage orders each chain again
+leaf by leaf, so the routed netlist and the tree stage's list go together;
+the placed netlist's chains hold the same members in another order.
 
 Clock trees
 -----------

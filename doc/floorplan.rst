@@ -56,18 +56,21 @@ region out of every fence.
 ========= =================================================== ==============
 Region    Units                                               Macros
 ========= =================================================== ==============
-west      ``u_host``, ``u_solver``, ``u_trim_out``,           solver store
-          ``u_core_regs``
+west      ``u_host``, ``u_solver``, ``u_trim_out``            solver store
 tile 0..3 ``u_banks/g_tile[g]``                               2 per tile
-centre    ``u_sym_tap``, ``u_tap_out``, ``u_clock_reset``,    3 history
-          ``u_ingest``, ``u_window``, ``u_history``,
-          ``u_banks/u_bank_counts``,
+centre    ``u_core_regs``, ``u_sym_tap``, ``u_tap_out``,      3 history
+          ``u_clock_reset``, ``u_ingest``, ``u_window``,
+          ``u_history``, ``u_banks/u_bank_counts``,
           ``u_banks/u_bank_control``
 tile 4..7 ``u_banks/g_tile[g]``                               2 per tile
 ========= =================================================== ==============
 
 The sample counters and the bank control take the kept samples from the
-window unit, so they stand in the centre. The few registers of the read bus at
+window unit, so they stand in the centre. The register file stands there too,
+beside the 512 bits of window statistics and the 120 tap bits that its read
+multiplexer reads. In the west region up to run 028 those bits ran 130 um to
+it, and most of the layout's 1,671 repair buffers stood on them; in the
+centre the layout of run 029 took 1,252. The few registers of the read bus at
 the top of ``u_banks`` are shared out among the regions by their neighbours.
 
 Each region needs the area of its own cells and macros, and the area of the
@@ -80,15 +83,16 @@ length of the strip in proportion to these needs, but none is narrower than
 its macros and least channels allow: two 8.36 um macros and an 8 um channel
 in a tile, three macros and two channels in the centre.
 
-========= ============ =============== =============== ==============
-Region    Width (um)   Cells (um2)     Macros (um2)    Placed
-========= ============ =============== =============== ==============
-west      56.4         1,401           702             63.9%
-tile 0..7 27.1 to 29.5 486 to 520      562             63.7% to 64.0%
-centre    73.4         1,863           843             63.8%
-========= ============ =============== =============== ==============
+========= ============ =============== ===============
+Region    Width (um)   Cells (um2)     Macros (um2)
+========= ============ =============== ===============
+west      51.0         1,127           702
+tile 0..7 27.6 to 29.3 443 to 463      562
+centre    79.0         1,977           843
+========= ============ =============== ===============
 
-The placed figures are those of run 014.
+The widths and cell areas are those that the floorplan step printed for the
+netlist of release 2.0 in run 029.
 
 Macros and channels
 ===================
@@ -254,11 +258,11 @@ The tree stage lists the members of every chain in their final order in
 ======== =========== ======================
 Chains   Tree        Flops in each
 ======== =========== ======================
-0        clk_fab     102
+0        clk_fab     104
 1        clk_smp     423
-2        clk_sym     514 and the divider
-3 to 13  clk_half    827 or 828
-14, 15   clk_qtr     866
+2        clk_sym     515, the two divider flops among them
+3 to 13  clk_half    833 or 834
+14, 15   clk_qtr     876
 ======== =========== ======================
 
 The two divider flops are clocked from the root buffer of clk_sym, ahead of

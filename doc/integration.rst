@@ -10,13 +10,14 @@ over AHB-Lite from the west. The front end is not part of the block. Its
 behavioural model, Liberty view and LEF abstract are handed over with it.
 
 The ports and registers are specified in the Ancenis-TQM interface, and the
-function in the Ancenis-TQM specification. Figures below come from run 024,
-the layout of the release, unless a row says otherwise.
+function in the Ancenis-TQM specification. The outline, pins, clock figures
+and scan chains below come from run 029, the layout of release 2.0; the other
+figures come from run 024 unless a row says otherwise.
 
 Outline and pins
 ================
 
-The block is 355.81 um wide and 60.48 um high (21,519 um\ :sup:`2`), with
+The block is 354.94 um wide and 58.32 um high (20,700 um\ :sup:`2`), with
 its origin at the south-west corner. Pins stand on the west, north and south
 edges, and none on the east edge. Horizontal edges carry pins on M5 and M7,
 and the west edge on M4 and M6. Pins keep 0.2 um clear of the power straps
@@ -26,34 +27,34 @@ database, along the edge from the origin.
 ===== ================== ====== ================== ==========
 Edge  Ports              Bits   Position (um)      Layers
 ===== ================== ====== ================== ==========
-north ``tap_data``       120    171.18 to 181.45   M5, M7
-north ``sym_data``       144    183.18 to 240.53   M5, M7
-north ``rst_sym_n``      1      199.95             M7
-north ``tap_load``       1      204.05             M7
-north ``clk_sym``        1      204.56             M7
-south ``trim_clk``       1      36.49              M5
-south ``trim_data``      64     42.77 to 53.96     M5, M7
-south ``smp_time``       10     183.44 to 191.25   M5, M7
-south ``smp_data``       12     183.47 to 196.62   M5, M7
-south ``clk_smp``        1      194.32             M5
-south ``smp_valid``      1      198.16             M7
-south ``rst_smp_n``      1      200.27             M5
-west  ``scan_in``        16     1.26 to 59.44      M4, M6
-west  ``ahb_hwdata``     32     14.80 to 28.30     M4, M6
-west  ``scan_out``       16     16.02 to 18.83     M4, M6
-west  ``scan_en``        1      34.96              M6
-west  ``clk_fab``        1      43.02              M4
-west  ``scan_mode``      1      43.31              M4
-west  ``rst_fab_n``      1      44.46              M4
-west  ``ahb_haddr``      12     47.72 to 48.68     M4, M6
-west  ``ahb_hsize``      3      49.93 to 50.06     M4, M6
-west  ``ahb_hrdata``     32     50.03 to 58.38     M4, M6
-west  ``ahb_hwrite``     1      51.22              M6
-west  ``ahb_hsel``       1      53.58              M4
-west  ``ahb_hready``     1      53.65              M6
-west  ``ahb_htrans``     2      53.68 to 59.53     M4
-west  ``ahb_hreadyout``  1      53.90              M6
-west  ``ahb_hresp``      1      55.40              M4
+north ``tap_data``       120    166.86 to 187.98   M5, M7
+north ``sym_data``       144    169.84 to 240.59   M5, M7
+north ``rst_sym_n``      1      178.28             M5
+north ``tap_load``       1      180.88             M5
+north ``clk_sym``        1      202.67             M5
+south ``trim_clk``       1      20.75              M7
+south ``trim_data``      64     45.61 to 49.07     M5, M7
+south ``rst_smp_n``      1      181.74             M5
+south ``clk_smp``        1      183.28             M5
+south ``smp_time``       10     183.57 to 193.74   M5, M7
+south ``smp_valid``      1      185.87             M5
+south ``smp_data``       12     197.96 to 198.54   M5, M7
+west  ``scan_in``        16     1.26 to 57.42      M4, M6
+west  ``ahb_hwdata``     32     6.73 to 39.06      M4, M6
+west  ``scan_out``       16     8.59 to 10.19      M4, M6
+west  ``scan_mode``      1      30.74              M6
+west  ``scan_en``        1      34.28              M4
+west  ``rst_fab_n``      1      39.57              M6
+west  ``ahb_haddr``      12     42.13 to 50.06     M4, M6
+west  ``ahb_hrdata``     32     46.86 to 56.75     M4, M6
+west  ``ahb_hsize``      3      49.94 to 50.12     M4, M6
+west  ``clk_fab``        1      50.22              M4
+west  ``ahb_hwrite``     1      50.80              M4
+west  ``ahb_hreadyout``  1      52.37              M6
+west  ``ahb_hready``     1      52.72              M4
+west  ``ahb_hsel``       1      52.75              M6
+west  ``ahb_htrans``     2      52.81 to 57.52     M4
+west  ``ahb_hresp``      1      53.68              M4
 ===== ================== ====== ================== ==========
 
 The symbol, tap and clock pins lie over the centre region beside the history
@@ -119,18 +120,18 @@ extracted wires:
 ========= ============ ============ ============ ============
 Clock     SS mean (ps) SS skew (ps) FF mean (ps) FF skew (ps)
 ========= ============ ============ ============ ============
-clk_sym   369.6        47.6         235.4        8.6
-clk_half  385.8        41.3         252.7        48.2
-clk_qtr   386.1        27.5         251.7        25.6
-clk_smp   372.8        4.0          240.6        4.4
-clk_fab   373.5        15.4         240.9        18.9
+clk_sym   372.1        47.0         237.5        8.7
+clk_half  377.2        57.5         246.0        57.8
+clk_qtr   367.4        26.9         229.8        17.6
+clk_smp   370.2        3.5          236.4        3.1
+clk_fab   387.2        5.2          248.4        8.5
 ========= ============ ============ ============ ============
 
 The symbol tap and tap budgets below are taken against the clock edge at the
 block's ``clk_sym`` pin with that delay on both sides. The chip must therefore
 bring clk_sym to the block's pin and to the TX DSP's clock pin with matched
 delay from a common point, or correct both budgets by the difference. clk_sym
-stands 10.4 ps below 380 ps at SS, inside the specification's tolerance of
+stands 7.9 ps below 380 ps at SS, inside the specification's tolerance of
 19 ps, and the chip must count that difference against the tap budgets.
 
 clk_half and clk_qtr are divided from clk_sym inside the block and leave it
@@ -217,11 +218,11 @@ low in functional mode, where ``scan_out`` reads low.
 ========= ============ ============================ =================
 Chains    Shift clock  Functional clock tree        Flops per chain
 ========= ============ ============================ =================
-0         clk_fab      clk_fab                      102
+0         clk_fab      clk_fab                      104
 1         clk_smp      clk_smp                      423
-2         clk_sym      clk_sym                      514
-3 to 13   clk_sym      clk_half                     827 or 828
-14, 15    clk_sym      clk_qtr                      866
+2         clk_sym      clk_sym                      515
+3 to 13   clk_sym      clk_half                     833 or 834
+14, 15    clk_sym      clk_qtr                      876
 ========= ============ ============================ =================
 
 Each chain stays on one clock tree, so its flops shift on one skew budget.
@@ -491,21 +492,21 @@ edge for a minimum, added to an input delay and subtracted from an output
 delay. The means are taken over the registers of each tree at their active
 edge, with macros, clock gates and dividers aside, as sign-off takes them, and
 so stand below the figures of `Clocks`_, which include the macro clock pins. The
-hand-off of the layout of run 024 wrote:
+hand-off of the layout of run 029 wrote:
 
 =============== =========== ========= ========= =========== ========= =========
 Clock           SS mean     SS early  SS late   FF mean     FF early  FF late
 =============== =========== ========= ========= =========== ========= =========
-clk_sym, func   350.3       328.5     372.1     226.3       212.8     239.8
-clk_sym, shift  382.5       356.7     408.3     255.5       239.1     271.8
-clk_smp         368.8       345.8     391.9     238.6       224.4     252.8
-clk_fab         369.5       346.8     392.1     238.9       224.9     253.0
+clk_sym, func   356.7       333.8     379.6     229.9       215.9     244.0
+clk_sym, shift  360.6       334.8     386.3     241.1       225.1     257.2
+clk_smp         366.2       343.1     389.2     234.4       220.4     248.4
+clk_fab         383.1       359.6     406.6     246.4       231.8     261.0
 =============== =========== ========= ========= =========== ========= =========
 
-For example, the symbol tap's 305 ps becomes an input delay of 677.1 ps at SS
-(305 + 372.1) and its minimum of 0 becomes 328.5 ps. In the shift mode the
-bypass muxes put the divided trees on clk_sym, so its mean covers 11,356
-registers against 518 in the functional mode.
+For example, the symbol tap's 305 ps becomes an input delay of 684.6 ps at SS
+(305 + 379.6) and its minimum of 0 becomes 333.8 ps. In the shift mode the
+bypass muxes put the divided trees on clk_sym, so its mean covers 11,440
+registers against 519 in the functional mode.
 
 ``trim_clk`` is generated on its port from ``clk_sym``, on edges 1, 5 and 9
 in the functional mode (clk_qtr forwarded) and divided by 1 in the shift mode,
@@ -513,10 +514,10 @@ with its arrival at the pin as source latency. ``trim_data`` and ``trim_clk``
 share the clock path up to the clock mux driver, and the block's timing
 removes the pessimism of that shared part, so the source latency is the early
 arrival at the pin plus that part's spread and the late arrival less it. At
-SS in the functional mode trim_clk arrives 188.3 to 215.1 ps after the
-clk_sym edge, the shared part spreads by 19.9 ps, and the source latency is
-208.2 ps early and 195.2 ps late (FF: 130.9 to 148.6 ps, 11.8 ps, 142.7 and
-136.7 ps, and in the shift mode 213.8 and 202.6 ps at SS, 150.1 and 144.8 ps
+SS in the functional mode trim_clk arrives 215.6 to 249.2 ps after the
+clk_sym edge, the shared part spreads by 26.0 ps, and the source latency is
+241.6 ps early and 223.3 ps late (FF: 145.1 to 165.6 ps, 14.0 ps, 159.0 and
+151.6 ps, and in the shift mode 217.8 and 205.7 ps at SS, 154.2 and 149.4 ps
 at FF). In the functional mode ``trim_data`` changes only on every fourth
 clk_sym edge, so a multicycle path of 4 (setup) and 3 (hold) from clk_sym to
 trim_clk puts its launch on the clk_sym edge that starts the trim_clk period.
@@ -569,9 +570,10 @@ Estimates and open items
   (6.55 us, or 4,836 clk_half cycles, at W = 1024 and LANES = 32). A timed-out
   window makes no update and the next one opens after its sweep, so a front
   end that stops under RUN costs windows but needs no reset.
-* Thin margins of run 024: hold at the fast corner has 3.7 ps to spare, at an
-  accumulator macro's write address pin in tile 5, the final utilization
-  0.13% of the core, and the clk_half skew at FF is 48.2 ps against 60 ps.
+* Thin margins of run 029: hold at the fast corner has 3.0 ps to spare, at an
+  accumulator macro's write data pin in tile 2; the clk_half skew is 57.5 ps
+  at SS and 57.8 ps at FF against 60 ps; and the final utilization of 65.3%
+  is over the 65% limit, so a later ECO has no room for its cells.
 * The models give ``trim_clk`` no arc from ``clk_sym`` (see `Standalone
   constraints`_). The arcs of ``scan_en`` in the shift models rest on the
   hand-off's own budget for it, and ``scan_mode`` has none.
