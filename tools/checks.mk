@@ -172,7 +172,8 @@ clocks:
 # Each bad case must fail with the message that its first line names. A
 # netlist case is a list of pin edits on a copy made here.
 CASES ?= tests/cases/reset_phase_*.txt tests/cases/reset_routed_*.txt tests/cases/four_state_*.txt tests/cases/scan_shift_*.txt \
-  tests/cases/cells_* tests/cases/clocks_*.tcl tests/cases/equivalence_*.txt tests/cases/random_start_*.txt
+  tests/cases/cells_* tests/cases/clocks_*.tcl tests/cases/equivalence_*.txt tests/cases/gate_copies_*.txt \
+  tests/cases/random_start_*.txt
 
 checks-cases: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 	@mkdir -p $(CHECKS)/cases
@@ -187,6 +188,7 @@ checks-cases: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 	    four_state_*) netlist=$(FOUR_STATE_NETLIST); target=four-state-netlist; variable=FOUR_STATE_NETLIST ;; \
 	    scan_shift_*) netlist=$(SCAN_NETLIST); target=scan-shift; variable=SCAN_NETLIST ;; \
 	    equivalence_*) netlist=$(BUILD)/4_place/4_place.v; target=equivalence; variable=LAST_LAYOUT ;; \
+	    gate_copies_*) netlist=$(GATE_COPIES_NETLIST); target=gate-copies; variable=GATE_COPIES_NETLIST ;; \
 	    cells_* | clocks_* | random_start_*) netlist= ;; \
 	  esac; \
 	  if [ -n "$$netlist" ]; then \
@@ -222,6 +224,14 @@ LAYOUTS = $(wildcard $(BUILD)/final.v $(BUILD)/6_groute/6_groute.def $(BUILD)/5_
 LAST_LAYOUT ?= $(or $(firstword $(if $(LAYOUTS),$(shell ls -t $(LAYOUTS)))),$(BUILD)/4_place/4_place.v)
 EQUIVALENCE ?= build/equivalence
 EQUIVALENCE_CPUS ?= 8-14
+
+# the merge of the clock gate copies that the equivalence job makes, alone
+GATE_COPIES_NETLIST ?= $(BUILD)/final.v
+
+.PHONY: gate-copies
+gate-copies:
+	@mkdir -p $(CHECKS)
+	python3 scripts/merge_gate_copies.py $(GATE_COPIES_NETLIST) $(CHECKS)/gate_copies_merged.v
 
 .PHONY: equivalence
 equivalence:

@@ -61,8 +61,19 @@ if {[catch {exec -ignorestderr {*}$command >@ stdout 2>@ stderr}]} {
     exit 4
 }
 
+# netlist with each clock gate copy of the layout merged into its gate
+# The copies are state elements that the RTL lacks; the script merges a copy only where its
+# clock, enable and test enable come from its gate's nets through buffers alone.
+set merged $job/in/merged.v
+if {[catch {exec python3 $root/scripts/merge_gate_copies.py $netlist $merged} message]} {
+    puts stderr $message
+    puts stderr "EQUIVALENCE FAIL: the clock gate copies of $netlist could not be merged"
+    exit 3
+}
+puts $message
+
 # netlist with the scan outputs turned into inner nets
-set file [open $netlist]
+set file [open $merged]
 set text [read $file]
 close $file
 set edits 0
@@ -81,7 +92,7 @@ if {$edits != 2} {
 set file [open $job/in/tqm.v w]
 puts -nonewline $file $text
 close $file
-file delete $job/in/layout.v
+file delete $job/in/layout.v $merged
 
 set hints {}
 if {$stages ne ""} {
