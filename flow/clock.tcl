@@ -669,8 +669,10 @@ foreach clock {clk_sym clk_half clk_qtr clk_smp clk_fab} {
 
 # Macros that hang higher than their registers come early by however many tree levels lie
 # between, which differs from tile to tile. Each gets delay buffers ahead of its clock buffer up
-# to the mean arrival of the registers of its clock less its lead, one at a time, and the last
-# is taken back when it overshoots by more than it was short.
+# to the mean arrival of the registers of its clock less its lead: BUFx4 cells one at a time
+# while they stay below the aim, then BUFx2 cells, the last of which is taken back when it
+# overshoots by more than it was short. A macro that comes too late even before padding first
+# hangs higher (macro_clock_late).
 proc macro_arrival {clock pins} {
   set sinks [dict get [::clock_arrival::sinks $clock] slow_func]
   set registers {}
@@ -702,11 +704,53 @@ proc pad_macro_clocks {} {
     }
     lassign [macro_arrival $clock $pins] start mean
     set aim [expr {$mean - $lead}]
+    set raised 0
+    unset_dont_touch [get_cells $buffer]
+    set head [[ord::get_db_block] findInst $buffer]
+    while {$start - $aim > $::macro_clock_late && $raised < $::macro_clock_raise} {
+      set driver [driver_of [[$head findITerm A] getNet]]
+      while {$driver ne "" && [string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+        set driver [driver_of [[$driver findITerm CLK] getNet]]
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      if {[driver_of $upper] eq ""} {
+        break
+      }
+      set kept [$upper isDoNotTouch]
+      $upper setDoNotTouch 0
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $upper
+      $upper setDoNotTouch $kept
+      estimate_parasitics -placement
+      lassign [macro_arrival $clock $pins] start mean
+      set aim [expr {$mean - $lead}]
+      incr raised
+    }
     set now $start
     set count 0
-    unset_dont_touch [get_cells $buffer]
     while {$now < $aim} {
       set delay [get_name [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins $buffer/A] \
+        -buffer_name macro_clock_delay -net_name macro_clock_delay]]
+      estimate_parasitics -placement
+      set next [lindex [macro_arrival $clock $pins] 0]
+      if {$next <= $now} {
+        error "clock: a delay buffer ahead of $buffer adds no delay"
+      }
+      if {$next > $aim} {
+        take_back_buffer $delay
+        estimate_parasitics -placement
+        break
+      }
+      set_dont_touch [get_cells $delay]
+      set now $next
+      incr count
+    }
+    set fine 0
+    while {$now < $aim} {
+      set delay [get_name [insert_buffer -buffer_cell $::clock_fine_delay_buffer -load_pins [get_pins $buffer/A] \
         -buffer_name macro_clock_delay -net_name macro_clock_delay]]
       estimate_parasitics -placement
       set next [lindex [macro_arrival $clock $pins] 0]
@@ -720,11 +764,11 @@ proc pad_macro_clocks {} {
       }
       set_dont_touch [get_cells $delay]
       set now $next
-      incr count
+      incr fine
     }
     set_dont_touch [get_cells $buffer]
-    puts [format "clock: %s from %.1f ps, %d delay buffers, %.1f ps, aim %.1f ps (%s mean %.1f ps)" \
-      [lindex $pins 0] $start $count $now $aim $clock $mean]
+    puts [format "clock: %s %d levels higher from %.1f ps, %d delay buffers and %d fine, %.1f ps, aim %.1f ps (%s mean %.1f ps)" \
+      [lindex $pins 0] $raised $start $count $fine $now $aim $clock $mean]
   }
 }
 

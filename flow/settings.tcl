@@ -130,10 +130,19 @@ set macro_clock_level 2
 set macro_clock_levels {u_banks/* 3}
 # {instance pattern, lead in ps}: a macro's clock gets delay buffers ahead of its clock buffer up
 # to the mean arrival of its clock's registers less the lead, on the estimate at the slow corner.
-# With a lead of 15 ps the accumulator macros kept clk_half within 57.5 ps of skew and took 365
-# hold cells on their data pins; at 10 ps the layout took more hold cells (1,206 against 1,145)
-# and the skew stayed where it was.
-set macro_clock_leads {u_banks/* 15.0}
+# With a lead of 15 ps and BUFx4 steps of 21 ps the accumulator macros landed 5 to 25 ps ahead of
+# their registers, kept clk_half within 57.5 ps of skew and took 365 hold cells on their data
+# pins (run 029). With a BUFx2 to finish (15 ps), every macro lands within 6 ps of its aim, the
+# earliest no longer sets the skew, and the lead of 20 ps took 823 hold cells in the whole layout
+# against 1,005 at 15 ps on the same placement, at 55.2 ps of clk_half skew.
+set macro_clock_leads {u_banks/* 20.0}
+set clock_fine_delay_buffer BUFx2_ASAP7_75t_SL
+# A macro whose clock comes later than this after its aim before any padding hangs one tree
+# level higher at a time, at most macro_clock_raise levels, and is then padded down to the aim.
+# On one placement the tree came out shallower in the east, and eight macros stood 2 to 24 ps
+# after their aim, which took 768 hold cells on their data pins.
+set macro_clock_late 10.0
+set macro_clock_raise 2
 set clock_wire_layer M5
 # The clk_half tree spans the strip with over 9,000 sinks. In RVT it alone took 410 to 490 ps,
 # more than the whole insertion delay leaves for it behind the divider, so trees are SLVT.
