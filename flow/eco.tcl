@@ -31,6 +31,65 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
 }
 release_macro_pin_cuts $cut_keep_out
 
+# end taps
+# The tap command puts a tap at both ends of every row and of every cut beside a macro: 3,398
+# of the 4,023 taps of run 029, where its taps inside the rows stand 50 um apart. An end tap
+# leaves where a tap inside its row lies within tap_reach of that end, and in a row with no tap
+# inside, which is at most tap_reach long, the east one leaves, so that every site keeps a tap
+# of its own row within tap_reach, as all end taps gave it. This is done here, where no cell
+# moves any more, and the freed sites are left to the fill and to a later ECO: taken out at the
+# floorplan, the freed sites changed the placement, on which clk_half's skew came out at 62.4 ps.
+proc prune_end_taps {block} {
+  set reach [expr {round($::tap_reach * [$block getDbUnitsPerMicron])}]
+  set tap_cell [[ord::get_db] findMaster $::tap_master]
+  set width [$tap_cell getWidth]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_cell} {
+      set box [$inst getBBox]
+      lappend in_row([$box yMin]) [list [$box xMin] $inst [string match PHY_EDGE* [$inst getName]]]
+    }
+  }
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![info exists in_row([$box yMin])]} {
+      continue
+    }
+    set inner {}
+    set ends {}
+    foreach tap $in_row([$box yMin]) {
+      lassign $tap x inst end
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        if {$end} {
+          lappend ends [list $x $inst]
+        } else {
+          lappend inner $x
+        }
+      }
+    }
+    set inner [lsort -integer $inner]
+    set ends [lsort -integer -index 0 $ends]
+    set first 1
+    foreach tap $ends {
+      lassign $tap x inst
+      if {[llength $inner] == 0} {
+        set drop [expr {!$first && [$box dx] <= $reach}]
+      } elseif {$x < [lindex $inner 0]} {
+        set drop [expr {[lindex $inner 0] - [$box xMin] <= $reach}]
+      } else {
+        set drop [expr {[$box xMax] - ([lindex $inner end] + $width) <= $reach}]
+      }
+      if {$drop} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+      set first 0
+    }
+  }
+  puts "eco: $removed end taps removed"
+}
+prune_end_taps $block
+
 # fill
 filler_placement $fill_cells
 global_connect

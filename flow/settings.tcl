@@ -41,6 +41,8 @@ set macro_halo 2.0
 set least_channel 8.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+# end taps that a tap of their own row covers within this reach (um) leave before the fill
+set tap_reach 25.0
 
 # regions from west to east, each with the instance prefixes placed in it
 # The register file stands in the centre, beside the window statistics and the taps that its read
