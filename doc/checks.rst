@@ -327,7 +327,16 @@ Case                                 Check              Fault
                                                         register bit 7
 ``random_start_armed_on_first_edge`` random-start       the bank's assertions arm after one edge of
                                                         ``rst_half``
+``gate_copies_enable_apart``         gate-copies        a copy of tile 0's product gate takes the enable
+                                                        of another gate, in the routed netlist
 ==================================== ================== ==================================================
+
+The equivalence cases stand in the tools' notes with the job that runs them.
+``gate-copies`` is the merge that the equivalence job makes first: each clock
+gate copy of the tree stage (``NAME_copyN``) goes into its gate where its
+clock, enable and test enable come from the gate's nets through buffers
+alone, and its registers move onto the gate's output. Anything else fails
+with ``GATE COPIES FAIL`` and writes nothing.
 
 The routed case shows what only the delays can. Without them the edit changes
 nothing, because a divided clock rises a delta after clk_sym and the local

@@ -119,10 +119,23 @@ in R0 flush with the north edge, at 55% of the west region's width, where the
 south edge is left to the trim pins.
 
 Rows are cut 2 um around every macro, so the channel rows are 6 to 9 um long.
-Taps are placed every 25 um along each row, well within the 30 um tap
-distance of the kit. The floorplan step then gives a tap to every row that
-still has none, at its middle. In run 014 the tap command had already tapped
-every channel row, and this step added none.
+The tap command places its taps 50 um apart in each row, every other row
+offset by 25 um, and a tap at both ends of every row and of every cut beside a
+macro. The floorplan step then gives a tap to every row that still has none,
+at its middle. In run 014 the tap command had already tapped every channel
+row, and this step added none.
+
+The end taps were 3,398 of the 4,023 taps of run 029 (99 um2, most of them in
+the channel rows). Before the fill, the routing stage's last step takes out
+each end tap where a tap inside its row lies within 25 um of that end, and in a
+row with no tap inside, at most 25 um long, the east one of its two end taps.
+Every site then still has a tap of its own row within 25 um, as all end taps
+gave it, against the kit's 30 um. This takes out 1,703 taps (50 um2) once no
+cell moves any more, so that the placement and the trees stay those that the
+taps saw, and leaves the sites to the fill and to a later ECO. Taken out at the
+floorplan, the same taps changed the placement, and on that placement
+clk_half's skew came out at 62.4 ps and the accumulator macros' data pins
+took 768 hold cells (trials of run 030).
 
 Pins
 ====
@@ -349,8 +362,21 @@ leaf buffer of its nearest flop, so that it is clocked about one tree level
 ahead of the flops around it. The 50 ps hold time of the macro inputs then
 needs few hold buffers. Left where the buffer insertion put it, one buffer
 stood 35 um away in the next tile, and its wire alone took 54 ps. Three levels
-above the leaf loaded the upper levels of the clk_half tree and made it 60 ps
-later.
+above the leaf for every macro loaded the upper levels of the clk_half tree
+and made it 60 ps later.
+
+The sixteen accumulator macros hang three levels above the leaf, which puts
+them 20 to 60 ps ahead of clk_half's registers, more in the western tiles.
+Each then gets delay buffers ahead of its clock buffer up to 20 ps before the
+mean arrival of clk_half's registers, on the tree stage's estimate at SS:
+BUFx4 cells (21 ps each) while they stay below that aim, then BUFx2 cells
+(15 ps), the last of which is taken back when it overshoots by more than it was
+short. Every macro then lands within 6 ps of its aim. With BUFx4 steps alone
+and a lead of 15 ps (run 029) the macros landed 5 to 25 ps ahead, the
+earliest macro set clk_half's skew (57.5 ps at SS), and those that landed
+late took most of the 365 hold cells on the macros' write data. A macro
+that comes more than 10 ps after its aim before any padding hangs one level
+higher at a time, at most two, before it is padded.
 
 On the 440 um strip of run 010 the tree builder left a gradient along the
 strip, and every branch was padded up to the latest one. On the 356 um strip
