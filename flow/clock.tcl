@@ -690,6 +690,32 @@ proc macro_arrival {clock pins} {
   }
   return [list [tcl::mathfunc::min {*}$macro] [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]]
 }
+
+# {arrival count}: delay buffers of one cell ahead of a macro's clock buffer, one at a time while
+# the macro's arrival stays below the aim. The one that passes the aim is taken back under the
+# rule below, and under nearest only where it overshoots by more than it was short.
+proc pad_macro_with {buffer pins clock cell aim now rule} {
+  set count 0
+  while {$now < $aim} {
+    set delay [get_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $buffer/A] \
+      -buffer_name macro_clock_delay -net_name macro_clock_delay]]
+    estimate_parasitics -placement
+    set next [lindex [macro_arrival $clock $pins] 0]
+    if {$next <= $now} {
+      error "clock: a delay buffer ahead of $buffer adds no delay"
+    }
+    if {$rule eq "below" ? $next > $aim : $next - $aim > $aim - $now} {
+      take_back_buffer $delay
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch [get_cells $delay]
+    set now $next
+    incr count
+  }
+  return [list $now $count]
+}
+
 proc pad_macro_clocks {} {
   foreach {buffer pins lead} $::macro_pads {
     set clock ""
@@ -729,43 +755,8 @@ proc pad_macro_clocks {} {
       set aim [expr {$mean - $lead}]
       incr raised
     }
-    set now $start
-    set count 0
-    while {$now < $aim} {
-      set delay [get_name [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins $buffer/A] \
-        -buffer_name macro_clock_delay -net_name macro_clock_delay]]
-      estimate_parasitics -placement
-      set next [lindex [macro_arrival $clock $pins] 0]
-      if {$next <= $now} {
-        error "clock: a delay buffer ahead of $buffer adds no delay"
-      }
-      if {$next > $aim} {
-        take_back_buffer $delay
-        estimate_parasitics -placement
-        break
-      }
-      set_dont_touch [get_cells $delay]
-      set now $next
-      incr count
-    }
-    set fine 0
-    while {$now < $aim} {
-      set delay [get_name [insert_buffer -buffer_cell $::clock_fine_delay_buffer -load_pins [get_pins $buffer/A] \
-        -buffer_name macro_clock_delay -net_name macro_clock_delay]]
-      estimate_parasitics -placement
-      set next [lindex [macro_arrival $clock $pins] 0]
-      if {$next <= $now} {
-        error "clock: a delay buffer ahead of $buffer adds no delay"
-      }
-      if {$next - $aim > $aim - $now} {
-        take_back_buffer $delay
-        estimate_parasitics -placement
-        break
-      }
-      set_dont_touch [get_cells $delay]
-      set now $next
-      incr fine
-    }
+    lassign [pad_macro_with $buffer $pins $clock $::clock_delay_buffer $aim $start below] now count
+    lassign [pad_macro_with $buffer $pins $clock $::clock_fine_delay_buffer $aim $now nearest] now fine
     set_dont_touch [get_cells $buffer]
     puts [format "clock: %s %d levels higher from %.1f ps, %d delay buffers and %d fine, %.1f ps, aim %.1f ps (%s mean %.1f ps)" \
       [lindex $pins 0] $raised $start $count $fine $now $aim $clock $mean]
