@@ -363,7 +363,7 @@ and checks.
        place of its leaf buffer, the trees start at the clock ports and muxes,
        and a copy whose registers arrive early gets delay buffers before its
        clock pin ("Clock gating").
-     - ``make clocks`` and ``make crossings`` on the release layout, run 029
+     - ``make clocks`` and ``make crossings`` on the release layout, run 030
    * - DR-37
      - With the test enable on ``scan_mode`` every gate stood open in capture
        as well, and the gated groups had lost their hold multiplexers, so an
@@ -391,7 +391,7 @@ and checks.
        (``make duty``), the macro gates are reported apart from the logic
        power, and the result is judged on sign-off's power of the release
        layout.
-     - sign-off power, run 029 (logic power 13.699 mW, within the 13.7 mW
+     - sign-off power, run 030 (logic power 13.657 mW, within the 13.7 mW
        goal; run 028: 13.96 mW)
    * - DR-40
      - One gate for a group spread along the strip cannot stand with all of
@@ -399,4 +399,4 @@ and checks.
      - low
      - Groups are gated per tile or per hop, and the layout copies each gate
        for every cluster of its registers.
-     - ``make clocks`` on the release layout, run 029
+     - ``make clocks`` on the release layout, run 030

@@ -11,7 +11,7 @@ behavioural model, Liberty view and LEF abstract are handed over with it.
 
 The ports and registers are specified in the Ancenis-TQM interface, and the
 function in the Ancenis-TQM specification. The outline, pins, clock figures
-and scan chains below come from run 029, the layout of release 2.0; the other
+and scan chains below come from run 030, the layout of release 2.0; the other
 figures come from run 024 unless a row says otherwise.
 
 Outline and pins
@@ -120,11 +120,11 @@ extracted wires:
 ========= ============ ============ ============ ============
 Clock     SS mean (ps) SS skew (ps) FF mean (ps) FF skew (ps)
 ========= ============ ============ ============ ============
-clk_sym   372.1        47.0         237.5        8.7
-clk_half  377.2        57.5         246.0        57.8
-clk_qtr   367.4        26.9         229.8        17.6
-clk_smp   370.2        3.5          236.4        3.1
-clk_fab   387.2        5.2          248.4        8.5
+clk_sym   371.5        46.8         237.2        8.4
+clk_half  374.9        55.2         244.4        55.1
+clk_qtr   369.9        28.8         232.1        19.9
+clk_smp   370.4        3.2          236.5        2.9
+clk_fab   387.0        6.5          248.3        8.3
 ========= ============ ============ ============ ============
 
 The symbol tap and tap budgets below are taken against the clock edge at the
@@ -492,19 +492,19 @@ edge for a minimum, added to an input delay and subtracted from an output
 delay. The means are taken over the registers of each tree at their active
 edge, with macros, clock gates and dividers aside, as sign-off takes them, and
 so stand below the figures of `Clocks`_, which include the macro clock pins. The
-hand-off of the layout of run 029 wrote:
+hand-off of the layout of run 030 wrote:
 
 =============== =========== ========= ========= =========== ========= =========
 Clock           SS mean     SS early  SS late   FF mean     FF early  FF late
 =============== =========== ========= ========= =========== ========= =========
-clk_sym, func   356.7       333.8     379.6     229.9       215.9     244.0
-clk_sym, shift  360.6       334.8     386.3     241.1       225.1     257.2
-clk_smp         366.2       343.1     389.2     234.4       220.4     248.4
-clk_fab         383.1       359.6     406.6     246.4       231.8     261.0
+clk_sym, func   356.6       333.7     379.5     229.9       215.8     243.9
+clk_sym, shift  359.9       334.3     385.6     240.6       224.6     256.5
+clk_smp         366.4       343.3     389.4     234.5       220.5     248.5
+clk_fab         382.9       359.5     406.4     246.3       231.7     260.9
 =============== =========== ========= ========= =========== ========= =========
 
-For example, the symbol tap's 305 ps becomes an input delay of 684.6 ps at SS
-(305 + 379.6) and its minimum of 0 becomes 333.8 ps. In the shift mode the
+For example, the symbol tap's 305 ps becomes an input delay of 684.5 ps at SS
+(305 + 379.5) and its minimum of 0 becomes 333.7 ps. In the shift mode the
 bypass muxes put the divided trees on clk_sym, so its mean covers 11,440
 registers against 519 in the functional mode.
 
@@ -514,10 +514,10 @@ with its arrival at the pin as source latency. ``trim_data`` and ``trim_clk``
 share the clock path up to the clock mux driver, and the block's timing
 removes the pessimism of that shared part, so the source latency is the early
 arrival at the pin plus that part's spread and the late arrival less it. At
-SS in the functional mode trim_clk arrives 215.6 to 249.2 ps after the
+SS in the functional mode trim_clk arrives 216.3 to 249.9 ps after the
 clk_sym edge, the shared part spreads by 26.0 ps, and the source latency is
-241.6 ps early and 223.3 ps late (FF: 145.1 to 165.6 ps, 14.0 ps, 159.0 and
-151.6 ps, and in the shift mode 217.8 and 205.7 ps at SS, 154.2 and 149.4 ps
+242.3 ps early and 223.9 ps late (FF: 145.5 to 166.1 ps, 14.0 ps, 159.5 and
+152.1 ps, and in the shift mode 217.2 and 205.3 ps at SS, 154.1 and 149.3 ps
 at FF). In the functional mode ``trim_data`` changes only on every fourth
 clk_sym edge, so a multicycle path of 4 (setup) and 3 (hold) from clk_sym to
 trim_clk puts its launch on the clk_sym edge that starts the trim_clk period.
@@ -570,10 +570,11 @@ Estimates and open items
   (6.55 us, or 4,836 clk_half cycles, at W = 1024 and LANES = 32). A timed-out
   window makes no update and the next one opens after its sweep, so a front
   end that stops under RUN costs windows but needs no reset.
-* Thin margins of run 029: hold at the fast corner has 3.0 ps to spare, at an
-  accumulator macro's write data pin in tile 2; the clk_half skew is 57.5 ps
-  at SS and 57.8 ps at FF against 60 ps; and the final utilization of 65.3%
-  is over the 65% limit, so a later ECO has no room for its cells.
+* Thin margins of run 030: hold at the fast corner has 2.3 ps to spare, at an
+  accumulator macro's read address pin in tile 1; the clk_half skew is 55.2 ps
+  at SS and 55.1 ps at FF against 60 ps; and the final utilization of 64.95%
+  leaves 0.05% of the core (about 10 um2) under the 65% limit for the cells of
+  a later ECO.
 * The models give ``trim_clk`` no arc from ``clk_sym`` (see `Standalone
   constraints`_). The arcs of ``scan_en`` in the shift models rest on the
   hand-off's own budget for it, and ``scan_mode`` has none.

@@ -335,8 +335,11 @@ fired ``bus_alone`` with the count at one edge, so the check runs seeds
 Surviving mutants
 -----------------
 
-Sign-off's mutants check leaves three control mutants alive, within its bar
-(17 of 20 caught). The first is the reset of ``acc_rd_valid`` in ``banks``,
+Sign-off's mutants check of run 029 left three control mutants alive, within
+its bar (17 of 20 caught). In run 030, on the same RTL and bench, it left two
+of them and one of the thirty drawn over all modules (29 of 30 caught, 18 of
+20 in control logic, with the ``window_filled`` mutant below proven
+equivalent). The first is the reset of ``acc_rd_valid`` in ``banks``,
 which is lost, so that the flag takes ``reply_valid[3]`` on every clk_half
 edge, in reset too. It is equivalent at every port, because the only cycle in
 which it differs is never taken by the flag's one reader, ``bus_valid`` in the
@@ -376,7 +379,8 @@ the host is needed to hide it. Sign-off's proof does not settle the mutant
 within its time and no test can show it, so it stays a survivor within the
 bar.
 
-The second sets ``window_filled`` in reset. The bank control reads the flag
+The second sets ``window_filled`` in reset (a survivor in run 029, proven
+equivalent in run 030). The bank control reads the flag
 only in its OPEN state, and it is itself in reset while the flag is high and in
 its first sweep on the edge after, when the flag takes ``closing`` again, so no
 port can see it.
@@ -390,7 +394,15 @@ clk_qtr edge that ends the second. The register also returns to zero on the
 first idle cycle, as before. The mutant is therefore equivalent at every port,
 and is left as it is.
 
-The other 47 mutants drawn were caught.
+The survivor of run 030 over all modules holds the read enable of one
+accumulator bank (tile 1, bank 0) at 1, so that its macro reads the addressed
+word on every clk_half edge. The read data is taken only where a flag follows
+it down the pipeline: the bus reply masks it with ``bus_valid`` and the write
+of the sum follows ``data_op``, and both flags are unchanged. The extra reads
+change nothing at the ports, only the macro's power.
+
+In run 029 the other 47 mutants drawn were caught, and in run 030 the other
+47 as well, with one of them proven equivalent.
 
 Figures
 -------

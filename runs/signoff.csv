@@ -2,16 +2,16 @@ name,figure,value
 tqm,aspect_ratio,6.08611
 tqm,bench_accepted_msps,312.59
 tqm,bench_turnaround_ns,999.4
-tqm,cell_area_um2,7363.38
+tqm,cell_area_um2,7338.33
 tqm,core_area_um2,20700.2
 tqm,die_area_um2,20700.2
 tqm,excepted_endpoints,616
 tqm,exceptions,48
-tqm,hold_slack_ns,0.003048
+tqm,hold_slack_ns,0.002344
 tqm,max_delays_ns,7.3928
 tqm,period_ns,0.6776
-tqm,power_mw,93.7274
-tqm,setup_slack_ns,0.063654
+tqm,power_mw,93.6855
+tqm,setup_slack_ns,0.062832
 tqm,synth_cells,36855
 tqm,timed_endpoints,52490
-tqm,wire_length_um,423535
+tqm,wire_length_um,423157

@@ -48,6 +48,7 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 027   36,926    whole sign-off failed, recorded   +33.4      0         +2.6       0        0     13,468
 028   36,855    whole sign-off passed, recorded   +50.5      0         +3.9       0        0     13,542
 029   36,855    whole sign-off passed, recorded   +63.7      0         +3.0       0        0     13,403
+030   36,855    whole sign-off passed, recorded   +62.8      0         +2.3       0        0     13,378
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
