@@ -32,7 +32,7 @@ endef
 $(SYNTH_DIR)/inputs.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) FORCE
 	$(content_sum)
 
-$(BUILD)/2_floorplan/inputs.sum: $(NETLIST) $(SETUP) $(MACROS:%=$(VIEWS)/%.lef) flow/floorplan.tcl flow/scan.tcl FORCE
+$(BUILD)/2_floorplan/inputs.sum: $(NETLIST) $(SETUP) $(MACROS:%=$(VIEWS)/%.lef) flow/floorplan.tcl flow/scan.tcl flow/spares.tcl FORCE
 	$(content_sum)
 
 $(BUILD)/3_pdn/inputs.sum: $(BUILD)/2_floorplan/2_floorplan.odb $(SETUP) flow/pdn.tcl FORCE
@@ -48,7 +48,7 @@ $(BUILD)/4_place/inputs.sum: $(BUILD)/3_pdn/3_pdn.odb $(SDC_FUNC) $(SDC_SHIFT) $
 $(BUILD)/5_cts/inputs.sum: $(BUILD)/4_place/4_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/clock.tcl flow/scan.tcl FORCE
 	$(content_sum)
 
-$(BUILD)/5_repair/inputs.sum: $(BUILD)/5_cts/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/clock_repair.tcl flow/scan.tcl flow/hold.tcl FORCE
+$(BUILD)/5_repair/inputs.sum: $(BUILD)/5_cts/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/clock_repair.tcl flow/scan.tcl flow/hold.tcl flow/spares.tcl FORCE
 	$(content_sum)
 
 $(BUILD)/6_groute/inputs.sum: $(BUILD)/5_repair/5_repair.odb $(SDC_FUNC) $(SDC_SHIFT) $(SETUP) flow/route.tcl flow/hold.tcl FORCE

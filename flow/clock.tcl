@@ -212,9 +212,10 @@ proc split_clock_gates {block} {
   if {[llength $leaves] == 0} {
     error "clock: no leaf buffer of the scan_en tree"
   }
+  # spare gates stay as placed
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend gates $inst
     }
   }

@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/hold.tcl
+source $flow_dir/spares.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+hang_spare_clocks $block
 
 # The port budgets count from the tree's mean arrival, so the constraints are read once the
 # tree stands, in a session of their own.

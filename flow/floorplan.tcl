@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -123,8 +124,14 @@ set least_width(west) [expr {$store_width + 2 * $macro_halo + 2 * $least_channel
 # outline
 # The core holds the scan netlist, the taps and the macros at the starting utilization, in a
 # strip of the set aspect ratio. The height is a whole number of height steps.
+# spare groups count in the outline and in their regions
+set spare_area [spare_group_area]
+set all_spare_area 0.0
+foreach {region prefixes} $regions {
+  set all_spare_area [expr {$all_spare_area + [spare_group_count $region] * $spare_area}]
+}
 set fill [expr {$target_utilization - $tap_share}]
-set core_area [expr {($placed_area + $free_area + $all_macro_area) / $fill}]
+set core_area [expr {($placed_area + $free_area + $all_spare_area + $all_macro_area) / $fill}]
 set height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
 set width [snap [expr {$core_area / $height}] $site_width]
 if {$width * $height > $max_die_area} {
@@ -137,7 +144,8 @@ if {$width * $height > $max_die_area} {
 # enable tree buffers, port buffers and ties. The regions share the outline in proportion.
 array set added $added_area
 foreach {region prefixes} $regions {
-  set need_area($region) [expr {$cell_area($region) * (1.0 + $repair_allowance) + $macro_area($region)}]
+  set need_area($region) [expr {$cell_area($region) * (1.0 + $repair_allowance) + $macro_area($region) + \
+    [spare_group_count $region] * $spare_area}]
   if {[info exists added($region)]} {
     set need_area($region) [expr {$need_area($region) + $added($region)}]
   }
@@ -187,8 +195,8 @@ foreach {region prefixes} $regions {
 }
 set region_right(tile7) $width
 set region_width(tile7) [expr {$width - $region_left(tile7)}]
-puts [format "floorplan: core %.3f x %.3f um (%.2f:1, %.0f um2), cells %.0f um2, outside regions %.0f um2, macros %.0f um2" \
-  $width $height [expr {$width / $height}] [expr {$width * $height}] $placed_area $free_area $all_macro_area]
+puts [format "floorplan: core %.3f x %.3f um (%.2f:1, %.0f um2), cells %.0f um2, outside regions %.0f um2, spares %.1f um2, macros %.0f um2" \
+  $width $height [expr {$width / $height}] [expr {$width * $height}] $placed_area $free_area $all_spare_area $all_macro_area]
 foreach {region prefixes} $regions {
   puts [format "floorplan: %-6s %8.3f to %8.3f um, cells %7.1f um2, macros %7.1f um2" $region \
     $region_left($region) $region_right($region) $cell_area($region) $macro_area($region)]
@@ -276,6 +284,22 @@ foreach row [$block getRows] {
   $tap setPlacementStatus LOCKED
 }
 puts "floorplan: $short_taps taps in short rows"
+
+# spare groups, fixed before placement and fill
+row_occupancy $block
+set spare_count 0
+foreach {region prefixes} $regions {
+  set key [expr {[string match tile* $region] ? "tile" : $region}]
+  set index 0
+  foreach anchor [dict get $spare_groups $key] {
+    lassign $anchor across up
+    set x [expr {round(($region_left($region) + $across * $region_width($region)) * $dbu)}]
+    set y [expr {round($up * $height * $dbu)}]
+    incr spare_count [place_spare_group $block spare_${region}_$index $x $y]
+    incr index
+  }
+}
+puts [format "floorplan: %d spare cells in groups of %.2f um2" $spare_count $spare_area]
 
 # placement regions
 foreach {region prefixes} $regions {

@@ -44,6 +44,50 @@ set tap_distance 25
 # end taps that a tap of their own row covers within this reach (um) leave before the fill
 set tap_reach 25.0
 
+# spare cells for metal-only changes
+# One group serves one small change: a four-bit field with its synchronous reset and load
+# enable (four flops and an AOI22, a NOR2 and an inverter a bit), a flop with an asynchronous
+# reset, a two-bit count (XOR2), decode and enable terms, a mux select, inversions, a clock
+# gate for a new register group, buffers for a longer wire and ties. The derivation is in the
+# floorplan document.
+set spare_cells {
+  dff DFFHQNx1 4
+  dffr DFFASRHQNx1 1
+  icg ICGx1 1
+  aoi22_ AOI22xp5 4
+  oai22_ OAI22xp5 2
+  aoi21_ AOI21xp5 2
+  oai21_ OAI21xp5 2
+  nand2_ NAND2xp5 4
+  nor2_ NOR2xp33 4
+  nand3_ NAND3xp33 2
+  nor3_ NOR3xp33 2
+  xor2_ XOR2xp5 2
+  inv INVx1 6
+  invx2_ INVx2 2
+  buf BUFx2 2
+  bufx4_ BUFx4 2
+  tiehi TIEHIx1 1
+  tielo TIELOx1 1
+}
+set spare_flavour _ASAP7_75t_R
+# inputs of each tie-off, and the inputs that take 1 (the flop's active-low set and reset)
+set spare_tie_fanout 16
+set spare_high_pins {SETN RESETN}
+set spare_group_rows 4
+# farthest that a group's row may start from its anchor along the strip (um)
+set spare_offset 5.0
+# groups of each region at fractions of its width and of the core height: one in a tile's
+# channel and one above its macros, two in the centre's channels and two above its macros, and
+# three around the store in the west
+set spare_groups {
+  west   {{0.25 0.25} {0.25 0.75} {0.75 0.12}}
+  tile   {{0.5 0.25} {0.5 0.8}}
+  centre {{0.28 0.3} {0.72 0.3} {0.25 0.8} {0.75 0.8}}
+}
+# every register lies within this Manhattan distance (um) of a group's centre
+set spare_reach 35.0
+
 # regions from west to east, each with the instance prefixes placed in it
 # The register file stands in the centre, beside the window statistics and the taps that its read
 # multiplexer reads. In the west their 632 bits ran 130 um to it, and most of the layout's 1,671
