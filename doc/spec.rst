@@ -234,8 +234,9 @@ OPEN_CYCLES                                     clk_half 32        reset, CLEAR 
 cycles since the last kept sample               clk_half 32        every cycle                                        1.000
 banks read request address                      clk_half 12        ``acc_rd_req``                                     0.033
 bank control drain count                        clk_half 6         OPEN or DRAIN                                      0.632
-read-modify-write pipelines, one per bank       clk_half 16 x 246  a sample or bus read in the stage                  0.542 to 0.556
-accumulator macros, read and write              clk_half 16 macros ``read_enable``, ``write_enable``                  0.542, 0.555
+read-modify-write pipelines, one per bank       clk_half 16 x 246  a sample or bus read in the stage                  0.533 to 0.556
+accumulator macro reads                         clk_half 16 macros ``read_enable``                                    0.542 (tile 0), 0.533
+accumulator macro writes                        clk_half 16 macros ``write_enable``                                   0.555
 solver bank read counters                       clk_qtr  2 x 8     ``pass_start`` or a request or result              0.035
 symbol register                                 clk_sym  144       every cycle                                        1.000
 ring write address and data                     clk_sym  199       ``hist_we``                                        0.999
@@ -302,6 +303,22 @@ request until the divided resets are released. The other domains take a
 synchronized copy of it. Its shortest duration, about 41 symbol cycles
 (28 ns), is longer than the round trip through the clk_smp synchronizers that
 the FIFO needs.
+
+Flags read inside the block
+---------------------------
+
+Two clk_half flags are read only by other units, so no port shows what reset
+leaves in them. Each is 0 after every clk_half edge that finds ``rst_half``
+asserted, so from the first edge of the reset on for as long as it lasts,
+whatever its input holds then.
+
+=================== ======= ===================================================
+Flag                Unit    Meaning
+=================== ======= ===================================================
+``acc_rd_valid``    banks   a bank read reply for the solver. A reply still in
+                            flight when the reset reaches the banks is dropped.
+``window_filled``   window  the window has filled, for the bank control
+=================== ======= ===================================================
 
 Sampler domain
 --------------
@@ -550,6 +567,22 @@ of its word and no value is forwarded. An assertion in the pipeline checks that
 no read meets a pending write to its word. The project's macro model returns X
 for a read of a word that is written on the same edge, so a pipeline that let
 the two meet would fail the testbench.
+
+Each macro reads and writes only for the operations below, one word on each
+clk_half edge with its enable high. Both enables are low in every other cycle.
+
+=================================== ===== ======
+Operation                           Reads Writes
+=================================== ===== ======
+kept sample of the macro's bank     4     4
+bus read of one of its words        2     0
+zero sweep                          0     128
+=================================== ===== ======
+
+The solver and the host read the banks over one bus from clk_qtr, and each
+read holds its request for a whole clk_qtr cycle, so the macro reads the word
+on both clk_half edges of that cycle. A reset cuts short the operations in
+flight.
 
 Bin counts
 ----------
