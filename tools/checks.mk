@@ -23,7 +23,7 @@ ROUTED_DEF ?= $(BUILD)/final.def
 ROUTED_SDF ?= $(CHECKS)/routed
 
 .PHONY: checks reset-phase reset-phase-routed four-state scan-shift clocks cells checks-cases random-start
-checks: reset-phase reset-phase-routed four-state scan-shift clocks cells
+checks: reset-phase reset-phase-routed four-state scan-shift clocks cells activity reset-state
 
 # The kit models only the RVT cells. LVT and SLVT share their function, so
 # renamed copies stand in for them, outside the repository. The empty models
@@ -155,6 +155,33 @@ duty: $(CHECKS)/rtl.f
 	printf '%8s %6s %9s %9s %6s  %s\n' clock flops cycles enabled duty group; \
 	sed -n 's/^DUTY //p' $(CHECKS)/duty.log
 
+# Accumulator macro activity and enable duties on the workload run, held to
+# the specification. The probe holds the duty probe, and with it the bench
+# unchanged, and counts each macro's reads and writes at its pins.
+ACTIVITY_RTL ?= $(CHECKS)/rtl.f
+ACTIVITY_FILES = $(DUTY_FILES) scripts/activity.sv
+
+.PHONY: activity
+activity: $(CHECKS)/rtl.f
+	@$(POPPY) -f $(ACTIVITY_RTL) $(ACTIVITY_FILES) --top activity +test=workload +period_ns=0.6776 \
+	  > $(CHECKS)/activity.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(CHECKS)/activity.log || ! grep -q '^BENCH PASS' $(CHECKS)/activity.log; then \
+	  tail -n 3 $(CHECKS)/activity.log; echo "ACTIVITY FAIL: exit $$status, see $(CHECKS)/activity.log"; exit 1; \
+	fi; \
+	python3 scripts/check_activity.py --log $(CHECKS)/activity.log --spec doc/spec.rst > $(CHECKS)/activity.rpt 2>&1; \
+	status=$$?; cat $(CHECKS)/activity.rpt; \
+	if [ $$status -ne 0 ] || ! grep -q '^ACTIVITY PASS' $(CHECKS)/activity.rpt; then \
+	  echo "ACTIVITY FAIL: exit $$status, see $(CHECKS)/activity.rpt"; exit 1; \
+	fi
+
+# The reply flag to the solver and the window's filled flag across resets
+# that land on bank reads by the host and by the solver, on a bench of its own.
+RESET_STATE_RTL ?= $(CHECKS)/rtl.f
+
+.PHONY: reset-state
+reset-state: $(CHECKS)/rtl.f
+	$(call simulate,$(RESET_STATE_RTL),reset_state tb/tqm_model.sv scripts/reset_state.sv,$(CHECKS)/reset_state.log,RESET STATE,,)
+
 cells:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/check_cells.py --netlist $(CELLS_NETLIST) --def $(CELLS_DEF) --lef '$(KIT_LEF)' > $(CHECKS)/cells.log 2>&1; \
@@ -173,7 +200,7 @@ clocks:
 # netlist case is a list of pin edits on a copy made here.
 CASES ?= tests/cases/reset_phase_*.txt tests/cases/reset_routed_*.txt tests/cases/four_state_*.txt tests/cases/scan_shift_*.txt \
   tests/cases/cells_* tests/cases/clocks_*.tcl tests/cases/equivalence_*.txt tests/cases/gate_copies_*.txt \
-  tests/cases/random_start_*.txt
+  tests/cases/random_start_*.txt tests/cases/activity_*.txt tests/cases/reset_state_*.txt
 
 checks-cases: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 	@mkdir -p $(CHECKS)/cases
@@ -189,7 +216,7 @@ checks-cases: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 	    scan_shift_*) netlist=$(SCAN_NETLIST); target=scan-shift; variable=SCAN_NETLIST ;; \
 	    equivalence_*) netlist=$(BUILD)/4_place/4_place.v; target=equivalence; variable=LAST_LAYOUT ;; \
 	    gate_copies_*) netlist=$(GATE_COPIES_NETLIST); target=gate-copies; variable=GATE_COPIES_NETLIST ;; \
-	    cells_* | clocks_* | random_start_*) netlist= ;; \
+	    cells_* | clocks_* | random_start_* | activity_* | reset_state_*) netlist= ;; \
 	  esac; \
 	  if [ -n "$$netlist" ]; then \
 	    python3 scripts/patch_netlist.py $$case $$netlist $(CHECKS)/cases/$$name.v --chains $(SCAN_CHAINS) > $$log 2>&1 || \
@@ -200,6 +227,12 @@ checks-cases: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 	    case $$case in \
 	      */random_start_*) python3 scripts/edit_rtl.py $$case $(CHECKS)/rtl.f $(CHECKS)/cases/$$name > $$log 2>&1 && \
 	        $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory random-start RANDOM_RTL=$(CHECKS)/cases/$$name/edited.f \
+	          CHECKS=$(CHECKS)/cases/$$name >> $$log 2>&1 ;; \
+	      */activity_*) python3 scripts/edit_rtl.py $$case $(CHECKS)/rtl.f $(CHECKS)/cases/$$name > $$log 2>&1 && \
+	        $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory activity ACTIVITY_RTL=$(CHECKS)/cases/$$name/edited.f \
+	          CHECKS=$(CHECKS)/cases/$$name >> $$log 2>&1 ;; \
+	      */reset_state_*) python3 scripts/edit_rtl.py $$case $(CHECKS)/rtl.f $(CHECKS)/cases/$$name > $$log 2>&1 && \
+	        $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory reset-state RESET_STATE_RTL=$(CHECKS)/cases/$$name/edited.f \
 	          CHECKS=$(CHECKS)/cases/$$name >> $$log 2>&1 ;; \
 	      *.tcl) $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clocks CLOCKS_EDIT=$(CURDIR)/$$case CHECKS=$(CHECKS)/cases/$$name > $$log 2>&1 ;; \
 	      *.def) python3 scripts/check_cells.py --netlist $(CELLS_NETLIST) --def $$case --lef '$(KIT_LEF)' > $$log 2>&1 ;; \
