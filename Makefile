@@ -269,6 +269,8 @@ function:
 checks-ci:
 	$(MAKE) checks-cases
 	$(MAKE) random-start
+	$(MAKE) activity
+	$(MAKE) reset-state
 	$(MAKE) cells
 	$(MAKE) reset-phase
 	$(MAKE) reset-phase-routed || $(call listed,reset-phase-routed)
@@ -289,6 +291,8 @@ signoff:
 	$(MAKE) reset-phase
 	$(MAKE) reset-phase-routed || $(call listed,reset-phase-routed)
 	$(MAKE) four-state
+	$(MAKE) activity
+	$(MAKE) reset-state
 	$(MAKE) clocks
 	$(MAKE) crossings
 	$(MAKE) cells CELLS_NETLIST=$(BUILD)/final.v CELLS_DEF=$(BUILD)/final.def || $(call listed,cells)

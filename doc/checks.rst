@@ -4,7 +4,9 @@ Project checks
 
 The sign-off command does not measure the reset phase of the divided clocks,
 unknown outputs after reset, the scan chains, the clock tree figures, the SLVT
-share or the utilization. The checks below cover them. Each is a make target
+share, the utilization, the activity of the accumulator macros and the enable
+duties, or what reset leaves in flags that no port shows. The checks below
+cover them. Each is a make target
 (from ``tools/checks.mk``), writes its logs under ``build/checks``, and fails
 when it cannot run: a missing file or tool, a crash, a time-out of 10 minutes,
 an unreadable line or a missing pass line all count as failures. The
@@ -41,10 +43,19 @@ Target                 Measures                                         Limit   
 ``random-start``       the testbench's ``host`` run from random         no assertion fires and the run passes, for    RTL (``RANDOM_RTL``)
                        two-state values of every flop and memory of     each of 9 seeds (13 to 20 and 39)
                        the block, with every RTL assertion enabled
+``activity``           reads and writes of each accumulator macro at    the counts that the read-modify-write rule    RTL (``ACTIVITY_RTL``)
+                       its pins, and the enable duty of every register  gives for the bench's windows, resets and
+                       group, on the testbench's ``workload`` run       bank reads, exactly; each duty within the
+                                                                        rounding of the clock gating tables
+``reset-state``        ``acc_rd_valid`` and ``window_filled`` after     0 on every such edge, and a reply at the      RTL (``RESET_STATE_RTL``)
+                       every clk_half edge in reset, over 24 resets     last stage on the first edge of a reset for
+                       that land on bank reads by the host and the      each reader and on both clk_qtr phases
+                       solver
 ====================== ================================================ ============================================= ==========================
 
-``make checks`` runs the first six. ``make test`` also runs ``random-start``,
-which takes about 10 s.
+``make checks`` runs all of them but ``random-start``, and ``make test`` runs
+all of them. On cores 8 to 11 ``random-start`` takes about 10 s, and
+``make activity`` and ``make reset-state`` took 2.5 s and 0.8 s.
 
 Reset phase
 -----------
@@ -204,6 +215,81 @@ Each session prints a table of the trees, the crossings and the stamp bits,
 and one PASS or FAIL line per figure. The last line is ``CLOCKS PASS`` or
 ``CLOCKS FAIL``.
 
+Activity
+--------
+
+The probe ``scripts/activity.sv`` holds the duty probe (see the Ancenis-TQM
+verification, section "Enable duties"), and with it the testbench unchanged,
+in the ``workload`` run. At the pins of each of the 16 accumulator macros it
+counts the clk_half edges on which the read enable and the write enable are
+high. The expected counts follow the rule of the specification (section
+"Read-modify-write") from what the bench itself holds, never from the block:
+
+=========================== ===================================================================
+Figure                      Source
+=========================== ===================================================================
+kept samples of each bank   W for every window that the bench saw complete (``windows_done``),
+                            with W from the reference model's configuration
+solver bus reads            32 of macro 0 in each bank for every such window
+host bus reads              every ACC_DATA read answered OKAY, at the ACC_ADDR last written,
+                            from the bench's record of its transfers
+sweeps                      every release of ``rst_sym_n`` and every window
+=========================== ===================================================================
+
+The windows count as kept samples only because every window of the
+``workload`` run fills, which the run checks itself (KEPT is 3 x 2W and
+TIMEOUTS 0). A macro passes when both of its counts are exactly as expected.
+In the ``workload`` run (three windows of W = 1,024, the power-up reset, no
+ACC_DATA read) every macro writes 12,800 words and reads 12,288, and the two
+macros of tile 0 read 192 more for the solver's 96 bus reads of each.
+
+``scripts/check_activity.py`` then reads the two duty tables of the
+specification (section "Clock gating") and holds the duty of every group to
+its figure within the rounding of three decimals, which it prints as a range
+of enabled cycles. A group that gives a range holds each of its parts within
+it, and one that gives a figure per part ("0.021 (tile 0), 0.001") holds its
+parts in that order. The script names the probe rows of each group. A group
+of the tables that it does not know, or a probe row missing from the log,
+fails. It prints a line for each macro and for each part of a group, with the
+expected and measured counts, and ends with ``ACTIVITY PASS`` or
+``ACTIVITY FAIL``.
+
+The probe reads tile 0 alone for the groups that every tile holds alike (hop,
+products, read-modify-write stages), since all tiles see the same samples.
+The read data of tiles 1 to 7 is enabled only in the 12 clk_half cycles of
+the power-up reset, 0.0005 of the 23,047, so its figure of 0.001 lies on the
+rounding edge. A longer ``workload`` run would round it to 0.000, and the
+table must then follow the run.
+
+Reset state
+-----------
+
+``scripts/reset_state.sv`` is a bench of its own around ``tqm``, with the
+register map of the testbench's reference model. It powers the block up,
+programs a window of one sample per bank and then asserts ``rst_sym_n`` for
+40 ns 24 times:
+
+* 16 times during an ACC_DATA read, 0 to 15 clk_sym periods after the read's
+  request reaches the banks;
+* 8 times during the solver's read pass after a window has filled, 40 to 47
+  clk_sym periods after its first request reaches the banks.
+
+After each reset it waits until ``HSTAT`` shows the core out of reset,
+programs the window again and waits until the banks are idle. At the falling
+clk_half edge after every rising edge that finds ``rst_half`` asserted,
+``acc_rd_valid`` and ``window_filled`` must be 0 (see the specification,
+section "Flags read inside the block").
+
+A lost reset of ``acc_rd_valid`` shows only when the last stage of the read
+reply (``reply_valid[3]``) is high on the first clk_half edge of the reset.
+The log therefore gives, for the first edge of every reset, whether it was
+also a clk_qtr edge, ``rst_qtr``, and the request and the four reply stages
+as the edge found them. The check also fails unless a reply stood at the last
+stage for at least one host read and one solver pass, once on a clk_qtr edge
+and once between clk_qtr edges. On the RTL this held for 4 of the host reads
+and all 8 solver passes, 6 on each phase. The run ends with
+``RESET STATE PASS`` or ``RESET STATE FAIL``.
+
 Hand-off views
 ==============
 
@@ -329,6 +415,12 @@ Case                                 Check              Fault
                                                         ``rst_half``
 ``gate_copies_enable_apart``         gate-copies        a copy of tile 0's product gate takes the enable
                                                         of another gate, in the routed netlist
+``activity_read_enable_stuck``       activity           the read enable of tile 1's bank 0 macro is held
+                                                        at 1
+``activity_read_data_gate_inverted`` activity           tile 3's read return gate opens on idle cycles in
+                                                        place of reply cycles
+``reset_state_reply_flag_kept``      reset-state        ``acc_rd_valid`` loses its reset
+``reset_state_filled_set``           reset-state        reset sets ``window_filled``
 ==================================== ================== ==================================================
 
 The equivalence cases stand in the tools' notes with the job that runs them.
@@ -344,3 +436,23 @@ flop took the sequencer's new value on the shared edge already. It passes
 ``reset-phase`` with 42 and 44 edges. With the layout's delays each divided
 reset now ends one divided period early, and ``reset-phase-routed`` refuses it
 at SS with 42 and 44 edges against 44 and 48.
+
+The last four cases are the mutants that sign-off's mutants check left alive
+(see the Ancenis-TQM verification, section "Surviving mutants"). Sign-off
+changed one instance in two of them, so these cases give ``bank_rmw`` a
+parameter that only tile 1's bank 0 sets, and make the changed gate enable
+depend on ``TILE``. In ``make checks-cases`` each was refused:
+
+==================================== ============================================================
+Case                                 Refused with
+==================================== ============================================================
+``activity_read_enable_stuck``       ``FAIL macro tile 1 bank 0: reads expected 12288 measured
+                                     23046``, and the macro's read duty 1.000 against 0.533
+``activity_read_data_gate_inverted`` ``FAIL group tile read data``, tile 3 enabled in 23,034
+                                     cycles against 12 to 34 (0.001)
+``reset_state_reply_flag_kept``      ``RESET STATE FAIL acc_rd_valid 1`` after the first edge of
+                                     the 12 resets with a reply at the last stage, and unknown
+                                     after the power-up reset
+``reset_state_filled_set``           ``RESET STATE FAIL window_filled 1`` on all 444 clk_half
+                                     edges in reset
+==================================== ============================================================

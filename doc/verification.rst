@@ -339,11 +339,32 @@ Sign-off's mutants check of run 029 left three control mutants alive, within
 its bar (17 of 20 caught). In run 030, on the same RTL and bench, it left two
 of them and one of the thirty drawn over all modules (29 of 30 caught, 18 of
 20 in control logic, with the ``window_filled`` mutant below proven
-equivalent). The first is the reset of ``acc_rd_valid`` in ``banks``,
-which is lost, so that the flag takes ``reply_valid[3]`` on every clk_half
-edge, in reset too. It is equivalent at every port, because the only cycle in
-which it differs is never taken by the flag's one reader, ``bus_valid`` in the
-solver.
+equivalent). In run 029 the other 47 mutants drawn were caught, and in run 030
+the other 47 as well, with one of them proven equivalent.
+
+None of the four reaches a port, so the testbench cannot catch them. Each is
+now caught by a project check beside the bench that reads the block's
+internals and holds them to a figure of the specification (see the project
+checks), and each has a bad case there that applies it to a copy of the RTL.
+Sign-off's own count is unchanged, because its benches are the testbench
+alone.
+
+===================================== =============== =================== ======================================
+Mutant                                Where           Check               Bad case
+===================================== =============== =================== ======================================
+reset of ``acc_rd_valid`` lost        banks           ``reset-state``     ``reset_state_reply_flag_kept``
+``window_filled`` set in reset        window          ``reset-state``     ``reset_state_filled_set``
+read return gate enable inverted      tile 3          ``activity``        ``activity_read_data_gate_inverted``
+read enable held at 1                 tile 1, bank 0  ``activity``        ``activity_read_enable_stuck``
+===================================== =============== =================== ======================================
+
+Reset of acc_rd_valid
+~~~~~~~~~~~~~~~~~~~~~
+
+The reset of ``acc_rd_valid`` in ``banks`` is lost, so that the flag takes
+``reply_valid[3]`` on every clk_half edge, in reset too. It is equivalent at
+every port, because the only cycle in which it differs is never taken by the
+flag's one reader, ``bus_valid`` in the solver.
 
 Both divided resets come from one clk_sym flop, ``core_reset_next`` registered
 as ``half_reset`` and ``qtr_reset``, and each is taken once more on its own
@@ -376,23 +397,46 @@ equal through the release. ``bus_valid`` is therefore the same on every edge,
 and so is everything that it feeds (``acc_reply``, ``take_result`` and the
 ports behind them). The difference never reaches the solver, so no ERROR from
 the host is needed to hide it. Sign-off's proof does not settle the mutant
-within its time and no test can show it, so it stays a survivor within the
-bar.
+within its time, and no test at the ports can show it.
 
-The second sets ``window_filled`` in reset (a survivor in run 029, proven
-equivalent in run 030). The bank control reads the flag
-only in its OPEN state, and it is itself in reset while the flag is high and in
-its first sweep on the edge after, when the flag takes ``closing`` again, so no
-port can see it.
+The specification gives the flag as 0 on every clk_half edge in reset
+(section "Flags read inside the block"), and ``reset-state`` holds it to that
+on H1 and after. Its resets land on ACC_DATA reads and on the solver's read
+pass at stepped offsets, so that a reply stands at the last stage on H1 in
+both cases A (H1 between clk_qtr edges, ``rst_qtr`` already high) and B (H1
+a clk_qtr edge). This held for 12 of its 24 resets, and with the mutant the
+flag was 1 after H1 in each of them.
 
-The third only changes the enable of a clock gate. In tile 3 the enable of the
-read return becomes ``!(rst_half || |bus_valid) || read_returned``, so the
-register misses the first cycle of each bus reply and is loaded in idle cycles
-instead. Every bus read lasts one clk_qtr cycle, so each reply holds the same
-data for two clk_half cycles, and the solver takes ``acc_rd_data`` on the
-clk_qtr edge that ends the second. The register also returns to zero on the
-first idle cycle, as before. The mutant is therefore equivalent at every port,
-and is left as it is.
+window_filled in reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant sets ``window_filled`` in reset (a survivor in run 029, proven
+equivalent in run 030). The bank control reads the flag only in its OPEN
+state, and it is itself in reset while the flag is high and in its first sweep
+on the edge after, when the flag takes ``closing`` again, so no port can see
+it. ``reset-state`` holds the flag to 0 on every clk_half edge in reset, as
+the specification gives, and the mutant fails on all 444 edges in reset of
+its run.
+
+Read return gate of tile 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant only changes the enable of a clock gate. In tile 3 the enable of
+the read return becomes ``!(rst_half || |bus_valid) || read_returned``, so the
+register misses the first cycle of each bus reply and is loaded in idle
+cycles instead. Every bus read lasts one clk_qtr cycle, so each reply holds
+the same data for two clk_half cycles, and the solver takes ``acc_rd_data``
+on the clk_qtr edge that ends the second. The register also returns to zero
+on the first idle cycle, as before. The mutant is therefore equivalent at
+every port.
+
+The specification's clock gating tables give each gate's duty on the
+``workload`` run, and ``activity`` holds every measured duty to them within
+the rounding of three decimals. With the mutant the gate of tile 3 is open in
+23,034 of 23,047 clk_half cycles, where 0.001 allows 12 to 34.
+
+Read enable of tile 1, bank 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The survivor of run 030 over all modules holds the read enable of one
 accumulator bank (tile 1, bank 0) at 1, so that its macro reads the addressed
@@ -401,8 +445,11 @@ it down the pipeline: the bus reply masks it with ``bus_valid`` and the write
 of the sum follows ``data_op``, and both flags are unchanged. The extra reads
 change nothing at the ports, only the macro's power.
 
-In run 029 the other 47 mutants drawn were caught, and in run 030 the other
-47 as well, with one of them proven equivalent.
+The specification gives every macro's reads and writes for each operation
+(section "Read-modify-write"), and ``activity`` counts them at the macro pins
+against the bench's windows, resets and bank reads. With the mutant the macro
+reads on 23,046 edges, where the 3,072 kept samples of bank 0 in the
+``workload`` run give 12,288.
 
 Figures
 -------
@@ -446,6 +493,12 @@ before a register's first load, does not count. A gated group is read at its
 gate's enable pin, and a group left ungated at the condition on which its
 flops load. ``make duty`` runs the probe in the four-state simulator on the
 RTL and prints a row per group (clock, flops, cycles, cycles enabled, duty).
+The project check ``activity`` runs the same probe and holds every row that
+makes up a group of the specification's tables to the group's duty, within
+the rounding of three decimals (see the project checks). The rows
+of candidate groupings that the tables do not list (the OCTANT counters
+under one gate, the bin counters by four and one by one) stay in its log
+unjudged.
 
 The groups were first measured on the RTL without gates, from their load
 conditions written out in the probe, and again at the gates once they were in.
