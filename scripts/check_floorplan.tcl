@@ -26,38 +26,65 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
 
+# rule groups
+# Fill makes the utilization meaningless and routed wires are not walked, so a routed layout is
+# checked with CHECK_ONLY="outline macros pins".
+set rule_groups {utilization outline macros pins layers scan}
+set checked $rule_groups
+if {[info exists ::env(CHECK_ONLY)] && [string trim $::env(CHECK_ONLY)] ne ""} {
+  set checked $::env(CHECK_ONLY)
+}
+foreach group $checked {
+  if {$group ni $rule_groups} {
+    puts "FAIL no rule group $group, only $rule_groups"
+    exit 1
+  }
+}
+puts "rules: $checked"
+
+proc checking {group} {
+  return [expr {$group in $::checked}]
+}
+
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 
-# utilization, overall and in each region
-set used 0.0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set used [expr {$used + double([$box getDX]) * [$box getDY]}]
-}
-set share [expr {$used / $core_area}]
-puts [format "utilization: %.1f %% overall" [expr {100 * $share}]]
-if {$share > $max_utilization} {
-  fail [format "utilization %.1f %% is above %.0f %%" [expr {100 * $share}] [expr {100 * $max_utilization}]]
+# utilization, overall
+if {[checking utilization]} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+  }
+  set share [expr {$used / $core_area}]
+  puts [format "utilization: %.1f %% overall" [expr {100 * $share}]]
+  if {$share > $max_utilization} {
+    fail [format "utilization %.1f %% is above %.0f %%" [expr {100 * $share}] [expr {100 * $max_utilization}]]
+  }
 }
 
-# outline: area, aspect ratio and the starting utilization of the floorplan
-set die [$block getDieArea]
-set die_width [expr {double([$die dx]) / $dbu}]
-set die_height [expr {double([$die dy]) / $dbu}]
-set aspect [expr {$die_width / $die_height}]
-puts [format "outline: %.3f x %.3f um, %.0f um2, %.2f:1" $die_width $die_height [expr {$die_width * $die_height}] $aspect]
-if {$die_width * $die_height > $max_die_area} {
-  fail [format "die area %.0f um2 is above %.0f um2" [expr {$die_width * $die_height}] $max_die_area]
-}
-lassign $aspect_range low high
-if {$aspect < $low || $aspect > $high} {
-  fail [format "aspect ratio %.2f is outside %.1f to %.1f" $aspect $low $high]
+# outline: area and aspect ratio
+if {[checking outline]} {
+  set die [$block getDieArea]
+  set die_width [expr {double([$die dx]) / $dbu}]
+  set die_height [expr {double([$die dy]) / $dbu}]
+  set aspect [expr {$die_width / $die_height}]
+  puts [format "outline: %.3f x %.3f um, %.0f um2, %.2f:1" $die_width $die_height [expr {$die_width * $die_height}] $aspect]
+  if {$die_width * $die_height > $max_die_area} {
+    fail [format "die area %.0f um2 is above %.0f um2" [expr {$die_width * $die_height}] $max_die_area]
+  }
+  lassign $aspect_range low high
+  if {$aspect < $low || $aspect > $high} {
+    fail [format "aspect ratio %.2f is outside %.1f to %.1f" $aspect $low $high]
+  }
 }
 
 # The floorplan's DEF holds the scan netlist, the taps and the macros before any buffer is
 # added, so its components give the starting utilization.
-set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : $::env(CHECK_DEF)}]
+set start_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne ""} {
+  set start_def $::env(CHECK_START_DEF)
+}
 set start_area 0.0
 set start_count 0
 set start_core 0.0
@@ -83,7 +110,7 @@ while {[gets $input line] >= 0} {
 close $input
 if {$start_count == 0 || $start_core == 0.0} {
   fail "no components or die area in $start_def"
-} else {
+} elseif {[checking outline]} {
   set start_share [expr {$start_area / $start_core}]
   puts [format "utilization: %.1f %% at the start, %d components" [expr {100 * $start_share}] $start_count]
   if {abs($start_share - $target_utilization) > $start_tolerance} {
@@ -92,6 +119,7 @@ if {$start_count == 0 || $start_core == 0.0} {
   }
 }
 
+# regions, and the utilization in each
 array set region_box {}
 foreach fence [$block getRegions] {
   foreach box [$fence getBoundaries] {
@@ -101,6 +129,9 @@ foreach fence [$block getRegions] {
 foreach {region prefixes} $regions {
   if {![info exists region_box($region)]} {
     fail "region $region is missing"
+    continue
+  }
+  if {![checking utilization]} {
     continue
   }
   lassign $region_box($region) x0 y0 x1 y1
@@ -121,116 +152,120 @@ foreach {region prefixes} $regions {
 }
 
 # macros: region, edge, orientation and halo
-set halo [expr {round($macro_halo * $dbu)}]
-set listed {}
-foreach macro $macros {
-  lassign $macro pattern region edge orient slot
-  lappend listed $pattern
-  set inst ""
-  foreach candidate [$block getInsts] {
-    if {[plain [$candidate getName]] eq $pattern} {
-      set inst $candidate
+if {[checking macros]} {
+  set halo [expr {round($macro_halo * $dbu)}]
+  set listed {}
+  foreach macro $macros {
+    lassign $macro pattern region edge orient slot
+    lappend listed $pattern
+    set inst ""
+    foreach candidate [$block getInsts] {
+      if {[plain [$candidate getName]] eq $pattern} {
+        set inst $candidate
+      }
+    }
+    if {$inst eq ""} {
+      fail "macro $pattern is missing"
+      continue
+    }
+    set box [$inst getBBox]
+    if {[lsearch -exact $macro_orientations [$inst getOrient]] < 0} {
+      fail "macro $pattern is in [$inst getOrient], not in one of $macro_orientations"
+    }
+    if {[$inst getOrient] ne $orient} {
+      fail "macro $pattern is in [$inst getOrient], its pins must face its channel ($orient)"
+    }
+    if {[info exists region_box($region)]} {
+      lassign $region_box($region) x0 y0 x1 y1
+      if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+        fail "macro $pattern ([um [$box xMin]] to [um [$box xMax]] um) lies outside region $region"
+      }
+    }
+    if {$edge eq "south" && [$box yMin] != [$core yMin]} {
+      fail "macro $pattern is not flush with the south edge"
+    }
+    if {$edge eq "north" && [$box yMax] != [$core yMax]} {
+      fail "macro $pattern is not flush with the north edge"
+    }
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+      fail "macro $pattern is not fixed"
+    }
+    set keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lassign $keep_out kx0 ky0 kx1 ky1
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] < $kx1 && [$row_box xMax] > $kx0 && [$row_box yMin] < $ky1 && [$row_box yMax] > $ky0} {
+        fail "row [$row getName] enters the keep-out of macro $pattern"
+        break
+      }
     }
   }
-  if {$inst eq ""} {
-    fail "macro $pattern is missing"
-    continue
-  }
-  set box [$inst getBBox]
-  if {[lsearch -exact $macro_orientations [$inst getOrient]] < 0} {
-    fail "macro $pattern is in [$inst getOrient], not in one of $macro_orientations"
-  }
-  if {[$inst getOrient] ne $orient} {
-    fail "macro $pattern is in [$inst getOrient], its pins must face its channel ($orient)"
-  }
-  if {[info exists region_box($region)]} {
-    lassign $region_box($region) x0 y0 x1 y1
-    if {[$box xMin] < $x0 || [$box xMax] > $x1} {
-      fail "macro $pattern ([um [$box xMin]] to [um [$box xMax]] um) lies outside region $region"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [lsearch -exact $listed [plain [$inst getName]]] < 0} {
+      fail "macro [plain [$inst getName]] has no place in the floorplan settings"
     }
-  }
-  if {$edge eq "south" && [$box yMin] != [$core yMin]} {
-    fail "macro $pattern is not flush with the south edge"
-  }
-  if {$edge eq "north" && [$box yMax] != [$core yMax]} {
-    fail "macro $pattern is not flush with the north edge"
-  }
-  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
-    fail "macro $pattern is not fixed"
-  }
-  set keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  lassign $keep_out kx0 ky0 kx1 ky1
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box xMin] < $kx1 && [$row_box xMax] > $kx0 && [$row_box yMin] < $ky1 && [$row_box yMax] > $ky0} {
-      fail "row [$row getName] enters the keep-out of macro $pattern"
-      break
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [lsearch -exact $listed [plain [$inst getName]]] < 0} {
-    fail "macro [plain [$inst getName]] has no place in the floorplan settings"
   }
 }
 
 # pins: edge, span and layer
-set die [$block getDieArea]
-proc pin_edge {box} {
-  set die $::die
-  if {[$box xMin] <= [$die xMin]} { return left }
-  if {[$box xMax] >= [$die xMax]} { return right }
-  if {[$box yMin] <= [$die yMin]} { return bottom }
-  if {[$box yMax] >= [$die yMax]} { return top }
-  return inside
-}
-set span(west) [expr {[info exists region_box(west)] ? [lrange $region_box(west) 0 2] : {}}]
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  set net [$port getNet]
-  set pins [$port getBPins]
-  if {[llength $pins] == 0} {
-    fail "port $name has no pin"
-    continue
+if {[checking pins]} {
+  set die [$block getDieArea]
+  proc pin_edge {box} {
+    set die $::die
+    if {[$box xMin] <= [$die xMin]} { return left }
+    if {[$box xMax] >= [$die xMax]} { return right }
+    if {[$box yMin] <= [$die yMin]} { return bottom }
+    if {[$box yMax] >= [$die yMax]} { return top }
+    return inside
   }
-  foreach pin $pins {
-    foreach box [$pin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      set edge [pin_edge $box]
-      if {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
-        if {$layer ne $supply_pin_layer} {
-          fail "supply pin $name is on $layer, not on $supply_pin_layer"
+  set span(west) [expr {[info exists region_box(west)] ? [lrange $region_box(west) 0 2] : {}}]
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    set net [$port getNet]
+    set pins [$port getBPins]
+    if {[llength $pins] == 0} {
+      fail "port $name has no pin"
+      continue
+    }
+    foreach pin $pins {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set edge [pin_edge $box]
+        if {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
+          if {$layer ne $supply_pin_layer} {
+            fail "supply pin $name is on $layer, not on $supply_pin_layer"
+          }
+          continue
         }
-        continue
-      }
-      if {$edge eq "left" || $edge eq "right"} {
-        set allowed $pin_layers_horizontal
-      } else {
-        set allowed $pin_layers_vertical
-      }
-      if {[lsearch -exact $allowed $layer] < 0} {
-        fail "port $name is on $layer, which is not a pin layer of the $edge edge"
-      }
-      set expected ""
-      foreach group $pin_groups {
-        lassign $group group_edge where patterns
-        foreach pattern $patterns {
-          if {[string match $pattern $name]} {
-            set expected $group_edge
-            set expected_span $where
+        if {$edge eq "left" || $edge eq "right"} {
+          set allowed $pin_layers_horizontal
+        } else {
+          set allowed $pin_layers_vertical
+        }
+        if {[lsearch -exact $allowed $layer] < 0} {
+          fail "port $name is on $layer, which is not a pin layer of the $edge edge"
+        }
+        set expected ""
+        foreach group $pin_groups {
+          lassign $group group_edge where patterns
+          foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+              set expected $group_edge
+              set expected_span $where
+            }
           }
         }
-      }
-      if {$expected eq ""} {
-        fail "port $name belongs to no pin group"
-      } elseif {$edge ne $expected} {
-        fail "port $name is on the $edge edge, not on the $expected edge"
-      } elseif {$expected ne "left" && [info exists region_box([expr {$expected_span eq "sampler" ? "centre" : $expected_span}])]} {
-        set home [expr {$expected_span eq "sampler" ? "centre" : $expected_span}]
-        lassign $region_box($home) x0 y0 x1 y1
-        if {[$box xMin] < $x0 || [$box xMax] > $x1} {
-          fail "port $name lies outside the $home region"
+        if {$expected eq ""} {
+          fail "port $name belongs to no pin group"
+        } elseif {$edge ne $expected} {
+          fail "port $name is on the $edge edge, not on the $expected edge"
+        } elseif {$expected ne "left" && [info exists region_box([expr {$expected_span eq "sampler" ? "centre" : $expected_span}])]} {
+          set home [expr {$expected_span eq "sampler" ? "centre" : $expected_span}]
+          lassign $region_box($home) x0 y0 x1 y1
+          if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+            fail "port $name lies outside the $home region"
+          }
         }
       }
     }
@@ -238,23 +273,25 @@ foreach port [$block getBTerms] {
 }
 
 # routing layers
-set top_level [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]
-if {$max_routing_layer ne "M7" || $min_routing_layer ne "M1"} {
-  fail "signals route on $min_routing_layer to $max_routing_layer, not on M1 to M7"
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
-    continue
+if {[checking layers]} {
+  set top_level [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]
+  if {$max_routing_layer ne "M7" || $min_routing_layer ne "M1"} {
+    fail "signals route on $min_routing_layer to $max_routing_layer, not on M1 to M7"
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-      fail "net [$net getName] is routed on [$layer getName]"
-      break
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      continue
+    }
+    foreach shape [$wire getShapes] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        fail "net [$net getName] is routed on [$layer getName]"
+        break
+      }
     }
   }
 }
@@ -374,7 +411,7 @@ foreach inst [$block getInsts] {
   }
 }
 set chained 0
-if {$scan_flops > 0} {
+if {[checking scan] && $scan_flops > 0} {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     if {$input eq "NULL" || $input eq "" || [$input getNet] eq "NULL"} {
