@@ -38,6 +38,9 @@ set height_step 2.16
 set repair_allowance 0.0
 set added_area {west 73 tile0 25 tile1 31 tile2 38 tile3 87 centre 127 tile4 32 tile5 28 tile6 24 tile7 26}
 set macro_halo 2.0
+# spare cells: the farthest that a register may lie from its nearest spare group (um, Manhattan,
+# from the register's centre to the centre of the group's cells)
+set spare_reach 40.0
 set least_channel 8.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25

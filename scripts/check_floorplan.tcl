@@ -28,8 +28,8 @@ proc um {value} {
 
 # rule groups
 # Fill makes the utilization meaningless and routed wires are not walked, so a routed layout is
-# checked with CHECK_ONLY="outline macros pins".
-set rule_groups {utilization outline macros pins layers scan}
+# checked with CHECK_ONLY="outline macros pins spares".
+set rule_groups {utilization outline macros pins layers spares scan}
 set checked $rule_groups
 if {[info exists ::env(CHECK_ONLY)] && [string trim $::env(CHECK_ONLY)] ne ""} {
   set checked $::env(CHECK_ONLY)
@@ -79,8 +79,9 @@ if {[checking outline]} {
   }
 }
 
-# The floorplan's DEF holds the scan netlist, the taps and the macros before any buffer is
-# added, so its components give the starting utilization.
+# The floorplan's DEF holds the scan netlist, the taps, the macros and the spare cells before
+# any buffer is added, so its components give the starting utilization and the spare cells'
+# masters and places. A component may span several lines.
 set start_def $::env(CHECK_DEF)
 if {[info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne ""} {
   set start_def $::env(CHECK_START_DEF)
@@ -88,7 +89,9 @@ if {[info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne ""} {
 set start_area 0.0
 set start_count 0
 set start_core 0.0
+array set start_spare {}
 set reading 0
+set statement ""
 set input [open $start_def]
 while {[gets $input line] >= 0} {
   if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
@@ -97,7 +100,16 @@ while {[gets $input line] >= 0} {
     set reading 1
   } elseif {[regexp {^END COMPONENTS} $line]} {
     set reading 0
-  } elseif {$reading && [regexp {^\s*- (\S+) (\S+)} $line -> name cell]} {
+  } elseif {$reading} {
+    append statement " " $line
+    if {[string first ";" $line] < 0} {
+      continue
+    }
+    set component $statement
+    set statement ""
+    if {![regexp {^\s*- (\S+) (\S+)} $component -> name cell]} {
+      continue
+    }
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL" || $master eq ""} {
       fail "the floorplan's component $name is of the unknown cell $cell"
@@ -105,6 +117,13 @@ while {[gets $input line] >= 0} {
     }
     set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight]}]
     incr start_count
+    if {[string match spare_* [plain $name]]} {
+      set place {UNPLACED 0 0 N}
+      if {[regexp {\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $component -> status x y orient]} {
+        set place [list $status $x $y $orient]
+      }
+      set start_spare([plain $name]) [list $cell {*}$place]
+    }
   }
 }
 close $input
@@ -292,6 +311,184 @@ if {[checking layers]} {
         fail "net [$net getName] is routed on [$layer getName]"
         break
       }
+    }
+  }
+}
+
+# spare cells: groups, places against the floorplan, tie-offs and the reach of the registers
+# A group spare_<region>_<n> holds the cells spare_<region>_<n>_<role>, whose inputs sit on the
+# nets of its own tie cells (roles tie_lo<k> and tie_hi<k>) and whose outputs are open.
+if {[checking spares]} {
+  set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+  set def_status {NONE unplaced UNPLACED unplaced SUGGESTED placed PLACED placed FIRM fixed LOCKED fixed COVER cover}
+  set spare_name "^spare_([join [dict keys $regions] |])_(\\d+)_(\\S+)$"
+  array set spare_cell {}
+  array set group_cells {}
+  array set region_groups {}
+  foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    if {![regexp $spare_name $name -> region index role]} {
+      fail "spare cell $name is named after no region and group"
+      continue
+    }
+    set spare_cell($name) $inst
+    set group spare_${region}_$index
+    if {![info exists group_cells($group)]} {
+      lappend region_groups($region) $group
+    }
+    lappend group_cells($group) $inst
+  }
+
+  # groups in every region, each inside its region
+  array set group_centre {}
+  foreach {region prefixes} $regions {
+    if {![info exists region_groups($region)]} {
+      fail "region $region holds no spare group"
+      continue
+    }
+    foreach group $region_groups($region) {
+      set box [[lindex $group_cells($group) 0] getBBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      foreach inst $group_cells($group) {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+      set group_centre($group) [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+      if {[info exists region_box($region)]} {
+        lassign $region_box($region) rx0 ry0 rx1 ry1
+        if {$x0 < $rx0 || $y0 < $ry0 || $x1 > $rx1 || $y1 > $ry1} {
+          fail "spare group $group ([um $x0] to [um $x1] um) lies outside region $region"
+        }
+      }
+    }
+  }
+
+  # master, place and status against the floorplan
+  foreach name [lsort [array names start_spare]] {
+    lassign $start_spare($name) cell status x y orient
+    if {![info exists spare_cell($name)]} {
+      fail "spare cell $name of the floorplan is missing"
+      continue
+    }
+    set inst $spare_cell($name)
+    if {[[$inst getMaster] getName] ne $cell} {
+      fail "spare cell $name is [[$inst getMaster] getName], not $cell as in the floorplan"
+    }
+    lassign [$inst getLocation] now_x now_y
+    set now_orient [dict get $def_orient [$inst getOrient]]
+    if {$now_x != $x || $now_y != $y || $now_orient ne $orient} {
+      fail "spare cell $name moved from ([um $x], [um $y]) $orient to ([um $now_x], [um $now_y]) $now_orient"
+    }
+  }
+  foreach name [lsort [array names spare_cell]] {
+    if {![info exists start_spare($name)]} {
+      fail "spare cell $name is not in the floorplan"
+    }
+    set status [dict get $def_status [$spare_cell($name) getPlacementStatus]]
+    if {$status ne "fixed"} {
+      fail "spare cell $name is $status, not fixed"
+    }
+  }
+
+  # tie-offs: inputs on the group's own tie nets, which reach nothing else, and outputs open
+  foreach group [lsort [array names group_cells]] {
+    set ties {}
+    set tie_nets {}
+    foreach inst $group_cells($group) {
+      if {[regexp {_tie_(lo|hi)\d+$} [plain [$inst getName]]]} {
+        lappend ties $inst
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
+          lappend tie_nets [$output getNet]
+        }
+      }
+    }
+    foreach inst $group_cells($group) {
+      set name [plain [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && $inst ni $ties} {
+            fail "spare cell $name drives net [plain [$net getName]] from its $pin"
+          }
+        } elseif {[$iterm isInputSignal]} {
+          if {$net eq "NULL"} {
+            fail "spare cell $name leaves its $pin open"
+          } elseif {$net ni $tie_nets} {
+            fail "spare cell $name takes its $pin from net [plain [$net getName]], which no tie cell of $group drives"
+          }
+        }
+      }
+    }
+    foreach net $tie_nets {
+      foreach port [$net getBTerms] {
+        fail "tie net [plain [$net getName]] of $group reaches the port [$port getName]"
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ni $group_cells($group)} {
+          fail "tie net [plain [$net getName]] of $group reaches [plain [$inst getName]]"
+        } elseif {[$iterm isOutputSignal] && $inst ni $ties} {
+          fail "tie net [plain [$net getName]] of $group is driven by [plain [$inst getName]]"
+        }
+      }
+    }
+  }
+
+  # Registers are the flip-flops of the design, scan or not. The reach means nothing until
+  # every register is placed, so a floorplan is not judged by it.
+  set registers {}
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF[HL]|DFF|ASYNC_DFF)} [[$inst getMaster] getName]] || [info exists spare_cell([plain [$inst getName]])]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      incr unplaced
+      continue
+    }
+    set box [$inst getBBox]
+    lappend registers [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  set groups [array names group_centre]
+  puts "spares: [array size spare_cell] cells in [llength $groups] groups, [llength $registers] placed registers"
+  if {$unplaced > 0} {
+    puts "spares: $unplaced registers are not placed, so the reach of $spare_reach um is not checked"
+  } elseif {[llength $groups] > 0 && [llength $registers] > 0} {
+    set reach [expr {$spare_reach * $dbu}]
+    set beyond {}
+    set farthest 0.0
+    foreach register $registers {
+      lassign $register inst x y
+      set nearest ""
+      foreach group $groups {
+        lassign $group_centre($group) gx gy
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set nearest_group $group
+        }
+      }
+      set farthest [expr {max($farthest, $nearest)}]
+      if {$nearest > $reach} {
+        lappend beyond [list [plain [$inst getName]] $nearest $nearest_group]
+      }
+    }
+    puts [format "spares: the farthest register lies %.1f um from a spare group, reach %.1f um" [expr {$farthest / $dbu}] $spare_reach]
+    set beyond [lsort -real -decreasing -index 1 $beyond]
+    foreach far [lrange $beyond 0 19] {
+      lassign $far name distance group
+      fail [format "register %s lies %.1f um from its nearest spare group %s, beyond %.1f um" $name [expr {$distance / $dbu}] $group $spare_reach]
+    }
+    if {[llength $beyond] > 20} {
+      fail [format "%d more registers lie beyond %.1f um of every spare group" [expr {[llength $beyond] - 20}] $spare_reach]
     }
   }
 }
