@@ -19,7 +19,7 @@ SETUP = flow/setup.tcl flow/settings.tcl tools/flow.mk $(FLOW_HOOKS)
 STAGE_ENV = NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
   FLOW_HOOKS=$(abspath $(FLOW_HOOKS))
 
-.PHONY: all synth floorplan grid pdn place cts groute route gds check check-cases check-route early picture layout-picture ci clean FORCE
+.PHONY: all synth floorplan grid pdn place cts groute route gds check check-cases spares check-route early picture layout-picture ci clean FORCE
 all: place
 
 # a stage runs again only when the content of its inputs changes
@@ -127,16 +127,19 @@ gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/gds.sum
 	klayout -b -r scripts/make_gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd root=$(CURDIR) > $(BUILD)/gds.log 2>&1
 
-# floorplan and scan check on the placed design, and on the bad cases that it must refuse
+# floorplan, spare cell and scan check on the placed design, and on the bad cases that it must refuse
 check: $(BUILD)/4_place/4_place.odb $(BUILD)/2_floorplan/2_floorplan.odb
 	CHECK_DEF=$(BUILD)/4_place/4_place.def CHECK_START_DEF=$(BUILD)/2_floorplan/2_floorplan.def $(OPENROAD) -no_splash -exit -threads 8 scripts/check_floorplan.tcl
 
+# A case that names no start on its second line is its own floorplan.
 check-cases: $(MACROS:%=$(VIEWS)/%.lef)
 	@mkdir -p $(BUILD)/cases
 	@for case in tests/cases/floorplan_*.def; do \
 	  log=$(BUILD)/cases/$$(basename $$case .def).log; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  if CHECK_DEF=$$case $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  start=$$(sed -n '2s/^# start: //p' $$case); \
+	  if [ -n "$$start" ] && [ ! -f "$$start" ]; then echo "$$case: no start $$start"; exit 1; fi; \
+	  if CHECK_DEF=$$case CHECK_START_DEF=$${start:-$$case} $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  elif ! grep -qF "FAIL $$expect" $$log; then \
 	    echo "$$case: failed without '$$expect'"; exit 1; \
@@ -144,6 +147,17 @@ check-cases: $(MACROS:%=$(VIEWS)/%.lef)
 	    echo "$$case: refused as expected"; \
 	  fi; \
 	done
+
+# spare cells of the routed layout against the floorplan, with the outline, macros and pins
+# The database is no prerequisite, so that the check never starts the layout flow.
+SPARES_DEF ?= $(BUILD)/final.def
+SPARES_START_DEF ?= $(BUILD)/2_floorplan/2_floorplan.def
+spares: $(MACROS:%=$(VIEWS)/%.lef)
+	@for file in $(SPARES_DEF) $(SPARES_START_DEF); do \
+	  test -f $$file || { echo "FAIL no $$file"; exit 1; }; \
+	done
+	CHECK_DEF=$(SPARES_DEF) CHECK_START_DEF=$(SPARES_START_DEF) CHECK_ONLY="outline macros pins spares" \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # routed design: unrouted nets, router violations, macros, supplies and slack not listed as pending
 check-route: $(BUILD)/final.def
@@ -241,7 +255,7 @@ handoff-cases:
 	done
 
 # what CI runs, in order, stopping at the first failure
-CI_STEPS = synth floorplan grid place check check-cases early cts groute route check-route
+CI_STEPS = synth floorplan grid place check check-cases early cts groute route check-route spares
 ci:
 	@for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
@@ -284,6 +298,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) gds
 	$(MAKE) check
+	$(MAKE) spares
 	$(SIGNOFF) run signoff/tqm.toml
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) reset-phase

@@ -407,11 +407,12 @@ filled with the fillers of each threshold voltage.
 Checks
 ======
 
-``make check`` runs the floorplan check on the placed design. It fails on:
+``make check`` runs the floorplan check on the placed design, with the
+floorplan's DEF as its start (``CHECK_START_DEF``). It fails on:
 
 * a die area above 21,600 um2, an aspect ratio outside 5.5 to 6.5, or a
-  starting utilization (the floorplan's cells, taps and macros over the core)
-  more than one point from 62%;
+  starting utilization (the floorplan's cells, taps, spare cells and macros
+  over the core) more than one point from 62%;
 * utilization above 65%, overall or within any region;
 * a macro missing, outside its region, in an orientation other than R0 or MY
   or other than the one that faces its channel, not flush with its edge, or
@@ -424,7 +425,55 @@ Checks
   ``scan_out`` through a gate with ``scan_mode``, starting or ending on a
   falling-edge flop, passing from a rising to a falling edge without a lockup
   latch or ending on a synchronizer's first stage, and scan flops outside
-  every chain.
+  every chain;
+* a region that holds no spare group, and a group that leaves its region;
+* a spare cell of the floorplan that is missing, a spare cell that the
+  floorplan does not hold, and one that has moved, changed its master or
+  orientation, or is not fixed;
+* a spare cell with an output on a net, an open input, or an input on a net
+  that no tie cell of its own group drives, and a tie net of a group that
+  reaches any other cell or a port;
+* a register farther from the nearest spare group than the spare reach
+  (``spare_reach`` in the flow settings).
+
+A spare group is named ``spare_<region>_<n>`` after its region, and its cells
+``spare_<region>_<n>_<role>``. The cells with the roles ``tie_lo<k>`` and
+``tie_hi<k>`` hold the inputs of the others. A group's position is the centre
+of its cells' bounding box, and a register's distance from it is the Manhattan
+distance from the register's centre. Registers are the flip-flops of the
+design, scan flops or not (``SDFH``, ``SDFL``, ``DFF`` and ``ASYNC_DFF``
+cells), but no latch, spare cell or macro. The reach is judged only where
+every register is placed, so not on the floorplan's own DEF.
+
+The rules come in groups that ``CHECK_ONLY`` can select: ``utilization``,
+``outline`` (with the starting utilization), ``macros``, ``pins``,
+``layers``, ``spares`` and ``scan``, all of them by default. ``make spares``
+runs ``outline``, ``macros``, ``pins`` and ``spares`` on the routed layout
+(``build/flow/final.def``) against the floorplan's DEF. Fill makes the
+utilization meaningless there, the check does not walk routed wires, and the
+scan shift simulation covers the chains of the routed netlist. CI runs
+``make spares`` after the routing check, and ``make signoff`` after the
+floorplan check.
 
 ``make check-cases`` runs the check on the bad layouts in ``tests/cases`` and
 fails unless each one is refused with the failure that its first line names.
+A case whose second line names a start (``# start: tests/cases/NAME.def``) is
+compared with that floorplan, and any other case with itself. The spare cases
+stand on the outline and regions of the layout, with one group in each region
+of a tie, a NAND and a flop whose inputs the tie holds low.
+
+=================================== ==================================================
+Case                                Fault
+=================================== ==================================================
+``floorplan_spare_far_register``    a scan flop in the north-west corner, 82.4 um
+                                    from the nearest group; the start of the other
+                                    spare cases
+``floorplan_spare_missing_group``   tile 5 holds no group
+``floorplan_spare_moved``           a spare NAND of tile 2 stands one site east of
+                                    its place
+``floorplan_spare_resized``         a spare NAND of the centre is NAND2xp5, not
+                                    NAND2xp33
+``floorplan_spare_connected``       a spare NAND of the west region drives an
+                                    inverter
+``floorplan_spare_unfixed``         a spare flop of tile 6 is placed, not fixed
+=================================== ==================================================

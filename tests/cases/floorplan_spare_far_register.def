@@ -1,0 +1,69 @@
+# expect: register u_host/pending$_DFF_P_ lies 82.4 um from its nearest spare group spare_west_0
+# a scan flop in the north-west corner, far from every spare group
+# Each region holds one group of a tie, a NAND and a flop whose inputs the tie holds low.
+# The other spare cases name this floorplan as their start.
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tqm ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 354942 58320 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 N DO 6573 BY 1 STEP 54 0 ;
+REGIONS 10 ;
+  - west ( 0 0 ) ( 51030 58320 ) + TYPE FENCE ;
+  - tile0 ( 51030 0 ) ( 78664 58320 ) + TYPE FENCE ;
+  - tile1 ( 78664 0 ) ( 106482 58320 ) + TYPE FENCE ;
+  - tile2 ( 106482 0 ) ( 134976 58320 ) + TYPE FENCE ;
+  - tile3 ( 134976 0 ) ( 164270 58320 ) + TYPE FENCE ;
+  - centre ( 164270 0 ) ( 243300 58320 ) + TYPE FENCE ;
+  - tile4 ( 243300 0 ) ( 271112 58320 ) + TYPE FENCE ;
+  - tile5 ( 271112 0 ) ( 298820 58320 ) + TYPE FENCE ;
+  - tile6 ( 298820 0 ) ( 326856 58320 ) + TYPE FENCE ;
+  - tile7 ( 326856 0 ) ( 354942 58320 ) + TYPE FENCE ;
+END REGIONS
+COMPONENTS 31 ;
+  - spare_west_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 24732 540 ) N ;
+  - spare_west_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 25272 540 ) N ;
+  - spare_west_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 25812 540 ) N ;
+  - spare_tile0_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 64044 540 ) N ;
+  - spare_tile0_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 64584 540 ) N ;
+  - spare_tile0_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 65124 540 ) N ;
+  - spare_tile1_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 91746 540 ) N ;
+  - spare_tile1_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 92286 540 ) N ;
+  - spare_tile1_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 92826 540 ) N ;
+  - spare_tile2_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 119934 540 ) N ;
+  - spare_tile2_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 120474 540 ) N ;
+  - spare_tile2_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 121014 540 ) N ;
+  - spare_tile3_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 148824 540 ) N ;
+  - spare_tile3_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 149364 540 ) N ;
+  - spare_tile3_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 149904 540 ) N ;
+  - spare_centre_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 202986 540 ) N ;
+  - spare_centre_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 203526 540 ) N ;
+  - spare_centre_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 204066 540 ) N ;
+  - spare_tile4_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 256392 540 ) N ;
+  - spare_tile4_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 256932 540 ) N ;
+  - spare_tile4_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 257472 540 ) N ;
+  - spare_tile5_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 284148 540 ) N ;
+  - spare_tile5_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 284688 540 ) N ;
+  - spare_tile5_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 285228 540 ) N ;
+  - spare_tile6_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 312012 540 ) N ;
+  - spare_tile6_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 312552 540 ) N ;
+  - spare_tile6_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 313092 540 ) N ;
+  - spare_tile7_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 340092 540 ) N ;
+  - spare_tile7_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 340632 540 ) N ;
+  - spare_tile7_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 341172 540 ) N ;
+  - u_host.pending$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 270 58050 ) FS ;
+END COMPONENTS
+NETS 10 ;
+  - spare_west_0_lo0 ( spare_west_0_tie_lo0 L ) ( spare_west_0_nand2_0 A ) ( spare_west_0_nand2_0 B ) ( spare_west_0_dff0 CLK ) ( spare_west_0_dff0 D ) ;
+  - spare_tile0_0_lo0 ( spare_tile0_0_tie_lo0 L ) ( spare_tile0_0_nand2_0 A ) ( spare_tile0_0_nand2_0 B ) ( spare_tile0_0_dff0 CLK ) ( spare_tile0_0_dff0 D ) ;
+  - spare_tile1_0_lo0 ( spare_tile1_0_tie_lo0 L ) ( spare_tile1_0_nand2_0 A ) ( spare_tile1_0_nand2_0 B ) ( spare_tile1_0_dff0 CLK ) ( spare_tile1_0_dff0 D ) ;
+  - spare_tile2_0_lo0 ( spare_tile2_0_tie_lo0 L ) ( spare_tile2_0_nand2_0 A ) ( spare_tile2_0_nand2_0 B ) ( spare_tile2_0_dff0 CLK ) ( spare_tile2_0_dff0 D ) ;
+  - spare_tile3_0_lo0 ( spare_tile3_0_tie_lo0 L ) ( spare_tile3_0_nand2_0 A ) ( spare_tile3_0_nand2_0 B ) ( spare_tile3_0_dff0 CLK ) ( spare_tile3_0_dff0 D ) ;
+  - spare_centre_0_lo0 ( spare_centre_0_tie_lo0 L ) ( spare_centre_0_nand2_0 A ) ( spare_centre_0_nand2_0 B ) ( spare_centre_0_dff0 CLK ) ( spare_centre_0_dff0 D ) ;
+  - spare_tile4_0_lo0 ( spare_tile4_0_tie_lo0 L ) ( spare_tile4_0_nand2_0 A ) ( spare_tile4_0_nand2_0 B ) ( spare_tile4_0_dff0 CLK ) ( spare_tile4_0_dff0 D ) ;
+  - spare_tile5_0_lo0 ( spare_tile5_0_tie_lo0 L ) ( spare_tile5_0_nand2_0 A ) ( spare_tile5_0_nand2_0 B ) ( spare_tile5_0_dff0 CLK ) ( spare_tile5_0_dff0 D ) ;
+  - spare_tile6_0_lo0 ( spare_tile6_0_tie_lo0 L ) ( spare_tile6_0_nand2_0 A ) ( spare_tile6_0_nand2_0 B ) ( spare_tile6_0_dff0 CLK ) ( spare_tile6_0_dff0 D ) ;
+  - spare_tile7_0_lo0 ( spare_tile7_0_tie_lo0 L ) ( spare_tile7_0_nand2_0 A ) ( spare_tile7_0_nand2_0 B ) ( spare_tile7_0_dff0 CLK ) ( spare_tile7_0_dff0 D ) ;
+END NETS
+END DESIGN
