@@ -36,8 +36,8 @@ Target                 Measures                                         Limit   
                        of clk_sym with clk_half or clk_qtr at both
                        corners, and the spread of the 16 stamp bits
 ``cells``              SLVT share of the standard cells in the netlist   28%; 65%, with a note above the planned 62%   placed netlist and DEF
-                       and the DEF, and cells, taps and macros over
-                       the core
+                       and the DEF, spare cells left out, and cells,
+                       taps, spare cells and macros over the core
 ``random-start``       the testbench's ``host`` run from random         no assertion fires and the run passes, for    RTL (``RANDOM_RTL``)
                        two-state values of every flop and memory of     each of 9 seeds (13 to 20 and 39)
                        the block, with every RTL assertion enabled
@@ -203,6 +203,20 @@ the bits do not share, and the spread of setup time among the first stages.
 Each session prints a table of the trees, the crossings and the stamp bits,
 and one PASS or FAIL line per figure. The last line is ``CLOCKS PASS`` or
 ``CLOCKS FAIL``.
+
+Cell classes
+------------
+
+``cells`` also counts the DEF's components by class, with their area: logic,
+buffers (``BUF`` and the hold cells ``HB``), ties, spare cells, taps, macros
+and fill. The spare cells are the instances named
+``spare_<region>_<n>_<role>``, their own tie cells among them, which the
+floorplan places for metal-only ECOs. Synthesis holds none, so the SLVT share
+leaves them out of the netlist and the DEF and stays that of the synthesized
+cells. They are RVT and would otherwise lower the share. The utilization
+counts them with the other cells, and fill is not counted. The rules of the
+spare cells themselves belong to the floorplan check (see the floorplan,
+section "Checks").
 
 Hand-off views
 ==============

@@ -11,6 +11,10 @@ UTILIZATION_LIMIT = 65.0
 
 # no function, no area in the count of cells
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Spare cells (spare_<region>_<n>_<role>) come in at the floorplan, never from synthesis. They
+# are RVT and would dilute the SLVT share, so the share leaves them out.
+SPARE = re.compile(r"^\\?spare_[a-z]+[0-9]*_[0-9]+_")
+CLASSES = ("logic", "buffers", "ties", "spare cells", "taps", "macros", "fill")
 
 
 def fail(message):
@@ -36,27 +40,46 @@ def lef_sizes(patterns):
     return sizes
 
 
-def netlist_masters(path):
+def netlist_instances(path):
     # an instance statement starts with the master and the instance name
     statement = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(")
     keywords = {"module", "input", "output", "inout", "wire", "assign", "reg"}
-    masters = []
+    instances = []
     with open(path) as netlist:
         for line in netlist:
             match = statement.match(line)
             if match and match.group(1) not in keywords:
-                masters.append(match.group(1))
-    return masters
+                instances.append((match.group(2), match.group(1)))
+    return instances
 
 
-def slvt_share(masters, source):
-    cells = [master for master in masters if "_ASAP7_75t_" in master and not PHYSICAL.match(master)]
+def slvt_share(instances, source):
+    cells = [(name, master) for name, master in instances if "_ASAP7_75t_" in master and not PHYSICAL.match(master)]
+    spares = sum(1 for name, _ in cells if SPARE.match(name))
+    cells = [master for name, master in cells if not SPARE.match(name)]
     if not cells:
         fail(f"no standard cells in {source}")
     slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
     share = 100.0 * slvt / len(cells)
-    print(f"CELLS SLVT {share:.1f}% of {len(cells)} cells in {source} ({slvt} SLVT), limit {SLVT_LIMIT:.0f}%")
+    aside = f", {spares} spare cells left out" if spares else ""
+    print(f"CELLS SLVT {share:.1f}% of {len(cells)} cells in {source} ({slvt} SLVT{aside}), limit {SLVT_LIMIT:.0f}%")
     return share
+
+
+def cell_class(name, master):
+    if SPARE.match(name):
+        return "spare cells"
+    if master.startswith(("FILLER", "DECAP")):
+        return "fill"
+    if master.startswith("TAPCELL"):
+        return "taps"
+    if not master.endswith(("_R", "_L", "_SL")):
+        return "macros"
+    if master.startswith(("TIEHI", "TIELO")):
+        return "ties"
+    if master.startswith(("BUF", "HB")):
+        return "buffers"
+    return "logic"
 
 
 def read_def(path):
@@ -98,28 +121,34 @@ def utilization(path, sizes):
     core_top = max(row[1] for row in rows) / units + row_height
     core = (core_right - core_left) * (core_top - core_bottom)
 
-    area = 0.0
-    macros = 0.0
+    count = dict.fromkeys(CLASSES, 0)
+    size = dict.fromkeys(CLASSES, 0.0)
     unplaced = 0
     missing = set()
     for name, master, rest in components:
-        if master.startswith(("FILLER", "DECAP")):
+        kind = cell_class(name, master)
+        count[kind] += 1
+        if kind == "fill":
             continue
         if master not in sizes:
             missing.add(master)
             continue
         if not re.search(r"\+\s+(PLACED|FIXED)", rest):
             unplaced += 1
-        area += sizes[master]
-        if not master.endswith(("_R", "_L", "_SL")):
-            macros += sizes[master]
+        size[kind] += sizes[master]
     if missing:
         fail(f"no LEF size for {', '.join(sorted(missing))}")
     if unplaced:
         fail(f"{unplaced} components of {path} are not placed")
+    for kind in CLASSES:
+        counted = "not counted" if kind == "fill" else f"{size[kind]:9.1f} um2"
+        print(f"CELLS class {kind:<12} {count[kind]:7d} cells {counted}")
+    area = sum(size.values())
+    macros = size["macros"]
     percent = 100.0 * area / core
     print(f"CELLS utilization {percent:.1f}% of a {core:.0f} um2 core in {path} "
-          f"(cells and taps {area - macros:.0f} um2, macros {macros:.0f} um2), plan {UTILIZATION_PLAN:.0f}%, limit {UTILIZATION_LIMIT:.0f}%")
+          f"(cells, taps and spare cells {area - macros:.0f} um2, macros {macros:.0f} um2), "
+          f"plan {UTILIZATION_PLAN:.0f}%, limit {UTILIZATION_LIMIT:.0f}%")
     return percent
 
 
@@ -153,11 +182,11 @@ def main():
     sizes = lef_sizes(options.lef)
     site_heights(options.lef, sizes)
     failures = []
-    share = slvt_share(netlist_masters(options.netlist), options.netlist)
+    share = slvt_share(netlist_instances(options.netlist), options.netlist)
     if share > SLVT_LIMIT:
         failures.append(f"SLVT share {share:.1f}% above {SLVT_LIMIT:.0f}%")
     _, _, components = read_def(options.layout)
-    share = slvt_share([master for _, master, _ in components], options.layout)
+    share = slvt_share([(name, master) for name, master, _ in components], options.layout)
     if share > SLVT_LIMIT:
         failures.append(f"SLVT share {share:.1f}% of the layout above {SLVT_LIMIT:.0f}%")
     percent = utilization(options.layout, sizes)
