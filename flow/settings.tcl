@@ -85,7 +85,8 @@ set spare_groups {
   tile   {{0.5 0.25} {0.5 0.8}}
   centre {{0.28 0.3} {0.72 0.3} {0.25 0.8} {0.75 0.8}}
 }
-# every register lies within this Manhattan distance (um) of a group's centre
+# the farthest that a register may lie from its nearest spare group (um, Manhattan, from the
+# register's centre to the centre of the group's cells)
 set spare_reach 35.0
 
 # regions from west to east, each with the instance prefixes placed in it
