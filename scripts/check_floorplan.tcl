@@ -397,9 +397,13 @@ if {[checking spares]} {
   }
 
   # tie-offs: inputs on the group's own tie nets, which reach nothing else, and outputs open
+  # The group's clock gate drives the clock pins of its flops alone, on the net <group>_clock,
+  # and takes its own clock from a tie of the group or, once the trees stand, from a register
+  # clock gate.
   foreach group [lsort [array names group_cells]] {
     set ties {}
     set tie_nets {}
+    set gates {}
     foreach inst $group_cells($group) {
       if {[regexp {_tie_(lo|hi)\d+$} [plain [$inst getName]]]} {
         lappend ties $inst
@@ -407,23 +411,51 @@ if {[checking spares]} {
         if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
           lappend tie_nets [$output getNet]
         }
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
       }
     }
+    set clock_net [$block findNet ${group}_clock]
     foreach inst $group_cells($group) {
       set name [plain [$inst getName]]
+      set flop [string match DFF* [[$inst getMaster] getName]]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && $inst in $gates && $pin eq "GCLK" && $net eq $clock_net} {
+            continue
+          }
           if {$net ne "NULL" && $inst ni $ties} {
             fail "spare cell $name drives net [plain [$net getName]] from its $pin"
           }
         } elseif {[$iterm isInputSignal]} {
           if {$net eq "NULL"} {
             fail "spare cell $name leaves its $pin open"
+          } elseif {$flop && $pin eq "CLK"} {
+            if {$net ne $clock_net} {
+              fail "spare cell $name takes its CLK from net [plain [$net getName]], not from ${group}_clock"
+            }
+          } elseif {$inst in $gates && $pin eq "CLK" && $net ni $tie_nets} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || $driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]] \
+                || [string match spare_* [plain [[$driver getInst] getName]]]} {
+              fail "spare cell $name takes its CLK from net [plain [$net getName]], which neither a tie cell of $group nor a register clock gate drives"
+            }
           } elseif {$net ni $tie_nets} {
             fail "spare cell $name takes its $pin from net [plain [$net getName]], which no tie cell of $group drives"
           }
+        }
+      }
+    }
+    if {$clock_net ne "NULL"} {
+      foreach port [$clock_net getBTerms] {
+        fail "clock net ${group}_clock reaches the port [$port getName]"
+      }
+      foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ni $group_cells($group)} {
+          fail "clock net ${group}_clock reaches [plain [$inst getName]]"
         }
       }
     }

@@ -1,6 +1,7 @@
 # expect: region tile5 holds no spare group
 # start: tests/cases/floorplan_spare_far_register.def
 # the spare group of tile 5 is gone
+# written by tests/make_spare_cases.py
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -20,44 +21,62 @@ REGIONS 10 ;
   - tile6 ( 298820 0 ) ( 326856 58320 ) + TYPE FENCE ;
   - tile7 ( 326856 0 ) ( 354942 58320 ) + TYPE FENCE ;
 END REGIONS
-COMPONENTS 27 ;
+COMPONENTS 36 ;
   - spare_west_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 24732 540 ) N ;
-  - spare_west_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 25272 540 ) N ;
-  - spare_west_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 25812 540 ) N ;
+  - spare_west_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 25866 540 ) N ;
+  - spare_west_0_icg0 ICGx1_ASAP7_75t_R + FIXED ( 27000 540 ) N ;
+  - spare_west_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 28134 540 ) N ;
   - spare_tile0_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 64044 540 ) N ;
-  - spare_tile0_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 64584 540 ) N ;
-  - spare_tile0_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 65124 540 ) N ;
+  - spare_tile0_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 65178 540 ) N ;
+  - spare_tile0_0_icg0 ICGx1_ASAP7_75t_R + FIXED ( 66312 540 ) N ;
+  - spare_tile0_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 67446 540 ) N ;
   - spare_tile1_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 91746 540 ) N ;
-  - spare_tile1_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 92286 540 ) N ;
-  - spare_tile1_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 92826 540 ) N ;
+  - spare_tile1_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 92880 540 ) N ;
+  - spare_tile1_0_icg0 ICGx1_ASAP7_75t_R + FIXED ( 94014 540 ) N ;
+  - spare_tile1_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 95148 540 ) N ;
   - spare_tile2_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 119934 540 ) N ;
-  - spare_tile2_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 120474 540 ) N ;
-  - spare_tile2_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 121014 540 ) N ;
+  - spare_tile2_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 121068 540 ) N ;
+  - spare_tile2_0_icg0 ICGx1_ASAP7_75t_R + FIXED ( 122202 540 ) N ;
+  - spare_tile2_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 123336 540 ) N ;
   - spare_tile3_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 148824 540 ) N ;
-  - spare_tile3_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 149364 540 ) N ;
-  - spare_tile3_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 149904 540 ) N ;
+  - spare_tile3_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 149958 540 ) N ;
+  - spare_tile3_0_icg0 ICGx1_ASAP7_75t_R + FIXED ( 151092 540 ) N ;
+  - spare_tile3_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 152226 540 ) N ;
   - spare_centre_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 202986 540 ) N ;
-  - spare_centre_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 203526 540 ) N ;
-  - spare_centre_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 204066 540 ) N ;
+  - spare_centre_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 204120 540 ) N ;
+  - spare_centre_0_icg0 ICGx1_ASAP7_75t_R + FIXED ( 205254 540 ) N ;
+  - spare_centre_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 206388 540 ) N ;
   - spare_tile4_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 256392 540 ) N ;
-  - spare_tile4_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 256932 540 ) N ;
-  - spare_tile4_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 257472 540 ) N ;
+  - spare_tile4_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 257526 540 ) N ;
+  - spare_tile4_0_icg0 ICGx1_ASAP7_75t_R + FIXED ( 258660 540 ) N ;
+  - spare_tile4_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 259794 540 ) N ;
   - spare_tile6_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 312012 540 ) N ;
-  - spare_tile6_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 312552 540 ) N ;
-  - spare_tile6_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 313092 540 ) N ;
+  - spare_tile6_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 313146 540 ) N ;
+  - spare_tile6_0_icg0 ICGx1_ASAP7_75t_R + FIXED ( 314280 540 ) N ;
+  - spare_tile6_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 315414 540 ) N ;
   - spare_tile7_0_tie_lo0 TIELOx1_ASAP7_75t_R + FIXED ( 340092 540 ) N ;
-  - spare_tile7_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 340632 540 ) N ;
-  - spare_tile7_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 341172 540 ) N ;
+  - spare_tile7_0_nand2_0 NAND2xp33_ASAP7_75t_R + FIXED ( 341226 540 ) N ;
+  - spare_tile7_0_icg0 ICGx1_ASAP7_75t_R + FIXED ( 342360 540 ) N ;
+  - spare_tile7_0_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 343494 540 ) N ;
 END COMPONENTS
-NETS 9 ;
-  - spare_west_0_lo0 ( spare_west_0_tie_lo0 L ) ( spare_west_0_nand2_0 A ) ( spare_west_0_nand2_0 B ) ( spare_west_0_dff0 CLK ) ( spare_west_0_dff0 D ) ;
-  - spare_tile0_0_lo0 ( spare_tile0_0_tie_lo0 L ) ( spare_tile0_0_nand2_0 A ) ( spare_tile0_0_nand2_0 B ) ( spare_tile0_0_dff0 CLK ) ( spare_tile0_0_dff0 D ) ;
-  - spare_tile1_0_lo0 ( spare_tile1_0_tie_lo0 L ) ( spare_tile1_0_nand2_0 A ) ( spare_tile1_0_nand2_0 B ) ( spare_tile1_0_dff0 CLK ) ( spare_tile1_0_dff0 D ) ;
-  - spare_tile2_0_lo0 ( spare_tile2_0_tie_lo0 L ) ( spare_tile2_0_nand2_0 A ) ( spare_tile2_0_nand2_0 B ) ( spare_tile2_0_dff0 CLK ) ( spare_tile2_0_dff0 D ) ;
-  - spare_tile3_0_lo0 ( spare_tile3_0_tie_lo0 L ) ( spare_tile3_0_nand2_0 A ) ( spare_tile3_0_nand2_0 B ) ( spare_tile3_0_dff0 CLK ) ( spare_tile3_0_dff0 D ) ;
-  - spare_centre_0_lo0 ( spare_centre_0_tie_lo0 L ) ( spare_centre_0_nand2_0 A ) ( spare_centre_0_nand2_0 B ) ( spare_centre_0_dff0 CLK ) ( spare_centre_0_dff0 D ) ;
-  - spare_tile4_0_lo0 ( spare_tile4_0_tie_lo0 L ) ( spare_tile4_0_nand2_0 A ) ( spare_tile4_0_nand2_0 B ) ( spare_tile4_0_dff0 CLK ) ( spare_tile4_0_dff0 D ) ;
-  - spare_tile6_0_lo0 ( spare_tile6_0_tie_lo0 L ) ( spare_tile6_0_nand2_0 A ) ( spare_tile6_0_nand2_0 B ) ( spare_tile6_0_dff0 CLK ) ( spare_tile6_0_dff0 D ) ;
-  - spare_tile7_0_lo0 ( spare_tile7_0_tie_lo0 L ) ( spare_tile7_0_nand2_0 A ) ( spare_tile7_0_nand2_0 B ) ( spare_tile7_0_dff0 CLK ) ( spare_tile7_0_dff0 D ) ;
+NETS 18 ;
+  - spare_west_0_lo0 ( spare_west_0_tie_lo0 L ) ( spare_west_0_nand2_0 A ) ( spare_west_0_nand2_0 B ) ( spare_west_0_icg0 CLK ) ( spare_west_0_icg0 ENA ) ( spare_west_0_icg0 SE ) ( spare_west_0_dff0 D ) ;
+  - spare_west_0_clock ( spare_west_0_icg0 GCLK ) ( spare_west_0_dff0 CLK ) ;
+  - spare_tile0_0_lo0 ( spare_tile0_0_tie_lo0 L ) ( spare_tile0_0_nand2_0 A ) ( spare_tile0_0_nand2_0 B ) ( spare_tile0_0_icg0 CLK ) ( spare_tile0_0_icg0 ENA ) ( spare_tile0_0_icg0 SE ) ( spare_tile0_0_dff0 D ) ;
+  - spare_tile0_0_clock ( spare_tile0_0_icg0 GCLK ) ( spare_tile0_0_dff0 CLK ) ;
+  - spare_tile1_0_lo0 ( spare_tile1_0_tie_lo0 L ) ( spare_tile1_0_nand2_0 A ) ( spare_tile1_0_nand2_0 B ) ( spare_tile1_0_icg0 CLK ) ( spare_tile1_0_icg0 ENA ) ( spare_tile1_0_icg0 SE ) ( spare_tile1_0_dff0 D ) ;
+  - spare_tile1_0_clock ( spare_tile1_0_icg0 GCLK ) ( spare_tile1_0_dff0 CLK ) ;
+  - spare_tile2_0_lo0 ( spare_tile2_0_tie_lo0 L ) ( spare_tile2_0_nand2_0 A ) ( spare_tile2_0_nand2_0 B ) ( spare_tile2_0_icg0 CLK ) ( spare_tile2_0_icg0 ENA ) ( spare_tile2_0_icg0 SE ) ( spare_tile2_0_dff0 D ) ;
+  - spare_tile2_0_clock ( spare_tile2_0_icg0 GCLK ) ( spare_tile2_0_dff0 CLK ) ;
+  - spare_tile3_0_lo0 ( spare_tile3_0_tie_lo0 L ) ( spare_tile3_0_nand2_0 A ) ( spare_tile3_0_nand2_0 B ) ( spare_tile3_0_icg0 CLK ) ( spare_tile3_0_icg0 ENA ) ( spare_tile3_0_icg0 SE ) ( spare_tile3_0_dff0 D ) ;
+  - spare_tile3_0_clock ( spare_tile3_0_icg0 GCLK ) ( spare_tile3_0_dff0 CLK ) ;
+  - spare_centre_0_lo0 ( spare_centre_0_tie_lo0 L ) ( spare_centre_0_nand2_0 A ) ( spare_centre_0_nand2_0 B ) ( spare_centre_0_icg0 CLK ) ( spare_centre_0_icg0 ENA ) ( spare_centre_0_icg0 SE ) ( spare_centre_0_dff0 D ) ;
+  - spare_centre_0_clock ( spare_centre_0_icg0 GCLK ) ( spare_centre_0_dff0 CLK ) ;
+  - spare_tile4_0_lo0 ( spare_tile4_0_tie_lo0 L ) ( spare_tile4_0_nand2_0 A ) ( spare_tile4_0_nand2_0 B ) ( spare_tile4_0_icg0 CLK ) ( spare_tile4_0_icg0 ENA ) ( spare_tile4_0_icg0 SE ) ( spare_tile4_0_dff0 D ) ;
+  - spare_tile4_0_clock ( spare_tile4_0_icg0 GCLK ) ( spare_tile4_0_dff0 CLK ) ;
+  - spare_tile6_0_lo0 ( spare_tile6_0_tie_lo0 L ) ( spare_tile6_0_nand2_0 A ) ( spare_tile6_0_nand2_0 B ) ( spare_tile6_0_icg0 CLK ) ( spare_tile6_0_icg0 ENA ) ( spare_tile6_0_icg0 SE ) ( spare_tile6_0_dff0 D ) ;
+  - spare_tile6_0_clock ( spare_tile6_0_icg0 GCLK ) ( spare_tile6_0_dff0 CLK ) ;
+  - spare_tile7_0_lo0 ( spare_tile7_0_tie_lo0 L ) ( spare_tile7_0_nand2_0 A ) ( spare_tile7_0_nand2_0 B ) ( spare_tile7_0_icg0 CLK ) ( spare_tile7_0_icg0 ENA ) ( spare_tile7_0_icg0 SE ) ( spare_tile7_0_dff0 D ) ;
+  - spare_tile7_0_clock ( spare_tile7_0_icg0 GCLK ) ( spare_tile7_0_dff0 CLK ) ;
 END NETS
 END DESIGN
