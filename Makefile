@@ -211,6 +211,7 @@ handoff:
 	test -s $(SCAN_CHAINS) || { echo "HANDOFF FAIL: no $(SCAN_CHAINS)"; exit 1; }; \
 	rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/logs; \
 	cp $(BUILD)/final.gds $(HANDOFF)/tqm.gds; \
+	cp $(BUILD)/final.def $(HANDOFF)/tqm.def; \
 	cp $(BUILD)/final.v $(HANDOFF)/tqm.v; \
 	cp $(SCAN_CHAINS) $(HANDOFF)/tqm_scan_chains.txt; \
 	cp views/sampler/sampler_model.sv views/sampler/sampler.lib views/sampler/sampler.lef $(HANDOFF)/; \

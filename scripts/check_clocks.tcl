@@ -127,19 +127,7 @@ if {$spef ne "" && [file exists $spef]} {
   read_spef $spef
   sta::set_path_divider /
   with_output_to_variable annotation {report_parasitic_annotation}
-  set bare [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : -1}]
-  # an output on no net, as every spare cell's, has no parasitics to carry
-  set open_outputs 0
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
-        incr open_outputs
-      }
-    }
-  }
-  if {$bare >= 0} {
-    set bare [expr {max(0, $bare - $open_outputs)}]
-  }
+  lassign [bare_drivers $annotation $block] bare open_outputs
   puts "parasitics: $spef, divider '$divider', $bare drivers unannotated, $open_outputs outputs on no net apart"
   if {$bare < 0 || $bare > $signal_nets / 100} {
     fail "parasitics: $spef leaves $bare of $signal_nets drivers unannotated"

@@ -10,7 +10,7 @@ import sys
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 MODELS = [f"tqm_{mode}_{corner}" for mode in MODES for corner in CORNERS]
-VIEWS = ["tqm.gds", "tqm.v", "tqm_logical.v", "tqm.lef", "tqm_SS.spef", "tqm_FF.spef"] + \
+VIEWS = ["tqm.gds", "tqm.def", "tqm.v", "tqm_logical.v", "tqm.lef", "tqm_SS.spef", "tqm_FF.spef"] + \
         [f"{model}{suffix}" for model in MODELS for suffix in (".lib", "_min.lib", ".sdc")] + \
         ["sampler.lef", "sampler.lib", "sampler_model.sv"]
 # The block's port delays count from the register that at_mean_arrival picks, the standalone
@@ -19,6 +19,7 @@ BUDGET_TOLERANCE = 2.0
 MODEL_TIMEOUT = 600
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TIE = re.compile(r"^TIE(HI|LO)")
+SPARE = re.compile(r"^spare_")
 OPPOSITE = {"input": "output", "output": "input"}
 EDGE_TOLERANCE = 0.001
 # Rails and pin shapes of the cells reach up to 57 nm past the outline.
@@ -201,6 +202,26 @@ def model_ports(text, top):
                                            module.group(1)):
         ports[name] = (direction, int(msb) + 1 if msb else 1)
     return ports
+
+
+# DEF
+
+def def_spares(text):
+    # the die in um and the spare cells' masters and placement status
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not die or not components:
+        raise Unreadable("no units, die area or components")
+    scale = float(units.group(1))
+    width = (int(die.group(3)) - int(die.group(1))) / scale
+    height = (int(die.group(4)) - int(die.group(2))) / scale
+    spares = {}
+    for name, master, status in re.findall(r"^\s*- (\S+) (\S+)((?:\s+\+ [^;]*?)?) ;", components.group(1), re.S | re.M):
+        if SPARE.match(name):
+            placed = re.search(r"\+ (FIXED|PLACED|COVER|UNPLACED)", status)
+            spares[name] = (master, placed.group(1) if placed else "UNPLACED")
+    return (width, height), spares
 
 
 # LEF
@@ -542,7 +563,7 @@ def check(args):
     print(f"interface: {len(interface)} ports, {len(bits(interface))} bits")
 
     # ports of every view
-    netlist_ports, _, full_masters = parse(verilog_netlist, os.path.join(folder, "tqm.v"), "tqm")
+    netlist_ports, full_instances, full_masters = parse(verilog_netlist, os.path.join(folder, "tqm.v"), "tqm")
     logical_ports, instances, logical_masters = parse(verilog_netlist, os.path.join(folder, "tqm_logical.v"), "tqm")
     lef_size, lef_pins = parse(lef_macro, os.path.join(folder, "tqm.lef"), "tqm")
     lef_bits = {name: pin["direction"] for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -565,9 +586,23 @@ def check(args):
     verdict(problems, f"netlists: {sum(logical_masters.values())} logical cells with {ties} ties, "
                       f"{physical} physical cells only in tqm.v")
 
+    # spare cells: fixed in the DEF, the same in both netlists, on the LEF's outline
+    width, height = lef_size
+    die, spares = parse(def_spares, os.path.join(folder, "tqm.def"))
+    problems = []
+    if not spares:
+        problems.append("no spare cell in tqm.def")
+    problems += [f"{name} is {status} in tqm.def" for name, (_, status) in sorted(spares.items()) if status != "FIXED"]
+    for view, listed in (("tqm.v", full_instances), ("tqm_logical.v", instances)):
+        held = {name for name in listed if SPARE.match(name)}
+        problems += [f"{name} missing from {view}" for name in sorted(set(spares) - held)]
+        problems += [f"{name} in {view} but not in tqm.def" for name in sorted(held - set(spares))]
+    if max(abs(die[0] - width), abs(die[1] - height)) > EDGE_TOLERANCE:
+        problems.append(f"tqm.def die {die[0]} x {die[1]} um, the LEF outline is {width} x {height}")
+    verdict(problems, f"spare cells: {len(spares)} fixed in tqm.def and held by both netlists, die {die[0]} x {die[1]} um")
+
     # pin sides and layers
     rules = parse(floorplan_pins, args.floorplan)
-    width, height = lef_size
     problems = []
     for name, pin in sorted(lef_pins.items()):
         if pin["use"] in ("POWER", "GROUND"):

@@ -41,6 +41,23 @@ proc routed_net_count {block} {
   return [list $routed_nets $signal_nets]
 }
 
+# drivers that the parasitics leave bare, from report_parasitic_annotation, or -1 if its count
+# is missing; an output on no net, as every spare cell's, has no parasitics to carry
+proc bare_drivers {annotation block} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+    return -1
+  }
+  set open_outputs 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr open_outputs
+      }
+    }
+  }
+  return [list [expr {max(0, $count - $open_outputs)}] $open_outputs]
+}
+
 # The kit's RC script gives the cuts a thousandth of their resistance, so the values of the
 # flow's settings are set before extraction, as sign-off does. Instance names of the flat
 # layout hold '/', so the SPEF names '|' as its divider, or its nets find no instances when it

@@ -24,10 +24,11 @@ if {"spef" in $views} {
 read_parasitics $spef
 with_output_to_variable annotation {report_parasitic_annotation}
 set nets [llength [[ord::get_db_block] getNets]]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare] || $bare > $nets / 100} {
+lassign [bare_drivers $annotation [ord::get_db_block]] bare open_outputs
+if {$bare < 0 || $bare > $nets / 100} {
   handoff_fail "parasitics: $spef leaves drivers unannotated\n$annotation"
 }
-puts "parasitics: $spef, $bare drivers unannotated"
+puts "parasitics: $spef, $bare drivers unannotated, $open_outputs outputs on no net apart"
 
 # constraints without driving cells
 # A driving cell on the clock ports enters every arc of the timing model, so the views are
