@@ -137,6 +137,67 @@ floorplan, the same taps changed the placement, and on that placement
 clk_half's skew came out at 62.4 ps and the accumulator macros' data pins
 took 768 hold cells (trials of run 030).
 
+Spare cells
+===========
+
+Spare cells let a later change be made in metal alone. They are placed at the
+floorplan, before placement and fill, and are fixed from then on: no stage
+resizes, buffers, removes, moves or fills over them, and none is in a scan
+chain, since a chain could only be restitched with new cells. The mix of a
+group follows the changes that such an ECO of this block makes, so that one
+group carries one of them near where it is needed:
+
+======================================================= ============================================
+Change                                                  Cells of one group
+======================================================= ============================================
+a four-bit register field with its synchronous reset    4 DFFHQNx1, 4 AOI22xp5 (load or hold),
+and load enable                                         4 NOR2xp33 (reset), 4 INVx1 (QN to Q)
+a register bit with an asynchronous reset               1 DFFASRHQNx1
+gating a new register group                             1 ICGx1
+a decode or enable term                                 4 NAND2xp5, 2 NAND3xp33, 2 NOR3xp33,
+                                                        2 AOI21xp5, 2 OAI21xp5
+a mux select                                            2 OAI22xp5, with the inverters below
+an inversion                                            2 INVx1, 2 INVx2
+a status or count bit                                   2 XOR2xp5, with two of the flops
+a buffer for a longer wire                              2 BUFx2, 2 BUFx4
+a constant                                              1 TIEHIx1, 1 TIELOx1
+======================================================= ============================================
+
+These 44 cells are RVT, whose leakage is a fiftieth of SLVT's. Their 88 data
+inputs are held by six TIELOx1 tie-offs of the group, up to 16 inputs each,
+and the flop's active-low set and reset by one TIEHIx1. The outputs are open.
+A group is 51 cells and 4.77 um\ :sup:`2`, laid in four rows of about 4.4 um
+nearest its anchor.
+
+Sign-off requires a clock at every register clock pin in every mode, and a
+clock pin held by a tie cell has none. The flops of a group therefore take
+their clock from the group's clock gate, whose enable and test enable are tied
+low, so that they never see an edge. Once the trees stand, the gate takes its
+own clock from the nearest register clock gate's output. It then adds one
+clock pin (2 fF) to a gated net, which switches only in that gate's enabled
+cycles, and the flops stand one gate delay after that net's registers.
+
+The groups lie where the registers are, clear of the macros:
+
+========= ======= =================================================================
+Region    Groups  Anchors (share of the region's width, share of the height)
+========= ======= =================================================================
+west      3       (0.25, 0.25) and (0.25, 0.75) west of the store, (0.75, 0.12) below it
+tile 0..7 2 each  (0.5, 0.25) in the channel, (0.5, 0.8) above the macros
+centre    4       (0.28, 0.3) and (0.72, 0.3) in the channels, (0.25, 0.8) and
+                  (0.75, 0.8) above the macros
+========= ======= =================================================================
+
+The 23 groups hold 1,173 cells and 109.7 um\ :sup:`2`, 1.6% of the scan
+netlist's cell area, and the outline counts them at the starting utilization.
+The reach is 35 um, the Manhattan distance from any register's centre to the
+centre of its nearest group. In a tile the farthest registers stand at the
+tile's edge just above the macros, about 24 um from both groups. The west
+region sets the figure with the registers east of the store, about 33 um from
+the group below it, and the centre's farthest lie under the north edge
+between its upper groups, about 30 um away. The floorplan check holds the
+placed and the routed layout to the reach along the whole strip.
+
 Pins
 ====
 
@@ -432,7 +493,9 @@ floorplan's DEF as its start (``CHECK_START_DEF``). It fails on:
   orientation, or is not fixed;
 * a spare cell with an output on a net, an open input, or an input on a net
   that no tie cell of its own group drives, and a tie net of a group that
-  reaches any other cell or a port;
+  reaches any other cell or a port, except that the group's clock gate drives
+  its flops' clock pins alone (net ``<group>_clock``) and takes its own clock
+  from a tie of the group or from a register clock gate;
 * a register farther from the nearest spare group than the spare reach
   (``spare_reach`` in the flow settings).
 
@@ -460,12 +523,13 @@ fails unless each one is refused with the failure that its first line names.
 A case whose second line names a start (``# start: tests/cases/NAME.def``) is
 compared with that floorplan, and any other case with itself. The spare cases
 stand on the outline and regions of the layout, with one group in each region
-of a tie, a NAND and a flop whose inputs the tie holds low.
+of a tie, a NAND, a clock gate and a flop behind it, whose other inputs the
+tie holds low. ``tests/make_spare_cases.py`` writes them.
 
 =================================== ==================================================
 Case                                Fault
 =================================== ==================================================
-``floorplan_spare_far_register``    a scan flop in the north-west corner, 82.4 um
+``floorplan_spare_far_register``    a scan flop in the north-west corner, 83.5 um
                                     from the nearest group; the start of the other
                                     spare cases
 ``floorplan_spare_missing_group``   tile 5 holds no group
