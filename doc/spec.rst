@@ -6,8 +6,9 @@ Ancenis-TQM monitors the quadrature error of one 200G PAM4 transmit lane. It
 correlates sub-sampled driver output with the symbols that were sent, estimates
 the timing and amplitude of each of the four launch phases, and moves the
 driver trims and the precompensation taps by a bounded least-squares step.
-The block is one flat level, ``tqm``, in ASAP7, with about 44,000 cells and 20
-SRAM macros in a strip between the TX DSP (north) and the analog front end
+The block is one flat level, ``tqm``, in ASAP7, with about 44,000 cells by its
+planned size (36,855 in the synthesized netlist, see "Size") and 20 SRAM
+macros in a strip between the TX DSP (north) and the analog front end
 (south).
 
 The RTL is frozen at commit 102b888. From then on an RTL change needs a reason
@@ -72,6 +73,14 @@ sample, so ``LANES`` moves the count by about 1,100 cells, and 32 is nearest
 to the plan. The planned size of the block is therefore corrected to 44,000
 cells; the design is neither padded nor cut. The floorplan is sized from the
 synthesized netlist (see the Ancenis-TQM floorplan).
+
+The planned size stays at 44,000 cells, while synthesis now gives 36,855
+cells besides the 20 macros, 5,942 fewer than the 42,797 of release 1.3 for
+the same function. The clock gates of release 2.0 (see "Clock gating") took
+the place of the hold multiplexers of 3,020 register bits and of 1,650
+inverters, which make up most of the difference. The layout adds scan, clock
+trees, repair and hold cells and the spare cells (see the Ancenis-TQM
+floorplan), which synthesis does not count.
 
 Clocks
 ======
