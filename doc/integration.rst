@@ -549,6 +549,54 @@ standalone bound is the block's less that arrival (677.6 ps becomes 351.7 ps
 for ``rst_sym_n`` at SS). The bound still ignores clock latency, so that it
 takes no clock uncertainty, as in the block.
 
+Spare cells
+===========
+
+The layout holds 23 groups of spare cells for a change made in metal alone:
+three in the west region (two west of the store and one below it), two in
+every accumulator tile (one in the channel between the macros and one above
+them) and four in the centre (one in each channel and two above the history
+macros). Each group is 51 RVT cells, named ``spare_<region>_<n>_<role>``:
+
+========================= ===========================================================
+Cells                     Use in a metal-only change
+========================= ===========================================================
+4 DFFHQNx1, 1 DFFASRHQNx1 register bits, the second with an asynchronous set and reset
+1 ICGx1                   the clock of the group's flops, or of a new register group
+NAND2, NAND3, NOR2, NOR3, decode and enable terms, reset and load terms, mux selects
+AOI21, OAI21, AOI22,
+OAI22, XOR2
+INVx1, INVx2              inversions, and Q from the flops' QN
+BUFx2, BUFx4              a buffer for a longer wire
+TIEHIx1, TIELOx1          constants
+6 TIELOx1, 1 TIEHIx1      the tie-offs that hold the group's inputs (``tie_lo<k>``,
+                          ``tie_hi<k>``)
+========================= ===========================================================
+
+Every register of the block lies within 35 um (Manhattan distance) of a
+group's centre. The cells are fixed and keep their masters, places and
+orientations in the hand-off DEF, netlists and GDS, and are in no scan chain.
+Their inputs are on the group's tie nets (``spare_<region>_<n>_lo<k>`` and
+``_hi<k>``) and their outputs are open. The flops' clock pins are on the net
+``spare_<region>_<n>_clock``, which the group's clock gate drives with its
+enable and test enable tied low. The gate's own clock pin hangs on the output
+of the nearest register clock gate, so that timing sees every spare flop
+clocked. The timing models and the LEF abstract are written from the layout
+that holds them: the models' area is the outline's, and the abstract's
+obstructions cover their rows. Their leakage is in sign-off's power figure,
+and the models carry no power.
+
+A metal-only change uses a spare cell in three steps: the wire from the tie
+net to each input that the change needs is cut, the new nets are routed to
+those inputs and to the output, and the cells that the change leaves out are
+kept as they are. A spare flop that needs a clock of its own, or an edge in
+every cycle, takes its clock pin, or the group's gate, off the gate's clock
+net onto a leaf net of the clock that it needs. The group's clock gate then
+serves as the gate of a new register group once its enable is cut from the
+tie and routed to the enable. A flop behind the group's gate is clocked one
+gate delay after the registers of the net that it hangs on, which the change
+must time.
+
 Estimates and open items
 ========================
 
