@@ -53,6 +53,9 @@ def main():
     through = {}
     for cell, pins, _ in instances.values():
         if BUFFER.match(cell):
+            # a spare buffer's output is open, and it leads nowhere
+            if set(pins) == {"A"}:
+                continue
             if set(pins) != {"A", "Y"}:
                 fail(f"buffer {cell} with pins {sorted(pins)}")
             through[name_of(pins["Y"])] = name_of(pins["A"])

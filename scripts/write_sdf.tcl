@@ -45,10 +45,11 @@ sta::set_path_divider |
 read_spef $spef_file
 sta::set_path_divider /
 with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+lassign [bare_drivers $annotation [ord::get_db_block]] bare open_outputs
+if {$bare < 0} {
   fail "parasitics: no count of unannotated drivers"
 }
-puts "parasitics: $spef_file, $bare of $signal_nets drivers unannotated"
+puts "parasitics: $spef_file, $bare of $signal_nets drivers unannotated, $open_outputs outputs on no net apart"
 if {$bare > $signal_nets / 100} {
   fail "parasitics: $bare of $signal_nets drivers unannotated"
 }
