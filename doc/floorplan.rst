@@ -11,9 +11,10 @@ centre, four accumulator tiles lie on each side of it, and the solver, its
 store, the host and the trim register fill the west region.
 
 The floorplan step computes every size below from the synthesized netlist and
-prints the result. The figures here are those of the netlist of 42,412 cells
-and 11,887 registers (7,210 um\ :sup:`2` of cells once the flops are swapped
-for scan flops, and 6,039 um\ :sup:`2` of macros), laid out in run 014.
+prints the result. The figures here are those of release 2.1 (run 031): the
+netlist of 36,855 cells and 11,973 registers, 6,704 um\ :sup:`2` of cells once
+11,963 flops are swapped for scan flops, 109.7 um\ :sup:`2` of spare cells
+and 6,039 um\ :sup:`2` of macros.
 
 Outline
 =======
@@ -22,22 +23,23 @@ The core and the die are the same rectangle, so that macros flush with the
 core edge are also flush with the block edge. Rows are 0.270 um high and sites
 0.054 um wide.
 
-The core holds the scan netlist, the taps and the macros at the starting
-utilization of 62%, with the taps taking 0.108 um of every 25 um of row
-(0.4%):
+The core holds the scan netlist, the spare cells, the taps and the macros at
+the starting utilization of 62%, with the taps taking 0.108 um of every 25 um
+of row (0.4%):
 
 .. math::
 
-   A = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.62 - 0.004}
-     = \frac{6{,}704 + 6{,}039\ \mathrm{um^2}}{0.616} = 20{,}687\ \mathrm{um^2}
+   A = \frac{A_\mathrm{cells} + A_\mathrm{spares} + A_\mathrm{macros}}{0.62 - 0.004}
+     = \frac{6{,}704 + 110 + 6{,}039\ \mathrm{um^2}}{0.616} = 20{,}865\ \mathrm{um^2}
 
-for the netlist of release 2.0 (run 028; release 1.3 had 7,210 um2 of cells
-and 21,522 um2 of core). The height is that of a 6:1 strip, 58.7 um, rounded to a multiple of 2.16 um,
+The height is that of a 6:1 strip, 59.0 um, rounded to a multiple of 2.16 um,
 which is a whole number of row pairs and of M4 tracks (0.048 um), so that the
 pins of the store, flush with the north edge, lie on M4 tracks. Off the tracks
 the router found no access point for any of them. The core is 58.32 um high
-(216 rows) and 354.94 um long: 20,700 um2, an aspect ratio of 6.09 and 62.1%
-at the start (the floorplan check's figure). The floorplan step stops if the outline would exceed 21,600 um2.
+(216 rows) and 357.97 um long: 20,877 um2, an aspect ratio of 6.14 and 62.1%
+at the start (the floorplan check's figure). Release 2.0 had no spare cells
+and a core of 354.94 um by 58.32 um (20,700 um2). The floorplan step stops if
+the outline would exceed 21,600 um2.
 
 Regions
 =======
@@ -86,13 +88,14 @@ in a tile, three macros and two channels in the centre.
 ========= ============ =============== ===============
 Region    Width (um)   Cells (um2)     Macros (um2)
 ========= ============ =============== ===============
-west      51.0         1,127           702
-tile 0..7 27.6 to 29.3 443 to 463      562
-centre    79.0         1,977           843
+west      51.4         1,127           702
+tile 0..7 27.9 to 29.6 443 to 463      562
+centre    79.6         1,977           843
 ========= ============ =============== ===============
 
-The widths and cell areas are those that the floorplan step printed for the
-netlist of release 2.0 in run 029.
+The widths and cell areas are those that the floorplan step printed in run
+031, spare cells aside (two groups of 4.77 um2 in each tile, three in the west
+region and four in the centre).
 
 Macros and channels
 ===================
@@ -214,9 +217,9 @@ south        M5, M7   ``trim_clk``, ``trim_data``             west region
 east         none
 ============ ======== ======================================= ============================
 
-The north edge carries 267 pins over the 88.5 um centre, about one pin per
-0.33 um. With two tracks between pins, M5 offers a slot every 0.096 um and M7
-every 0.128 um, so the edge is about a quarter full. The west edge carries 122
+The north edge carries 267 pins over the 79.6 um centre, about one pin per
+0.29 um. With two tracks between pins, M5 offers a slot every 0.096 um and M7
+every 0.128 um, so the edge is about a third full. The west edge carries 122
 pins over 52.4 um, the sampler's 25 pins share the 31.7 um of the first centre
 channel, and the 65 trim pins spread over the west region. Pins are kept 1 um
 inside the ends of their span, and 0.2 um clear of the windows where the M6
