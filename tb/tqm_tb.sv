@@ -963,6 +963,11 @@ module tqm_tb;
     check_counts();
     check_touched(8'hFF, 0);
 
+    // new values loaded by APPLY after rst_sym_n
+    random_params(-512, 511, 8);
+    store_load(STORE_PARAM, STORE_PARAM + PARAMS - 1);
+    apply_stored("APPLY after rst_sym_n");
+
     // rst_sym_n in the middle of an ACC_DATA read. ACC_DATA is then read until the core
     // answers, and the first OKAY must give the swept zero
     reg_write(REG_ACC_ADDR, 32'(acc_address(1, 0, 1, 0, 0)));
