@@ -611,6 +611,20 @@ module tqm_tb;
     end
   endtask
 
+  // words that only the end of a sweep zeroes: 120 to 127 of macro 0 and the last word of
+  // every macro. The last word alone is read in the other macros to keep the run short.
+  task automatic check_sweep_end();
+    for (int target = 0; target < 2; target++) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        for (int word = 120; word < 128; word++) begin
+          if ((macro != 0 && word != 127) || model.touched[target][macro][word]) continue;
+          check_acc(0, 0, target, macro, word);
+          if (macro == 0) check_acc(0, 1, target, macro, word);
+        end
+      end
+    end
+  endtask
+
   task automatic check_lags(int first, int last, bit squared);
     for (int target = 0; target < 2; target++) begin
       for (int lag = first; lag <= last; lag++) begin
@@ -821,6 +835,9 @@ module tqm_tb;
     set_stamp(300);
     set_line_delay(4, 0);
     set_window(4);
+
+    // the sweep after power-up
+    check_sweep_end();
 
     // lost samples with no window open. a burst at 48 UI offers six samples per pop, so every
     // entry carries a lost count of 4 to 6, and the slow samples after it carry the last count
