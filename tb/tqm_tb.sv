@@ -1011,6 +1011,50 @@ module tqm_tb;
     wait_idle();
     sym_reset_active = 0;
     check_counts();
+
+    // rst_sym_n alone with the sampler running inside it. The FIFO's write side must hold
+    // these samples back, so that nothing is counted or popped after release. The stream
+    // stops well inside the reset to keep clear of the synchronizers' latency.
+    reg_write(REG_CMD, 1 << CMD_CLEAR);
+    sampler.set_interval_ps(3200.0);
+    sym_reset_active = 1;
+    rst_sym_n = 1'b0;
+    #30.0;
+    offered = offered_count;
+    sampler.set_stream(1);
+    #160.0;
+    sampler.set_stream(0);
+    offered = offered_count - offered;
+    #60.0;
+    rst_sym_n = 1'b1;
+    wait_core();
+    wait_idle();
+    sym_reset_active = 0;
+    model_reset();
+    windows_done = 0;
+    expected_trims = {8{8'h80}};
+    expected_taps = '0;
+    check_outputs("after rst_sym_n with samples offered");
+    repeat (30) @(posedge clk_smp);
+    read_counters(counters);
+    $display("resets: %0d samples offered in rst_sym_n, %0d accepted, %0d set aside, %0d stale, %0d lost after it",
+             offered, counters[0], counters[1], counters[2], counters[3]);
+    check(offered >= 40, "too few samples offered in rst_sym_n");
+    for (int i = 0; i < 4; i++) check(counters[i] == 0, "samples offered in rst_sym_n were counted after release");
+    check_sweep_end();
+
+    // first window after it, one sample per bank
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(1);
+    start_window();
+    offer_tracked(2);
+    finish_window();
+    read_counters(counters);
+    check(counters[0] == 2 && counters[6] == 2, $sformatf("first window after rst_sym_n: ACCEPTED %0d, KEPT %0d",
+                                                          counters[0], counters[6]));
+    check(counters[1] == 0 && counters[2] == 0 && counters[3] == 0,
+          $sformatf("first window after rst_sym_n: SET_ASIDE %0d, STALE %0d, LOST %0d", counters[1], counters[2], counters[3]));
   endtask
 
   task automatic test_line_delay();
