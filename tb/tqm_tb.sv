@@ -134,6 +134,7 @@ module tqm_tb;
   // symbols and test data have separate generators so that one never shifts the other
   logic [63:0] symbol_state;
   logic [63:0] data_state;
+  bit          symbols_constant;
 
   function automatic logic [63:0] xorshift(inout logic [63:0] state);
     state ^= state << 13;
@@ -174,7 +175,7 @@ module tqm_tb;
 
   always @(posedge clk_sym) begin
     logic [143:0] symbols;
-    symbols = random_symbols();
+    symbols = symbols_constant ? {72{2'b10}} : random_symbols();
     sym_data <= symbols;
     sym_cycle = sym_cycle + 1;
     sym_edge_time = $realtime;
@@ -1134,7 +1135,9 @@ module tqm_tb;
   task automatic test_bins();
     int filled;
     int offset;
+    int large_bin;
 
+    large_bin = 0;
     random_gains(8192);
     random_params(-1000, 1000, 100);
     store_load(STORE_GAIN, STORE_PARAM + PARAMS - 1);
@@ -1155,6 +1158,7 @@ module tqm_tb;
     filled = 0;
     for (int bin = 0; bin < 32; bin++) if (model.count[0][bin] != 0 || model.count[1][bin] != 0) filled++;
     check(filled == 1, $sformatf("exactly 340 UI filled %0d bins", filled));
+    for (int bin = 0; bin < 32; bin++) if (model.count[0][bin] != 0 || model.count[1][bin] != 0) large_bin = bin;
     check(model.flagged && !model.updated, "one-bin window not flagged");
     check_counts();
     check_results();
@@ -1185,7 +1189,55 @@ module tqm_tb;
     check_store(STORE_PARAM, STORE_PARAM + PARAMS - 1, "parameters after an update");
     wait_loads(1, "update after the 20 ppm window");
     check_outputs("after the 20 ppm update");
+
+    // 4,096 samples of the top level in one odd bin. The count is above 2,048, so the
+    // partial remainders of the division reach bit 11 in the divider of the odd bins. From
+    // an even bin the sampler moves by 20 ps, which is 17.0 eighths of a UI.
+    symbols_constant = 1;
+    set_window(2048);
+    set_min_count(1);
+    start_window();
+    if (large_bin % 2 == 0) offset += 20;
+    sampler.queue_offset(0, offset);
+    for (int i = 0; i < 4096; i++) sampler.queue_interval(1, 340.0);
+    wait_tracked(tracked_count + 4096);
+    finish_window();
+    symbols_constant = 0;
+    filled = 0;
+    large_bin = -1;
+    for (int bin = 0; bin < 32; bin++) begin
+      if (model.count[0][bin] == 0 && model.count[1][bin] == 0) continue;
+      filled++;
+      large_bin = bin;
+    end
+    check(filled == 1 && large_bin % 2 == 1, $sformatf("constant level at 340 UI filled %0d bins, the last %0d", filled, large_bin));
+    $display("bins: bin %0d holds %0d samples, largest partial remainder %0d", large_bin,
+             model.count[0][large_bin] + model.count[1][large_bin], largest_remainder(large_bin));
+    check(model.flagged && !model.updated, "one-bin window of 4,096 samples not flagged");
+    check_counts();
+    check_results();
+    check_outputs("after the one-bin window of 4,096 samples");
   endtask
+
+  // largest partial remainder in the restoring division of a bin's sum by its count
+  function automatic longint largest_remainder(int bin);
+    longint sum;
+    longint count;
+    longint magnitude;
+    longint remainder;
+    longint largest;
+    sum = longint'(signed'(model.acc[0][0][bin][31:0])) + longint'(signed'(model.acc[1][0][bin][31:0]));
+    count = longint'(model.count[0][bin]) + longint'(model.count[1][bin]);
+    magnitude = (sum < 0) ? -sum : sum;
+    remainder = magnitude >> 16;
+    largest = 0;
+    for (int b = 15; b >= 0; b--) begin
+      remainder = 2 * remainder + ((magnitude >> b) & 1);
+      if (remainder >= count) remainder -= count;
+      if (remainder > largest) largest = remainder;
+    end
+    return largest;
+  endfunction
 
   task automatic test_host();
     logic [11:0] unmapped [10];
@@ -2161,6 +2213,7 @@ module tqm_tb;
     model = new(LANES);
     symbol_state = 64'h9E37_79B9_7F4A_7C15;
     data_state = 64'hD1B5_4A32_D192_ED03;
+    symbols_constant = 0;
     sym_cycle = 0;
     sym_data = random_symbols();
     model.record_cycle(0, sym_data);
