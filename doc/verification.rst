@@ -203,7 +203,8 @@ Run              Stimulus and checks
                  clk_half cycles, random gains and a step bound of 2, three windows. Checks the
                  sample accounting, KEPT = 3 x 2048, ACCEPTED = KEPT, no stale or lost sample and
                  no time-out. Prints both figures.
-``resets``       A burst at 48 UI with no window open, six samples for every pop, so that each FIFO
+``resets``       Words 120 to 127 of accumulator macro 0 and word 127 of the others read zero after
+                 power-up. A burst at 48 UI with no window open, six samples for every pop, so that each FIFO
                  entry carries a lost count of 4 to 6. LOST plus SET_ASIDE must equal the samples
                  offered.
                  ``rst_smp_n`` alone while samples are set aside, then inside a window (nothing from
@@ -212,16 +213,21 @@ Run              Stimulus and checks
                  compared with the model; ``rst_sym_n`` alone with a window half filled and taps
                  loaded, with the taps, trims and ``trim_clk`` checked against the interface, an
                  access just after release (ERROR) and just after ``HSTAT`` clears, then a window of
-                 one sample per bank compared word by word with the half-filled window's words.
-                 Last, ``rst_sym_n`` in the middle of an ACC_DATA read (ERROR), then ACC_DATA read
-                 until the core answers, and the first OKAY must give the swept zero.
+                 one sample per bank compared word by word with the half-filled window's words,
+                 and an APPLY of new values. ``rst_sym_n`` in the middle of an ACC_DATA read
+                 (ERROR), then ACC_DATA read until the core answers, and the first OKAY must give
+                 the swept zero. Last, ``rst_sym_n`` alone with the sampler offering 48 samples
+                 inside it. After release ACCEPTED, SET_ASIDE, STALE and LOST must be zero and the
+                 same words as after power-up must read zero, and the first window of one sample
+                 per bank must give ACCEPTED = KEPT = 2 with none set aside, stale or lost.
 ``line_delay``   Latency of 40 cycles and 17.3 UI, a 3 ps skew on phase 2, W = 512. The correlation
                  over all bins is largest at lag 0, and the timing error of phase 2 is the largest.
 ``same_word``    Bursts at 170 UI that outrun the bank, so that samples of one bank meet the same
                  words four clk_half cycles apart between others. All touched words and counts.
 ``bins``         Exactly 340 UI (one bin, flagged, no update), 1 ppm (flagged) and 20 ppm with a
                  skew on phase 1 and a gain on phase 3 (every bin filled, update), each against the
-                 model.
+                 model. Last, 4,096 samples of the top level in one odd bin at exactly 340 UI
+                 (flagged), whose count above 2,048 takes the divider's partial remainders to bit 11.
 ``host``         Reset value and access type of every register, wrong size, misaligned and unmapped
                  accesses (ERROR, nothing written), half-word store writes, a 0.5 ns ``rst_fab_n``
                  pulse during a read followed at once by reads of other registers (WINDOW_TIMEOUT
@@ -450,6 +456,91 @@ The specification gives every macro's reads and writes for each operation
 against the bench's windows, resets and bank reads. With the mutant the macro
 reads on 23,046 edges, where the 3,072 kept samples of bank 0 in the
 ``workload`` run give 12,288.
+
+Second draw
+-----------
+
+Sign-off's mutants check with seed 2 left seven survivors. Two of them change
+only the activity of a macro or a clock gate (the read enable of tile 7, bank
+0 held at 1, and the reset term of tile 0's read return gate stuck at 1) and
+are left to the project check ``activity``. Of the other five, the testbench
+now catches three. The remaining two are equivalent at every port. The results
+below come from sign-off's mutated build of the testbench, run with each
+mutant switched on.
+
+=================================== ============ ============== ===========================================
+Mutant                              Where        Run            Check
+=================================== ============ ============== ===========================================
+tap staging bit 7 inverted          tap output   none           equivalent at the ports
+trim part enable set in reset       solver       none           equivalent at the ports
+FIFO write side misses core reset   ingest       ``resets``     counters after ``rst_sym_n`` with samples
+                                                                offered inside it
+divider remainder bit 11 at 0       divider 1    ``bins``       store words 128 to 135 after the window of
+                                                                4,096 samples in one odd bin
+zero sweep ends at word 119         bank control ``resets``     words 120 to 127 after power-up
+=================================== ============ ============== ===========================================
+
+Tap staging
+~~~~~~~~~~~
+
+The mutant inverts bit 7 on the input of staging word 0, which every tap part
+write clocks. Bit 7 of tap 0 is therefore inverted by its own write and again
+by each of the eleven writes of the other taps. Every load writes the twelve
+taps in order before it commits, and the tap register takes the staging
+register only on the commit, so the bit is right whenever ``tap_data`` can
+show it. The ``taps`` run's APPLY that inverts every tap bit and the APPLY
+after ``rst_sym_n`` in ``resets`` pass with the mutant. Only scan shift clocks
+the staging without a part write.
+
+Trim part enable in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant raises ``trim_part_we`` on every clk_qtr edge in reset, so the trim
+staging takes the part that the solver last held (trim 3, the low byte of the
+last tap value). Out of reset the enable is unchanged. ``trim_data`` shows
+0x80 in each trim throughout the reset, and every load after it writes all
+eight trims before it commits, so the corrupted staging word never reaches
+``trim_data``. The APPLY of new values after ``rst_sym_n`` in ``resets``
+passes with the mutant.
+
+FIFO write side in core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds the synchronized ``core_in_reset`` of the FIFO's write side
+at 0, so that ``rst_sym_n`` alone no longer stops the writes. Samples offered
+in the reset fill the FIFO, whose read side is flushed, and are popped after
+release as if they had just arrived. The ``resets`` run offers 48 samples
+inside ``rst_sym_n`` and then none, so that every counter must read zero after
+release. With the mutant the eight samples that filled the FIFO are set aside
+after release, and SET_ASIDE reads 8.
+
+Partial remainder of divider 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partial remainder is below the divisor, so bit 11 can be set only in a bin
+with more than 2,048 samples. No other window of the testbench holds more than
+1,024 samples per bank. The ``bins`` run ends with a window of W = 2,048 at
+exactly 340 UI while every symbol is at the top level, so that all 4,096
+samples fall in one odd bin, which the second divider takes (bin 27). The
+constant level gives a sum large enough that the partial remainders pass
+2,048, and the run prints the largest (3,815). With
+the mutant the profile of bin 27 in store word 134 reads 0x0551 where the
+model gives 0x0773.
+
+End of the zero sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ends the sweep at word 119. The sweep counter then stands at 120,
+so every later sweep starts there, wraps and writes all 128 words. Only the
+sweep after the release of ``rst_sym_n`` misses words 120 to 127, and the sweep
+of the next window clears them. The ``resets`` run therefore reads those words
+after power-up, before any window, while the macros still hold their start
+values, and again after its last ``rst_sym_n``. With the mutant word 120 of
+macro 0 in bank 0 reads 0xFFFFFFFF after power-up. The check needs macros
+that start from values other than zero, as in sign-off's runs from all ones
+and from random values, and passes the mutant from a start of zeros. To keep
+the run short it reads all of words 120 to 127 in macro 0 only, and word 127
+in the other macros.
 
 Figures
 -------
