@@ -193,8 +193,8 @@ with the model:
 Runs
 ====
 
-Each run is selected with ``+test=NAME``. Together they take about 8 s of
-Verilator time.
+Each run is selected with ``+test=NAME``. Together they take about 9 s of
+Verilator time (9.7 s in sign-off's bench check).
 
 ================ =====================================================================================
 Run              Stimulus and checks
