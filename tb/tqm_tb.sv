@@ -134,6 +134,7 @@ module tqm_tb;
   // symbols and test data have separate generators so that one never shifts the other
   logic [63:0] symbol_state;
   logic [63:0] data_state;
+  bit          symbols_constant;
 
   function automatic logic [63:0] xorshift(inout logic [63:0] state);
     state ^= state << 13;
@@ -174,7 +175,7 @@ module tqm_tb;
 
   always @(posedge clk_sym) begin
     logic [143:0] symbols;
-    symbols = random_symbols();
+    symbols = symbols_constant ? {72{2'b10}} : random_symbols();
     sym_data <= symbols;
     sym_cycle = sym_cycle + 1;
     sym_edge_time = $realtime;
@@ -611,6 +612,20 @@ module tqm_tb;
     end
   endtask
 
+  // words that only the end of a sweep zeroes: 120 to 127 of macro 0 and the last word of
+  // every macro. The last word alone is read in the other macros to keep the run short.
+  task automatic check_sweep_end();
+    for (int target = 0; target < 2; target++) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        for (int word = 120; word < 128; word++) begin
+          if ((macro != 0 && word != 127) || model.touched[target][macro][word]) continue;
+          check_acc(0, 0, target, macro, word);
+          if (macro == 0) check_acc(0, 1, target, macro, word);
+        end
+      end
+    end
+  endtask
+
   task automatic check_lags(int first, int last, bit squared);
     for (int target = 0; target < 2; target++) begin
       for (int lag = first; lag <= last; lag++) begin
@@ -822,6 +837,9 @@ module tqm_tb;
     set_line_delay(4, 0);
     set_window(4);
 
+    // the sweep after power-up
+    check_sweep_end();
+
     // lost samples with no window open. a burst at 48 UI offers six samples per pop, so every
     // entry carries a lost count of 4 to 6, and the slow samples after it carry the last count
     reg_write(REG_CMD, 1 << CMD_CLEAR);
@@ -963,6 +981,11 @@ module tqm_tb;
     check_counts();
     check_touched(8'hFF, 0);
 
+    // new values loaded by APPLY after rst_sym_n
+    random_params(-512, 511, 8);
+    store_load(STORE_PARAM, STORE_PARAM + PARAMS - 1);
+    apply_stored("APPLY after rst_sym_n");
+
     // rst_sym_n in the middle of an ACC_DATA read. ACC_DATA is then read until the core
     // answers, and the first OKAY must give the swept zero
     reg_write(REG_ACC_ADDR, 32'(acc_address(1, 0, 1, 0, 0)));
@@ -989,6 +1012,50 @@ module tqm_tb;
     wait_idle();
     sym_reset_active = 0;
     check_counts();
+
+    // rst_sym_n alone with the sampler running inside it. The FIFO's write side must hold
+    // these samples back, so that nothing is counted or popped after release. The stream
+    // stops well inside the reset to keep clear of the synchronizers' latency.
+    reg_write(REG_CMD, 1 << CMD_CLEAR);
+    sampler.set_interval_ps(3200.0);
+    sym_reset_active = 1;
+    rst_sym_n = 1'b0;
+    #30.0;
+    offered = offered_count;
+    sampler.set_stream(1);
+    #160.0;
+    sampler.set_stream(0);
+    offered = offered_count - offered;
+    #60.0;
+    rst_sym_n = 1'b1;
+    wait_core();
+    wait_idle();
+    sym_reset_active = 0;
+    model_reset();
+    windows_done = 0;
+    expected_trims = {8{8'h80}};
+    expected_taps = '0;
+    check_outputs("after rst_sym_n with samples offered");
+    repeat (30) @(posedge clk_smp);
+    read_counters(counters);
+    $display("resets: %0d samples offered in rst_sym_n, %0d accepted, %0d set aside, %0d stale, %0d lost after it",
+             offered, counters[0], counters[1], counters[2], counters[3]);
+    check(offered >= 40, "too few samples offered in rst_sym_n");
+    for (int i = 0; i < 4; i++) check(counters[i] == 0, "samples offered in rst_sym_n were counted after release");
+    check_sweep_end();
+
+    // first window after it, one sample per bank
+    set_stamp(300);
+    set_line_delay(4, 0);
+    set_window(1);
+    start_window();
+    offer_tracked(2);
+    finish_window();
+    read_counters(counters);
+    check(counters[0] == 2 && counters[6] == 2, $sformatf("first window after rst_sym_n: ACCEPTED %0d, KEPT %0d",
+                                                          counters[0], counters[6]));
+    check(counters[1] == 0 && counters[2] == 0 && counters[3] == 0,
+          $sformatf("first window after rst_sym_n: SET_ASIDE %0d, STALE %0d, LOST %0d", counters[1], counters[2], counters[3]));
   endtask
 
   task automatic test_line_delay();
@@ -1068,7 +1135,9 @@ module tqm_tb;
   task automatic test_bins();
     int filled;
     int offset;
+    int large_bin;
 
+    large_bin = 0;
     random_gains(8192);
     random_params(-1000, 1000, 100);
     store_load(STORE_GAIN, STORE_PARAM + PARAMS - 1);
@@ -1089,6 +1158,7 @@ module tqm_tb;
     filled = 0;
     for (int bin = 0; bin < 32; bin++) if (model.count[0][bin] != 0 || model.count[1][bin] != 0) filled++;
     check(filled == 1, $sformatf("exactly 340 UI filled %0d bins", filled));
+    for (int bin = 0; bin < 32; bin++) if (model.count[0][bin] != 0 || model.count[1][bin] != 0) large_bin = bin;
     check(model.flagged && !model.updated, "one-bin window not flagged");
     check_counts();
     check_results();
@@ -1119,7 +1189,55 @@ module tqm_tb;
     check_store(STORE_PARAM, STORE_PARAM + PARAMS - 1, "parameters after an update");
     wait_loads(1, "update after the 20 ppm window");
     check_outputs("after the 20 ppm update");
+
+    // 4,096 samples of the top level in one odd bin. The count is above 2,048, so the
+    // partial remainders of the division reach bit 11 in the divider of the odd bins. From
+    // an even bin the sampler moves by 20 ps, which is 17.0 eighths of a UI.
+    symbols_constant = 1;
+    set_window(2048);
+    set_min_count(1);
+    start_window();
+    if (large_bin % 2 == 0) offset += 20;
+    sampler.queue_offset(0, offset);
+    for (int i = 0; i < 4096; i++) sampler.queue_interval(1, 340.0);
+    wait_tracked(tracked_count + 4096);
+    finish_window();
+    symbols_constant = 0;
+    filled = 0;
+    large_bin = -1;
+    for (int bin = 0; bin < 32; bin++) begin
+      if (model.count[0][bin] == 0 && model.count[1][bin] == 0) continue;
+      filled++;
+      large_bin = bin;
+    end
+    check(filled == 1 && large_bin % 2 == 1, $sformatf("constant level at 340 UI filled %0d bins, the last %0d", filled, large_bin));
+    $display("bins: bin %0d holds %0d samples, largest partial remainder %0d", large_bin,
+             model.count[0][large_bin] + model.count[1][large_bin], largest_remainder(large_bin));
+    check(model.flagged && !model.updated, "one-bin window of 4,096 samples not flagged");
+    check_counts();
+    check_results();
+    check_outputs("after the one-bin window of 4,096 samples");
   endtask
+
+  // largest partial remainder in the restoring division of a bin's sum by its count
+  function automatic longint largest_remainder(int bin);
+    longint sum;
+    longint count;
+    longint magnitude;
+    longint remainder;
+    longint largest;
+    sum = longint'(signed'(model.acc[0][0][bin][31:0])) + longint'(signed'(model.acc[1][0][bin][31:0]));
+    count = longint'(model.count[0][bin]) + longint'(model.count[1][bin]);
+    magnitude = (sum < 0) ? -sum : sum;
+    remainder = magnitude >> 16;
+    largest = 0;
+    for (int b = 15; b >= 0; b--) begin
+      remainder = 2 * remainder + ((magnitude >> b) & 1);
+      if (remainder >= count) remainder -= count;
+      if (remainder > largest) largest = remainder;
+    end
+    return largest;
+  endfunction
 
   task automatic test_host();
     logic [11:0] unmapped [10];
@@ -2095,6 +2213,7 @@ module tqm_tb;
     model = new(LANES);
     symbol_state = 64'h9E37_79B9_7F4A_7C15;
     data_state = 64'hD1B5_4A32_D192_ED03;
+    symbols_constant = 0;
     sym_cycle = 0;
     sym_data = random_symbols();
     model.record_cycle(0, sym_data);
