@@ -622,6 +622,21 @@ pass, after any load and the settling time. An APPLY load can be in flight at a
 time-out. It completes as it would in an open window, and the time-out neither
 waits for it nor changes the trims and taps that it loads.
 
+Under RUN, with the solver idle, the first open cycle of the next window
+begins 155 clk_half cycles after the end of cycle T. The steps of the window
+sequence give the figure:
+
+====== =====================================================================
+Cycles Step
+====== =====================================================================
+1      the bank control takes the time-out from the window unit
+24     drain wait
+128    zero sweep, one word a cycle
+1      ``solver_ack`` found low
+1      the window unit takes the open command from the bank control
+155    in all
+====== =====================================================================
+
 Solver
 ======
 
