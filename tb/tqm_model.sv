@@ -56,6 +56,10 @@ package tqm_model;
   localparam int TAPS = 12;
   localparam int RECORD_CYCLES = 1024;
 
+  // clk_half cycles from the end of cycle T of a timed-out window to the first open cycle of
+  // the next window under RUN, with the solver idle
+  localparam int RESTART_CYCLES = 155;
+
   // these helpers stay outside the class because a static method call in Verilator
   // loses members written earlier in the calling method
 
@@ -320,8 +324,23 @@ package tqm_model;
       open_cycles += window_timeout;
     endfunction
 
+    // close by a T written into the open window and first used in open cycle seen: a T at or
+    // below that cycle closes the window at its end
+    function void time_out_written(longint seen);
+      open = 0;
+      timeouts++;
+      timed_out = 1;
+      open_cycles += (window_timeout > seen) ? longint'(window_timeout) : seen;
+    endfunction
+
     function void filled(longint fill_cycle);
       open_cycles += fill_cycle;
+    endfunction
+
+    // open cycle of the next window under RUN that holds a sample, when that sample would reach
+    // stage 4 in open cycle fill_cycle of the window before, and that window times out
+    function longint restarted_cycle(longint fill_cycle);
+      return fill_cycle - window_timeout - RESTART_CYCLES;
     endfunction
 
     // ACC_ADDR view of the banks

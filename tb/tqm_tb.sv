@@ -171,10 +171,11 @@ module tqm_tb;
   longint sym_cycle;
   real    sym_edge_first;
   real    sym_edge_time;
+  bit     hold_symbols;
 
   always @(posedge clk_sym) begin
     logic [143:0] symbols;
-    symbols = random_symbols();
+    symbols = hold_symbols ? sym_data : random_symbols();
     sym_data <= symbols;
     sym_cycle = sym_cycle + 1;
     sym_edge_time = $realtime;
@@ -502,9 +503,14 @@ module tqm_tb;
   endfunction
 
   // windows with known samples
+  real start_time;
+  real open_seen_time;
+
   task automatic start_window();
     reg_write(REG_CMD, 1 << CMD_START);
+    start_time = bus_start_time;
     wait_status(1 << STATUS_OPEN, 1 << STATUS_OPEN, "window open");
+    open_seen_time = $realtime;
     model.open_window();
     kept_in_window = 0;
   endtask
@@ -1524,6 +1530,9 @@ module tqm_tb;
   // periods (678 ns at 678 ps), and so does a sampler at five clk_sym periods. A window
   // started at the same point of that frame therefore opens in the same clk_half cycle each
   // time. The point lies 100 ps after a clk_sym edge, away from every clock edge.
+  longint frame_ps;
+  longint frame_start_ps;
+
   task automatic wait_frame();
     longint period;
     longint frame;
@@ -1543,8 +1552,22 @@ module tqm_tb;
     frame = period * 2000 / a;
     first = $rtoi(sym_edge_first * 1000.0 + 0.5) + 100;
     now = sampler.now_ps();
+    frame_ps = frame;
+    frame_start_ps = now + frame - (now - first) % frame;
     #(real'(frame - (now - first) % frame) / 1000.0);
   endtask
+
+  task automatic wait_frame_offset(longint offset, string what);
+    longint now;
+    now = sampler.now_ps();
+    if (now > frame_start_ps + offset) fail($sformatf("%s: %0d ps past its point of the frame", what, now - frame_start_ps - offset));
+    #(real'(frame_start_ps + offset - now) / 1000.0);
+  endtask
+
+  // clk_half cycles in a frame
+  function automatic longint frame_cycles();
+    return frame_ps / (2 * sampler.period_ps);
+  endfunction
 
   // one sample per bank, the bank 1 sample 24 sampler periods after the bank 0 sample. the
   // model closes the window before that sample when it predicts a time-out
@@ -1577,6 +1600,19 @@ module tqm_tb;
     check(status[STATUS_FLAGGED] == model.flagged && status[STATUS_UPDATED] == model.updated,
           $sformatf("STATUS 0x%08h: a time-out changed flagged or updated", status));
     if (kept_in_window) check_turnaround();
+  endtask
+
+  // TIMEOUTS must reach target before the limit (ns), so that a window that never times out
+  // fails at once
+  task automatic wait_time_out(longint target, real limit, string what);
+    logic [31:0] data;
+    real now;
+    forever begin
+      reg_read(REG_TIMEOUTS, data);
+      if (longint'(data) == target) break;
+      now = $realtime;
+      if (now > limit) fail($sformatf("%s: no time-out by %0.3f ns (TIMEOUTS %0d)", what, limit, data));
+    end
   endtask
 
   task automatic check_statistics(string what);
@@ -1627,10 +1663,26 @@ module tqm_tb;
     check_outputs(what);
   endtask
 
+  // two samples at a fixed point of the frame, the bank 1 sample four sampler periods after the
+  // bank 0 sample
+  localparam longint RESTART_OFFSET_PS = 700000;
+  localparam int RESTART_MARGIN = 80;
+
+  task automatic restart_samples();
+    wait_frame_offset(RESTART_OFFSET_PS, "samples of a window under RUN");
+    offer_tracked(1);
+    repeat (4) @(posedge clk_smp);
+    offer_tracked(1);
+  endtask
+
+  // a T written into an open window at a fixed point of the frame
+  localparam longint WRITE_OFFSET_PS = 600000;
+
   task automatic test_timeout();
     logic [31:0] status;
     logic [31:0] data;
     longint fill_cycle;
+    longint seen_cycle;
     int loads;
 
     random_gains(16384);
@@ -1741,6 +1793,23 @@ module tqm_tb;
     end
     check_sample_bins();
     check_statistics("upper bits of T");
+
+    // T = 2^19, which the open cycle count reaches only through every one of its bits. Symbols
+    // are held and the sampler is quiet while the window waits, to keep the run short
+    set_window_timeout(1 << 19);
+    hold_symbols = 1;
+    start_window();
+    #(real'((1 << 19) - 1000) * half_period());
+    reg_read(REG_TIMEOUTS, data);
+    read_status(status);
+    check(status[STATUS_OPEN] && longint'(data) == model.timeouts,
+          $sformatf("T = 2^19: the window closed more than 1000 cycles early (STATUS 0x%08h, TIMEOUTS %0d)", status, data));
+    model.time_out();
+    wait_time_out(model.timeouts, open_seen_time + real'((1 << 19) + 1000) * half_period(), "T = 2^19");
+    hold_symbols = 0;
+    finish_timed_out();
+    check_statistics("T = 2^19");
+
     reg_write(REG_CMD, 1 << CMD_CLEAR);
     model.clear_statistics();
 
@@ -1755,6 +1824,55 @@ module tqm_tb;
     model.time_out();
     finish_timed_out();
     check_statistics("T written in an open window");
+
+    // T written below the count that an open window has reached. The ports fix the first cycle
+    // that uses the value only within the write, so T = 1 measures it. T at that count must give
+    // the same close, and T = 1 written one frame later must close the window one frame later
+    set_window(16);
+    loads = tap_loads;
+    seen_cycle = 0;
+    check(frame_ps % (2 * sampler.period_ps) == 0, "the frame is not a whole number of clk_half cycles");
+    for (int trial = 0; trial < 3; trial++) begin
+      int frames;
+      int limit;
+      real written_start;
+      real written_end;
+      frames = (trial == 2) ? 1 : 0;
+      limit = (trial == 1) ? int'(seen_cycle) : 1;
+      set_window_timeout(0);
+      model.clear_touched();
+      note_bins();
+      wait_frame();
+      start_window();
+      offer_tracked(3);
+      wait_frame_offset(WRITE_OFFSET_PS + frames * frame_ps, "T written into an open window");
+      set_window_timeout(limit);
+      written_start = bus_start_time;
+      written_end = $realtime;
+      wait_time_out(model.timeouts + 1, written_end + 200.0, $sformatf("T = %0d written below the count", limit));
+      if (trial == 0) begin
+        longint low;
+        longint high;
+        reg_read(REG_OPEN_CYCLES, data);
+        seen_cycle = longint'(data) - model.open_cycles;
+        // the window opened no sooner than the 128 sweep cycles after the START write began,
+        // and the value is used from the cycle after the write
+        low = longint'($floor((written_start - open_seen_time) / half_period()));
+        high = longint'($ceil((written_end - start_time) / half_period())) - 128 + 2;
+        $display("timeout: T = 1 written into an open window is used from open cycle %0d (bounds %0d to %0d)",
+                 seen_cycle, low, high);
+        check(seen_cycle >= low && seen_cycle <= high,
+              $sformatf("T = 1 used from open cycle %0d, outside %0d to %0d", seen_cycle, low, high));
+        model.time_out_written(seen_cycle);
+      end else begin
+        model.time_out_written(seen_cycle + frames * frame_cycles());
+      end
+      finish_timed_out();
+      check_sample_bins();
+      check_touched(8'h01, 0);
+      check_kept(loads, "T written below the count");
+      check_statistics($sformatf("T = %0d written %0d frames after the first", limit, frames));
+    end
 
     // stopped sampler under RUN, with an APPLY load in flight at the time-out
     random_params(-512, 511, 12);
@@ -1806,6 +1924,50 @@ module tqm_tb;
     finish_window();
     check_sample_bins();
     check_update(loads, "window after an empty time-out");
+
+    // Under RUN the next window opens a fixed number of cycles after a time-out. A window under
+    // RUN with the time-out off gives the open cycle of two samples at a point of the frame. With
+    // T set, the same samples must fall in the window after the time-out, and OPEN_CYCLES moves
+    // with every cycle by which that window opens late or early
+    set_control(0, 0);
+    set_window(1);
+    set_window_timeout(0);
+    reg_write(REG_CMD, 1 << CMD_CLEAR);
+    model.clear_statistics();
+    loads = tap_loads;
+    note_bins();
+    wait_frame();
+    set_control(1, 0);
+    wait_status(1 << STATUS_OPEN, 1 << STATUS_OPEN, "window open under RUN");
+    model.open_window();
+    kept_in_window = 0;
+    set_control(0, 0);
+    restart_samples();
+    finish_window();
+    check_sample_bins();
+    reg_read(REG_OPEN_CYCLES, data);
+    fill_cycle = longint'(data);
+    model.filled(fill_cycle);
+    $display("timeout: under RUN the bank 1 sample reaches the window unit in open cycle %0d", fill_cycle);
+    check(fill_cycle > RESTART_CYCLES + 2 * RESTART_MARGIN, "bank 1 sample too early for a window before it");
+
+    set_window_timeout(int'(fill_cycle) - RESTART_CYCLES - RESTART_MARGIN);
+    note_bins();
+    wait_frame();
+    set_control(1, 0);
+    wait_status(1 << STATUS_OPEN, 1 << STATUS_OPEN, "window open under RUN");
+    model.open_window();
+    kept_in_window = 0;
+    model.time_out();
+    wait_status(1 << STATUS_SWEEPING, 1 << STATUS_SWEEPING, "sweep after a time-out under RUN");
+    set_control(0, 0);
+    model.open_window();
+    restart_samples();
+    model.filled(model.restarted_cycle(fill_cycle));
+    finish_window();
+    check_sample_bins();
+    check_statistics("window after a time-out under RUN");
+    check_kept(loads, "window after a time-out under RUN");
 
     // rst_sym_n clears the sticky bit, TIMEOUTS and WINDOW_TIMEOUT
     read_status(status);
@@ -2096,6 +2258,7 @@ module tqm_tb;
     symbol_state = 64'h9E37_79B9_7F4A_7C15;
     data_state = 64'hD1B5_4A32_D192_ED03;
     sym_cycle = 0;
+    hold_symbols = 0;
     sym_data = random_symbols();
     model.record_cycle(0, sym_data);
     tracking = 0;
@@ -2123,6 +2286,10 @@ module tqm_tb;
     previous_kept_time = 0.0;
     turnaround_checks = 0;
     bus_start_time = 0.0;
+    start_time = 0.0;
+    open_seen_time = 0.0;
+    frame_ps = 0;
+    frame_start_ps = 0;
     trim_change_pending = 0;
     tap_seen = '0;
     tap_load_seen = 1'b0;
@@ -2148,6 +2315,7 @@ module tqm_tb;
       "workload": watchdog_ns = 60000.0;
       "stamps": watchdog_ns = 120000.0;
       "fabric_reset": watchdog_ns = 200000.0;
+      "timeout": watchdog_ns = 900000.0;
       default: watchdog_ns = 80000.0;
     endcase
     fork
