@@ -24,7 +24,8 @@ multi-slave fabric    ``tb/tqm_tb.sv``                     ``fabric_reset`` only
                                                            with wait states and the ``ahb_hready`` multiplexer
 reference model       ``tb/tqm_model.sv``                  package ``tqm_model``, class ``reference``
 output monitors       ``tb/tqm_tb.sv``                     ``tap_data``, ``tap_load``, ``trim_data`` and ``trim_clk``
-watchdog              ``tb/tqm_tb.sv``                     80 us of simulated time, 60 us for the workload, 120 us for stamps
+watchdog              ``tb/tqm_tb.sv``                     80 us of simulated time, 60 us for the workload, 120 us for
+                                                           stamps, 200 us for fabric_reset, 900 us for timeout
 ===================== ==================================== ===============================================================
 
 The time step is 1 ps, so a clk_sym half period of 338.8 ps runs as 339 ps and
@@ -113,7 +114,10 @@ can predict and a copy of the solver store. It implements:
 * the window time-out: whether a window whose W-th bank 1 sample reaches
   stage 4 in a given open cycle fills or times out first, the sums that a
   timed-out window keeps, STATUS timed out, TIMEOUTS, and the cycles that each
-  time-out adds to OPEN_CYCLES;
+  time-out adds to OPEN_CYCLES, also when T is written into the open window;
+* the 155 clk_half cycles from a time-out under RUN to the next window, as the
+  open cycle in that window of a sample whose cycle in the window before is
+  known;
 * the window of 32 symbols, both products per lag, the accumulator address map
   and 32-bit wrap, and the bin counts per bank;
 * the OCTANT counts;
@@ -190,11 +194,45 @@ with the model:
   last CLEAR either timed out or was one of the timed windows above;
 * TURNAROUND as for any window, when the timed-out window kept a sample.
 
+A T written below the count that an open window has reached takes effect in a
+cycle that the ports fix only within the write's crossing. Windows of W = 16
+are started at the frame point with the time-out off, keep three samples, and
+have T written 600 ns after that point. T = 1 gives C, the first open cycle
+that uses the new value (312 in RTL simulation). The bench checks C against the
+bounds that the specification allows. C is at least the clk_half cycles from
+the end of the STATUS read that showed the window open to the start of the
+write. It is at most the count one cycle after the end of the write, with the
+window opened no sooner than 128 sweep cycles after the START write began. In
+RTL simulation the bounds are 290 and 330. T = C written at the same point
+must then close the window in cycle C, and T = 1 written one frame later in
+cycle C + 500.
+
+A window with T = 2^19 and no sample must still be open 1,000 cycles before T
+and must time out within 1,000 cycles after it, adding exactly 2^19 to
+OPEN_CYCLES. The count reaches 2^19 only by carrying through each of bits 0 to
+18, so any of bits 0 to 19 stuck at 0 keeps it below T, and a bit stuck at 1
+times the window out early. ``sym_data`` is held and the sampler is quiet while
+the window waits.
+
+Under RUN the next window opens 155 clk_half cycles after the end of cycle T of
+a timed-out window (see "Window time-out" in the specification). RUN is
+written at the frame point with the time-out off, and two samples are offered
+700 ns after that point, the bank 1 sample four sampler periods after the bank
+0 sample. The bank 1 sample then reaches the window unit in open cycle M (408
+in RTL simulation). The same start with T = M - 155 - 80 times the first
+window out with no sample, and the same two samples fill the next window in its
+open cycle M - T - 155, which is 80. RUN is cleared once STATUS shows the sweep
+after the time-out, so that the filled window is the last. OPEN_CYCLES must
+grow by T + 80 over the two windows, and moves by one for every cycle by which
+the second window opens late or early. The filled window is compared with the
+model as any window with known samples.
+
 Runs
 ====
 
-Each run is selected with ``+test=NAME``. Together they take about 9 s of
-Verilator time (9.7 s in sign-off's bench check).
+Each run is selected with ``+test=NAME``. Together they take about 30 s of
+Verilator time in sign-off's bench check (run 031), two thirds of it in the
+``timeout`` run (see below).
 
 ================ =====================================================================================
 Run              Stimulus and checks
@@ -264,26 +302,59 @@ Run              Stimulus and checks
 ``timeout``      The timed windows with T off, N and N - 1 (see "Windows closed by the time-out").
                  T = 1 with no sample. The sampler stopped after 11 samples of W = 16 at
                  T = 600, then a window of W = 4 that must start with bank 0, fill and leave
-                 STATUS timed out set, then CLEAR and the timed windows with the upper bits of
-                 T. An empty window with T = 0 for 2 us, and T = 5,000 written while it is open,
-                 which closes it at exactly 5,000 cycles. Under RUN, T = 400 and SETTLE = 500, the
-                 sampler stopped after 9 samples with an APPLY load in flight: the window times
-                 out while the solver is still busy, the next one opens and times out after RUN
-                 is cleared, and the APPLY load completes once. A window after the empty one
-                 (TURNAROUND from the last window that kept a sample), and ``rst_sym_n``, which
+                 STATUS timed out set, then CLEAR, the timed windows with the upper bits of T
+                 and an empty window with T = 2^19. An empty window with T = 0 for 2 us, and
+                 T = 5,000 written while it is open, which closes it at exactly 5,000 cycles.
+                 T = 1, T = C and T = 1 one frame later written below the count of open windows.
+                 Under RUN, T = 400 and SETTLE = 500, the sampler stopped after 9 samples with an
+                 APPLY load in flight: the window times out while the solver is still busy, the
+                 next one opens and times out after RUN is cleared, and the APPLY load completes
+                 once. A window after the empty one (TURNAROUND from the last window that kept a
+                 sample). The timed windows under RUN around a time-out, and ``rst_sym_n``, which
                  clears STATUS timed out, TIMEOUTS and WINDOW_TIMEOUT.
 ================ =====================================================================================
 
-The longest time-out that expires is 5,000 clk_half cycles, so the open cycle
-count never reaches bit 13, and a count that lost one of bits 13 to 19 would
-pass. Reaching bit 19 takes 711 us of simulated time. A T written below the
-count that an open window has already reached is not run, although the
-specification now gives its outcome.
+Three cases of the ``timeout`` run hold the time-out to rules that the other
+runs leave open: a T written below the count, T = 2^19, and the next window
+under RUN. Sign-off's bench check ran the bench on copies of the RTL, each with
+one of the faults below, and the ``timeout`` run failed on every one:
 
-The run takes no figure for the cycles between a time-out and the next window
-under RUN, because the specification fixes none. A bank control that went
-idle for one clk_half cycle before the sweep would pass, since RUN starts a
-sweep from idle as well.
+============================ ============================================== ===============================================
+Case                         Fault in the RTL                               Failure
+============================ ============================================== ===============================================
+T written below the count    the limit times out only when the count        T = 1 written below the count: no time-out
+                             equals T
+T = 2^19                     bit 13 of the open cycle count stuck at 0      T = 2^19: no time-out
+T = 2^19                     bit 19 of the open cycle count stuck at 0      T = 2^19: no time-out
+T = 2^19                     bit 13 of the open cycle count stuck at 1      STATUS never showed window open, in the timed
+                                                                            window with T = N
+next window under RUN        the bank control idles for one cycle before    OPEN_CYCLES 660, model 661
+                             the sweep after a timed-out drain under RUN
+============================ ============================================== ===============================================
+
+The other eleven runs passed on each copy, except on the last fault of the
+count. A bit stuck at 1 from bit 13 up puts the count above every T below
+8,192 from the first open cycle, so the window with T = N closes before STATUS
+can show it open, and the workload run (T = 6,000) reaches its watchdog. The
+window with T = 2^19, run alone on that copy, fails as well (the window closed
+more than 1,000 cycles early).
+
+The cost is the window with T = 2^19, 711 us of the run's 782 us of simulated
+time. The other two cases add about 18 us. Each run was timed alone on one
+core, taking the least of three tries, with the bench built with sign-off's
+Verilator options:
+
+============== ========= =========
+Runs           before    after
+============== ========= =========
+``timeout``    0.66 s    9.8 s
+all twelve     6.6 s     16.0 s
+============== ========= =========
+
+Sign-off's bench check of run 031 gave 30.0 s for all twelve runs, within its
+40 s, and its gate-level runs of the whole bench passed from all four starts on
+both netlists. The time of the ``timeout`` run alone on a gate-level netlist
+was not read.
 
 Transfers around rst_fab_n
 --------------------------
