@@ -11,13 +11,13 @@ behavioural model, Liberty view and LEF abstract are handed over with it.
 
 The ports and registers are specified in the Ancenis-TQM interface, and the
 function in the Ancenis-TQM specification. The outline, pins, clock figures
-and scan chains below come from run 030, the layout of release 2.0; the other
+and scan chains below come from run 031, the layout of release 2.1; the other
 figures come from run 024 unless a row says otherwise.
 
 Outline and pins
 ================
 
-The block is 354.94 um wide and 58.32 um high (20,700 um\ :sup:`2`), with
+The block is 357.97 um wide and 58.32 um high (20,877 um\ :sup:`2`), with
 its origin at the south-west corner. Pins stand on the west, north and south
 edges, and none on the east edge. Horizontal edges carry pins on M5 and M7,
 and the west edge on M4 and M6. Pins keep 0.2 um clear of the power straps
@@ -27,34 +27,34 @@ database, along the edge from the origin.
 ===== ================== ====== ================== ==========
 Edge  Ports              Bits   Position (um)      Layers
 ===== ================== ====== ================== ==========
-north ``tap_data``       120    166.86 to 187.98   M5, M7
-north ``sym_data``       144    169.84 to 240.59   M5, M7
-north ``rst_sym_n``      1      178.28             M5
-north ``tap_load``       1      180.88             M5
-north ``clk_sym``        1      202.67             M5
+north ``tap_data``       120    167.44 to 189.07   M5, M7
+north ``sym_data``       144    170.99 to 242.70   M5, M7
+north ``rst_sym_n``      1      178.19             M5
+north ``tap_load``       1      185.87             M5
+north ``clk_sym``        1      203.79             M7
 south ``trim_clk``       1      20.75              M7
 south ``trim_data``      64     45.61 to 49.07     M5, M7
-south ``rst_smp_n``      1      181.74             M5
-south ``clk_smp``        1      183.28             M5
-south ``smp_time``       10     183.57 to 193.74   M5, M7
+south ``rst_smp_n``      1      183.57             M7
 south ``smp_valid``      1      185.87             M5
-south ``smp_data``       12     197.96 to 198.54   M5, M7
+south ``clk_smp``        1      186.06             M5
+south ``smp_time``       10     186.83 to 194.41   M5, M7
+south ``smp_data``       12     199.69 to 200.27   M5, M7
 west  ``scan_in``        16     1.26 to 57.42      M4, M6
-west  ``ahb_hwdata``     32     6.73 to 39.06      M4, M6
-west  ``scan_out``       16     8.59 to 10.19      M4, M6
-west  ``scan_mode``      1      30.74              M6
+west  ``ahb_hwdata``     32     7.88 to 39.06      M4, M6
+west  ``scan_out``       16     7.95 to 9.62       M4, M6
+west  ``scan_mode``      1      31.63              M6
 west  ``scan_en``        1      34.28              M4
-west  ``rst_fab_n``      1      39.57              M6
-west  ``ahb_haddr``      12     42.13 to 50.06     M4, M6
-west  ``ahb_hrdata``     32     46.86 to 56.75     M4, M6
-west  ``ahb_hsize``      3      49.94 to 50.12     M4, M6
-west  ``clk_fab``        1      50.22              M4
-west  ``ahb_hwrite``     1      50.80              M4
-west  ``ahb_hreadyout``  1      52.37              M6
-west  ``ahb_hready``     1      52.72              M4
-west  ``ahb_hsel``       1      52.75              M6
+west  ``rst_fab_n``      1      39.76              M4
+west  ``ahb_haddr``      12     42.44 to 50.41     M4, M6
+west  ``ahb_hrdata``     32     44.56 to 52.11     M4, M6
+west  ``clk_fab``        1      50.12              M4
+west  ``ahb_hsize``      3      50.22 to 50.45     M4, M6
+west  ``ahb_hwrite``     1      50.99              M4
 west  ``ahb_htrans``     2      52.81 to 57.52     M4
-west  ``ahb_hresp``      1      53.68              M4
+west  ``ahb_hready``     1      52.88              M6
+west  ``ahb_hsel``       1      52.91              M4
+west  ``ahb_hreadyout``  1      53.01              M6
+west  ``ahb_hresp``      1      54.16              M6
 ===== ================== ====== ================== ==========
 
 The symbol, tap and clock pins lie over the centre region beside the history
@@ -120,18 +120,18 @@ extracted wires:
 ========= ============ ============ ============ ============
 Clock     SS mean (ps) SS skew (ps) FF mean (ps) FF skew (ps)
 ========= ============ ============ ============ ============
-clk_sym   371.5        46.8         237.2        8.4
-clk_half  374.9        55.2         244.4        55.1
-clk_qtr   369.9        28.8         232.1        19.9
-clk_smp   370.4        3.2          236.5        2.9
-clk_fab   387.0        6.5          248.3        8.3
+clk_sym   381.1        49.2         243.6        10.0
+clk_half  378.3        41.8         244.8        29.7
+clk_qtr   377.0        37.3         228.0        30.8
+clk_smp   387.0        2.8          248.1        3.6
+clk_fab   371.0        4.5          239.0        4.0
 ========= ============ ============ ============ ============
 
 The symbol tap and tap budgets below are taken against the clock edge at the
 block's ``clk_sym`` pin with that delay on both sides. The chip must therefore
 bring clk_sym to the block's pin and to the TX DSP's clock pin with matched
 delay from a common point, or correct both budgets by the difference. clk_sym
-stands 7.9 ps below 380 ps at SS, inside the specification's tolerance of
+stands 1.1 ps above 380 ps at SS, inside the specification's tolerance of
 19 ps, and the chip must count that difference against the tap budgets.
 
 clk_half and clk_qtr are divided from clk_sym inside the block and leave it
@@ -492,19 +492,19 @@ edge for a minimum, added to an input delay and subtracted from an output
 delay. The means are taken over the registers of each tree at their active
 edge, with macros, clock gates and dividers aside, as sign-off takes them, and
 so stand below the figures of `Clocks`_, which include the macro clock pins. The
-hand-off of the layout of run 030 wrote:
+hand-off of the layout of run 031 wrote:
 
 =============== =========== ========= ========= =========== ========= =========
 Clock           SS mean     SS early  SS late   FF mean     FF early  FF late
 =============== =========== ========= ========= =========== ========= =========
-clk_sym, func   356.6       333.7     379.5     229.9       215.8     243.9
-clk_sym, shift  359.9       334.3     385.6     240.6       224.6     256.5
-clk_smp         366.4       343.3     389.4     234.5       220.5     248.5
-clk_fab         382.9       359.5     406.4     246.3       231.7     260.9
+clk_sym, func   364.3       341.4     387.3     235.6       221.3     249.8
+clk_sym, shift  363.7       337.5     389.9     240.4       224.2     256.6
+clk_smp         383.0       358.6     407.4     246.1       231.2     261.1
+clk_fab         366.9       344.3     389.5     237.0       222.9     251.2
 =============== =========== ========= ========= =========== ========= =========
 
-For example, the symbol tap's 305 ps becomes an input delay of 684.5 ps at SS
-(305 + 379.5) and its minimum of 0 becomes 333.7 ps. In the shift mode the
+For example, the symbol tap's 305 ps becomes an input delay of 692.3 ps at SS
+(305 + 387.3) and its minimum of 0 becomes 341.4 ps. In the shift mode the
 bypass muxes put the divided trees on clk_sym, so its mean covers 11,440
 registers against 519 in the functional mode.
 
@@ -514,10 +514,10 @@ with its arrival at the pin as source latency. ``trim_data`` and ``trim_clk``
 share the clock path up to the clock mux driver, and the block's timing
 removes the pessimism of that shared part, so the source latency is the early
 arrival at the pin plus that part's spread and the late arrival less it. At
-SS in the functional mode trim_clk arrives 216.3 to 249.9 ps after the
-clk_sym edge, the shared part spreads by 26.0 ps, and the source latency is
-242.3 ps early and 223.9 ps late (FF: 145.5 to 166.1 ps, 14.0 ps, 159.5 and
-152.1 ps, and in the shift mode 217.2 and 205.3 ps at SS, 154.1 and 149.3 ps
+SS in the functional mode trim_clk arrives 194.3 to 225.7 ps after the
+clk_sym edge, the shared part spreads by 23.7 ps, and the source latency is
+218.0 ps early and 202.0 ps late (FF: 132.7 to 151.9 ps, 12.6 ps, 145.3 and
+139.3 ps, and in the shift mode 194.2 and 184.4 ps at SS, 140.5 and 137.0 ps
 at FF). In the functional mode ``trim_data`` changes only on every fourth
 clk_sym edge, so a multicycle path of 4 (setup) and 3 (hold) from clk_sym to
 trim_clk puts its launch on the clk_sym edge that starts the trim_clk period.
@@ -618,11 +618,13 @@ Estimates and open items
   (6.55 us, or 4,836 clk_half cycles, at W = 1024 and LANES = 32). A timed-out
   window makes no update and the next one opens after its sweep, so a front
   end that stops under RUN costs windows but needs no reset.
-* Thin margins of run 030: hold at the fast corner has 2.3 ps to spare, at an
-  accumulator macro's read address pin in tile 1; the clk_half skew is 55.2 ps
-  at SS and 55.1 ps at FF against 60 ps; and the final utilization of 64.95%
-  leaves 0.05% of the core (about 10 um2) under the 65% limit for the cells of
-  a later ECO.
+* Thin margins of run 031: hold at the fast corner has 3.0 ps to spare, at an
+  accumulator macro's write data pin in tile 2; the clk_sym skew is 49.2 ps at
+  SS against 60 ps; logic power is 39 uW under its 13.7 mW goal; and the final
+  utilization of 64.93% leaves 0.07% of the core (about 15 um2) under the 65%
+  limit. A metal-only ECO adds no cell and uses the 1,173 spare cells in 23
+  groups (see `Spare cells`_); a change that needs new cells must stay within
+  those 15 um2 or move the limit.
 * The models give ``trim_clk`` no arc from ``clk_sym`` (see `Standalone
   constraints`_). The arcs of ``scan_en`` in the shift models rest on the
   hand-off's own budget for it, and ``scan_mode`` has none.
