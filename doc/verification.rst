@@ -539,6 +539,11 @@ now catches three. The remaining two are equivalent at every port. The results
 below come from sign-off's mutated build of the testbench, run with each
 mutant switched on.
 
+Run again with seed 2 on the release bench of run 031, the check caught 28 of
+30 mutants over all modules and 18 of 20 in control logic, and left the two
+equivalent mutants and the two activity mutants. Whether ``activity`` refuses
+those two was not run.
+
 =================================== ============ ============== ===========================================
 Mutant                              Where        Run            Check
 =================================== ============ ============== ===========================================
