@@ -49,6 +49,7 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 028   36,855    whole sign-off passed, recorded   +50.5      0         +3.9       0        0     13,542
 029   36,855    whole sign-off passed, recorded   +63.7      0         +3.0       0        0     13,403
 030   36,855    whole sign-off passed, recorded   +62.8      0         +2.3       0        0     13,378
+031   36,855    whole sign-off passed, recorded   +69.7      0         +3.0       0        0     13,261
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
