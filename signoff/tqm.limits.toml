@@ -59,10 +59,13 @@ name = ["tap_*"]
 modes = ["func"]
 output_ns = [0.0, 0.27]
 
+# the front end launches the samples on the clock that it forwards, so the
+# budget counts from clk_smp at the block's pin
 [[timing.port]]
 name = ["smp_*"]
 modes = ["func"]
 input_ns = [0.2, 1.44]
+against = "pin"
 
 [[timing.port]]
 name = ["trim_*"]
