@@ -66,7 +66,6 @@ module host
   logic start;
   logic start_read;
   logic core_reset_sync;
-  logic core_reset_last;
   logic ack_sync;
   logic waiting;
   logic [2:0] guard_count;
@@ -108,17 +107,13 @@ module host
   // accesses are refused anyway, so only the host's own request counts.
   assign handshake_idle = !hs_req && (!ack_sync || core_reset_sync);
 
+  // A core access needs no wait when the core leaves reset, because ISSUE
+  // raises the request only once the acknowledge reads low.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
-      core_reset_last <= 1'b0;
       waiting <= 1'b1;
-    end else begin
-      core_reset_last <= core_reset_sync;
-      if (core_reset_last && !core_reset_sync) begin
-        waiting <= 1'b1;
-      end else if (guard_count == 3'd0 && handshake_idle) begin
-        waiting <= 1'b0;
-      end
+    end else if (guard_count == 3'd0 && handshake_idle) begin
+      waiting <= 1'b0;
     end
   end
 
@@ -142,7 +137,10 @@ module host
   // Under rst_fab an address phase is still taken and held, because a fabric
   // whose own reset ends first can start a transfer here while this side
   // is in reset, and would otherwise wait for a response that never comes.
-  assign accept = address_valid && (state == STATE_IDLE || rst_fab);
+  // One is also taken in the first cycle of an ERROR: ahb_hready is high
+  // there only when no data phase of this block is open, so the ERROR is the
+  // closing one after a reset and has nothing to close.
+  assign accept = address_valid && (state == STATE_IDLE || state == STATE_ERROR || rst_fab);
 
   // A transfer taken in the last cycle before rst_fab, or during it, is kept
   // through the reset. The record is a short shift register rather than a
@@ -232,9 +230,13 @@ module host
       end
 
       STATE_ERROR: begin
-        state_next = STATE_IDLE;
-        ready_next = 1'b1;
-        resp_next = 1'b1;
+        if (accept) begin
+          state_next = STATE_HOLD;
+        end else begin
+          state_next = STATE_IDLE;
+          ready_next = 1'b1;
+          resp_next = 1'b1;
+        end
       end
 
       default: begin
