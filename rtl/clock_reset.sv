@@ -8,6 +8,7 @@ module clock_reset
   input  logic       clk_fab,
   input  logic       rst_fab_n,
   input  logic       scan_mode,
+  input  logic       trims_at_reset,
   output logic       clk_half,
   output logic       clk_qtr,
   output logic [1:0] sym_phase,
@@ -78,10 +79,18 @@ module clock_reset
     end
   end
 
+  // Under the request the divider is held only once the trims show their
+  // reset value. They reach it only on a clk_qtr edge with rst_qtr high, so a
+  // hold that power-up leaves in these flops is dropped on the next edge and
+  // the divider runs until the divided domains have seen their reset. After
+  // the request the hold starts from request_age alone, which the request has
+  // filled, so it also settles an unknown count before the restart.
   always_ff @(posedge clk_sym) begin
-    if (request_age[RUN_ON_CYCLES-2]) begin
+    if (rst_sym) begin
+      divider_held <= (request_age[RUN_ON_CYCLES-2] || divider_held) && trims_at_reset;
+    end else if (request_age[RUN_ON_CYCLES-2]) begin
       divider_held <= 1'b1;
-    end else if (!rst_sym && release_count == START_CYCLE) begin
+    end else if (release_count == START_CYCLE) begin
       divider_held <= 1'b0;
     end
   end

@@ -46,6 +46,7 @@ module tqm #(
   logic rst_smp;
   logic rst_fab;
   logic core_in_reset;
+  logic trims_at_reset;
 
   // symbol tap to history and ingest
   logic hist_we;
@@ -165,6 +166,7 @@ module tqm #(
     .clk_fab         (clk_fab),
     .rst_fab_n       (rst_fab_n),
     .scan_mode       (scan_mode),
+    .trims_at_reset  (trims_at_reset),
     .clk_half        (clk_half),
     .clk_qtr         (clk_qtr),
     .sym_phase       (sym_phase),
@@ -358,7 +360,8 @@ module tqm #(
     .trim_part_data  (trim_part_data),
     .param_commit    (param_commit),
     .trim_data       (trim_data),
-    .trim_clk        (trim_clk)
+    .trim_clk        (trim_clk),
+    .trims_at_reset  (trims_at_reset)
   );
 
   core_regs #(

@@ -9,7 +9,8 @@ module trim_out
   input  logic [7:0]  trim_part_data,
   input  logic        param_commit,
   output logic [63:0] trim_data,
-  output logic        trim_clk
+  output logic        trim_clk,
+  output logic        trims_at_reset
 );
 
   logic [TRIMS-1:0][7:0] staging;
@@ -46,5 +47,8 @@ module trim_out
   end
 
   assign trim_clk = clk_qtr;
+
+  // for the reset sequencer, which holds the divider only once this is seen
+  assign trims_at_reset = trim_data == {TRIMS{8'h80}};
 
 endmodule
