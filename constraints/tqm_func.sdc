@@ -62,9 +62,10 @@ set_output_delay {*}$sym_edge -max 270 [get_ports {tap_data[*] tap_load}]
 set_output_delay {*}$sym_edge -min 0 [get_ports {tap_data[*] tap_load}]
 
 # sampler
-set smp_edge [at_mean_arrival clk_smp]
-set_input_delay {*}$smp_edge -max 1440 [get_ports {smp_valid smp_data[*] smp_time[*]}]
-set_input_delay {*}$smp_edge -min 200 [get_ports {smp_valid smp_data[*] smp_time[*]}]
+# The front end launches the samples on the clk_smp that it forwards, so the
+# budget counts from the clock edge at the pin, like the trims.
+set_input_delay -clock clk_smp -max 1440 [get_ports {smp_valid smp_data[*] smp_time[*]}]
+set_input_delay -clock clk_smp -min 200 [get_ports {smp_valid smp_data[*] smp_time[*]}]
 
 # trims
 set_output_delay -clock trim_clk -max 1080 [get_ports {trim_data[*]}]
