@@ -53,19 +53,22 @@ neighbouring block of moderate strength, within the limit of drive 8. Every
 output is loaded with 5 fF, which is one input pin of the neighbour (about
 0.5 fF) and 25 um of wire on M4 to M7 (0.15 to 0.19 fF/um).
 
-The external delays count from the mean clock arrival at the block's
-registers, except the trims, which count from ``trim_clk`` at its pin. The
-block keeps the rest of the period less the setup uncertainty.
+The external delays of the symbol tap, the taps and the AHB-Lite ports count
+from the mean clock arrival at the block's registers. The sampler inputs and
+the trims count from the clock at the block's pin, because the front end
+launches the samples on the clk_smp that it forwards and captures the trims on
+``trim_clk``. The block keeps the rest of the period less the setup
+uncertainty.
 
-============ ============================================ ========= ========== ========== ===========
-Interface    Ports                                        Clock     Max (ps)   Min (ps)   Block (ps)
-============ ============================================ ========= ========== ========== ===========
-symbol tap   ``sym_data``                                 clk_sym   305        0          352.2
-taps         ``tap_data``, ``tap_load``                   clk_sym   270        0          387.2
-sampler      ``smp_valid``, ``smp_data``, ``smp_time``    clk_smp   1440       200        1664
-trims        ``trim_data``                                trim_clk  1080       0          1549
-AHB-Lite     ``ahb_*``, inputs and outputs                clk_fab   1100       0          840
-============ ============================================ ========= ========== ========== ===========
+============ ============================================ ========= ======== ========== ========== ===========
+Interface    Ports                                        Clock     From     Max (ps)   Min (ps)   Block (ps)
+============ ============================================ ========= ======== ========== ========== ===========
+symbol tap   ``sym_data``                                 clk_sym   mean     305        0          352.2
+taps         ``tap_data``, ``tap_load``                   clk_sym   mean     270        0          387.2
+sampler      ``smp_valid``, ``smp_data``, ``smp_time``    clk_smp   pin      1440       200        1664
+trims        ``trim_data``                                trim_clk  pin      1080       0          1549
+AHB-Lite     ``ahb_*``, inputs and outputs                clk_fab   mean     1100       0          840
+============ ============================================ ========= ======== ========== ========== ===========
 
 Crossings
 ---------

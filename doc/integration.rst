@@ -147,9 +147,10 @@ offset between them (see `Frequency offset`_).
 Port timing
 ===========
 
-In the functional mode the external delays count from the mean clock arrival
-at the block's registers, except the trims, which count from ``trim_clk`` at
-its pin. The block keeps the rest of the period less the setup uncertainty (3%
+In the functional mode the external delays of the symbol tap, the taps and the
+AHB-Lite ports count from the mean clock arrival at the block's registers. The
+sampler inputs count from clk_smp at the block's pin, and the trims from
+``trim_clk`` at its pin. The block keeps the rest of the period less the setup uncertainty (3%
 of the period). Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output
 carries 5 fF.
 
@@ -374,7 +375,7 @@ The Liberty view is at the ASAP7 slow corner (0.63 V, 100 °C), in ps and fF.
 Its output arcs give the late edge of the sampler outputs, which leaves 90 ps
 of the 1.44 ns budget for the wires and slews between the two blocks. The early
 edge of 0.2 ns is a fast-corner figure that the view does not carry, and the
-block times it through its own input budget. The setup of 1.00 ns at most
+block times it through its own input budget, from clk_smp at its pin. The setup of 1.00 ns at most
 leaves 80 ps of the 1.08 ns trim budget in the same way, and the negative hold
 fits the block's output minimum of zero. At chip level the sampler clock is
 created on the instance's ``clk_smp`` pin with a period of 3200 ps. The outputs
@@ -384,7 +385,7 @@ them as written. The drive of ``clk_smp`` is not modelled, which is harmless
 over the 2 µm between the two blocks. The model has no trim inputs, because the
 testbench checks the trims at the block's ports.
 
-The LEF abstract is a CLASS BLOCK macro of 355.81 µm by 4.32 µm with no site,
+The LEF abstract is a CLASS BLOCK macro of 357.97 µm by 4.32 µm with no site,
 as wide as the block. It is placed in R0 at the block's x origin, with its
 north edge 2 µm below the block's south edge. Each of its pins then faces the
 block pin of the same name across that channel, at the same x and on the same
@@ -484,12 +485,14 @@ model alone. They hold the clocks of the block's pins with their periods and
 uncertainties, the case analysis and loads of the ports, and the port delays,
 and their first line names the mode and the corner.
 
-The block's port delays count from the register whose clock arrival stands
-at each clock's mean (see `Port timing`_). The standalone delays count from
-the clock edge at the block's pin, so each carries the mean insertion delay
-of its clock at that corner, at the late edge for a maximum and at the early
-edge for a minimum, added to an input delay and subtracted from an output
-delay. The means are taken over the registers of each tree at their active
+The block's port delays of the symbol tap, the taps and the AHB-Lite ports
+count from the register whose clock arrival stands at each clock's mean (see
+`Port timing`_). The standalone delays count from the clock edge at the
+block's pin, so each of these carries the mean insertion delay of its clock at
+that corner, at the late edge for a maximum and at the early edge for a
+minimum, added to an input delay and subtracted from an output delay. The
+sampler inputs and the trims already count from the pin and keep their
+figures: 1440 ps and 200 ps on clk_smp, 1080 ps and 0 on ``trim_clk``. The means are taken over the registers of each tree at their active
 edge, with macros, clock gates and dividers aside, as sign-off takes them, and
 so stand below the figures of `Clocks`_, which include the macro clock pins. The
 hand-off of the layout of run 031 wrote:

@@ -401,6 +401,36 @@ def sdc_summary(text):
     return summary
 
 
+def pin_budgets(path):
+    # rows of the constraints document's port table whose delays count from the clock at the pin:
+    # (port names, clock, max ps, min ps)
+    rows = []
+    pattern = re.compile(r"^\S.*?\s{2,}((?:``[^`]+``(?:, )?)+)\s+(\S+)\s+(mean|pin)\s+([\d.]+)\s+([\d.]+)\s+[\d.]+$")
+    for line in read(path).splitlines():
+        match = pattern.match(line)
+        if match and match.group(3) == "pin":
+            rows.append((re.findall(r"``([^`]+)``", match.group(1)), match.group(2),
+                         float(match.group(4)), float(match.group(5))))
+    if not rows:
+        raise Unreadable(f"{path}: no port delay counted from the pin in its port table")
+    return rows
+
+
+def port_delays(text):
+    # {port bit: {side: (value, clock)}} of the set_input_delay and set_output_delay lines
+    found = collections.defaultdict(dict)
+    for line in sdc_commands(text):
+        if not line.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        match = re.match(r"^set_\w+_delay (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\] (-min|-max)(?: -add_delay)? "
+                         r"\[get_ports \{([^}]*)\}\]$", line)
+        if not match:
+            raise Unreadable(f"port delay '{line}' has no form that the check reads")
+        for name in match.group(4).split():
+            found[name][match.group(3)] = (float(match.group(1)), match.group(2))
+    return found
+
+
 def clock_definitions(text):
     # {name: options of its create_clock or create_generated_clock}
     found = {}
@@ -712,6 +742,27 @@ def check(args):
         verdict(problems, f"exceptions {model}.sdc: {sum(kept.values())} from the block's pins, "
                           f"{inner} between its registers left to the model")
 
+    # Budgets that count from the clock at the pin reach the standalone files as the constraints
+    # document gives them, with no insertion delay added.
+    budgets = pin_budgets(args.constraints_document)
+    for model in MODELS:
+        if model.split("_")[1] != "func":
+            continue
+        delays = port_delays(read(os.path.join(folder, f"{model}.sdc")))
+        problems = []
+        checked = 0
+        for names, clock, most, least in budgets:
+            for bit in sorted(name for name in model_bits if re.sub(r"\[\d+\]$", "", name) in names):
+                checked += 1
+                for side, expected in (("-max", most), ("-min", least)):
+                    value, used = delays.get(bit, {}).get(side, (None, None))
+                    if value is None:
+                        problems.append(f"{bit} has no {side} delay")
+                    elif used != clock or abs(value - expected) > 0.001:
+                        problems.append(f"{bit} {side} {value:g} ps on {used}, the pin budget is {expected:g} ps on {clock}")
+        verdict(problems if checked else ["no port of the pin budgets"],
+                f"pin budgets {model}.sdc: {checked} port bits as the constraints document gives them")
+
     # the models' clock pins are the clock ports of the functional mode
     for library, (_, clocks, _, _) in libraries.items():
         problems = [f"clock pin {name} has no create_clock" for name in sorted(clocks - clock_ports)]
@@ -886,6 +937,7 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--floorplan", default="doc/floorplan.rst")
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--constraints-document", default="doc/constraints.rst")
     parser.add_argument("--case")
     args = parser.parse_args()
     try:
