@@ -271,3 +271,22 @@ equivalence:
 	@echo "equivalence: $(LAST_LAYOUT)"
 	@test -f $(LAST_LAYOUT) || { echo "EQUIVALENCE FAIL: no netlist $(LAST_LAYOUT)"; exit 1; }
 	taskset -c $(EQUIVALENCE_CPUS) tclsh tools/eqcheck/run.tcl $(LAST_LAYOUT) $(EQUIVALENCE) $(SYNTH_DIR)/stages
+
+# The lag-0 bin fill against the frequency offset, from the specification's
+# binning formulas, with the counts compared against the testbench's reference
+# model. It gives the figures of the integration notes and is not part of CI.
+OFFSET_SEEDS ?= 11 12 13 14
+.PHONY: offset-bins
+offset-bins:
+	@mkdir -p $(CHECKS)/offset_bins
+	python3 scripts/offset_bins.py table
+	python3 scripts/offset_bins.py cases --cases 1000 --seed 2 --write $(CHECKS)/offset_bins/cases.txt
+	@$(POPPY) tb/tqm_model.sv tb/offset_bins_tb.sv --top offset_bins_tb +cases=$(CHECKS)/offset_bins/cases.txt \
+	  > $(CHECKS)/offset_bins/model.log 2>&1; status=$$?; \
+	grep '^OFFSET BINS' $(CHECKS)/offset_bins/model.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^OFFSET BINS PASS' $(CHECKS)/offset_bins/model.log; then \
+	  tail -n 3 $(CHECKS)/offset_bins/model.log; echo "OFFSET BINS FAIL: exit $$status"; exit 1; \
+	fi
+	@for seed in $(OFFSET_SEEDS); do \
+	  taskset -c $(CHECK_CPUS) python3 scripts/offset_bins.py sweep --cases 100000 --seed $$seed --fraction 48 || exit 1; \
+	done
