@@ -175,7 +175,7 @@ Each of the three reset pins is asynchronous and active low, and a pulse of any
 width is caught. Each reset is applied and released on edges of its own clock,
 so the clock of a domain must run while its reset is asserted and until the
 release has passed through the synchronizer. After ``rst_sym_n`` falls, clk_sym
-must run for at least 12 cycles, within which the divided clocks stop low.
+must run for at least 16 cycles, within which the divided clocks stop low.
 
 The resets can be asserted and released in any order, and each one alone. The
 crossings block their transfers while either side is in reset. At power-up all
@@ -187,17 +187,14 @@ set, so the host polls HSTAT before it programs the block.
 Reset         Effect seen from outside
 ============= ============================================================================
 ``rst_sym_n`` The symbol, clk_half and clk_qtr logic is reset. The taps return to zero and
-              every trim to 0x80. ``trim_clk`` stops low and restarts 12 symbol cycles
-              after the release. HSTAT.core_in_reset falls about 40 symbol cycles (27 ns)
-              after the release, plus the synchronizers, and a window can open once
-              the ring has filled, 128 symbol cycles after it. The solver store is not
-              cleared, so the gain matrix and parameters are kept, but the trims and
-              taps keep their reset values until the next update or APPLY.
-``rst_smp_n`` Only the FIFO write side is reset. Samples offered during the reset and in the
-              two clk_smp cycles before it are not stored.
+              every trim to 0x80, and ``trim_clk`` stops low until the divider restarts.
+              HSTAT.core_in_reset is set until the divided domains leave reset, and a
+              window can open once the ring has filled after the release. The solver
+              store is not cleared, so the gain matrix and parameters are kept, but the
+              trims and taps keep their reset values until the next update or APPLY.
+``rst_smp_n`` Only the FIFO write side is reset.
 ``rst_fab_n`` Only the host interface is reset. The core keeps running, and a window
-              sequence under RUN continues. ``ahb_hreadyout`` is low for about four
-              clk_fab cycles after the release.
+              sequence under RUN continues.
 ============= ============================================================================
 
 The interface's section "Resets seen at the ports" gives every output during
@@ -268,9 +265,11 @@ computed off chip from the measured sensitivity J, where J[k][i] is the change
 in error k for a unit change of parameter i. J can be measured with the block
 itself, by writing one parameter value in the store, applying it with
 CMD.APPLY, running one window with SOLVE clear and reading the errors from
-store words 136 to 139. With 20 parameters and eight errors the minimum-norm
-step is K = -g J^T (J J^T)^-1, where a loop gain g below one keeps the loop
-stable against noise in the errors. Each entry is stored as a signed Q16 value
+store words 136 to 139. The errors are mean-removed in two groups of four, so
+the rows of each group of J sum to zero and J J^T has a rank of six at most,
+with no inverse. The minimum-norm step is therefore K = -g J^+, with J^+ the
+pseudo-inverse of J, where a loop gain g below one keeps the loop stable
+against noise in the errors. Each entry is stored as a signed Q16 value
 (K × 65536, rounded).
 
 Only the low bits of a parameter reach the port (bits [7:0] for a trim and
@@ -297,6 +296,12 @@ a = 2 and f0 = 256 + 128 × 29,300 / 39,100 = 352. The stamp choice tolerates an
 error in STAMP of up to a quarter period (256 codes) less the spread of the
 stamp bits' change points, so an estimate within 32 codes leaves nearly all of
 that margin to the spread.
+
+When STAMP and the true change code lie on opposite sides of code 0 (for
+example a true change code of 30 and a STAMP of 940), every sample is placed
+one cycle (72 UI) later, which the line delay must absorb. A line delay found
+under one STAMP therefore holds only while STAMP stays on the same side of
+code 0.
 
 Line delay
 ----------
@@ -326,32 +331,53 @@ The sampler period is exactly 340 UI at nominal frequencies, and 340 is a
 multiple of 4, so without an offset every sample of a window falls in the same
 few (phase, e) bins and the window is flagged. An offset of d ppm between the
 two references moves the sampling instants against the symbols by
-0.10625 d UI per microsecond. A window of W kept samples per bank lasts::
+0.10625 d UI per microsecond, and by s = 340 R |d| × 10^-6 UI from one kept
+sample to the next. A window of W kept samples per bank lasts::
 
    T = 2 W R × 3.2 ns,   R = 32 / LANES
 
 and the sampling instants drift over it by::
 
-   D = 2 W R × 340 × d × 10^-6 UI
+   D = 2 W R × 340 × |d| × 10^-6 UI
 
-The drift must be at least 4 UI, one full sweep of the 32 (phase, e) bins, which
-gives d ≥ 5,882 / (W R) ppm. When D is at least 4 UI, every lag-0 bin receives at least W/32 samples of the 2W kept in a window, so a
-MIN_COUNT up to W/32 does not flag a window for lack of offset.
+The 32 bins are not equally wide. A position u = (9 f) >> 4 spans one or two
+fine codes, and the kept samples of a window visit the UI of a cycle in a
+pattern of their own, so a bin fills in proportion to its width only when the
+instants sweep the 4 UI of the four phases several times, in steps that are
+small against an eighth of a UI. Two conditions give that:
 
-==================== ============= ========================= ===================
-W (LANES = 32)       Duration T    Least offset (D = 4 UI)   Drift D at 20 ppm
-==================== ============= ========================= ===================
-1,024 (reset value)  6.55 µs       5.74 ppm                  13.9 UI
-8,192                52.4 µs       0.72 ppm                  111 UI
-32,768               209.7 µs      0.18 ppm                  446 UI
-==================== ============= ========================= ===================
+* D of at least 16 UI, four sweeps, which needs |d| ≥ 23,529 / (W R) ppm;
+* s of at most 1/32 UI, four steps in an eighth, which needs
+  |d| ≤ 91.9 / R ppm: 91.9 ppm at LANES = 32, 46.0 at 16 and 23.0 at 8.
+
+With both, every lag-0 bin receives at least W/48 of the 2W kept samples, so a
+MIN_COUNT up to W/48 does not flag a window for lack of offset. Both also need
+W of at least 256. A larger offset steps past bins: at LANES = 32 and
+1,176 ppm the instants step 0.4 UI, and 12 to 16 of the 32 bins receive
+samples, whatever W is. A smaller drift leaves some bins short or empty: at
+LANES = 8 and 70 ppm (s = 0.095 UI), W = 32 to 41 (D = 6.1 to 7.8 UI) left a
+bin empty in some start phases.
+
+============== ============= ========================== ==================
+W (LANES = 32) Duration T    Least offset (D = 16 UI)   Drift D at 40 ppm
+============== ============= ========================== ==================
+1,024 (reset)  6.55 µs       23.0 ppm                   27.9 UI
+8,192          52.4 µs       2.87 ppm                   223 UI
+32,768         209.7 µs      0.72 ppm                   891 UI
+============== ============= ========================== ==================
 
 For example, with the reset value W = 1,024 at LANES = 32 a window lasts
-2 × 1,024 × 3.2 ns = 6.55 µs. A 20 ppm offset drifts 0.10625 × 20 × 6.55 =
-13.9 UI in that time, 3.5 sweeps, so the least-filled bin holds 3/3.5 of the
-mean of 64 samples, about 55, and MIN_COUNT must not exceed 55. Below 5.74 ppm
-the window is too short, and W must grow in proportion. There is no upper limit
-on the offset from the binning.
+6.55 µs. A 40 ppm offset drifts 27.9 UI in that time, in steps of 0.0136 UI,
+and the least-filled bin held 51 samples (the mean is 64) in the worst of 300
+start phases of each sign. A 20 ppm offset drifts only 13.9 UI, below the
+least offset, and W must then grow in proportion.
+
+These figures come from ``scripts/offset_bins.py``, which bins the kept
+samples by the specification's formulas. Its counts equal those of the
+testbench's reference model in 1,000 random cases (``make offset-bins``). Its
+sweep of 400,000 random cases within both conditions (each LANES, W from 256
+to 32,768, offsets of either sign, random start phase and line delay, seeds 11
+to 14) found no bin below W/48; the least-filled held W/39.5.
 
 Sampler front end views
 =======================

@@ -95,10 +95,12 @@ Address Name           Type Reset      Fields
                                        [1] APPLY: load trims and taps from the stored values;
                                        [2] CLEAR: zero the statistics counters and STATUS timed out.
                                        Reads as zero.
-0x018   STATUS         RO              [0] window open; [1] sweeping; [2] solver busy; [3] banks idle;
-                                       [4] last window flagged; [5] last window updated; [6] timed out:
-                                       a window has timed out since the last CLEAR or ``rst_sym_n``;
-                                       [31:16] windows completed (wraps)
+0x018   STATUS         RO              [0] window open; [1] sweeping; [2] solver busy, also while an
+                                       APPLY loads and for SETTLE clk_qtr cycles after its load;
+                                       [3] banks idle; [4] last window flagged; [5] last window
+                                       updated; [6] timed out: a window has timed out since the last
+                                       CLEAR or ``rst_sym_n``; [31:16] windows completed (wraps).
+                                       ``rst_sym_n`` clears [6:4] and [31:16]
 0x020   WINDOW         RW   1023       [14:0] W - 1, kept samples per bank per window
 0x024   LINE_DELAY     RW   0          [6:0] Dc, cycles; [25:16] Du, eighths of a UI (a value above 575
                                        is stored as 575). Dc must be at most 100, since about 24 symbol
@@ -126,8 +128,10 @@ Address Name           Type Reset      Fields
 0x088   TAP0..3        RO              ``tap_data`` [31:0], [63:32], [95:64], [119:96], at 0x088 to
                                        0x094
 0x0A0   ACC_ADDR       RW   0          [6:0] word; [9:7] macro; [10] bank; [11] half (0 bits [31:0],
-                                       1 bits [63:32]); [12] kind (0 accumulator, 1 bin count at word
-                                       {p, e})
+                                       1 bits [63:32]); [12] kind (0 accumulator, 1 bin count). A bin
+                                       count is selected by bank and word [4:0] = {p, e} and reads in
+                                       bits [15:0] of half 0; macro and word [6:5] are ignored, and
+                                       half 1 reads zero
 0x0A4   ACC_DATA       RO              the word that ACC_ADDR selects
 0x800   STORE          RW              solver store: word haddr[10:3], half haddr[2], at 0x800 to
                                        0xFFC
@@ -149,6 +153,7 @@ host write of half a store word                the other half is kept (the core 
 START while a window runs or RUN is set        ignored
 START and RUN together                         windows run as for RUN
 APPLY while the solver is busy                 performed when the solver is next idle
+APPLY while another APPLY waits                one load
 CLEAR while counting                           counters and STATUS timed out read zero after the write; events of
                                                the same cycle are lost
 register write against the core reading it     the new value is used from the clk_half cycle after the write;
@@ -173,16 +178,22 @@ Resets seen at the ports
 =============== ====================================================================================
 Reset           What the ports show
 =============== ====================================================================================
-``rst_sym_n``   ``tap_data`` zero and ``tap_load`` low from the second clk_sym edge after assertion until
-                the divided domains leave reset, 40 cycles after release.
-                ``trim_clk`` stops low within 16 symbol cycles and restarts 16 cycles after release;
-                ``trim_data`` shows 0x80 in each trim from the first clk_qtr edge in reset. Core
-                accesses give ERROR. After release the banks sweep, and a window can open once the
-                ring has filled (128 cycles).
-``rst_smp_n``   No port changes. Samples offered from the clk_smp edge on which the synchronized reset
-                takes effect until it ends are not stored, and the core counts nothing for them.
+``rst_sym_n``   The request starts on the first clk_sym edge after ``rst_sym_n`` falls and ends on the
+                third after it rises; the counts below are clk_sym edges from those two edges.
+                ``tap_data`` is zero and ``tap_load`` low from the second edge of the request until
+                the 40th edge after it ends, when the divided domains leave reset. ``trim_data``
+                shows 0x80 in each trim from the first clk_qtr edge in reset, and ``trim_clk``
+                stops low within 16 edges of the request's start and rises again on the 16th edge
+                after it ends. Core accesses give ERROR. After release the banks sweep, and a
+                window can open once the ring has filled (128 cycles).
+``rst_smp_n``   No port changes. Samples registered before the clk_smp edge on which the
+                synchronized reset takes effect are stored, except those still in the FIFO when
+                the read side's flush reaches it, which are dropped and not counted. The first
+                sample stored after the reset is the one registered on the sixth clk_smp edge after
+                ``rst_smp_n`` rises.
 ``rst_fab_n``   ``ahb_hreadyout`` low, ``ahb_hresp`` low and ``ahb_hrdata`` zero from the second clk_fab edge
-                after assertion until the handshake is idle, about seven clk_fab cycles after release.
+                after assertion until the handshake is idle, 11 clk_fab cycles after release with
+                the core running.
                 Then one transfer is held or answered as the next section says. The core keeps running.
 =============== ====================================================================================
 
@@ -204,7 +215,8 @@ Transfer                                           Outcome
 ================================================== =============================================================
 address phase on the edge at which the host enters held through the reset and performed once after it, with its
 reset, or during the reset, and the reset ends     normal response
-within eight clk_fab cycles after it
+within eight clk_fab cycles after that address
+phase
 the same, with a longer reset                      the two-cycle ERROR response after the reset; nothing is written
 data phase already under way when the host enters  the two-cycle ERROR response after the reset; a write may have
 reset                                              been performed, because the core can take the request before

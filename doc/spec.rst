@@ -630,8 +630,8 @@ The bank control runs on clk_half:
 The next window therefore opens only after the trims and taps of the previous
 update have loaded and the programmed settling time has passed. A window
 receives no samples until it opens; samples that arrive meanwhile are set
-aside and counted. Clearing RUN lets the open window finish, when it fills or
-when it times out.
+aside and counted. Clearing RUN lets the open window, or the one whose sweep
+has begun, finish, when it fills or when it times out.
 
 Window time-out
 ---------------
@@ -700,7 +700,7 @@ Words        Content
 128 to 135   profile y[p][e], written each window: word 128 + 2p + (e >> 2),
              16-bit field e mod 4
 136 to 139   errors x[k], written each window: word 136 + (k >> 1), 32-bit field k mod 2
-140          result of the last window: bit 0 updated, bit 1 flagged
+140          result of the last window: bit 0 updated, bit 1 flagged, bits [63:2] zero
 141 to 255   free
 ============ ============================================================================
 
@@ -748,14 +748,14 @@ phases, which are the quadrature error, are driven to zero.
 Taps and trims
 ==============
 
-New taps are written into a 120-bit staging register on clk_qtr and
-committed. The tap register on clk_sym loads all 120 bits on the symbol edge
-that coincides with the next clk_qtr rising edge after the commit, and
-``tap_load`` is high for the symbol cycle that starts on that edge. The
-staging and tap registers stand next to each other. The trim register loads
-all 64 bits on the commit edge and is launched on clk_qtr; ``trim_clk`` is
-clk_qtr forwarded, and the front end captures on its next rising edge. Under
-reset the taps are zero and each trim is 0x80.
+New taps and trims are written into staging registers on clk_qtr and
+committed. Both load on the clk_qtr rising edge that ends the commit cycle:
+the trim register's 64 bits on clk_qtr, and the tap register's 120 bits on
+the clk_sym edge that coincides with it, and ``tap_load`` is high for the
+symbol cycle that starts on that edge. The staging and tap registers stand
+next to each other. The trims are launched on clk_qtr; ``trim_clk`` is clk_qtr
+forwarded, and the front end captures on its next rising edge. Under reset the
+taps are zero and each trim is 0x80.
 
 Host
 ====
