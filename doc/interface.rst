@@ -226,7 +226,10 @@ address phase after the reset ends                 held until the handshake is i
 
 When the host leaves reset and holds no transfer, it ends its wait with one
 two-cycle ERROR response. That response closes a data phase that the reset cut
-short, and a master with no data phase open on this block ignores it. A
+short, and a master with no data phase open on this block ignores it. An
+address phase can complete in the response's first cycle only when no data
+phase of this block is open; the host then takes that transfer in place of the
+response's second cycle and performs it with its normal response. A
 ``rst_fab_n`` pulse of up to 6 ns keeps the host in reset for at most eight
 cycles, so a transfer presented in the cycle in which such a pulse starts is
 always performed.

@@ -279,11 +279,15 @@ ended:
 1. While the request is asserted, clk_sym logic is in reset and the divided
    resets ``rst_half`` and ``rst_qtr`` are asserted synchronously. Each is
    taken once more on its own clock before it fans out, so that its tree has a
-   whole divided period. The divider keeps running for twelve more symbol
-   cycles, so that every divided flop sees its reset on at least one clock edge
-   and the store completes its last cycle normally. Then the divider is held at count 1, where both divided clocks are
-   low. The hold only ever stops a clock after a complete high phase, so no
-   short pulse reaches clk_half, clk_qtr or ``trim_clk``.
+   whole divided period. The divider keeps running until the request is
+   twelve cycles old and ``trim_data`` shows 0x80 in every trim, so that every
+   divided flop sees its reset on at least one clock edge and the store
+   completes its last cycle normally. Then the divider is held at count 1,
+   where both divided clocks are low. The trims reach 0x80 only on a clk_qtr
+   edge with ``rst_qtr`` high, so a hold that power-up leaves in the
+   sequencer's flops is dropped on the next edge. The hold only ever stops a
+   clock after a complete high phase, so no short pulse reaches clk_half,
+   clk_qtr or ``trim_clk``.
 2. When the request ends, clk_sym logic leaves reset on that edge.
 3. ``SEQ_DIVIDER_START`` (16) symbol cycles later the divider leaves count 1;
    clk_half and clk_qtr rise on that edge into count 2.
