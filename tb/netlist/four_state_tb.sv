@@ -8,9 +8,11 @@ module four_state_tb;
 
   // Outputs must be known this long after the power-up reset is released,
   // and stay known from then on, through each later reset alone. At power-up
-  // the divider is held from an unknown count, so the divided domains see no
-  // reset edge until it restarts 16 clk_sym cycles after the release, and the
-  // host waits for their handshake.
+  // the divider's hold waits for the trims, which are unknown here, so the
+  // count stays unknown until the hold after the release settles it. The
+  // divided domains then see no known reset edge until the divider restarts
+  // 16 clk_sym cycles after the release, and the host waits for their
+  // handshake.
   localparam real BOUND = 64 * SYM_PERIOD;
 
   logic clk_sym = 1'b0;
