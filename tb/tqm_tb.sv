@@ -288,6 +288,72 @@ module tqm_tb;
     sym_edge_previous = $realtime;
   end
 
+  // outputs through every rst_sym_n, power-up included, by clk_sym edge from the assertion.
+  // At power-up the synchronizer starts from any state, so its request can come one edge
+  // later than in a reset from running, and every bound allows for that edge. The request is
+  // up by edge 2 and the divided resets by edge 3. rst_qtr is taken on the next clk_qtr edge
+  // and the trims load on the one after, by edge 11, while the divider still runs. trim_clk
+  // stops low within 16 cycles, 17 at power-up. The outputs hold until the divided domains
+  // leave reset, 40 edges after the release, and trim_clk restarts 16 cycles after the
+  // request ends, which is 2 or 3 edges after the release.
+  localparam int RESET_TAPS_EDGE = 4;
+  localparam int RESET_TRIMS_EDGE = 12;
+  localparam int RESET_TRIM_CLK_EDGE = 18;
+  localparam int RELEASE_TRIM_CLK_LOW = 16;
+  localparam int RELEASE_TRIM_CLK_RISEN = 23;
+  localparam int RELEASE_CORE_EDGES = 40;
+
+  bit     sym_reset_low;
+  int     sym_reset_edges;
+  int     sym_release_edges;
+  longint reset_trim_rises;
+  bit     power_up_reset;
+
+  // A four-state simulation starts the divider unknown, and the trims and trim_clk stay
+  // unknown until the divider restarts after the first release. Unknown values are let pass
+  // there, and only there. The two-state runs, from zeros or random states, judge every value.
+  function automatic bit reset_unknown(logic [63:0] value);
+    return power_up_reset && $isunknown(value);
+  endfunction
+
+  always @(posedge clk_sym) begin
+    if (rst_sym_n !== 1'b1) begin
+      if (!sym_reset_low) sym_reset_edges = 0;
+      sym_reset_low = 1;
+      sym_reset_edges++;
+      sym_release_edges = 0;
+      if (sym_reset_edges >= RESET_TAPS_EDGE && (tap_data !== '0 || tap_load !== 1'b0)) begin
+        fail($sformatf("tap_data 0x%030h, tap_load %b on clk_sym edge %0d of rst_sym_n", tap_data, tap_load, sym_reset_edges));
+      end
+      if (sym_reset_edges >= RESET_TRIMS_EDGE && trim_data !== {8{8'h80}} && !reset_unknown(trim_data)) begin
+        fail($sformatf("trim_data 0x%016h on clk_sym edge %0d of rst_sym_n, not 0x80 in each trim", trim_data, sym_reset_edges));
+      end
+      if (sym_reset_edges == RESET_TRIM_CLK_EDGE) reset_trim_rises = trim_rises;
+      if (sym_reset_edges >= RESET_TRIM_CLK_EDGE && !reset_unknown(64'(trim_clk)) &&
+          (trim_clk !== 1'b0 || trim_rises != reset_trim_rises)) begin
+        fail($sformatf("trim_clk still running on clk_sym edge %0d of rst_sym_n", sym_reset_edges));
+      end
+    end else begin
+      sym_reset_low = 0;
+      if (sym_reset_edges >= RESET_TRIM_CLK_EDGE && sym_release_edges < RELEASE_CORE_EDGES) begin
+        sym_release_edges++;
+        if (tap_data !== '0 || tap_load !== 1'b0 || (trim_data !== {8{8'h80}} && !reset_unknown(trim_data))) begin
+          fail($sformatf("tap_data 0x%030h, tap_load %b, trim_data 0x%016h on clk_sym edge %0d after rst_sym_n rose",
+                         tap_data, tap_load, trim_data, sym_release_edges));
+        end
+        if (sym_release_edges == 1) reset_trim_rises = trim_rises;
+        if (sym_release_edges <= RELEASE_TRIM_CLK_LOW && !reset_unknown(64'(trim_clk)) &&
+            (trim_clk !== 1'b0 || trim_rises != reset_trim_rises)) begin
+          fail($sformatf("trim_clk restarted by clk_sym edge %0d after rst_sym_n rose", sym_release_edges));
+        end
+        if (sym_release_edges == RELEASE_TRIM_CLK_RISEN && trim_rises == reset_trim_rises) begin
+          fail($sformatf("trim_clk not restarted %0d clk_sym edges after rst_sym_n rose", sym_release_edges));
+        end
+        if (sym_release_edges == RELEASE_CORE_EDGES) power_up_reset = 0;
+      end
+    end
+  end
+
   // AHB-Lite master
   bit ahb_abandon = 0;
 
@@ -720,7 +786,13 @@ module tqm_tb;
     for (int i = 0; i < 8; i++) reg_read(REG_ACCEPTED + 12'(4 * i), counters[i]);
   endtask
 
-  // power-up with every reset asserted
+  // power-up with every reset asserted. The host run, which also runs from random states of
+  // the block, holds rst_sym_n for 300 clk_sym cycles, so that the reset values of the trims
+  // are watched through a long reset whatever state the divider starts in.
+  localparam int POWER_UP_SYM_CYCLES = 300;
+
+  bit long_power_up;
+
   task automatic power_up();
     rst_sym_n = 1'b0;
     rst_smp_n = 1'b0;
@@ -730,6 +802,11 @@ module tqm_tb;
     #2.3;
     rst_smp_n = 1'b1;
     #3.1;
+    if (long_power_up) begin
+      while (sym_reset_edges < POWER_UP_SYM_CYCLES) @(posedge clk_sym);
+      #0.2;
+      long_power_up = 0;
+    end
     rst_sym_n = 1'b1;
     wait_core();
     wait_idle();
@@ -2429,6 +2506,12 @@ module tqm_tb;
     fabric_watch = 0;
     fab_fall_edges = 1000;
     fab_rise_edges = 1000;
+    sym_reset_low = 0;
+    sym_reset_edges = 0;
+    sym_release_edges = RELEASE_CORE_EDGES;
+    reset_trim_rises = 0;
+    power_up_reset = 1;
+    long_power_up = test == "host";
     swept_bins = '0;
     ahb_idle();
     scan_mode = 1'b0;
