@@ -49,6 +49,12 @@ module tqm_tb;
   localparam int OWNER_TQM = 1;
   localparam int OWNER_OTHER = 2;
 
+  // transfers presented on every edge as the core leaves reset
+  localparam int STREAM_IDLE = 0;
+  localparam int STREAM_ID = 1;
+  localparam int STREAM_HSTAT = 2;
+  localparam int STREAM_WRITES = 3;
+
   bit   fabric_multi = 0;
   logic other_hsel;
   int   other_wait_states;
@@ -1542,6 +1548,13 @@ module tqm_tb;
     reg_write(REG_CMD, 1 << CMD_CLEAR);
     for (int i = 0; i < 8; i++) expect_value(REG_OCTANT0 + 12'(4 * i), 32'h0, "OCTANT after CLEAR");
     for (int i = 0; i < 8; i++) expect_value(REG_ACCEPTED + 12'(4 * i), 32'h0, "counter after CLEAR");
+
+    // IDLE, ID and HSTAT on every edge as the core leaves reset, released early and late in
+    // the clk_fab cycle
+    for (int kind = STREAM_IDLE; kind <= STREAM_WRITES; kind++) begin
+      core_release_stream(kind, 0.5);
+      core_release_stream(kind, 1.5);
+    end
   endtask
 
   task automatic test_taps();
@@ -2215,15 +2228,58 @@ module tqm_tb;
     end
   end
 
+  // Outside the handling of rst_fab_n, the data phase of an IDLE or BUSY transfer to the
+  // block, and of a word access of ID or HSTAT, must end on the next edge with OKAY. The
+  // handling lasts from the fall of rst_fab_n to the first edge, from the seventh after the
+  // release on, that finds ahb_hreadyout or ahb_hresp high, and it covers a data phase that
+  // the fall cuts.
+  bit          zero_wait_due;
+  bit          zero_wait_write;
+  logic [1:0]  zero_wait_trans;
+  logic [11:0] zero_wait_address;
+  int          zero_wait_resets;
+  bit          fab_handling;
+  int          fab_resets;
+  int          fab_release_edges;
+
+  always @(negedge rst_fab_n) begin
+    fab_handling = 1;
+    fab_resets++;
+    fab_release_edges = -1;
+  end
+
+  always @(posedge rst_fab_n) fab_release_edges = 0;
+
+  always @(posedge clk_fab) begin
+    if (rst_fab_n === 1'b1 && fab_release_edges >= 0) fab_release_edges++;
+    if (zero_wait_due && zero_wait_resets == fab_resets && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("%s answered with hreadyout %b and hresp %b, not a zero-wait OKAY",
+                     zero_wait_trans[1] == 1'b0 ? (zero_wait_trans[0] ? "BUSY transfer" : "IDLE transfer")
+                     : $sformatf("%s of %s", zero_wait_write ? "write" : "read", zero_wait_address == REG_ID ? "ID" : "HSTAT"),
+                     ahb_hreadyout, ahb_hresp));
+    end
+    zero_wait_due = 0;
+    if (fab_handling && fab_release_edges > 6 && (ahb_hreadyout === 1'b1 || ahb_hresp === 1'b1)) fab_handling = 0;
+    if (!fab_handling && fabric_hready === 1'b1 && ahb_hsel === 1'b1) begin
+      zero_wait_due = ahb_htrans[1] === 1'b0 || (ahb_hsize === 3'b010 && (ahb_haddr === REG_ID || ahb_haddr === REG_HSTAT));
+      zero_wait_write = ahb_hwrite;
+      zero_wait_trans = ahb_htrans;
+      zero_wait_address = ahb_haddr;
+      zero_wait_resets = fab_resets;
+    end
+  end
+
   // transfers of one fabric trial, in the order in which they are presented
   typedef struct {
     int          owner;
+    bit          idle;
     bit          write;
     logic [11:0] address;
     logic [31:0] wdata;
     bit          done;
     bit          error;
     bit          error_first;
+    int          waits;
     logic [31:0] rdata;
   } fabric_transfer_t;
 
@@ -2231,7 +2287,7 @@ module tqm_tb;
   task automatic fabric_present(fabric_transfer_t transfer);
     ahb_hsel = transfer.owner == OWNER_TQM;
     other_hsel = transfer.owner == OWNER_OTHER;
-    ahb_htrans = 2'b10;
+    ahb_htrans = transfer.idle ? 2'b00 : 2'b10;
     ahb_haddr = transfer.address;
     ahb_hwrite = transfer.write;
     ahb_hsize = 3'b010;
@@ -2260,6 +2316,7 @@ module tqm_tb;
       #0.1;
       if (!ready) begin
         if (active >= 0 && transfers[active].owner == OWNER_TQM && response === 1'b1) transfers[active].error_first = 1;
+        if (active >= 0) transfers[active].waits++;
         continue;
       end
       if (active >= 0) begin
@@ -2337,7 +2394,8 @@ module tqm_tb;
                      older == OLDER_ID ? "ID read" : "core read", write ? "SETTLE write" : "WINDOW read");
 
     // the older access, then the transfer under test
-    transfer = '{owner: OWNER_TQM, write: 0, address: REG_ID, wdata: '0, done: 0, error: 0, error_first: 0, rdata: '0};
+    transfer = '{owner: OWNER_TQM, idle: 0, write: 0, address: REG_ID, wdata: '0, done: 0, error: 0, error_first: 0, waits: 0,
+                 rdata: '0};
     case (older)
       OLDER_OTHER: begin
         transfer.owner = OWNER_OTHER;
@@ -2447,6 +2505,76 @@ module tqm_tb;
                                         fabric_trials));
   endtask
 
+  // IDLE transfers, or back-to-back ID or HSTAT accesses, on every clk_fab edge from ten
+  // edges before the release of a rst_sym_n of 200 clk_fab cycles until 50 edges after it,
+  // well past the edge from which HSTAT reads zero. The data phases are held to a zero-wait
+  // OKAY by the monitor and again here, and HSTAT must read 1 up to one edge and 0 from it on.
+  task automatic core_release_stream(int kind, real offset);
+    fabric_transfer_t transfers [$];
+    fabric_transfer_t transfer;
+    string names [4] = '{"IDLE transfers", "ID reads", "HSTAT reads", "ID and HSTAT writes"};
+    string what;
+    string miss;
+    logic [31:0] data;
+    int cleared;
+
+    what = $sformatf("%s across the release of rst_sym_n, %0.1f ns into the clk_fab cycle", names[kind], offset);
+    transfer = '{owner: OWNER_TQM, idle: kind == STREAM_IDLE, write: kind == STREAM_WRITES, address: REG_HSTAT,
+                 wdata: 32'hFFFF_FFFF, done: 0, error: 0, error_first: 0, waits: 0, rdata: '0};
+    for (int i = 0; i < 60; i++) begin
+      transfer.address = (kind == STREAM_ID || (kind == STREAM_WRITES && i % 2 == 0)) ? REG_ID : REG_HSTAT;
+      transfers.push_back(transfer);
+    end
+
+    sym_reset_active = 1;
+    @(posedge clk_fab);
+    #(offset);
+    rst_sym_n = 1'b0;
+    repeat (190) @(posedge clk_fab);
+    fork
+      fabric_run(transfers, 0, miss);
+      begin
+        repeat (10) @(posedge clk_fab);
+        #(offset);
+        rst_sym_n = 1'b1;
+      end
+    join
+    if (miss != "") fail($sformatf("%s: %s", what, miss));
+
+    // responses, and the edge from which HSTAT reads zero
+    cleared = -1;
+    foreach (transfers[i]) begin
+      if (transfers[i].error || transfers[i].waits != 0) begin
+        fail($sformatf("%s: transfer %0d answered %s after %0d wait states", what, i, transfers[i].error ? "ERROR" : "OKAY",
+                       transfers[i].waits));
+      end
+      if (kind == STREAM_ID && transfers[i].rdata !== ID_BASE + LANES) begin
+        fail($sformatf("%s: transfer %0d reads 0x%08h", what, i, transfers[i].rdata));
+      end
+      if (kind == STREAM_HSTAT) begin
+        if (transfers[i].rdata !== 32'h0 && transfers[i].rdata !== 32'h1) begin
+          fail($sformatf("%s: HSTAT reads 0x%08h", what, transfers[i].rdata));
+        end
+        if (transfers[i].rdata === 32'h0 && cleared < 0) cleared = i;
+        if (transfers[i].rdata === 32'h1 && cleared >= 0) fail($sformatf("%s: HSTAT set again on transfer %0d", what, i));
+      end
+    end
+    if (kind == STREAM_HSTAT) begin
+      check(cleared >= 0, $sformatf("%s: HSTAT never read zero", what));
+      check(cleared > 10, $sformatf("%s: HSTAT read zero before the release", what));
+      $display("host: HSTAT reads zero from the read taken on clk_fab edge %0d after rst_sym_n rose", cleared - 9);
+    end
+    reg_read(REG_HSTAT, data);
+    check(data == 32'h0, $sformatf("%s: HSTAT still set after the transfers", what));
+
+    wait_idle();
+    sym_reset_active = 0;
+    windows_done = 0;
+    model_reset();
+    expected_trims = {8{8'h80}};
+    expected_taps = '0;
+  endtask
+
   // main
   real watchdog_ns;
 
@@ -2506,6 +2634,14 @@ module tqm_tb;
     fabric_watch = 0;
     fab_fall_edges = 1000;
     fab_rise_edges = 1000;
+    zero_wait_due = 0;
+    zero_wait_write = 0;
+    zero_wait_trans = 2'b00;
+    zero_wait_address = '0;
+    zero_wait_resets = 0;
+    fab_handling = 1;
+    fab_resets = 0;
+    fab_release_edges = -1;
     sym_reset_low = 0;
     sym_reset_edges = 0;
     sym_release_edges = RELEASE_CORE_EDGES;
