@@ -2473,6 +2473,122 @@ module tqm_tb;
     if (miss != "") fabric_misses++;
   endtask
 
+  // A transfer whose address phase ends in the first or the second cycle of the closing
+  // ERROR after a rst_fab_n of ten clk_fab cycles, with ahb_hready from the default slave or
+  // from a second slave whose wait states held the address phase until then. No data phase of
+  // this block is open, so the ERROR closes nothing, and the transfer must be performed once
+  // with its own response: ID and HSTAT as a zero-wait OKAY, WINDOW read and written, and one
+  // load of the stored trims and taps for APPLY.
+  localparam int CLOSING_WINDOW_READ = 0;
+  localparam int CLOSING_WINDOW_WRITE = 1;
+  localparam int CLOSING_APPLY = 2;
+  localparam int CLOSING_ID = 3;
+  localparam int CLOSING_HSTAT = 4;
+
+  int          closing_trials;
+  int          closing_misses;
+  logic [31:0] closing_window;
+
+  task automatic closing_trial(bit held, int cycle, int kind);
+    fabric_transfer_t transfers [$];
+    fabric_transfer_t transfer;
+    string names [5] = '{"WINDOW read", "WINDOW write", "APPLY", "ID read", "HSTAT read"};
+    string what;
+    string miss;
+    logic [31:0] data;
+    logic [31:0] window;
+    bit found;
+    int loads;
+    int edges;
+
+    closing_trials++;
+    what = $sformatf("%s, %s cycle of the ERROR, %s", held ? "held by a second slave" : "default slave",
+                     cycle == 0 ? "first" : "second", names[kind]);
+    window = 32'(closing_trials * 37 + 100);
+    transfer = '{owner: OWNER_OTHER, idle: 0, write: 0, address: REG_ID, wdata: '0, done: 0, error: 0, error_first: 0,
+                 waits: 0, rdata: '0};
+    if (held) transfers.push_back(transfer);
+    transfer.owner = OWNER_TQM;
+    transfer.write = kind == CLOSING_WINDOW_WRITE || kind == CLOSING_APPLY;
+    case (kind)
+      CLOSING_ID: transfer.address = REG_ID;
+      CLOSING_HSTAT: transfer.address = REG_HSTAT;
+      CLOSING_APPLY: transfer.address = REG_CMD;
+      default: transfer.address = REG_WINDOW;
+    endcase
+    transfer.wdata = kind == CLOSING_APPLY ? 32'(1 << CMD_APPLY) : window;
+    transfers.push_back(transfer);
+    loads = tap_loads;
+    miss = "";
+
+    // rst_fab_n with nothing in flight. The second slave holds its data phase, and with it
+    // the address phase behind it, until the chosen cycle of the ERROR
+    fabric_multi = 1;
+    other_wait_states = 1000;
+    @(posedge clk_fab);
+    #0.5;
+    rst_fab_n = 1'b0;
+    repeat (10) @(posedge clk_fab);
+    #0.5;
+    rst_fab_n = 1'b1;
+    fork
+      begin
+        if (held) fabric_run(transfers, 1, miss);
+      end
+      begin
+        edges = 0;
+        found = 0;
+        while (!found && edges < 100) begin
+          @(posedge clk_fab);
+          #0.05;
+          edges++;
+          found = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+        end
+        if (cycle == 1) begin
+          @(posedge clk_fab);
+          #0.05;
+        end
+        if (held) other_waits = 0;
+        else fabric_run(transfers, 0, miss);
+      end
+    join
+    @(posedge clk_fab);
+    wait (data_owner == OWNER_NONE);
+    fabric_multi = 0;
+
+    // outcome
+    transfer = transfers[transfers.size() - 1];
+    if (!found) miss = "no closing ERROR after rst_fab_n";
+    if (miss == "" && transfer.error) miss = "answered ERROR";
+    if (miss == "") begin
+      case (kind)
+        CLOSING_ID, CLOSING_HSTAT: begin
+          if (transfer.waits != 0) miss = $sformatf("answered after %0d wait states", transfer.waits);
+          else if (transfer.rdata !== (kind == CLOSING_ID ? ID_BASE + LANES : 32'h0)) miss = $sformatf("reads 0x%08h", transfer.rdata);
+        end
+        CLOSING_WINDOW_READ: begin
+          if (transfer.rdata !== closing_window) miss = $sformatf("reads 0x%08h, WINDOW holds 0x%08h", transfer.rdata, closing_window);
+        end
+        CLOSING_WINDOW_WRITE: begin
+          reg_read(REG_WINDOW, data);
+          if (data !== window) miss = $sformatf("answered OKAY, but WINDOW reads 0x%08h", data);
+        end
+        CLOSING_APPLY: begin
+          for (int polls = 0; polls < 1000 && tap_loads == loads; polls++) @(posedge clk_sym);
+          wait_status(1 << STATUS_BUSY, 0, "solver idle");
+          repeat (100) @(posedge clk_sym);
+          if (tap_loads != loads + 1) miss = $sformatf("answered OKAY, and the taps loaded %0d times", tap_loads - loads);
+          else check_outputs(what);
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (kind == CLOSING_WINDOW_WRITE) reg_read(REG_WINDOW, closing_window);
+    if (verbose || miss != "") $display("fabric_reset: %s: %s%s", what, miss == "" ? "passed" : "MISS ", miss);
+    if (miss != "") closing_misses++;
+  endtask
+
   task automatic test_fabric_reset();
     real widths [3] = '{0.5, 6.0, 16.0};
     set_window(int'(FABRIC_WINDOW) + 1);
@@ -2503,6 +2619,24 @@ module tqm_tb;
              fabric_trials, fabric_errors, fabric_written, fabric_misses);
     check(fabric_misses == 0, $sformatf("%0d of %0d trials lost or altered a transfer around rst_fab_n", fabric_misses,
                                         fabric_trials));
+
+    // transfers taken in the closing ERROR
+    reg_write(REG_SETTLE, 32'd16);
+    random_params(-512, 511, 8);
+    store_load(STORE_PARAM, STORE_PARAM + PARAMS - 1);
+    expected_trims = model.trims();
+    expected_taps = model.taps();
+    closing_window = FABRIC_WINDOW;
+    closing_trials = 0;
+    closing_misses = 0;
+    for (int held = 0; held < 2; held++) begin
+      for (int cycle = 0; cycle < 2; cycle++) begin
+        for (int kind = CLOSING_WINDOW_READ; kind <= CLOSING_HSTAT; kind++) closing_trial(held, cycle, kind);
+      end
+    end
+    $display("fabric_reset: %0d transfers in the closing ERROR, %0d misses", closing_trials, closing_misses);
+    check(closing_misses == 0, $sformatf("%0d of %0d transfers in the closing ERROR were not performed once with their own response",
+                                         closing_misses, closing_trials));
   endtask
 
   // IDLE transfers, or back-to-back ID or HSTAT accesses, on every clk_fab edge from ten
