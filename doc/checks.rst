@@ -42,7 +42,10 @@ Target                 Measures                                         Limit   
                        taps, spare cells and macros over the core
 ``random-start``       the testbench's ``host`` run from random         no assertion fires and the run passes, for    RTL (``RANDOM_RTL``)
                        two-state values of every flop and memory of     each of 9 seeds (13 to 20 and 39)
-                       the block, with every RTL assertion enabled
+                       the block, with every RTL assertion enabled.
+                       Its power-up reset lasts 300 clk_sym cycles, and
+                       the bench watches the trims, taps and
+                       ``trim_clk`` through it
 ``activity``           reads and writes of each accumulator macro at    the counts that the read-modify-write rule    RTL (``ACTIVITY_RTL``)
                        its pins, and the enable duty of every register  gives for the bench's windows, resets and
                        group, on the testbench's ``workload`` run       bank reads, exactly; each duty within the
@@ -54,7 +57,7 @@ Target                 Measures                                         Limit   
 ====================== ================================================ ============================================= ==========================
 
 ``make checks`` runs all of them but ``random-start``, and ``make test`` runs
-all of them. On cores 8 to 11 ``random-start`` takes about 10 s, and
+all of them. On cores 8 to 11 ``random-start`` takes about 38 s, and
 ``make activity`` and ``make reset-state`` took 2.5 s and 0.8 s.
 
 Reset phase
@@ -427,6 +430,8 @@ Case                                 Check              Fault
                                                         register bit 7
 ``random_start_armed_on_first_edge`` random-start       the bank's assertions arm after one edge of
                                                         ``rst_half``
+``random_start_trims_kept_in_reset`` random-start       the sequencer holds the divider in reset whatever
+                                                        the trims show
 ``gate_copies_enable_apart``         gate-copies        a copy of tile 0's product gate takes the enable
                                                         of another gate, in the routed netlist
 ``activity_read_enable_stuck``       activity           the read enable of tile 1's bank 0 macro is held
