@@ -120,7 +120,9 @@ scan-shift: $(CHECKS)/cells.f
 # the block, two-state, with every RTL assertion enabled. Seed 16 made the
 # banks' assertions fire before they waited for their own reset. With the clock
 # gates the random values fall on other flops, and of seeds 1 to 40 only 39
-# still shows that fault, so it is run as well.
+# still shows that fault, so it is run as well. The host run holds rst_sym_n
+# for 300 clk_sym cycles at power-up and judges the trims, taps and trim_clk
+# on every edge of it, which only a random start can upset.
 RANDOM_SEEDS ?= 13 14 15 16 17 18 19 20 39
 RANDOM_RTL ?= $(CHECKS)/rtl.f
 BENCH_FILES = views/sampler/sampler_model.sv tb/tqm_model.sv tb/tqm_tb.sv
