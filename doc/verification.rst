@@ -20,10 +20,14 @@ clocks and resets     ``tb/tqm_tb.sv``                     clk_sym from ``+perio
 symbol source         ``tb/tqm_tb.sv``                     72 random symbols a cycle, recorded by cycle in the model
 sampler front end     ``views/sampler/sampler_model.sv``   clk_smp, ``smp_valid``, ``smp_data`` and ``smp_time``
 AHB-Lite master       ``tb/tqm_tb.sv``                     one transfer at a time, checks the two-cycle ERROR response
-multi-slave fabric    ``tb/tqm_tb.sv``                     ``fabric_reset`` only: a pipelined master, a second slave
-                                                           with wait states and the ``ahb_hready`` multiplexer
+pipelined master      ``tb/tqm_tb.sv``                     a transfer on every clk_fab edge, with the wait states of each
+                                                           (``host`` and ``fabric_reset``)
+multi-slave fabric    ``tb/tqm_tb.sv``                     ``fabric_reset`` only: a second slave with wait states and the
+                                                           ``ahb_hready`` multiplexer
 reference model       ``tb/tqm_model.sv``                  package ``tqm_model``, class ``reference``
-output monitors       ``tb/tqm_tb.sv``                     ``tap_data``, ``tap_load``, ``trim_data`` and ``trim_clk``
+output monitors       ``tb/tqm_tb.sv``                     ``tap_data``, ``tap_load``, ``trim_data`` and ``trim_clk``,
+                                                           also through every ``rst_sym_n``
+response monitor      ``tb/tqm_tb.sv``                     zero-wait OKAY for IDLE, BUSY, ID and HSTAT
 watchdog              ``tb/tqm_tb.sv``                     80 us of simulated time, 60 us for the workload, 120 us for
                                                            stamps, 200 us for fabric_reset, 900 us for timeout
 ===================== ==================================== ===============================================================
@@ -36,10 +40,12 @@ the sampler model times its own clk_smp edges.
 
 Every run starts with all three resets asserted, releases them, polls
 ``HSTAT`` until the core has left reset and ``STATUS`` until the banks are
-idle. The output monitors are armed only then, so nothing is judged before
-reset has acted. The bench sets every variable of its own in its initial block,
-and the runs pass when the block's flops and memories start from random values,
-as they do in the gate-level runs.
+idle. ``rst_sym_n`` is released after 52 clk_sym cycles, and after 300 in the
+``host`` run. The monitors of output changes are armed only then, so nothing
+is judged before reset has acted. The reset and response monitors run from the
+start, with bounds that hold from any start state. The bench sets every
+variable of its own in its initial block, and the runs pass when the block's
+flops and memories start from random values, as they do in the gate-level runs.
 
 Output monitors
 ---------------
@@ -50,6 +56,41 @@ for exactly that symbol cycle. A change of ``tap_data`` without ``tap_load`` is
 allowed only to zero while ``rst_sym_n`` acts. ``trim_data`` may change only on
 a rising edge of ``trim_clk``, so it is stable for a whole period before each
 edge on which the front end captures it.
+
+Through every ``rst_sym_n``, power-up included, the outputs are judged on each
+clk_sym edge, counted from the assertion or from the release:
+
+===================== ================== ========================= ==========================================
+Output                Value              From                      Until
+===================== ================== ========================= ==========================================
+``tap_data``,         zero, low          edge 4 of the reset       edge 40 after the release
+``tap_load``
+``trim_data``         0x80 in each trim  edge 12 of the reset      edge 40 after the release
+``trim_clk``          low, no rising     edge 18 of the reset      edge 16 after the release, and risen again
+                      edge                                         by edge 23
+===================== ================== ========================= ==========================================
+
+The bounds hold at power-up, where the ``rst_sym_n`` synchronizer starts from
+any state and can take one edge more than in a reset from running. The request
+is then asserted by edge 2 and the divided resets by edge 3. ``rst_qtr`` is
+taken on the next clk_qtr edge and the trim register loads 0x80 on the one
+after, by edge 11, within the twelve cycles for which the divider runs after
+the request (specification, "Symbol domain and divided domains"). ``trim_clk``
+stops within 16 cycles and restarts 16 cycles after the request ends, which is
+2 or 3 edges after the release. A four-state simulation starts the divider
+unknown, and the trims and ``trim_clk`` then stay unknown until the first
+restart, so unknown values pass in the power-up reset alone. The runs in two
+states, from zeros or from random values, judge every value.
+
+The response monitor holds the host to the zero-wait OKAY that the AMBA 3
+AHB-Lite Protocol Specification ("Transfer types") asks for an IDLE or BUSY
+transfer and the interface ("Transfers") gives for ID and HSTAT. When an
+address phase to the block ends with IDLE or BUSY, or as a word access of ID or
+HSTAT, ``ahb_hreadyout`` must be high and ``ahb_hresp`` low on the next edge.
+The handling of ``rst_fab_n`` is left out. It lasts from the fall of the pin to
+the first clk_fab edge, from the seventh after the release on, that finds
+``ahb_hreadyout`` or ``ahb_hresp`` high, and covers a data phase that the fall
+cuts. An address phase that ends in the closing ERROR is judged.
 
 Sampler model
 =============
@@ -230,9 +271,10 @@ model as any window with known samples.
 Runs
 ====
 
-Each run is selected with ``+test=NAME``. Together they take about 30 s of
-Verilator time in sign-off's bench check (run 031), two thirds of it in the
-``timeout`` run (see below).
+Each run is selected with ``+test=NAME``. Together they take 20 to 30 s of
+Verilator time in sign-off's bench check (30.0 s in run 031, 21.8 s with the
+reset and response monitors), more than half of it in the ``timeout`` run (see
+below).
 
 ================ =====================================================================================
 Run              Stimulus and checks
@@ -272,7 +314,11 @@ Run              Stimulus and checks
                  kept), a write across 1 us of ``rst_sym_n`` (ERROR, not applied, WINDOW_TIMEOUT
                  back to zero), ACC_DATA during a window and while the solver is busy, store
                  access while busy (ERROR), START while a window runs (ignored), APPLY while busy
-                 (performed after the settling time), CLEAR.
+                 (performed after the settling time), CLEAR. Last, eight pulses of ``rst_sym_n`` of
+                 200 clk_fab cycles, released 0.5 and 1.5 ns into a clk_fab cycle. From ten edges
+                 before the release to 50 after it the master presents on every edge IDLE
+                 transfers, ID reads, HSTAT reads, or ID and HSTAT writes in turn. Every data phase
+                 must be a zero-wait OKAY, and HSTAT must read 1 up to one read and 0 from it on.
 ``taps``         ``scan_mode`` high with the resets inactive for 64 clk_sym edges, in which
                  ``trim_clk`` must follow clk_sym on every edge, then all three resets again. A
                  solver update and two APPLY commands, the last one inverting every tap and trim
@@ -298,7 +344,8 @@ Run              Stimulus and checks
                  pulse (1,280 trials). Every transfer must end with OKAY and its effect, or with
                  ERROR, and ``ahb_hreadyout`` must be low from the third edge after the fall to the
                  sixth after the rise. A transfer whose address cycle holds the falling edge of a
-                 pulse of up to 6 ns must be performed.
+                 pulse of up to 6 ns must be performed. Then 20 transfers in the closing ERROR
+                 after ``rst_fab_n`` (see "Transfers around rst_fab_n").
 ``timeout``      The timed windows with T off, N and N - 1 (see "Windows closed by the time-out").
                  T = 1 with no sample. The sampler stopped after 11 samples of W = 16 at
                  T = 600, then a window of W = 4 that must start with bank 0, fill and leave
@@ -387,6 +434,64 @@ transfer that a single-slave fabric presents during the reset is covered by the
 ``resets`` and ``host`` runs, where the master also abandons the access that the
 reset cuts.
 
+The closing ERROR ends a data phase that the reset cut short, and a master
+with no data phase open on the block ignores it (interface, "Transfers around
+rst_fab_n"). The run ends with 20 transfers that meet it. ``rst_fab_n`` is held
+low for ten clk_fab cycles with nothing in flight, and the bench waits for the
+first cycle of the ERROR at the ports. The address phase of a WINDOW read, a
+WINDOW write, CMD.APPLY, an ID read or an HSTAT read then ends on the edge that
+closes the first or the second cycle of the ERROR. ``ahb_hready`` is high from
+the default slave, or the transfer has waited behind a second slave's data
+phase whose wait states end in that cycle. Each transfer must be performed once
+with its own response: ID and HSTAT as a zero-wait OKAY with their values, the
+WINDOW read with the value last written, the WINDOW write read back, and APPLY
+with one ``tap_load``, the model's trims and taps, and no second load once the
+solver is idle again (SETTLE is 16).
+
+Responses and outputs around resets
+-----------------------------------
+
+The response monitor, the reset monitor and the directed cases that feed them
+were run on the RTL of release 2.1 (commit 02b615c), and each failed as below.
+The current RTL passes them.
+
+========================== ============================================== ===============================================
+Check                      Fault in the RTL                               Failure
+========================== ============================================== ===============================================
+response monitor,          a wait state on the clk_fab edge after the     IDLE transfer answered with hreadyout 0 and
+``host`` run               one on which the host's copy of                hresp 0, in the first pulse. Each of the eight
+                           ``core_in_reset`` falls                        pulses fails on its own check, on the transfer
+                                                                          after the first HSTAT read of zero
+closing ERROR transfers,   no address phase taken in the first cycle of   ERROR without its first cycle, for each of the
+``fabric_reset`` run       the closing ERROR, whose second cycle ends     ten transfers in the first cycle. Those in the
+                           the new data phase                             second cycle pass
+reset monitor, ``host``    the divider held from the first edge of the    ``trim_data`` not 0x80 in each trim on edge 12,
+run from random states     power-up reset when the sequencer starts from  in seeds 14 to 20. Seeds 13 and 39 pass
+                           some states, so the trims keep their
+                           power-up values
+========================== ============================================== ===============================================
+
+In the later resets of the ``resets``, ``host``, ``taps`` and ``timeout`` runs
+both RTLs give the same edges: ``trim_clk`` last high before edge 12 to 15 of
+the reset, the trims at 0x80 by edge 9, and ``trim_clk`` rising again on edge
+19 after the release.
+
+The monitors cost little time, and the new cases add 5 us of simulated time to
+the ``host`` run and as much to ``fabric_reset``. Each run was timed alone on one
+core with sign-off's Verilator build, taking the least of three tries:
+
+================= ========= =========
+Runs              before    after
+================= ========= =========
+``host``          0.43 s    0.47 s
+``fabric_reset``  1.57 s    1.56 s
+``timeout``       11.1 s    10.6 s
+all twelve        18.6 s    18.1 s
+================= ========= =========
+
+The other runs moved by 0.05 s at most either way. These differences, and that
+of the ``timeout`` run, lie within the spread of the tries.
+
 Assertions from a random start
 ------------------------------
 
@@ -408,6 +513,13 @@ gates moved the random values to other flops, after which seed 16 no longer
 showed the fault and the bad case passed. Of seeds 1 to 40 only seed 39 then
 fired ``bus_alone`` with the count at one edge, so the check runs seeds
 13 to 20 and 39.
+
+The ``host`` run holds ``rst_sym_n`` for 300 clk_sym cycles at power-up, so the
+check also holds the trims, taps and ``trim_clk`` of a long reset from random
+states to the reset monitor. A run from zeros leaves the reset sequencer in a
+state that lets the divider run, and cannot show a divider held from the start.
+The bad case ``random_start_trims_kept_in_reset`` holds the divider in reset
+whatever the trims show and must fail (seed 14).
 
 Surviving mutants
 -----------------
