@@ -49,6 +49,12 @@ module tqm_tb;
   localparam int OWNER_TQM = 1;
   localparam int OWNER_OTHER = 2;
 
+  // transfers presented on every edge as the core leaves reset
+  localparam int STREAM_IDLE = 0;
+  localparam int STREAM_ID = 1;
+  localparam int STREAM_HSTAT = 2;
+  localparam int STREAM_WRITES = 3;
+
   bit   fabric_multi = 0;
   logic other_hsel;
   int   other_wait_states;
@@ -286,6 +292,72 @@ module tqm_tb;
     tap_seen = tap_data;
     tap_load_seen = tap_load;
     sym_edge_previous = $realtime;
+  end
+
+  // outputs through every rst_sym_n, power-up included, by clk_sym edge from the assertion.
+  // At power-up the synchronizer starts from any state, so its request can come one edge
+  // later than in a reset from running, and every bound allows for that edge. The request is
+  // up by edge 2 and the divided resets by edge 3. rst_qtr is taken on the next clk_qtr edge
+  // and the trims load on the one after, by edge 11, while the divider still runs. trim_clk
+  // stops low within 16 cycles, 17 at power-up. The outputs hold until the divided domains
+  // leave reset, 40 edges after the release, and trim_clk restarts 16 cycles after the
+  // request ends, which is 2 or 3 edges after the release.
+  localparam int RESET_TAPS_EDGE = 4;
+  localparam int RESET_TRIMS_EDGE = 12;
+  localparam int RESET_TRIM_CLK_EDGE = 18;
+  localparam int RELEASE_TRIM_CLK_LOW = 16;
+  localparam int RELEASE_TRIM_CLK_RISEN = 23;
+  localparam int RELEASE_CORE_EDGES = 40;
+
+  bit     sym_reset_low;
+  int     sym_reset_edges;
+  int     sym_release_edges;
+  longint reset_trim_rises;
+  bit     power_up_reset;
+
+  // A four-state simulation starts the divider unknown, and the trims and trim_clk stay
+  // unknown until the divider restarts after the first release. Unknown values are let pass
+  // there, and only there. The two-state runs, from zeros or random states, judge every value.
+  function automatic bit reset_unknown(logic [63:0] value);
+    return power_up_reset && $isunknown(value);
+  endfunction
+
+  always @(posedge clk_sym) begin
+    if (rst_sym_n !== 1'b1) begin
+      if (!sym_reset_low) sym_reset_edges = 0;
+      sym_reset_low = 1;
+      sym_reset_edges++;
+      sym_release_edges = 0;
+      if (sym_reset_edges >= RESET_TAPS_EDGE && (tap_data !== '0 || tap_load !== 1'b0)) begin
+        fail($sformatf("tap_data 0x%030h, tap_load %b on clk_sym edge %0d of rst_sym_n", tap_data, tap_load, sym_reset_edges));
+      end
+      if (sym_reset_edges >= RESET_TRIMS_EDGE && trim_data !== {8{8'h80}} && !reset_unknown(trim_data)) begin
+        fail($sformatf("trim_data 0x%016h on clk_sym edge %0d of rst_sym_n, not 0x80 in each trim", trim_data, sym_reset_edges));
+      end
+      if (sym_reset_edges == RESET_TRIM_CLK_EDGE) reset_trim_rises = trim_rises;
+      if (sym_reset_edges >= RESET_TRIM_CLK_EDGE && !reset_unknown(64'(trim_clk)) &&
+          (trim_clk !== 1'b0 || trim_rises != reset_trim_rises)) begin
+        fail($sformatf("trim_clk still running on clk_sym edge %0d of rst_sym_n", sym_reset_edges));
+      end
+    end else begin
+      sym_reset_low = 0;
+      if (sym_reset_edges >= RESET_TRIM_CLK_EDGE && sym_release_edges < RELEASE_CORE_EDGES) begin
+        sym_release_edges++;
+        if (tap_data !== '0 || tap_load !== 1'b0 || (trim_data !== {8{8'h80}} && !reset_unknown(trim_data))) begin
+          fail($sformatf("tap_data 0x%030h, tap_load %b, trim_data 0x%016h on clk_sym edge %0d after rst_sym_n rose",
+                         tap_data, tap_load, trim_data, sym_release_edges));
+        end
+        if (sym_release_edges == 1) reset_trim_rises = trim_rises;
+        if (sym_release_edges <= RELEASE_TRIM_CLK_LOW && !reset_unknown(64'(trim_clk)) &&
+            (trim_clk !== 1'b0 || trim_rises != reset_trim_rises)) begin
+          fail($sformatf("trim_clk restarted by clk_sym edge %0d after rst_sym_n rose", sym_release_edges));
+        end
+        if (sym_release_edges == RELEASE_TRIM_CLK_RISEN && trim_rises == reset_trim_rises) begin
+          fail($sformatf("trim_clk not restarted %0d clk_sym edges after rst_sym_n rose", sym_release_edges));
+        end
+        if (sym_release_edges == RELEASE_CORE_EDGES) power_up_reset = 0;
+      end
+    end
   end
 
   // AHB-Lite master
@@ -720,7 +792,13 @@ module tqm_tb;
     for (int i = 0; i < 8; i++) reg_read(REG_ACCEPTED + 12'(4 * i), counters[i]);
   endtask
 
-  // power-up with every reset asserted
+  // power-up with every reset asserted. The host run, which also runs from random states of
+  // the block, holds rst_sym_n for 300 clk_sym cycles, so that the reset values of the trims
+  // are watched through a long reset whatever state the divider starts in.
+  localparam int POWER_UP_SYM_CYCLES = 300;
+
+  bit long_power_up;
+
   task automatic power_up();
     rst_sym_n = 1'b0;
     rst_smp_n = 1'b0;
@@ -730,6 +808,11 @@ module tqm_tb;
     #2.3;
     rst_smp_n = 1'b1;
     #3.1;
+    if (long_power_up) begin
+      while (sym_reset_edges < POWER_UP_SYM_CYCLES) @(posedge clk_sym);
+      #0.2;
+      long_power_up = 0;
+    end
     rst_sym_n = 1'b1;
     wait_core();
     wait_idle();
@@ -1465,6 +1548,13 @@ module tqm_tb;
     reg_write(REG_CMD, 1 << CMD_CLEAR);
     for (int i = 0; i < 8; i++) expect_value(REG_OCTANT0 + 12'(4 * i), 32'h0, "OCTANT after CLEAR");
     for (int i = 0; i < 8; i++) expect_value(REG_ACCEPTED + 12'(4 * i), 32'h0, "counter after CLEAR");
+
+    // IDLE, ID and HSTAT on every edge as the core leaves reset, released early and late in
+    // the clk_fab cycle
+    for (int kind = STREAM_IDLE; kind <= STREAM_WRITES; kind++) begin
+      core_release_stream(kind, 0.5);
+      core_release_stream(kind, 1.5);
+    end
   endtask
 
   task automatic test_taps();
@@ -2138,15 +2228,58 @@ module tqm_tb;
     end
   end
 
+  // Outside the handling of rst_fab_n, the data phase of an IDLE or BUSY transfer to the
+  // block, and of a word access of ID or HSTAT, must end on the next edge with OKAY. The
+  // handling lasts from the fall of rst_fab_n to the first edge, from the seventh after the
+  // release on, that finds ahb_hreadyout or ahb_hresp high, and it covers a data phase that
+  // the fall cuts.
+  bit          zero_wait_due;
+  bit          zero_wait_write;
+  logic [1:0]  zero_wait_trans;
+  logic [11:0] zero_wait_address;
+  int          zero_wait_resets;
+  bit          fab_handling;
+  int          fab_resets;
+  int          fab_release_edges;
+
+  always @(negedge rst_fab_n) begin
+    fab_handling = 1;
+    fab_resets++;
+    fab_release_edges = -1;
+  end
+
+  always @(posedge rst_fab_n) fab_release_edges = 0;
+
+  always @(posedge clk_fab) begin
+    if (rst_fab_n === 1'b1 && fab_release_edges >= 0) fab_release_edges++;
+    if (zero_wait_due && zero_wait_resets == fab_resets && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("%s answered with hreadyout %b and hresp %b, not a zero-wait OKAY",
+                     zero_wait_trans[1] == 1'b0 ? (zero_wait_trans[0] ? "BUSY transfer" : "IDLE transfer")
+                     : $sformatf("%s of %s", zero_wait_write ? "write" : "read", zero_wait_address == REG_ID ? "ID" : "HSTAT"),
+                     ahb_hreadyout, ahb_hresp));
+    end
+    zero_wait_due = 0;
+    if (fab_handling && fab_release_edges > 6 && (ahb_hreadyout === 1'b1 || ahb_hresp === 1'b1)) fab_handling = 0;
+    if (!fab_handling && fabric_hready === 1'b1 && ahb_hsel === 1'b1) begin
+      zero_wait_due = ahb_htrans[1] === 1'b0 || (ahb_hsize === 3'b010 && (ahb_haddr === REG_ID || ahb_haddr === REG_HSTAT));
+      zero_wait_write = ahb_hwrite;
+      zero_wait_trans = ahb_htrans;
+      zero_wait_address = ahb_haddr;
+      zero_wait_resets = fab_resets;
+    end
+  end
+
   // transfers of one fabric trial, in the order in which they are presented
   typedef struct {
     int          owner;
+    bit          idle;
     bit          write;
     logic [11:0] address;
     logic [31:0] wdata;
     bit          done;
     bit          error;
     bit          error_first;
+    int          waits;
     logic [31:0] rdata;
   } fabric_transfer_t;
 
@@ -2154,7 +2287,7 @@ module tqm_tb;
   task automatic fabric_present(fabric_transfer_t transfer);
     ahb_hsel = transfer.owner == OWNER_TQM;
     other_hsel = transfer.owner == OWNER_OTHER;
-    ahb_htrans = 2'b10;
+    ahb_htrans = transfer.idle ? 2'b00 : 2'b10;
     ahb_haddr = transfer.address;
     ahb_hwrite = transfer.write;
     ahb_hsize = 3'b010;
@@ -2183,6 +2316,7 @@ module tqm_tb;
       #0.1;
       if (!ready) begin
         if (active >= 0 && transfers[active].owner == OWNER_TQM && response === 1'b1) transfers[active].error_first = 1;
+        if (active >= 0) transfers[active].waits++;
         continue;
       end
       if (active >= 0) begin
@@ -2260,7 +2394,8 @@ module tqm_tb;
                      older == OLDER_ID ? "ID read" : "core read", write ? "SETTLE write" : "WINDOW read");
 
     // the older access, then the transfer under test
-    transfer = '{owner: OWNER_TQM, write: 0, address: REG_ID, wdata: '0, done: 0, error: 0, error_first: 0, rdata: '0};
+    transfer = '{owner: OWNER_TQM, idle: 0, write: 0, address: REG_ID, wdata: '0, done: 0, error: 0, error_first: 0, waits: 0,
+                 rdata: '0};
     case (older)
       OLDER_OTHER: begin
         transfer.owner = OWNER_OTHER;
@@ -2338,6 +2473,122 @@ module tqm_tb;
     if (miss != "") fabric_misses++;
   endtask
 
+  // A transfer whose address phase ends in the first or the second cycle of the closing
+  // ERROR after a rst_fab_n of ten clk_fab cycles, with ahb_hready from the default slave or
+  // from a second slave whose wait states held the address phase until then. No data phase of
+  // this block is open, so the ERROR closes nothing, and the transfer must be performed once
+  // with its own response: ID and HSTAT as a zero-wait OKAY, WINDOW read and written, and one
+  // load of the stored trims and taps for APPLY.
+  localparam int CLOSING_WINDOW_READ = 0;
+  localparam int CLOSING_WINDOW_WRITE = 1;
+  localparam int CLOSING_APPLY = 2;
+  localparam int CLOSING_ID = 3;
+  localparam int CLOSING_HSTAT = 4;
+
+  int          closing_trials;
+  int          closing_misses;
+  logic [31:0] closing_window;
+
+  task automatic closing_trial(bit held, int cycle, int kind);
+    fabric_transfer_t transfers [$];
+    fabric_transfer_t transfer;
+    string names [5] = '{"WINDOW read", "WINDOW write", "APPLY", "ID read", "HSTAT read"};
+    string what;
+    string miss;
+    logic [31:0] data;
+    logic [31:0] window;
+    bit found;
+    int loads;
+    int edges;
+
+    closing_trials++;
+    what = $sformatf("%s, %s cycle of the ERROR, %s", held ? "held by a second slave" : "default slave",
+                     cycle == 0 ? "first" : "second", names[kind]);
+    window = 32'(closing_trials * 37 + 100);
+    transfer = '{owner: OWNER_OTHER, idle: 0, write: 0, address: REG_ID, wdata: '0, done: 0, error: 0, error_first: 0,
+                 waits: 0, rdata: '0};
+    if (held) transfers.push_back(transfer);
+    transfer.owner = OWNER_TQM;
+    transfer.write = kind == CLOSING_WINDOW_WRITE || kind == CLOSING_APPLY;
+    case (kind)
+      CLOSING_ID: transfer.address = REG_ID;
+      CLOSING_HSTAT: transfer.address = REG_HSTAT;
+      CLOSING_APPLY: transfer.address = REG_CMD;
+      default: transfer.address = REG_WINDOW;
+    endcase
+    transfer.wdata = kind == CLOSING_APPLY ? 32'(1 << CMD_APPLY) : window;
+    transfers.push_back(transfer);
+    loads = tap_loads;
+    miss = "";
+
+    // rst_fab_n with nothing in flight. The second slave holds its data phase, and with it
+    // the address phase behind it, until the chosen cycle of the ERROR
+    fabric_multi = 1;
+    other_wait_states = 1000;
+    @(posedge clk_fab);
+    #0.5;
+    rst_fab_n = 1'b0;
+    repeat (10) @(posedge clk_fab);
+    #0.5;
+    rst_fab_n = 1'b1;
+    fork
+      begin
+        if (held) fabric_run(transfers, 1, miss);
+      end
+      begin
+        edges = 0;
+        found = 0;
+        while (!found && edges < 100) begin
+          @(posedge clk_fab);
+          #0.05;
+          edges++;
+          found = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+        end
+        if (cycle == 1) begin
+          @(posedge clk_fab);
+          #0.05;
+        end
+        if (held) other_waits = 0;
+        else fabric_run(transfers, 0, miss);
+      end
+    join
+    @(posedge clk_fab);
+    wait (data_owner == OWNER_NONE);
+    fabric_multi = 0;
+
+    // outcome
+    transfer = transfers[transfers.size() - 1];
+    if (!found) miss = "no closing ERROR after rst_fab_n";
+    if (miss == "" && transfer.error) miss = "answered ERROR";
+    if (miss == "") begin
+      case (kind)
+        CLOSING_ID, CLOSING_HSTAT: begin
+          if (transfer.waits != 0) miss = $sformatf("answered after %0d wait states", transfer.waits);
+          else if (transfer.rdata !== (kind == CLOSING_ID ? ID_BASE + LANES : 32'h0)) miss = $sformatf("reads 0x%08h", transfer.rdata);
+        end
+        CLOSING_WINDOW_READ: begin
+          if (transfer.rdata !== closing_window) miss = $sformatf("reads 0x%08h, WINDOW holds 0x%08h", transfer.rdata, closing_window);
+        end
+        CLOSING_WINDOW_WRITE: begin
+          reg_read(REG_WINDOW, data);
+          if (data !== window) miss = $sformatf("answered OKAY, but WINDOW reads 0x%08h", data);
+        end
+        CLOSING_APPLY: begin
+          for (int polls = 0; polls < 1000 && tap_loads == loads; polls++) @(posedge clk_sym);
+          wait_status(1 << STATUS_BUSY, 0, "solver idle");
+          repeat (100) @(posedge clk_sym);
+          if (tap_loads != loads + 1) miss = $sformatf("answered OKAY, and the taps loaded %0d times", tap_loads - loads);
+          else check_outputs(what);
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (kind == CLOSING_WINDOW_WRITE) reg_read(REG_WINDOW, closing_window);
+    if (verbose || miss != "") $display("fabric_reset: %s: %s%s", what, miss == "" ? "passed" : "MISS ", miss);
+    if (miss != "") closing_misses++;
+  endtask
+
   task automatic test_fabric_reset();
     real widths [3] = '{0.5, 6.0, 16.0};
     set_window(int'(FABRIC_WINDOW) + 1);
@@ -2368,6 +2619,94 @@ module tqm_tb;
              fabric_trials, fabric_errors, fabric_written, fabric_misses);
     check(fabric_misses == 0, $sformatf("%0d of %0d trials lost or altered a transfer around rst_fab_n", fabric_misses,
                                         fabric_trials));
+
+    // transfers taken in the closing ERROR
+    reg_write(REG_SETTLE, 32'd16);
+    random_params(-512, 511, 8);
+    store_load(STORE_PARAM, STORE_PARAM + PARAMS - 1);
+    expected_trims = model.trims();
+    expected_taps = model.taps();
+    closing_window = FABRIC_WINDOW;
+    closing_trials = 0;
+    closing_misses = 0;
+    for (int held = 0; held < 2; held++) begin
+      for (int cycle = 0; cycle < 2; cycle++) begin
+        for (int kind = CLOSING_WINDOW_READ; kind <= CLOSING_HSTAT; kind++) closing_trial(held, cycle, kind);
+      end
+    end
+    $display("fabric_reset: %0d transfers in the closing ERROR, %0d misses", closing_trials, closing_misses);
+    check(closing_misses == 0, $sformatf("%0d of %0d transfers in the closing ERROR were not performed once with their own response",
+                                         closing_misses, closing_trials));
+  endtask
+
+  // IDLE transfers, or back-to-back ID or HSTAT accesses, on every clk_fab edge from ten
+  // edges before the release of a rst_sym_n of 200 clk_fab cycles until 50 edges after it,
+  // well past the edge from which HSTAT reads zero. The data phases are held to a zero-wait
+  // OKAY by the monitor and again here, and HSTAT must read 1 up to one edge and 0 from it on.
+  task automatic core_release_stream(int kind, real offset);
+    fabric_transfer_t transfers [$];
+    fabric_transfer_t transfer;
+    string names [4] = '{"IDLE transfers", "ID reads", "HSTAT reads", "ID and HSTAT writes"};
+    string what;
+    string miss;
+    logic [31:0] data;
+    int cleared;
+
+    what = $sformatf("%s across the release of rst_sym_n, %0.1f ns into the clk_fab cycle", names[kind], offset);
+    transfer = '{owner: OWNER_TQM, idle: kind == STREAM_IDLE, write: kind == STREAM_WRITES, address: REG_HSTAT,
+                 wdata: 32'hFFFF_FFFF, done: 0, error: 0, error_first: 0, waits: 0, rdata: '0};
+    for (int i = 0; i < 60; i++) begin
+      transfer.address = (kind == STREAM_ID || (kind == STREAM_WRITES && i % 2 == 0)) ? REG_ID : REG_HSTAT;
+      transfers.push_back(transfer);
+    end
+
+    sym_reset_active = 1;
+    @(posedge clk_fab);
+    #(offset);
+    rst_sym_n = 1'b0;
+    repeat (190) @(posedge clk_fab);
+    fork
+      fabric_run(transfers, 0, miss);
+      begin
+        repeat (10) @(posedge clk_fab);
+        #(offset);
+        rst_sym_n = 1'b1;
+      end
+    join
+    if (miss != "") fail($sformatf("%s: %s", what, miss));
+
+    // responses, and the edge from which HSTAT reads zero
+    cleared = -1;
+    foreach (transfers[i]) begin
+      if (transfers[i].error || transfers[i].waits != 0) begin
+        fail($sformatf("%s: transfer %0d answered %s after %0d wait states", what, i, transfers[i].error ? "ERROR" : "OKAY",
+                       transfers[i].waits));
+      end
+      if (kind == STREAM_ID && transfers[i].rdata !== ID_BASE + LANES) begin
+        fail($sformatf("%s: transfer %0d reads 0x%08h", what, i, transfers[i].rdata));
+      end
+      if (kind == STREAM_HSTAT) begin
+        if (transfers[i].rdata !== 32'h0 && transfers[i].rdata !== 32'h1) begin
+          fail($sformatf("%s: HSTAT reads 0x%08h", what, transfers[i].rdata));
+        end
+        if (transfers[i].rdata === 32'h0 && cleared < 0) cleared = i;
+        if (transfers[i].rdata === 32'h1 && cleared >= 0) fail($sformatf("%s: HSTAT set again on transfer %0d", what, i));
+      end
+    end
+    if (kind == STREAM_HSTAT) begin
+      check(cleared >= 0, $sformatf("%s: HSTAT never read zero", what));
+      check(cleared > 10, $sformatf("%s: HSTAT read zero before the release", what));
+      $display("host: HSTAT reads zero from the read taken on clk_fab edge %0d after rst_sym_n rose", cleared - 9);
+    end
+    reg_read(REG_HSTAT, data);
+    check(data == 32'h0, $sformatf("%s: HSTAT still set after the transfers", what));
+
+    wait_idle();
+    sym_reset_active = 0;
+    windows_done = 0;
+    model_reset();
+    expected_trims = {8{8'h80}};
+    expected_taps = '0;
   endtask
 
   // main
@@ -2429,6 +2768,20 @@ module tqm_tb;
     fabric_watch = 0;
     fab_fall_edges = 1000;
     fab_rise_edges = 1000;
+    zero_wait_due = 0;
+    zero_wait_write = 0;
+    zero_wait_trans = 2'b00;
+    zero_wait_address = '0;
+    zero_wait_resets = 0;
+    fab_handling = 1;
+    fab_resets = 0;
+    fab_release_edges = -1;
+    sym_reset_low = 0;
+    sym_reset_edges = 0;
+    sym_release_edges = RELEASE_CORE_EDGES;
+    reset_trim_rises = 0;
+    power_up_reset = 1;
+    long_power_up = test == "host";
     swept_bins = '0;
     ahb_idle();
     scan_mode = 1'b0;
