@@ -560,8 +560,8 @@ as ``half_reset`` and ``qtr_reset``, and each is taken once more on its own
 clock. Let H0 be the first clk_half edge after that flop rises, so that
 ``rst_half`` is high from H0, and H1, H2 the clk_half edges after it. Every
 clk_qtr edge is also a clk_half edge, so ``rst_qtr`` rises on H0 or on H1. The
-divider runs for twelve clk_sym cycles after the request, so H0 to H5 all
-occur.
+divider runs until the request is twelve clk_sym cycles old and the trims
+show 0x80, so H0 to H5 all occur.
 
 ======================== ========================================== ==========================================
 Signal                   Original                                   Mutant
