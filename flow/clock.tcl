@@ -775,9 +775,12 @@ proc insertion {clock} {
   return [mean_clock_arrival $clock slow_func]
 }
 
-proc add_root_buffers {clock net count} {
+proc add_root_buffers {clock net count {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::clock_delay_buffer
+  }
   for {set index 0} {$index < $count} {incr index} {
-    lappend ::root_buffers [insert_buffer -buffer_cell $::clock_delay_buffer -net $net \
+    lappend ::root_buffers [insert_buffer -buffer_cell $cell -net $net \
       -buffer_name ${clock}_delay -net_name ${clock}_delay]
   }
   estimate_parasitics -placement
@@ -809,13 +812,23 @@ proc take_back_buffer {name} {
 # Buffers go in one at a time, and the last is taken back when it overshoots the aim by more
 # than the tree fell short without it. The first one takes the whole tree as its load and adds
 # up to 40 ps, twice what the others add.
-proc pad_root {clock net} {
+proc root_net {source} {
+  lassign $source kind name pin
+  if {$kind eq "port"} {
+    return [[$::block findBTerm $name] getNet]
+  }
+  return [[[$::block findInst $name] findITerm $pin] getNet]
+}
+
+# A buffer taken back takes its output net with it, which can be the net it was put on, so the
+# root net is looked up again before each buffer.
+proc pad_root {clock source} {
   set aim [dict get $::clock_aims $clock]
   set start [insertion $clock]
   set now $start
   set count 0
   while {$now < $aim} {
-    add_root_buffers $clock $net 1
+    add_root_buffers $clock [root_net $source] 1
     set next [insertion $clock]
     if {$next <= $now} {
       error "clock: a buffer at the root of $clock adds no delay"
@@ -829,7 +842,24 @@ proc pad_root {clock net} {
     set now $next
     incr count
   }
-  puts [format "clock: %s from %.1f ps, %d root buffers, insertion %.1f ps, aim %.1f ps" $clock $start $count [insertion $clock] $aim]
+
+  # The step of a root buffer is 20 to 40 ps, so a tree can stay 20 ps short of its aim (clk_qtr
+  # in run 032). Fine buffers follow while each brings the tree nearer its aim.
+  set fine 0
+  while {$now < $aim} {
+    add_root_buffers $clock [root_net $source] 1 $::clock_fine_delay_buffer
+    set next [insertion $clock]
+    if {abs($next - $aim) >= abs($now - $aim)} {
+      take_back_buffer [get_name [lindex $::root_buffers end]]
+      set ::root_buffers [lrange $::root_buffers 0 end-1]
+      estimate_parasitics -placement
+      break
+    }
+    set now $next
+    incr fine
+  }
+  puts [format "clock: %s from %.1f ps, %d root buffers and %d fine, insertion %.1f ps, aim %.1f ps" \
+    $clock $start $count $fine [insertion $clock] $aim]
 }
 
 estimate_parasitics -placement
@@ -837,7 +867,7 @@ pad_macro_clocks
 
 set root_buffers {}
 foreach {clock port} $clock_ports {
-  pad_root $clock [[$block findBTerm $port] getNet]
+  pad_root $clock [list port $port]
 }
 foreach iterm $root_loads {
   $iterm connect $root_net
@@ -867,7 +897,7 @@ foreach name $clock_muxes {
 }
 estimate_parasitics -placement
 foreach clock $divided_clocks name $clock_muxes {
-  pad_root $clock [[[$block findInst $name] findITerm Y] getNet]
+  pad_root $clock [list pin $name Y]
 }
 foreach buffer $root_buffers {
   set_dont_touch $buffer

@@ -233,7 +233,11 @@ set balanced_clocks {}
 # at 360.4 ps, under the 361 ps floor (run 028), and aims at 372 ps. On the second placement of
 # run 028 clk_qtr stopped one root buffer short at 361.0 ps and came out at 356.6 ps; it aims at
 # 378 ps, which leaves the release layout's clk_qtr (392.5 ps before padding) as it was.
-set clock_aims {clk_sym 357.0 clk_half 372.0 clk_qtr 378.0 clk_smp 379.0 clk_fab 381.0}
+# Runs 031 and 032 put sign-off's trees against the tree stage's estimate at +16.5 and +13.9 ps
+# (clk_sym), -2.6 and -2.1 (clk_half), -11.1 and -9.0 (clk_qtr), +0.2 and +0.4 (clk_smp), -5.9
+# and -1.5 (clk_fab); clk_qtr came out at 360.2 ps in run 032, under the floor. Each aim is now
+# 380 ps less the mean of the two, and fine root buffers bring each tree within about 8 ps of it.
+set clock_aims {clk_sym 365.0 clk_half 382.0 clk_qtr 390.0 clk_smp 380.0 clk_fab 384.0}
 
 # routing
 # The kit's RC script gives the cut resistances in kilohms, and the extractor takes the value on
