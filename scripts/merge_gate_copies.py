@@ -5,7 +5,8 @@ The tree stage copies each register clock gate once for every cluster of its
 registers (NAME_copyN beside NAME). The copies are new state elements that the
 RTL lacks, so the equivalence check takes the netlist with each copy merged
 into its gate. A copy is merged only where its clock, enable and test enable
-pins reach the same nets as its gate's through buffers alone; the two cells
+pins reach the same nets as its gate's through buffers and pairs of inverters
+alone; the two cells
 then compute the same gated clock, and the copy's registers are moved onto the
 gate's output. Anything else fails, and nothing is written.
 
@@ -16,6 +17,7 @@ import sys
 
 GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"INV\w*_ASAP7_75t_\w+$")
 COPY = re.compile(r"^(.*)_copy\d+$")
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?=,|$)", re.S)
@@ -49,25 +51,32 @@ def main():
     if not instances:
         fail(f"no instance read from {sys.argv[1]}")
 
-    # the input net of every buffer, by its output net
+    # the input net of every buffer and inverter, by its output net, with 1 for an inversion
     through = {}
     for cell, pins, _ in instances.values():
-        if BUFFER.match(cell):
-            # a spare buffer's output is open, and it leads nowhere
+        if BUFFER.match(cell) or INVERTER.match(cell):
+            # a spare cell's output is open, and it leads nowhere
             if set(pins) == {"A"}:
                 continue
             if set(pins) != {"A", "Y"}:
-                fail(f"buffer {cell} with pins {sorted(pins)}")
-            through[name_of(pins["Y"])] = name_of(pins["A"])
+                fail(f"buffer or inverter {cell} with pins {sorted(pins)}")
+            through[name_of(pins["Y"])] = (name_of(pins["A"]), 1 if INVERTER.match(cell) else 0)
 
+    # Timing repair can put two inverters in series for a buffer, so the source is the last
+    # net reached through an even number of inversions.
     def source_net(net):
         seen = set()
+        source = net
+        parity = 0
         while net in through:
             if net in seen:
                 fail(f"a loop of buffers through {net}")
             seen.add(net)
-            net = through[net]
-        return net
+            net, inverted = through[net]
+            parity ^= inverted
+            if parity == 0:
+                source = net
+        return source
 
     copies = {}
     for name, (cell, pins, span) in instances.items():
