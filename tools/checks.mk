@@ -201,7 +201,7 @@ clocks:
 # Each bad case must fail with the message that its first line names. A
 # netlist case is a list of pin edits on a copy made here.
 CASES ?= tests/cases/reset_phase_*.txt tests/cases/reset_routed_*.txt tests/cases/four_state_*.txt tests/cases/scan_shift_*.txt \
-  tests/cases/cells_* tests/cases/clocks_*.tcl tests/cases/equivalence_*.txt tests/cases/gate_copies_*.txt \
+  tests/cases/cells_* tests/cases/clocks_*.tcl tests/cases/equivalence_*.txt tests/cases/gate_copies_*.txt tests/cases/gate_copies_*.v \
   tests/cases/random_start_*.txt tests/cases/activity_*.txt tests/cases/reset_state_*.txt
 
 checks-cases: $(CHECKS)/cells.f $(CHECKS)/rtl.f
@@ -217,7 +217,8 @@ checks-cases: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 	    four_state_*) netlist=$(FOUR_STATE_NETLIST); target=four-state-netlist; variable=FOUR_STATE_NETLIST ;; \
 	    scan_shift_*) netlist=$(SCAN_NETLIST); target=scan-shift; variable=SCAN_NETLIST ;; \
 	    equivalence_*) netlist=$(BUILD)/4_place/4_place.v; target=equivalence; variable=LAST_LAYOUT ;; \
-	    gate_copies_*) netlist=$(GATE_COPIES_NETLIST); target=gate-copies; variable=GATE_COPIES_NETLIST ;; \
+	    gate_copies_*) netlist=$(GATE_COPIES_NETLIST); target=gate-copies; variable=GATE_COPIES_NETLIST; \
+	      case $$case in *.v) netlist= ;; esac ;; \
 	    cells_* | clocks_* | random_start_* | activity_* | reset_state_*) netlist= ;; \
 	  esac; \
 	  if [ -n "$$netlist" ]; then \
@@ -237,6 +238,7 @@ checks-cases: $(CHECKS)/cells.f $(CHECKS)/rtl.f
 	        $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory reset-state RESET_STATE_RTL=$(CHECKS)/cases/$$name/edited.f \
 	          CHECKS=$(CHECKS)/cases/$$name >> $$log 2>&1 ;; \
 	      *.tcl) $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clocks CLOCKS_EDIT=$(CURDIR)/$$case CHECKS=$(CHECKS)/cases/$$name > $$log 2>&1 ;; \
+	      */gate_copies_*.v) python3 scripts/merge_gate_copies.py $$case $(CHECKS)/cases/$$name.merged.v > $$log 2>&1 ;; \
 	      *.def) python3 scripts/check_cells.py --netlist $(CELLS_NETLIST) --def $$case --lef '$(KIT_LEF)' > $$log 2>&1 ;; \
 	      *) python3 scripts/check_cells.py --netlist $$case --def $(CELLS_DEF) --lef '$(KIT_LEF)' > $$log 2>&1 ;; \
 	    esac; \
