@@ -335,6 +335,8 @@ on any of these disagreements:
 * an exception from the block's pins that is missing, or one that is neither
   the block's nor the multicycle path of the trims that the hand-off adds (see
   the integration notes, section "Standalone constraints");
+* a functional standalone SDC whose sampler or trim delays differ from the
+  figures that the constraints document's port table counts from the pin;
 * a clock pin of the models that is no clock port of ``func``;
 * a port whose budget differs between the model and the block (below);
 * a SPEF of another design, without the ``|`` divider, or with other ports
@@ -397,6 +399,10 @@ Case                             Fault
 ``handoff_truncated_model``      the SS functional model ends inside its cell
 ``handoff_port_delay_off``       the SS functional SDC gives ``sym_data[5]`` 10 ps
                                  more outside the block
+``handoff_spare_unfixed``        a spare gate of tile 3 is left free to move in
+                                 the hand-off DEF
+``handoff_sampler_budget_mean``  the FF functional SDC counts the sampler minimum
+                                 from the mean clk_smp arrival at the registers
 ================================ ==================================================
 
 Bad cases
@@ -434,6 +440,8 @@ Case                                 Check              Fault
                                                         the trims show
 ``gate_copies_enable_apart``         gate-copies        a copy of tile 0's product gate takes the enable
                                                         of another gate, in the routed netlist
+``gate_copies_inverted_enable``     gate-copies        a copy takes its gate's enable through one
+                                                        inverter (a small netlist of its own)
 ``activity_read_enable_stuck``       activity           the read enable of tile 1's bank 0 macro is held
                                                         at 1
 ``activity_read_data_gate_inverted`` activity           tile 3's read return gate opens on idle cycles in
@@ -445,8 +453,8 @@ Case                                 Check              Fault
 The equivalence cases stand in the tools' notes with the job that runs them.
 ``gate-copies`` is the merge that the equivalence job makes first: each clock
 gate copy of the tree stage (``NAME_copyN``) goes into its gate where its
-clock, enable and test enable come from the gate's nets through buffers
-alone, and its registers move onto the gate's output. Anything else fails
+clock, enable and test enable come from the gate's nets through buffers and
+pairs of inverters alone, and its registers move onto the gate's output. Anything else fails
 with ``GATE COPIES FAIL`` and writes nothing.
 
 The routed case shows what only the delays can. Without them the edit changes
