@@ -11,9 +11,9 @@ centre, four accumulator tiles lie on each side of it, and the solver, its
 store, the host and the trim register fill the west region.
 
 The floorplan step computes every size below from the synthesized netlist and
-prints the result. The figures here are those of release 2.1 (run 031): the
-netlist of 36,855 cells and 11,973 registers, 6,704 um\ :sup:`2` of cells once
-11,963 flops are swapped for scan flops, 109.7 um\ :sup:`2` of spare cells
+prints the result. The figures here are those of release 2.2 (run 033): the
+netlist of 36,940 cells and 11,972 registers, 6,714 um\ :sup:`2` of cells once
+11,962 flops are swapped for scan flops, 109.7 um\ :sup:`2` of spare cells
 and 6,039 um\ :sup:`2` of macros.
 
 Outline
@@ -30,15 +30,16 @@ of row (0.4%):
 .. math::
 
    A = \frac{A_\mathrm{cells} + A_\mathrm{spares} + A_\mathrm{macros}}{0.62 - 0.004}
-     = \frac{6{,}704 + 110 + 6{,}039\ \mathrm{um^2}}{0.616} = 20{,}865\ \mathrm{um^2}
+     = \frac{6{,}714 + 110 + 6{,}039\ \mathrm{um^2}}{0.616} = 20{,}881\ \mathrm{um^2}
 
 The height is that of a 6:1 strip, 59.0 um, rounded to a multiple of 2.16 um,
 which is a whole number of row pairs and of M4 tracks (0.048 um), so that the
 pins of the store, flush with the north edge, lie on M4 tracks. Off the tracks
 the router found no access point for any of them. The core is 58.32 um high
-(216 rows) and 357.97 um long: 20,877 um2, an aspect ratio of 6.14 and 62.1%
-at the start (the floorplan check's figure). Release 2.0 had no spare cells
-and a core of 354.94 um by 58.32 um (20,700 um2). The floorplan step stops if
+(216 rows) and 358.24 um long: 20,892 um2, an aspect ratio of 6.14 and 62.1%
+at the start (the floorplan check's figure). Release 2.1 had a core of
+357.97 um (20,877 um2), and release 2.0, with no spare cells, one of
+354.94 um (20,700 um2). The floorplan step stops if
 the outline would exceed 21,600 um2.
 
 Regions
@@ -88,13 +89,13 @@ in a tile, three macros and two channels in the centre.
 ========= ============ =============== ===============
 Region    Width (um)   Cells (um2)     Macros (um2)
 ========= ============ =============== ===============
-west      51.4         1,127           702
+west      51.6         1,133           702
 tile 0..7 27.9 to 29.6 443 to 463      562
-centre    79.6         1,977           843
+centre    79.6         1,980           843
 ========= ============ =============== ===============
 
 The widths and cell areas are those that the floorplan step printed in run
-031, spare cells aside (two groups of 4.77 um2 in each tile, three in the west
+033, spare cells aside (two groups of 4.77 um2 in each tile, three in the west
 region and four in the centre).
 
 Macros and channels
