@@ -271,10 +271,9 @@ model as any window with known samples.
 Runs
 ====
 
-Each run is selected with ``+test=NAME``. Together they take 20 to 30 s of
-Verilator time in sign-off's bench check (30.0 s in run 031, 21.8 s with the
-reset and response monitors), more than half of it in the ``timeout`` run (see
-below).
+Each run is selected with ``+test=NAME``. Together they take 18 to 30 s of
+Verilator time in sign-off's bench check, as the machine's load allows (18.4 s
+in run 033), more than half of it in the ``timeout`` run (see below).
 
 ================ =====================================================================================
 Run              Stimulus and checks

@@ -50,6 +50,8 @@ Run   Cells     Stage reached                     WNS (ps)   TNS (ps)  Hold (ps)
 029   36,855    whole sign-off passed, recorded   +63.7      0         +3.0       0        0     13,403
 030   36,855    whole sign-off passed, recorded   +62.8      0         +2.3       0        0     13,378
 031   36,855    whole sign-off passed, recorded   +69.7      0         +3.0       0        0     13,261
+032   36,940    sign-off passed, clocks missed    +68.5      0         +1.6       0        0     13,476
+033   36,940    whole sign-off passed, recorded   +33.1      0         +2.8       0        0     13,506
 ===== ========= ================================= ========== ========= ========== ======== ===== ===========
 
 Cells are those of the synthesized netlist, before the scan swap and repair.
