@@ -11,13 +11,13 @@ behavioural model, Liberty view and LEF abstract are handed over with it.
 
 The ports and registers are specified in the Ancenis-TQM interface, and the
 function in the Ancenis-TQM specification. The outline, pins, clock figures
-and scan chains below come from run 031, the layout of release 2.1; the other
+and scan chains below come from run 033, the layout of release 2.2; the other
 figures come from run 024 unless a row says otherwise.
 
 Outline and pins
 ================
 
-The block is 357.97 um wide and 58.32 um high (20,877 um\ :sup:`2`), with
+The block is 358.24 um wide and 58.32 um high (20,892 um\ :sup:`2`), with
 its origin at the south-west corner. Pins stand on the west, north and south
 edges, and none on the east edge. Horizontal edges carry pins on M5 and M7,
 and the west edge on M4 and M6. Pins keep 0.2 um clear of the power straps
@@ -27,34 +27,34 @@ database, along the edge from the origin.
 ===== ================== ====== ================== ==========
 Edge  Ports              Bits   Position (um)      Layers
 ===== ================== ====== ================== ==========
-north ``tap_data``       120    167.44 to 189.07   M5, M7
-north ``sym_data``       144    170.99 to 242.70   M5, M7
-north ``rst_sym_n``      1      178.19             M5
+north ``tap_data``       120    169.62 to 189.42   M5, M7
+north ``sym_data``       144    171.47 to 242.70   M5, M7
+north ``rst_sym_n``      1      181.16             M5
 north ``tap_load``       1      185.87             M5
-north ``clk_sym``        1      203.79             M7
-south ``trim_clk``       1      20.75              M7
+north ``clk_sym``        1      203.72             M5
+south ``trim_clk``       1      19.02              M5
 south ``trim_data``      64     45.61 to 49.07     M5, M7
-south ``rst_smp_n``      1      183.57             M7
-south ``smp_valid``      1      185.87             M5
-south ``clk_smp``        1      186.06             M5
-south ``smp_time``       10     186.83 to 194.41   M5, M7
+south ``rst_smp_n``      1      183.08             M5
+south ``smp_valid``      1      187.41             M7
+south ``clk_smp``        1      187.98             M5
+south ``smp_time``       10     189.46 to 196.62   M5, M7
 south ``smp_data``       12     199.69 to 200.27   M5, M7
 west  ``scan_in``        16     1.26 to 57.42      M4, M6
-west  ``ahb_hwdata``     32     7.88 to 39.06      M4, M6
-west  ``scan_out``       16     7.95 to 9.62       M4, M6
-west  ``scan_mode``      1      31.63              M6
+west  ``ahb_hwdata``     32     5.48 to 37.93      M4, M6
+west  ``scan_out``       16     13.07 to 14.70     M4, M6
+west  ``scan_mode``      1      28.33              M4
 west  ``scan_en``        1      34.28              M4
-west  ``rst_fab_n``      1      39.76              M4
-west  ``ahb_haddr``      12     42.44 to 50.41     M4, M6
-west  ``ahb_hrdata``     32     44.56 to 52.11     M4, M6
-west  ``clk_fab``        1      50.12              M4
-west  ``ahb_hsize``      3      50.22 to 50.45     M4, M6
-west  ``ahb_hwrite``     1      50.99              M4
-west  ``ahb_htrans``     2      52.81 to 57.52     M4
-west  ``ahb_hready``     1      52.88              M6
-west  ``ahb_hsel``       1      52.91              M4
-west  ``ahb_hreadyout``  1      53.01              M6
-west  ``ahb_hresp``      1      54.16              M6
+west  ``rst_fab_n``      1      36.49              M4
+west  ``ahb_haddr``      12     41.77 to 48.53     M4, M6
+west  ``ahb_hrdata``     32     48.02 to 55.98     M4, M6
+west  ``ahb_hsize``      3      48.40 to 48.59     M4, M6
+west  ``clk_fab``        1      50.19              M6
+west  ``ahb_hwrite``     1      50.89              M4
+west  ``ahb_hready``     1      51.85              M4
+west  ``ahb_hsel``       1      51.95              M4
+west  ``ahb_htrans``     2      51.98 to 57.52     M4, M6
+west  ``ahb_hresp``      1      53.52              M6
+west  ``ahb_hreadyout``  1      53.68              M4
 ===== ================== ====== ================== ==========
 
 The symbol, tap and clock pins lie over the centre region beside the history
@@ -120,18 +120,18 @@ extracted wires:
 ========= ============ ============ ============ ============
 Clock     SS mean (ps) SS skew (ps) FF mean (ps) FF skew (ps)
 ========= ============ ============ ============ ============
-clk_sym   381.1        49.2         243.6        10.0
-clk_half  378.3        41.8         244.8        29.7
-clk_qtr   377.0        37.3         228.0        30.8
-clk_smp   387.0        2.8          248.1        3.6
-clk_fab   371.0        4.5          239.0        4.0
+clk_sym   386.0        52.8         245.9        12.8
+clk_half  382.8        35.0         245.3        29.5
+clk_qtr   381.3        29.2         234.0        14.9
+clk_smp   374.2        8.8          240.0        5.8
+clk_fab   388.3        3.4          249.9        3.1
 ========= ============ ============ ============ ============
 
 The symbol tap and tap budgets below are taken against the clock edge at the
 block's ``clk_sym`` pin with that delay on both sides. The chip must therefore
 bring clk_sym to the block's pin and to the TX DSP's clock pin with matched
 delay from a common point, or correct both budgets by the difference. clk_sym
-stands 1.1 ps above 380 ps at SS, inside the specification's tolerance of
+stands 6.0 ps above 380 ps at SS, inside the specification's tolerance of
 19 ps, and the chip must count that difference against the tap budgets.
 
 clk_half and clk_qtr are divided from clk_sym inside the block and leave it
@@ -411,7 +411,7 @@ them as written. The drive of ``clk_smp`` is not modelled, which is harmless
 over the 2 µm between the two blocks. The model has no trim inputs, because the
 testbench checks the trims at the block's ports.
 
-The LEF abstract is a CLASS BLOCK macro of 357.97 µm by 4.32 µm with no site,
+The LEF abstract is a CLASS BLOCK macro of 358.24 µm by 4.32 µm with no site,
 as wide as the block. It is placed in R0 at the block's x origin, with its
 north edge 2 µm below the block's south edge. Each of its pins then faces the
 block pin of the same name across that channel, at the same x and on the same
@@ -518,22 +518,24 @@ block's pin, so each of these carries the mean insertion delay of its clock at
 that corner, at the late edge for a maximum and at the early edge for a
 minimum, added to an input delay and subtracted from an output delay. The
 sampler inputs and the trims already count from the pin and keep their
-figures: 1440 ps and 200 ps on clk_smp, 1080 ps and 0 on ``trim_clk``. The means are taken over the registers of each tree at their active
-edge, with macros, clock gates and dividers aside, as sign-off takes them, and
-so stand below the figures of `Clocks`_, which include the macro clock pins. The
-hand-off of the layout of run 031 wrote:
+figures: 1440 ps and 200 ps on clk_smp, 1080 ps and 0 on ``trim_clk``. The
+means are taken over the registers of each tree at their active edge, with
+macros, clock gates and dividers aside, as sign-off takes them, and so stand
+below the figures of `Clocks`_, which include the macro clock pins. The clk_smp
+means serve the shift mode's scan budgets. The hand-off of the layout of run
+033 wrote:
 
 =============== =========== ========= ========= =========== ========= =========
 Clock           SS mean     SS early  SS late   FF mean     FF early  FF late
 =============== =========== ========= ========= =========== ========= =========
-clk_sym, func   364.3       341.4     387.3     235.6       221.3     249.8
-clk_sym, shift  363.7       337.5     389.9     240.4       224.2     256.6
-clk_smp         383.0       358.6     407.4     246.1       231.2     261.1
-clk_fab         366.9       344.3     389.5     237.0       222.9     251.2
+clk_sym, func   367.4       344.3     390.5     237.2       222.9     251.6
+clk_sym, shift  357.4       331.2     383.6     236.7       220.5     252.9
+clk_smp         370.1       346.4     393.9     238.0       223.4     252.6
+clk_fab         384.1       360.0     408.3     248.1       233.0     263.1
 =============== =========== ========= ========= =========== ========= =========
 
-For example, the symbol tap's 305 ps becomes an input delay of 692.3 ps at SS
-(305 + 387.3) and its minimum of 0 becomes 341.4 ps. In the shift mode the
+For example, the symbol tap's 305 ps becomes an input delay of 695.5 ps at SS
+(305 + 390.5) and its minimum of 0 becomes 344.3 ps. In the shift mode the
 bypass muxes put the divided trees on clk_sym, so its mean covers 11,440
 registers against 519 in the functional mode.
 
@@ -543,10 +545,10 @@ with its arrival at the pin as source latency. ``trim_data`` and ``trim_clk``
 share the clock path up to the clock mux driver, and the block's timing
 removes the pessimism of that shared part, so the source latency is the early
 arrival at the pin plus that part's spread and the late arrival less it. At
-SS in the functional mode trim_clk arrives 194.3 to 225.7 ps after the
-clk_sym edge, the shared part spreads by 23.7 ps, and the source latency is
-218.0 ps early and 202.0 ps late (FF: 132.7 to 151.9 ps, 12.6 ps, 145.3 and
-139.3 ps, and in the shift mode 194.2 and 184.4 ps at SS, 140.5 and 137.0 ps
+SS in the functional mode trim_clk arrives 211.4 to 243.8 ps after the
+clk_sym edge, the shared part spreads by 25.3 ps, and the source latency is
+236.7 ps early and 218.5 ps late (FF: 142.9 to 162.9 ps, 13.8 ps, 156.7 and
+149.1 ps, and in the shift mode 210.8 and 198.2 ps at SS, 150.5 and 145.1 ps
 at FF). In the functional mode ``trim_data`` changes only on every fourth
 clk_sym edge, so a multicycle path of 4 (setup) and 3 (hold) from clk_sym to
 trim_clk puts its launch on the clk_sym edge that starts the trim_clk period.
@@ -574,7 +576,7 @@ The standalone files leave out:
 Each reset pin keeps its bound and its hold false path from the pin. The
 block bounds the pin to the first stages of its synchronizer without clock
 latency, and the model's arc holds the clock arrival at that stage, so the
-standalone bound is the block's less that arrival (677.6 ps becomes 351.7 ps
+standalone bound is the block's less that arrival (677.6 ps becomes 333.3 ps
 for ``rst_sym_n`` at SS). The bound still ignores clock latency, so that it
 takes no clock uncertainty, as in the block.
 
@@ -647,13 +649,13 @@ Estimates and open items
   (6.55 us, or 4,836 clk_half cycles, at W = 1024 and LANES = 32). A timed-out
   window makes no update and the next one opens after its sweep, so a front
   end that stops under RUN costs windows but needs no reset.
-* Thin margins of run 031: hold at the fast corner has 3.0 ps to spare, at an
-  accumulator macro's write data pin in tile 2; the clk_sym skew is 49.2 ps at
-  SS against 60 ps; logic power is 39 uW under its 13.7 mW goal; and the final
-  utilization of 64.93% leaves 0.07% of the core (about 15 um2) under the 65%
-  limit. A metal-only ECO adds no cell and uses the 1,173 spare cells in 23
-  groups (see `Spare cells`_); a change that needs new cells must stay within
-  those 15 um2 or move the limit.
+* Thin margins of run 033: hold at the fast corner has 2.8 ps to spare, at the
+  write data of history macro 1; setup has 33.1 ps, on the divider's path into
+  a lockup latch; the clk_sym skew is 52.8 ps at SS against 60 ps; and the
+  final utilization of 64.97% leaves about 6 um2 under the 65% limit. A
+  metal-only ECO adds no cell and uses the 1,173 spare cells in 23 groups (see
+  `Spare cells`_); a change that needs new cells must stay within those 6 um2
+  or move the limit.
 * The models give ``trim_clk`` no arc from ``clk_sym`` (see `Standalone
   constraints`_). The arcs of ``scan_en`` in the shift models rest on the
   hand-off's own budget for it, and ``scan_mode`` has none.
