@@ -120,5 +120,8 @@ Project checks on the same layout
   (views written in 568 s) and ``make handoff-cases`` refuses all nine of its
   cases.
 
-Not run on this layout: the second placement (``PLACE_SEED=2``) and the
-mutants check with a second draw.
+* Second placement (``PLACE_SEED=2``, the same flow): insertion at SS
+  389.6 / 387.1 / 390.1 / 385.6 / 389.5 ps, skew at most 47.6 ps (SS) and
+  34.5 ps (FF), crossings 21.0 / 18.0 ps.
+
+Not run on this layout: the mutants check with a second draw.
