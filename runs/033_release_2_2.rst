@@ -124,4 +124,13 @@ Project checks on the same layout
   389.6 / 387.1 / 390.1 / 385.6 / 389.5 ps, skew at most 47.6 ps (SS) and
   34.5 ps (FF), crossings 21.0 / 18.0 ps.
 
-Not run on this layout: the mutants check with a second draw.
+With ``--seed 2`` (``build/so_mut2``, a run of its own on the same bench) the
+mutants check passed with 28 of 30 and 18 of 20 caught, and the same four
+survivors as in run 031: the tap staging bit 7 and the trim part enable in
+reset, equivalent at every port, and the read enable of tile 7's bank 0 held
+at 1 and the reset term of tile 0's read return gate, which change only
+activity and were not run through ``make activity``.
+
+A clean clone of commit 4d1ef9e ran ``.ci/run`` with an empty HOME in 42
+minutes beside other jobs, passed, and built this run's final DEF byte for
+byte.
